@@ -1,0 +1,1048 @@
+Brookings-RPE specification
+===========================
+
+Brookings-RPE keeps a reputation score for every active source prefix of one
+400G pipeline in a carrier DDoS mitigation ASIC, which carries four engines.
+In each core cycle it accepts one 64-bit descriptor, looks up the /24, /16 and
+/8 prefixes of the source address, decays the four class scores of each
+prefix, adds the descriptor's severity to the flagged classes and writes the
+three entries back. Fourteen cycles later it returns a 32-bit verdict with one
+of eight policing classes, chosen from the worst weighted score.
+
+The engine is built on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as a top,
+``rpe_top``, with eight copies of one hardened bank partition, ``rpe_bank``.
+Ports and registers, and the outcome wherever two requests meet on one
+resource, are given in ``doc/interface.rst``.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 44 14 14
+
+   * - Module
+     - Copies
+     - Contents
+     - Estimated placed cells
+     - Macros per copy
+   * - ``rpe_top``
+     - 1
+     - west strip (``rpe_west``), spine (``rpe_spine``), east strip
+       (``rpe_east``), south strip (``rpe_ctrl``)
+     - 15,000
+     - none
+   * - ``rpe_bank``
+     - 8 (``g_bank[b].u_bank``)
+     - one eighth of the three tables, forwarding, window vectors, memory
+       BIST engine
+     - 22,000
+     - six ``fakeregfile_128x64``, one ``fakeregfile_32x46``
+
+.. list-table:: Top regions
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Function
+   * - west strip
+     - input register, hashes, epoch and parity arm attached to each slot
+   * - spine
+     - request broadcast register, OR-merge of the returns, buffers
+   * - east strip
+     - return register, weights, maximum, thresholds, verdict register
+   * - south strip
+     - reset synchronizer, AHB-Lite slave and registers, configuration
+       transfer, counters, TAP, BIST sequencing
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``rpe_sram_128x64``, ``rpe_sram_32x46``, ``rpe_clock_gate`` and
+``rpe_sync``. The package ``rpe_pkg`` holds the sizing parameter ``WAYS`` and
+the widths and key functions that both levels share.
+
+``WAYS`` sets the ways per set of the /24 and /16 tables. It is 2, and 1 must
+also build. The final value is the one whose first synthesis and placement
+comes nearest 22,000 placed cells per bank. Three ways do not fit the macros,
+because a set is read in one cycle with each way in its own macro, so the two
+/16 macros cannot supply three ways, and 512 /24 words do not divide into a
+power-of-two count of three-way sets.
+
+Descriptor and verdict
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``desc_data[63:32]``
+     - 32
+     - source IPv4 address
+   * - ``desc_data[31:28]``
+     - 4
+     - class flags, bit 28+c for class c
+   * - ``desc_data[27:19]``
+     - 9
+     - severity, added to the score of every flagged class at every level
+   * - ``desc_data[18:0]``
+     - 19
+     - tag, returned unchanged in the verdict
+   * - ``verdict_data[31:29]``
+     - 3
+     - policing class, 0 to 7
+   * - ``verdict_data[28:19]``
+     - 10
+     - worst weighted score
+   * - ``verdict_data[18:0]``
+     - 19
+     - tag
+
+For example, source 192.168.1.1 with classes 0 and 2 flagged, severity 300
+and tag 0x12345 is the descriptor 0xC0A80101_59612345.
+
+Hash, bank, set and tag
+-----------------------
+
+The prefixes are p24 = addr[31:8], p16 = addr[31:16] and p8 = addr[31:24].
+For a level with prefix width P and index width I (three bank bits plus the
+set bits), the tag is p[P-1:I] and the index is p[I-1:0] XOR fold(tag).
+The fold XORs the tag into I bits in I-bit chunks, starting at tag bit 0,
+with the last chunk zero-extended. The bank is index[2:0] and the set is
+index[I-1:3]. The key sent to the banks is {tag, index}, P bits wide. Because
+the index is the low prefix bits XORed with a function of the tag, the pair
+of tag and index is a bijection of the prefix, so a tag compare within a set
+identifies the prefix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Level
+     - I (WAYS = 2)
+     - tag bits (WAYS = 2)
+     - I (WAYS = 1)
+     - tag bits (WAYS = 1)
+   * - /24
+     - 11
+     - 13
+     - 12
+     - 12
+   * - /16
+     - 10
+     - 6
+     - 11
+     - 5
+   * - /8
+     - 8
+     - 0
+     - 8
+     - 0
+
+The /8 index is p8 itself, so the /8 table is direct mapped with no tag.
+For source 192.168.1.1 with ``WAYS`` = 2 the /24 key is 0xC0A817 (tag 0x1815,
+bank 7, set 2), the /16 key is 0xC098 (tag 0x30, bank 0, set 19) and the /8
+key is 0xC0 (bank 0, set 24). The three requests of one descriptor can go to
+three different banks.
+
+Tables and entries
+------------------
+
+Every bank holds its share of the three tables in 1R1W SRAMs with the read
+and write clocks tied to ``clk``. Each way of a set is in its own macro, so a
+whole set is read in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 26 26 20
+
+   * - Level
+     - Macros per bank
+     - Sets per bank
+     - Macro and word
+     - Stamp width
+   * - /24
+     - 4 x 128x64
+     - 256 of two ways (512 of one way with ``WAYS`` = 1)
+     - macro {way, set[7]} (set[8:7] with ``WAYS`` = 1), word set[6:0]
+     - 9 bits (10 with ``WAYS`` = 1)
+   * - /16
+     - 2 x 128x64
+     - 128 of two ways (256 of one way)
+     - macro way (set[7] with ``WAYS`` = 1), word set[6:0]
+     - 16 bits
+   * - /8
+     - 1 x 32x46
+     - 32 entries, direct mapped
+     - word set
+     - 5 bits
+
+.. list-table:: Stored words with ``WAYS`` = 2
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Field
+     - /24 (64 bits)
+     - /16 (64 bits)
+     - /8 (46 bits)
+   * - valid
+     - [63]
+     - [63]
+     - none
+   * - tag
+     - [62:50]
+     - [62:57]
+     - none
+   * - score c3
+     - [49:40]
+     - [56:47]
+     - [45:36]
+   * - score c2
+     - [39:30]
+     - [46:37]
+     - [35:26]
+   * - score c1
+     - [29:20]
+     - [36:27]
+     - [25:16]
+   * - score c0
+     - [19:10]
+     - [26:17]
+     - [15:6]
+   * - stamp
+     - [9:1]
+     - [16:1]
+     - [5:1]
+   * - parity
+     - [0]
+     - [0]
+     - [0]
+
+With ``WAYS`` = 1 the /24 tag is [62:51] and the stamp [10:1], with the scores
+moved down by one bit. The /16 tag is 5 bits at [61:57], and bit 62 is stored
+as 0. The stamp is the low bits of the epoch of the last write. A cleared word
+has all data bits 0 and parity bit 1.
+
+Lookup and update
+-----------------
+
+The engine behaves as if every descriptor were processed completely, in
+arrival order, before the next one starts. The pipeline and its forwarding
+must never be visible. For each level, a valid descriptor with key K and
+epoch E is processed as follows.
+
+1. The set is read, both ways for /24 and /16 and the one entry for /8.
+2. A way whose stored word has even parity fails. A failing way counts as
+   invalid, and a failing /8 entry reads as zero scores.
+3. A /24 way or the /8 entry is live only if its bit is set in the current or
+   the previous window vector of its level. A /24 way that is not live counts
+   as invalid, and an /8 entry that is not live reads as zero scores. The /16
+   table has no window vectors.
+4. The age is (E - stamp) modulo 2 to the power of the stamp width. Each
+   score decays to score >> min(age, 10), so ten epochs or more give zero.
+5. For /24 and /16, the descriptor hits if a valid way holds tag(K). On a
+   hit the new scores are the decayed scores of that way plus the severity
+   for each flagged class, saturating at 1023. On a miss the new scores are
+   the severity for each flagged class and 0 for the others.
+6. A miss is written over an invalid way (way 0 if both are invalid), and
+   otherwise over the way whose four decayed scores have the lower sum, way 0
+   on a tie.
+7. For /8, the new scores are the decayed scores plus the severity for each
+   flagged class, saturating at 1023.
+8. Exactly one entry per level is written back, with valid set, tag(K), the
+   new scores, the stamp E and the parity bit. The entry's bit is set in the
+   current window vector (/24, /8).
+9. The new scores of each level are returned to the top for scoring.
+
+Every descriptor therefore writes all three levels, also when it has no
+class flag set. For example, the descriptor above, sent four times at one
+epoch to empty tables, gives class 0 scores of 300, 600, 900 and 1023 at
+every level, and with the reset weights the verdicts 0x08C92345, 0x11912345,
+0x1A592345 and 0x1DF92345. A score of 1000 stamped at epoch 5 and read at
+epoch 8 decays to 125.
+
+Epochs, decay and live windows
+------------------------------
+
+The epoch is a 16-bit register that software sets through the configuration
+registers. The engine never advances it. Every slot of the pipeline, valid or
+not, carries the epoch that was current at its edge 1, and all decay and
+window rules use that epoch.
+
+Each bank keeps two window vectors per level for /24 and /8, marking the
+entries written in the current window and in the previous one. A /8 window is
+16 epochs (window number E[15:4]) and a /24 window is 256 epochs (E[15:8]).
+The /8 vectors are 32 bits and the /24 vectors are 512 bits, one bit per
+entry, so a bank holds 1,088 vector flops.
+
+Before a slot's descriptor is processed, each bank applies the epoch event
+from the previous slot's epoch Ep to the slot's epoch E, with
+delta = (E - Ep) mod 65,536 and window width W (16 or 256).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Condition
+     - Event on both vectors of the level
+   * - delta = 0, or delta < W in the same window
+     - none
+   * - delta < W and window(E) = window(Ep) + 1 (mod 4,096 for /8, mod 256
+       for /24)
+     - rotate: previous takes current, current is cleared
+   * - delta >= W, which includes every backward step
+     - both cleared
+
+After reset and after BIST the vectors are zero, and the first slot takes its
+own epoch as Ep, so no event occurs.
+
+The windows keep every live age below the stamp range. A live /8 entry is at
+most 31 epochs old and a live /24 entry at most 511, so the modulo in the age
+never wraps for a live entry. For example, a /8 entry saturated at epoch 7 and
+left idle reads as zero at epoch 39, where (39 - 7) mod 32 would otherwise
+give age 0.
+
+The /16 table has no vectors and uses the full 16-bit epoch as its stamp. A
+/16 entry left idle for a multiple of 65,536 epochs therefore reads its stored
+scores again, and in general the age of a /16 entry is its idle time modulo
+65,536 epochs. This is a limit of the specification.
+
+Parity and drops
+----------------
+
+Every stored word carries one odd parity bit, set so that the XOR of all bits
+of the word is 1. This is the horizontal scheme of "Fault Diagnosis of Digital
+Systems", Chapter 3 (Test Generation), section "Fault tolerance design using
+error correcting codes", item "Horizontal and vertical parity schemes". Only
+the horizontal part is used, to detect, and nothing is corrected.
+
+A descriptor that finds one or more failing ways at a level sets its drop
+flag for that level. It counts once per descriptor and level, in
+``PARITY_DROPS_24``, ``PARITY_DROPS_16`` or ``PARITY_DROPS_8``. The failing
+way is handled as in the lookup rules, so it is replaced by the next miss in
+its set, and a failing /8 entry is rewritten by the descriptor that found it.
+The verdict itself is formed as usual.
+
+To let a test create a failing entry, ``PARITY_ARM`` holds one arm bit per
+level. An arm travels with a committed configuration set. In the core it is
+attached to the first descriptor accepted at or after the edge at which that
+set is applied, and that descriptor writes its entry at each armed level
+with the parity bit inverted. The arm is used once, and ``STATUS`` shows its
+use.
+
+Scoring
+-------
+
+The east strip weights each of the twelve returned scores (three levels, four
+classes) by a 4-bit weight in sixteenths, weighted = (score x weight) >> 4.
+The worst weighted score is the maximum of the twelve. The policing class is
+the number of the seven thresholds T0 to T6 for which worst >= Ti, so the
+thresholds need not be in order. The verdict is {class, worst, tag}.
+
+With the reset weights (15) the largest weighted score is 959, below the
+reset thresholds (1023), so every verdict is class 0 until software sets
+lower thresholds. Every descriptor is scored with the weights and thresholds
+of the configuration set whose epoch it took at edge 1.
+
+Pipeline
+--------
+
+Edges are counted from the edge that samples the descriptor (edge 0). One
+slot enters per cycle and nothing stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Edge
+     - Place
+     - Register loaded
+   * - 0
+     - west
+     - input register (``desc_valid`` and ``engine_ready``, ``desc_data``)
+   * - 1
+     - west
+     - three keys, epoch and parity arm attached
+   * - 2
+     - spine
+     - broadcast register, in the middle of the spine
+   * - 3
+     - bank
+     - request port registers, which drive the SRAM read address
+   * - 4
+     - bank
+     - SRAM read (the macro captures the address)
+   * - 5
+     - bank
+     - read data register, with parity check and age
+   * - 6
+     - bank
+     - set view: forwarding from older descriptors, tag compare, decay of
+       every way
+   * - 7
+     - bank
+     - update: forwarding from the previous descriptor, saturating add, way
+       choice
+   * - 8
+     - bank
+     - score return register (``rsp_*``) and write-back register with the new
+       parity
+   * - 9
+     - spine
+     - OR-merge register per level over the eight banks, SRAM write
+   * - 10
+     - east
+     - return register
+   * - 11
+     - east
+     - twelve weighted scores
+   * - 12
+     - east
+     - maximum of twelve (all-pairs compare, one-hot select)
+   * - 13
+     - east
+     - threshold compare, verdict register (``verdict_valid``,
+       ``verdict_data``)
+
+A descriptor sampled at edge k drives ``verdict_valid`` high after edge k+13,
+and the receiver samples its verdict at edge k+14. That is a fixed latency of
+14 cycles, one inside the bound of 15. Every bank receives a request at edge 3
+and every return reaches the east strip at edge 10, whatever the bank's
+place. Each bank drives zero on every return it does not serve, so the spine
+merges the returns with OR gates.
+
+Forwarding
+----------
+
+A descriptor reads its sets at edge 4 and writes them at edge 9, five edges
+later. The five descriptors behind it therefore read the same set before the
+write has landed, and they must take the set from the pipeline instead. The
+bank forwards whole sets (all ways, with valid, tag, stored scores and stamp)
+from four registers, newest first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Spacing
+     - Where the reader picks it up
+     - Source
+   * - 1
+     - update stage (edge 7)
+     - update register of the previous descriptor
+   * - 2
+     - set view (edge 6)
+     - update register
+   * - 3
+     - set view
+     - write-back register
+   * - 4
+     - set view
+     - first history register (loaded at edge 9 with the written set and key)
+   * - 5
+     - set view
+     - second history register (loaded at edge 10)
+   * - 6 or more
+     - none
+     - the SRAM, which holds the written word
+
+A forwarded set is exactly the set as the SRAM will hold it once the pending
+writes have landed. It carries stored scores and stamps, never decayed values,
+and in place of each way's parity bit it carries a failing flag. That flag is
+set for a way that failed when it was read and for a way written with an
+inverted parity bit, and it makes the reader see the way as failing, as if it
+had read the word. The drop flags act on the set after the forwarding mux,
+never on SRAM data that a forward replaces. The window test applies to a
+forwarded way with the reader's own vector state, so a clear between the
+writer's slot and the reader's slot makes the way not live.
+
+At spacing 5 the SRAM read and write of one word happen at the same edge, and
+the simulation model of the macro returns X. That data is always replaced by
+the second history register, so no X reaches a drop flag, a counter or a
+port.
+
+Set matches between pipeline stages (level, set) are compared one stage early
+and registered, so the loop at edge 7 holds only the forwarding mux, the
+decay of the forwarded entry (a 10-bit shift), the 10-bit saturating add, the
+four-score sum and the 12-bit compare of the way choice. A miss that follows
+a write to the same set compares against the entry just written. This loop
+is the one path of the design that must close in one cycle, because
+descriptor N+1 of the same prefix must see the result of descriptor N.
+
+Configuration
+-------------
+
+Weights, thresholds, the epoch and the parity arm are written on ``hclk``
+into shadow registers, which software can rewrite freely. A write to
+``COMMIT`` copies every shadow register into a committed set, clears the
+shadow ``PARITY_ARM`` and makes a transfer pending. A later commit overwrites
+the committed set, including its arm, so the core receives the set of the
+last commit made before the transfer starts. While the core is seen in reset
+(``STATUS`` bit 5) the committed ``PARITY_ARM`` is held at 0.
+
+Transfer
+~~~~~~~~
+
+A transfer starts at an ``hclk`` edge when a commit is pending or the core
+reports that it holds no configuration, the core is seen out of reset, the
+request is low, and the synchronized acknowledge has been low for 16
+consecutive ``hclk`` cycles (a count that ``hresetn`` and every high
+acknowledge restart). At that edge the transfer register (which has no reset)
+loads the committed set, the committed arm is cleared, so that each arm
+travels in exactly one transfer, and a four-phase request rises. The request
+falls when the synchronized acknowledge is seen high, or when the core is seen
+in reset, which abandons the transfer. ``hresetn`` clears the request.
+
+The core accepts a request only after it has seen the request low since its
+own reset or its last acknowledge. It captures the whole transfer register in
+one cycle (``cfg_load``) and then holds ``cfg_epoch``, ``cfg_weights``,
+``cfg_thresholds`` and ``cfg_arm`` for at least 16 cycles. It raises the
+acknowledge 16 cycles after ``cfg_load``, when the last delayed strobe has
+fired, and lowers it when it sees the request low. The core sets a
+configured flag at ``cfg_load``, which its reset clears, and the flag is
+synchronized to ``hclk`` to make the transfer after every core reset due.
+
+The 16-cycle quiet time covers a transfer that ``hresetn`` abandons after
+the core has sampled the request. Such a core captures the set up to 3 core
+cycles (2.7 ns) after the request falls, raises its acknowledge 16 cycles
+(14.2 ns) later and drops it 3 cycles after seeing the request low, and
+``hclk`` sees each change within 3 edges (6 ns). That is about 26 ns in all,
+less than the 32 ns that must pass after ``hresetn`` ends, so a late
+acknowledge of an abandoned transfer is never taken for the acknowledge of a
+new one. A transfer abandoned by a core reset needs no such guard, because
+the reset clears the capture and the core then waits to see the request low.
+An idle commit reaches the core within about 8 ns, and a transfer lasts about
+40 ns from its start to the fall of the synchronized acknowledge.
+
+Application in the core
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The epoch register loads ``cfg_epoch`` at the edge that ends the ``cfg_load``
+cycle (edge k). Descriptors sampled at edge k or later take the new epoch at
+their edge 1. The east strip switches the weights at edge k+10 and the
+thresholds at edge k+12, so exactly the descriptors that took the new epoch
+are scored with the new weights and thresholds. A non-zero ``cfg_arm``
+replaces the armed bits held in the west strip, and a zero one leaves them.
+The armed bits go to the first accepted descriptor sampled at edge k or later
+(``req_poison``), once, and ``arm_used`` then pulses. A core reset clears the
+armed bits.
+
+Resets and the configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core's copy of the configuration keeps its values through ``hresetn``.
+``hresetn`` resets the shadow and committed registers to their reset values,
+clears the request and pending flags, and starts no transfer of its own
+unless the core holds no configuration. ``rst_n`` puts the core's copy to the
+reset values (epoch 0, weights 15, thresholds 1023, no arm) and clears the
+configured flag, so the committed set is sent again, with its arm cleared,
+whatever order the two resets end in. ``engine_ready`` stays low until that
+set has reached the core.
+
+Counters
+--------
+
+Five 32-bit counters run in the core and wrap. Only ``rst_n`` resets them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Counter
+     - Counts
+   * - ``DESC_ACCEPTED``
+     - descriptors accepted, within 2 cycles of the edge that samples them
+   * - ``DESC_DROPPED``
+     - descriptors offered with ``desc_valid`` while ``engine_ready`` was low,
+       within 2 cycles, never while the core is in reset (including the
+       synchronizer tail)
+   * - ``PARITY_DROPS_24``, ``_16``, ``_8``
+     - descriptors that found a failing way at that level, within 12 cycles of
+       their edge 0
+
+The counters cross to ``hclk`` continuously by a toggle handshake. The core
+captures all five, with the arm-used flag, in one cycle, and the ``hclk``
+side loads them together. A handshake round trip takes at most about 12 ns, so
+a read returns a snapshot taken at most 40 ns before its data phase, never
+older than the snapshot of an earlier read. After ``hresetn`` the counter
+registers read 0 until the first snapshot arrives, at most 40 ns later.
+
+Table clear and memory BIST
+---------------------------
+
+After ``rst_n`` and after every BIST run each bank clears all its tables and
+vectors. It writes every word of all seven macros in parallel with zero data
+and a parity bit of 1, which takes 128 cycles, and then lowers
+``bist_busy``.
+
+Memory BIST is requested by the rising edge of the run bit of the TAP's
+``MBIST_CTRL`` register, synchronized into ``clk``. The top lowers
+``engine_ready`` in the next cycle, waits 16 cycles so that the last accepted
+descriptor has written back (its edge 9) and its verdict has left (its edge
+13), and then pulses ``bist_start`` to all eight banks. Each bank runs March
+C- on its seven macros in parallel, with one comparator per macro:
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+The background 0 is a word of all zeros and 1 a word of all ones, parity bit
+included. A read and the write to the same word are never issued at the same
+edge. A mismatch sets the macro's sticky fail bit. The 32-word macro runs the
+same sequence over its own range. After the last element the bank clears its
+tables, raises ``bist_done`` and lowers ``bist_busy``, at most 2,048 cycles
+after ``bist_start``. ``engine_ready`` rises again when every bank is idle.
+
+A run, once started, completes. ``trst_n`` and clearing the run bit do not
+stop it, and ``rst_n`` does. A request that arrives while a clear or a run is
+in progress is held and served when every bank is idle, and several rising
+edges in that time give one run. The request detector takes its first sample
+after a core reset as the previous value, so a run bit that is already 1 when
+the core leaves reset starts nothing.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that resets to
+``IDCODE``, and the instructions ``IDCODE``, ``MBIST_CTRL``, ``MBIST_STATUS``
+and ``BYPASS``. It has no boundary-scan register, because the block's pins are
+not chip pins. ``tdo`` changes on the falling edge of ``tck`` and is driven
+only in Shift-IR and Shift-DR. The TAP controller, the instruction register
+and the run bit are reset asynchronously by ``trst_n``, so they reach
+Test-Logic-Reset with ``tck`` stopped. The reset they see is ``trst_n`` ORed
+with ``test_mode``, so it is inactive in scan. The status of BIST is
+``done`` (every bank done), ``busy`` (a request held or any bank busy) and
+one fail bit per macro. ``done`` and ``busy`` cross to ``tck`` through
+synchronizers, and the fail bits are captured directly, since they change only
+while ``busy`` is 1.
+
+Scan and clock gating
+---------------------
+
+Scan is mux-D with SDFH cells, inserted after synthesis. The RTL declares the
+scan ports and ties the scan outputs low. Each bank has four ``clk`` chains.
+Top chain k (0 to 3) runs through chain k of the eight banks and then through
+the top's ``clk`` flops, and top chain 4 holds the top's ``hclk`` flops. The
+``tck`` flops are left out of the chains, the asynchronously reset TAP group
+among them, because the TAP is tested through its own port. No chain ends on
+the first stage of a synchronizer. Chains are stitched by location after the
+first global placement.
+
+Clock gates are ICG cells (``ICGx1_ASAP7_75t_R``) inside ``rpe_clock_gate``,
+with the test enable driven by ``test_mode``, so every gate is open in scan.
+They are used for groups of 16 flops or more with a common enable, such as
+the configuration copies, the BIST engine, the counters' ``hclk`` copy and
+groups of window-vector bits.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 22 42
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty (setup / hold)
+     - Domain
+   * - core
+     - ``clk``
+     - 888.8 ps
+     - 27 / 8 ps
+     - datapath, banks, core side of every crossing
+   * - fabric
+     - ``hclk``
+     - 2.0 ns
+     - 60 / 8 ps
+     - AHB-Lite slave, shadow and committed sets, counter copies
+   * - TAP
+     - ``tck``
+     - 20 ns
+     - 0 / 8 ps
+     - TAP controller and data registers
+
+The three clocks are asynchronous to each other. Flip-flops that need a
+reset use a synchronous one, because no ASAP7 scan flop has an asynchronous
+reset. The TAP group reset by ``trst_n`` is the one exception. Every
+crossing goes through ``rpe_sync`` (two stages, no reset) or carries data
+that is held stable under a synchronized qualifier.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Signal
+     - Direction
+     - Method
+   * - ``rst_n``
+     - pin to ``clk``
+     - ``rpe_sync``, then a register to the banks
+   * - transfer request
+     - ``hclk`` to ``clk``
+     - ``rpe_sync``, transfer register held from before the request rises
+       until the acknowledge
+   * - transfer acknowledge, configured flag, core in reset,
+       ``engine_ready``
+     - ``clk`` to ``hclk``
+     - ``rpe_sync`` each
+   * - counter snapshot toggle and its acknowledge toggle
+     - both ways
+     - ``rpe_sync``, snapshot register held between toggles
+   * - BIST run bit
+     - ``tck`` to ``clk``
+     - ``rpe_sync``
+   * - BIST done and busy
+     - ``clk`` to ``tck``
+     - ``rpe_sync``
+   * - BIST fail bits
+     - ``clk`` to ``tck``
+     - captured in Capture-DR, stable while busy is 0
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 10 20 14 56
+
+   * - Reset
+     - Kind
+     - Minimum length
+     - Why that length clears everything it must
+   * - ``rst_n``
+     - asynchronous input, synchronized by two stages, then synchronous in
+       every core flop
+     - low for 8 rising ``clk`` edges, ``clk`` running
+     - The low level reaches the top's flops at the third edge and the
+       banks' flops at the fifth, through the two synchronizer stages, the
+       register to the banks and the bank's own input register. The rest of
+       the pulse holds them in reset.
+       The synchronized level stays low for at least 7 cycles (6.2 ns), more
+       than two ``hclk`` periods plus a capture window, so the ``hclk`` side
+       always sees the core in reset, abandons a running transfer and later
+       sends the configuration again. The core's own synchronizers are flushed
+       within two edges.
+   * - ``hresetn``
+     - released synchronously to ``hclk``, used directly as a synchronous
+       reset
+     - low for 2 rising ``hclk`` edges, ``hclk`` running
+     - Every ``hclk`` flop resets at the first edge, so the request and the
+       counter acknowledge are cleared. The second edge flushes the ``hclk``
+       synchronizers, so the first cycle after the reset sees the core's
+       present acknowledge and status, and the bus outputs come from reset
+       flops for a full cycle. A capture by the core that is already under
+       way is covered by the quiet time, not by the reset length.
+   * - ``trst_n``
+     - asynchronous reset of the TAP controller, instruction register and
+       run bit
+     - low for 20 ns, ``tck`` may be stopped
+     - No clock edge is needed. 20 ns is one ``tck`` period and far above the
+       minimum pulse of the cells. Clearing the run bit gives a falling edge,
+       which starts and stops nothing in the core.
+
+A reset of one domain alone has these effects.
+
+* ``rst_n`` alone empties the pipeline, so descriptors whose verdicts have not
+  left are lost, and it stops a BIST run. It clears the counters, the window
+  vectors, the armed bits and the bank BIST status and puts the core's
+  configuration to its reset values. ``engine_ready`` and ``verdict_valid``
+  are low from at most the fourth ``clk`` edge after ``rst_n`` falls, and
+  ``engine_ready`` rises about 140 cycles after ``rst_n`` rises, after the
+  clear and the transfer of the committed set. The AHB-Lite registers and the
+  TAP keep their state, except that a committed arm not yet sent is
+  cancelled.
+* ``hresetn`` alone resets the AHB-Lite registers, the committed set, the
+  transfer request and the counter copies. Traffic, the core's configuration,
+  the counters and BIST go on unchanged.
+* ``trst_n`` alone puts the TAP in Test-Logic-Reset with ``IDCODE`` selected
+  and the run bit cleared. Traffic, the registers and a BIST run go on.
+
+After all three resets every control output (``engine_ready``,
+``verdict_valid``, ``hreadyout``, ``hresp``, ``tdo``) has a known value.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mode
+     - Settings
+     - Timed
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``clk`` at 888.8 ps, ``hclk`` at 2.0 ns, ``tck`` at 20 ns, all ports
+   * - ``bist``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - as ``func``, with the BIST engine driving the macros from ``clk``
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - all three clock ports at 100 MHz, scan paths only
+
+Floorplan and clocking
+----------------------
+
+The top is twice as wide as tall. The eight banks stand in two rows of four,
+separated by a 10 um spine channel. The top row is mirrored about the x axis,
+so every bank has its signal pins on the edge that faces the spine, on M5.
+Neighbouring banks in a row are about 6 um apart. These vertical gaps hold no
+cells, because rows shorter than 14 um get no taps. The west and east strips
+are at least 20 um wide and the south strip runs along the whole bottom edge,
+so their rows get taps. The spine holds only pipeline registers, OR gates and
+buffers.
+
+Descriptors enter on the west edge and verdicts leave on the east edge. The
+clocks, resets, AHB-Lite, TAP and test pins are on the south edge. Requests
+travel from the west strip to the middle of the spine (edge 2) and from there
+to the eight banks (edge 3). Returns travel from the banks to the merge
+registers in the middle of the spine (edge 9) and on to the east strip
+(edge 10). No register stage carries more than about 200 um of wire.
+
+Inside a bank the seven macros stand along the edge away from the spine, and
+the logic lies between them and the pin edge. The macros have their pins on
+one long side, so pairs are mirrored to share one pin channel. The hold
+buffers of the SRAM inputs sit in those channels.
+
+Banks route on M1 to M6 and bring their supply out as M6 straps. The top
+routes signals up to M7. M8 and M9 carry only power, fed from bumps at a 50 um
+pitch over the whole block with VDD and VSS alternating, and via stacks
+through M7 land on the banks' M6 straps. The banks repeat every 96 um along a
+row, which is not a multiple of the bump pitch, and the top row is mirrored,
+so every bank sits differently on the bumps. Each of the eight instances is
+therefore checked for IR drop on its own.
+
+``clk`` enters on the south edge, climbs the middle vertical gap to the spine
+and branches along it to the eight bank clock pins, the spine registers and
+the west and east strips. The top's tree is balanced against each bank's
+insertion delay, taken from the bank's timing view, so the spine registers
+and the bank port registers see the same edge within the skew limit.
+``hclk`` and ``tck`` have small trees in the south strip only.
+
+Sizes and margins
+-----------------
+
+The figures in this section are planned. They will be confirmed by the first
+placement, and those that rest on the kit's SRAM views, which are abstract
+and typical only, stay estimates until then.
+
+Timing per stage
+~~~~~~~~~~~~~~~~
+
+A core cycle of 888.8 ps less 27 ps of uncertainty leaves 861.8 ps, and the
+5% late derate leaves about 820 ps of delay, before derating, for
+clock-to-output, logic and setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Edge
+     - Path
+     - Plan
+   * - 0
+     - west pin to input register
+     - 461.8 ps after the 400 ps input delay
+   * - 1
+     - XOR fold of three prefixes
+     - two or three XOR levels
+   * - 2, 3
+     - spine wire to the middle, then to eight banks
+     - at most about 200 um per stage, split at the bank boundary below
+   * - 4
+     - request register to SRAM address, 50 ps setup
+     - short
+   * - 5
+     - SRAM read, 218 ps typical plus 10% for the typical-only view, about
+       240 ps, then parity and age
+     - about 500 ps
+   * - 6
+     - forwarding mux, tag compare, decay of every way
+     - moderate
+   * - 7
+     - update loop
+     - about 800 ps in LVT at the slow corner, the tightest path, built
+       from LVT or SLVT cells and placed compactly for each level
+   * - 8
+     - parity of the new word, write-back and return registers
+     - short
+   * - 9, 10
+     - bank to merge register, merge register to the east strip
+     - at most about 200 um per stage
+   * - 11
+     - twelve 10 x 4 products
+     - moderate
+   * - 12
+     - all-pairs compare (66 comparators) and one-hot select
+     - one compare level instead of four, which would take about 720 ps
+   * - 13
+     - seven threshold compares and their count
+     - moderate
+   * - out
+     - verdict register to east pin
+     - 506.8 ps before the 355 ps output delay
+
+Boundaries and ports
+~~~~~~~~~~~~~~~~~~~~
+
+Every bank input is registered inside the bank and every bank output comes
+from a flop, so each crossing of the bank boundary is one register-to-register
+path split between the levels. The bank is constrained with 600 ps of input
+delay on ``req_*``, ``bist_start`` and ``rst_n`` and 600 ps of output delay on
+``rsp_*`` and ``bist_*``, relative to its clock pin. That leaves the bank
+888.8 - 27 - 600 = 261.8 ps between its pin and its port register, enough for
+a buffer and a short wire, since the port registers sit next to the pins. The
+top gets the 600 ps for its register, up to 200 um of buffered spine wire and
+the OR-merge. The flat timing run across both levels checks the sum. The
+control paths between ``rpe_ctrl`` in the south strip and the banks are
+longer, up to about 300 um, and are still single-cycle paths with the same
+split. ``rpe_ctrl`` ignores bank status for 4 cycles after it raises
+``bank_rst_n`` and after it sends ``bist_start``, which covers the bank's
+input register and the two edges the bank takes to raise ``bist_busy``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Ports
+     - External delay
+     - Left inside
+   * - ``desc_valid``, ``desc_data`` (west)
+     - 400 ps in
+     - 461.8 ps to the input register
+   * - ``verdict_valid``, ``verdict_data``, ``engine_ready``
+     - 355 ps out
+     - 506.8 ps from the output register
+   * - AHB-Lite (south), ``hresetn`` included
+     - 1.0 ns in and out
+     - 2.0 - 1.0 - 0.06 = 0.94 ns
+   * - ``tms``, ``tdi``, ``tdo``
+     - 10 ns (half a ``tck`` period)
+     - 10 ns, with ``tdo`` launched on the falling edge
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``shift``
+     - 5 ns
+     - 5 ns of the 10 ns shift period
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% per rail at 1.25 times peak power. A static drop is linear in
+current, so that is 3% / 1.25 = 2.4% at peak power, or 15.1 mV at 0.63 V. The
+drops of the two levels add, and the share is 0.8% (5.0 mV) for the bank,
+from its M6 straps to its cells, and 1.6% (10.1 mV) for the top, from the
+bumps to the bank straps and the top's own cells. The bank keeps the smaller
+share because M5 and M6 are contested by its pins, while M8 and M9 carry
+only power and can be built near their widest straps (2 um wide, 1 um apart).
+
+SRAM power is taken as 4 mW per 128x64 and 1.5 mW per 32x46 at a read and a
+write each cycle, so one bank's macros draw 6 x 4 + 1.5 = 25.5 mW. These
+figures replace the clock-pin energy of the kit's views, which is a
+placeholder, so the flow reads a run-time copy of each view without it. The
+peak workload concentrates on one bank, but the top counts all eight banks at
+peak power, about 3.8 W/mm2 over 0.088 mm2 (about 335 mW, 0.53 A at 0.63 V),
+of which 204 mW is SRAM. A 50 um grid over 420 x 210 um holds about 35
+bumps, half of them VDD, so each VDD bump carries about 30 mA at peak. The
+top mesh is sized by hand and checked on an early top floorplan.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Bank area
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area
+   * - six 128x64 macros, 8.36 x 33.6 um each
+     - 1,685 um2
+   * - one 32x46 macro, 6.08 x 16.8 um
+     - 102 um2
+   * - about 4,100 scan flops (1,088 of them window-vector bits) at 0.3645 um2
+     - 1,494 um2
+   * - about 2,700 hold buffers at 0.058 um2
+     - 157 um2
+   * - about 15,200 other cells at 0.055 um2 on average
+     - 836 um2
+   * - total placed area
+     - 4,275 um2
+
+The cells come to about 22,000 placed cells and 2,490 um2. At 53%
+utilization of the placed area, macros included, the bank needs
+4,275 / 0.53 = 8,070 um2, which is a square of about 90 um.
+
+The hold buffers are counted because every SRAM input needs 50 ps of hold at
+every corner, about five buffers each. A bank has 538 such inputs, six times
+80 on each 128x64 macro (64 data, two 7-bit addresses, two enables) and 58 on
+the 32x46 macro (46 data, two 5-bit addresses, two enables). The write masks
+are tied high and need none. 538 x 5 gives about 2,700 buffers.
+
+The macros take 6 x 8.36 + 6.08 = 56.2 um of the far edge plus their pin
+channels, and 33.6 um of depth, which leaves a band about 56 um deep for the
+logic. The 232 pins of the bank, at one pin per four M5 tracks (0.192 um),
+take about 45 um of the 90 um spine edge. The rest of the edge, and the
+tracks between pins, stay free for the supply straps.
+
+The top then follows from the bank outline. Its width is two side strips of
+21 um, four banks and three 6 um gaps, 2 x 21 + 4 x 90 + 3 x 6 = 420 um. Its
+height is a 20 um south strip, two banks and the 10 um spine,
+20 + 2 x 90 + 10 = 210 um. That gives about 420 x 210 um, twice as wide as
+tall, with every channel at most 10 um.
+
+Models
+------
+
+The forwarding pipeline and the configuration handshake are model-checked
+with small Murphi models, run by ``make model``. The pipeline model follows
+one bank cycle by cycle with the stages, forwarding sources and tables above,
+at two sets, two ways, three tags and idle slots, so that every spacing from
+1 to 6 occurs, and compares each result with the sequential semantics. The
+configuration model holds the commit, the transfer, the request and
+acknowledge and both resets, and checks that the core only ever holds a
+committed set, that every arm is applied at most once and that the handshake
+cannot deadlock. Every counterexample becomes a directed test in
+``tests/cases/``.
+
+Verification
+------------
+
+A reference model implements the sequential semantics above. The
+self-checking testbench compares every verdict, counter read, register read
+and TAP scan against it. Its runs are selected with ``+test=``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it will check
+   * - ``workload``
+     - the peak flood (all class flags, sources hashing to one bank at all
+       three levels) for one verdict per cycle at a latency of 14 cycles,
+       every verdict against the model, counters never unknown, and the
+       activity for power
+   * - ``random``
+     - random descriptors, epochs and configuration commits, with every
+       verdict and counter compared
+   * - ``spacing``
+     - same-set descriptors at every spacing from 1 to 7, hits and misses in
+       both ways, and the spacing-5 read that meets a write
+   * - ``epoch``
+     - steps within and across windows, jumps of 16 and 256 or more, backward
+       steps, an idle /8 past 32 epochs, an idle /24 past 512 and an idle /16
+       past 65,536
+   * - ``config``
+     - commits during a flood, commits during a transfer, shadow writes after
+       a commit, and one configuration per descriptor
+   * - ``parity``
+     - arms at each level, one way and both ways, back to back and spaced,
+       drop counters, and one use per arm across later commits and resets
+   * - ``ahb``
+     - reset values, read after write, reserved bits, every ERROR case, IDLE
+       and BUSY, wait states of other slaves and counter snapshots
+   * - ``tap``
+     - IDCODE, BYPASS, instruction capture, unused opcodes, ``tdo`` timing,
+       Test-Logic-Reset by ``tms`` and by ``trst_n``
+   * - ``bist``
+     - BIST from idle and during a flood, a stuck bit in each macro reported
+       in its own fail bit, the clear after a run, and BIST against each reset
+   * - ``resets``
+     - each reset alone and together at the minimum length, from a random
+       start state, in mid-traffic, in each cycle of a configuration transfer,
+       and an access in the first cycle after each reset
