@@ -1,0 +1,55 @@
+{
+  "top": "rpe_bank",
+  "files": [
+    "rtl/rpe_pkg.sv",
+    "rtl/rpe_bank_request.sv",
+    "rtl/rpe_bank_window.sv",
+    "rtl/rpe_bank_assoc.sv",
+    "rtl/rpe_bank_direct.sv",
+    "rtl/rpe_bank_bist.sv",
+    "rtl/rpe_sram_128x64.sv",
+    "rtl/rpe_sram_32x46.sv",
+    "rtl/rpe_clock_gate.sv",
+    "rtl/rpe_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "rpe_tb",
+    "files": [
+      "rtl/rpe_sync.sv",
+      "rtl/rpe_reset_sync.sv",
+      "rtl/rpe_slot_delay.sv",
+      "rtl/rpe_west.sv",
+      "rtl/rpe_request_spine.sv",
+      "rtl/rpe_return_spine.sv",
+      "rtl/rpe_east.sv",
+      "rtl/rpe_ahb_slave.sv",
+      "rtl/rpe_config_sender.sv",
+      "rtl/rpe_config_receiver.sv",
+      "rtl/rpe_counters.sv",
+      "rtl/rpe_counter_copy.sv",
+      "rtl/rpe_tap.sv",
+      "rtl/rpe_bist_sequencer.sv",
+      "rtl/rpe_ctrl.sv",
+      "rtl/rpe_top.sv",
+      "tb/rpe_tb_pkg.sv",
+      "tb/rpe_ref_model.sv",
+      "tb/rpe_ahb_master.sv",
+      "tb/rpe_tap_master.sv",
+      "tb/rpe_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.g_bank[0].u_bank",
+    "plusargs": ["+test=workload", "+test=random", "+test=spacing", "+test=epoch", "+test=config",
+                 "+test=parity", "+test=ahb", "+test=tap", "+test=bist", "+test=reset"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/rpe_ref_model.sv",
+  "macros": ["fakeregfile_128x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/bank.mk", "sdc": ["constraints/rpe_bank.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
