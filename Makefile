@@ -1,0 +1,29 @@
+# Brookings-RPE: RTL to placed layout of rpe_bank and rpe_top, and the checks.
+# Every rule runs from the root of the checkout.
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/bank.mk
+include flow/top.mk
+-include model/model.mk
+
+TOP_CONFIG  := signoff/rpe_top.toml
+BANK_CONFIG := signoff/rpe_bank.toml
+
+.PHONY: all bench mutants ci signoff clean
+
+all: bank-place top-place
+
+# testbench, lock and design description
+bench:
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench
+
+mutants:
+	$(SIGNOFF) run $(TOP_CONFIG) --only mutants
+
+# what CI runs on every landing
+ci: bench bank-ci top-early top-check
+
+clean:
+	rm -rf build/rpe_bank build/rpe_top build/signoff
