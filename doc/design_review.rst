@@ -1,15 +1,16 @@
 Design review
 =============
 
-The rows below were found by reviews that read only the requirements and the
-plan, worked concrete cases through it step by step and recomputed its
-budgets, reporting only faults they could show with a failing case.
+The rows below were found by reviews that had no part in the design. They
+worked concrete cases through it step by step and recomputed its budgets,
+reporting only faults they could show with a failing case.
 
 Review of the plan
 ------------------
 
-Rows 1 to 13 come from the first review of the plan and rows 14 to 19 from a
-second one, whose six cases all held for the plan. Every row is fixed in the
+These reviews read only the requirements and the plan. Rows 1 to 13 come
+from the first review of the plan and rows 14 to 19 from a second one, whose
+six cases all held for the plan. Every row is fixed in the
 specification. Testbench runs are selected with ``+test=``, the pipeline and
 configuration models run with ``make model``, and ``make signoff`` runs the
 sign-off command together with the project's own scripts.
@@ -104,8 +105,8 @@ sign-off command together with the project's own scripts.
      - high
      - ``COMMIT`` with pending commits and no wait states. No transfer while
        the core is in reset, the committed set sent again after it with
-       ``engine_ready`` low until it lands, and the core's copy kept through
-       ``hresetn``.
+       ``engine_ready`` low until it lands (once software has committed since
+       ``hresetn``, row 20), and the core's copy kept through ``hresetn``.
      - ``+test=resets`` (each reset alone at its minimum length, in traffic
        and in each cycle of a transfer), ``+test=config``
    * - 9
@@ -114,8 +115,8 @@ sign-off command together with the project's own scripts.
        legitimate traffic.
      - medium
      - Two window vectors per bank make every /8 entry that is not from the
-       current or previous 16-epoch window read as zero. The /24 table has
-       the same protection (row 16).
+       current or previous 16-epoch window read as zero. The /24 and /16
+       tables have the same protection (rows 16 and 21).
      - ``+test=epoch`` (an idle /8 past 32 epochs)
    * - 10
      - The top counts all eight banks at peak power, about 3.8 W/mm2 over the
@@ -164,10 +165,11 @@ sign-off command together with the project's own scripts.
        like a new request.
      - high
      - A transfer register without reset, loaded only when a transfer
-       starts, under a four-phase request that ``hresetn`` clears. A
-       transfer starts only after the synchronized acknowledge has been low
-       for 16 ``hclk`` cycles, so a late acknowledge of an abandoned transfer
-       is not taken for a new one.
+       starts, under a four-phase request that ``hresetn`` clears. The core
+       raises no acknowledge for a request that falls during its 16-cycle
+       hold, so a transfer cut by ``hresetn`` leaves no acknowledge that a new
+       one could take for its own, and the core takes a replacement request
+       when the hold ends.
      - ``+test=resets`` (``hresetn`` in each cycle of a transfer),
        ``make model`` (configuration model)
    * - 15
@@ -218,7 +220,159 @@ sign-off command together with the project's own scripts.
        and spoiled another entry.
      - medium
      - The arm is one-shot. ``COMMIT`` clears the shadow arm, a transfer
-       clears the committed arm it carries, and the transfer after a core
-       reset carries none.
+       clears the committed arm it carries, and a core reset cancels every
+       arm committed before or during it (row 25).
      - ``+test=parity`` (an arm followed by epoch-only commits and a core
        reset)
+
+Review of the changes since the plan
+------------------------------------
+
+The changes made after the plan was fixed (window vectors for the /24 table,
+the commit and transfer, the drain before BIST, forwarding per way, the
+counter copy and the reset lengths) were reviewed in the same way. That
+review read only the requirements and the description of the changes, and it
+worked concrete cases through them. Rows 20 to 33 hold its findings. The
+tests and runs named in them have not been run against these rows yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 29 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 20
+     - ``hresetn`` returns the committed set to its reset values. A later
+       ``rst_n`` makes the ``hclk`` side send those values, which software
+       never committed, ``engine_ready`` rises, and the epoch falls back to
+       0, a backward step that clears the /24 and /8 vectors.
+     - high
+     - A committed-valid flag, cleared by ``hresetn`` and set by ``COMMIT``,
+       is needed for the resend after a core reset. Without a commit since
+       ``hresetn`` the engine stays not ready until software commits.
+     - ``+test=resets`` (``hresetn``, then ``rst_n``, with no ``COMMIT``
+       between)
+   * - 21
+     - A /16 entry has no window vectors and a 16-bit stamp. Scored 800 at
+       epoch 1000, it reads 800 again at age 0 when the epoch moves to 1500
+       and back to 1000, while /24 and /8 are cleared. The same happens
+       after a wrap at 65,536 and after ``hresetn`` and a commit of the reset
+       epoch.
+     - medium
+     - The /16 table gets two 256-bit window vectors with 256-epoch windows
+       like /24, and a 9-bit stamp. Its 65,536-epoch limit is gone.
+     - ``+test=epoch`` (an epoch run, a backward step and the wrap at /16)
+   * - 22
+     - The write of one slot reaches the vectors on the edge at which a
+       younger slot's epoch event is applied, and the order was not defined.
+       An entry written at epoch 1000 before a commit of 1512 keeps its bit
+       through the clear if the write is applied second. An entry written at
+       0x01FF before the first slot at 0x0200 lands in the wrong window if
+       the write is applied second.
+     - medium
+     - Sequential order. The write is applied to the vectors as they stand
+       before the event. A write that lands after younger slots' events sets
+       the current or previous bit by its window, and nothing if a clear came
+       between, which its clear generation shows.
+     - ``+test=epoch`` (a same-prefix descriptor one to six slots before the
+       first slot of a rotation, jumps of exactly 256 and 512, a backward
+       step and the wrap, at each level)
+   * - 23
+     - A ``COMMIT`` at the ``hclk`` edge where a pending transfer loads. The
+       pending flag can be cleared while the new set stays committed with no
+       transfer due, or the arm can be loaded and also kept for the next
+       transfer. The outcome was not defined.
+     - medium
+     - committed_arm_next = (load ? 0 : committed_arm) | (commit ?
+       shadow_arm : 0) and pending_next = commit | (pending & ~load), so a
+       commit at the load edge goes to the next transfer.
+     - ``+test=config`` (a ``COMMIT`` at every ``hclk`` edge around the load
+       edge)
+   * - 24
+     - ``engine_ready`` can rise in the cycles between ``bist_start`` and the
+       banks raising ``bist_busy``, which lets descriptors in while BIST owns
+       the SRAMs. Whether the run bit acts as a level or an edge, and what
+       clearing it, ``trst_n`` or ``rst_n`` do during a run, was not defined.
+     - medium
+     - A BIST-active flag, set when the request is taken and cleared only
+       when every bank has reported the end of the run, holds
+       ``engine_ready`` low. The run bit acts on its synchronized rising edge.
+       Clearing it and ``trst_n`` do not stop a run, and ``rst_n`` does.
+     - ``+test=bist`` (a run with traffic)
+   * - 25
+     - An arm committed after a core reset but before the resend is lost,
+       because the resend carries no arm. Two arms in two transfers replace
+       each other in the core, while the same two commits before one load
+       are combined.
+     - medium
+     - Arms are ORed on the ``hclk`` side and in the core. The resend carries
+       the committed arm bits as they stand, and a core reset cancels the
+       arms committed before or during it.
+     - ``+test=parity`` (an arm committed just after ``rst_n``)
+   * - 26
+     - The window vectors cost about 4,000 cells per bank (decoders, read
+       multiplexers, next-state logic), not 1,088 flops, so the outline and
+       the peak clock power derived from the old estimate no longer hold.
+     - medium
+     - The outline is derived from the placed area at 53% at the first
+       placement, and the cell count is recorded.
+     - Run record of the bank placement
+   * - 27
+     - Five 32-bit counter reads span several copies, so accepted plus
+       dropped can differ from the descriptors sent.
+     - medium
+     - A read of ``DESC_ACCEPTED`` captures all five counters, and the other
+       four registers return the captured values.
+     - ``+test=ahb`` (reads while counting)
+   * - 28
+     - An ``rst_n`` of 8 edges leaves about 0 ns of margin against the
+       ``hclk`` side of the counter handshake, so a copy can be torn.
+     - low
+     - ``rst_n`` is low for at least 16 core edges.
+     - ``+test=resets`` (the minimum length in every cycle of a copy)
+   * - 29
+     - From a random start state, what ``rst_n`` does to the vectors, the
+       clear generation and the previous epoch, and whether parity is checked
+       on invalid or not-live ways, was not defined. A stale vector bit or a
+       random word could then give a drop or a hit.
+     - medium
+     - ``rst_n`` clears the vectors, the generation and the previous epoch.
+       Parity is checked on live ways only, and a live way is valid if it
+       passes and its valid bit is 1.
+     - ``+test=resets`` (from a random start state)
+   * - 30
+     - ``hresetn`` falls just after the request has risen, and whether the
+       core takes the set was not defined.
+     - low
+     - The specification gives the window. The core keeps its complete old
+       set or takes the complete new one, depending on whether its
+       synchronizer saw the request while it was not holding a set.
+     - ``+test=resets`` (``hresetn`` swept over a transfer, with a check for
+       a complete set)
+   * - 31
+     - Descriptors offered in the 2 to 3 cycles after ``rst_n`` falls, and
+       counter reads just after a long ``hresetn``, had no stated outcome.
+     - low
+     - The specification states both. Such descriptors may be accepted and
+       are lost without a verdict, and the counter registers read 0 until
+       the first copy after ``hresetn`` lands.
+     - ``+test=resets``
+   * - 32
+     - A step from 0xFFFF to 0x0000 compared as plain window numbers looks
+       like a backward step and clears the vectors, where it must rotate.
+     - low
+     - Window numbers wrap, modulo 256 for /24 and /16 and modulo 4,096 for
+       /8.
+     - ``+test=epoch`` (the wrap)
+   * - 33
+     - Forwarding whole sets is wrong across a rotation. With a way written
+       at 0x0100 and the other way of its set written at 0x02FF two slots
+       before a reader at 0x0300, the forwarded set carries the first way as
+       live, where the reader must find it two windows old.
+     - low
+     - Forwarding per way is the rule, and the specification gives the
+       reason.
+     - ``+test=epoch`` (this case)

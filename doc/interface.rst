@@ -32,7 +32,7 @@ rpe_top ports
      - in
      - 1
      - south
-     - asynchronous, low for at least 8 ``clk`` edges
+     - asynchronous, low for at least 16 ``clk`` edges
      - core reset, active low, synchronized inside
    * - ``desc_valid``
      - in
@@ -146,13 +146,20 @@ rising ``clk`` edge when ``desc_valid`` is high and ``engine_ready`` was high
 in the cycle that ends at that edge. ``desc_data`` is ignored while
 ``desc_valid`` is low. A descriptor offered while ``engine_ready`` is low is
 dropped, gives no verdict and is counted in ``DESC_DROPPED``, except while
-the core is in reset.
+the synchronized core reset is active.
 
 ``engine_ready`` is high only when the core is out of reset, holds a
-configuration set, has no BIST request and every bank has finished its clear
+configuration set, has no BIST active and every bank has finished its clear
 or BIST run. It is low from reset until about 140 cycles after ``rst_n``
 rises, and from the cycle after a BIST request until the run and the clear
-after it have finished.
+after it have finished. The core holds a configuration set after a core
+reset only once a ``COMMIT`` made since the last ``hresetn`` has been sent,
+so without one ``engine_ready`` stays low until software commits.
+
+``rst_n`` reaches the core through a synchronizer. Descriptors offered in the
+2 to 3 cycles after ``rst_n`` falls, before the synchronized reset acts, may
+be accepted and are then lost without a verdict. Descriptors offered while
+the synchronized reset is active are neither accepted nor counted.
 
 A descriptor accepted at edge k gives ``verdict_valid`` high after edge k+13,
 so the receiver samples its verdict at edge k+14. Every accepted descriptor
@@ -242,7 +249,8 @@ the top and is constant, and the scan and test inputs act directly.
      - out
      - 3
      - from flops loaded at t+5
-     - a failing way was found at that level, only with ``rsp_valid``
+     - a live way failing parity was found at that level, only with
+       ``rsp_valid``
    * - ``rsp_score24``, ``rsp_score16``, ``rsp_score8``
      - out
      - 3 x 40
@@ -256,17 +264,17 @@ the top and is constant, and the scan and test inputs act directly.
    * - ``bist_busy``
      - out
      - 1
-     - high after edge s+2 at the latest
+     - high from edge s+2 at the latest, about 906 cycles for a run
      - clear after reset, BIST run, or clear after a run in progress
    * - ``bist_done``
      - out
      - 1
-     - cleared at s, set with the fall of ``bist_busy`` after a run
+     - cleared at s+1, set with the fall of ``bist_busy`` after a run
      - a BIST run has completed since the last ``bist_start`` or reset
    * - ``bist_fail``
      - out
      - 7
-     - cleared at s, sticky
+     - cleared at s+1, sticky
      - [3:0] /24 macros 0 to 3, [5:4] /16 macros 0 and 1, [6] /8 macro
    * - ``test_mode``
      - in
@@ -299,10 +307,10 @@ so the top merges the eight banks with OR gates.
 
 Every output is zero while the registered reset is low. After the bank samples
 ``rst_n`` high, ``bist_busy`` is high after the second edge at the latest and
-stays high for the 128-cycle clear. The top ignores ``bist_busy`` and
-``bist_done`` for 4 cycles after it raises ``rst_n`` to the banks and after it
-sends ``bist_start``, and the paths between ``rpe_ctrl`` and the banks are
-single-cycle. The top sends ``bist_start`` only when every bank is idle and
+stays high for 131 cycles, the clear of 128 addresses. The top ignores the
+bank status for 6 cycles after it raises ``rst_n`` to the banks and for 15
+cycles after it raises ``bist_start``, and the paths between ``rpe_ctrl`` and
+the banks are single-cycle. The top sends ``bist_start`` only when every bank is idle and
 sends no valid request while any bank is busy. A bank ignores ``req_valid``
 and ``bist_start`` while it is busy.
 
@@ -405,27 +413,27 @@ Registers
      - ``DESC_ACCEPTED``
      - RO
      - 0x00000000
-     - counter snapshot
+     - counter, a read captures all five counters
    * - 0x44
      - ``DESC_DROPPED``
      - RO
      - 0x00000000
-     - counter snapshot
+     - counter as captured by the last read of 0x40
    * - 0x48
      - ``PARITY_DROPS_24``
      - RO
      - 0x00000000
-     - counter snapshot
+     - counter as captured by the last read of 0x40
    * - 0x4C
      - ``PARITY_DROPS_16``
      - RO
      - 0x00000000
-     - counter snapshot
+     - counter as captured by the last read of 0x40
    * - 0x50
      - ``PARITY_DROPS_8``
      - RO
      - 0x00000000
-     - counter snapshot
+     - counter as captured by the last read of 0x40
 
 Every other word from 0x00 to 0xFC is unmapped. ``hresetn`` gives every
 register its reset value. A shadow register reads back what software last
@@ -443,22 +451,26 @@ wrote to it. The committed set and the core's copy cannot be read.
      - ``engine_ready``, synchronized to ``hclk``
    * - [1]
      - transfer busy
-     - 1 from the start of a transfer until its synchronized acknowledge has
-       fallen, 0 after ``hresetn``
+     - 1 while the request is high or the synchronized acknowledge is high,
+       and while the core holds no configuration after a ``COMMIT`` made since
+       the last ``hresetn`` (the resend after a core reset is due). It can
+       read 1 for a few cycles after ``hresetn``, until an acknowledge already
+       raised has fallen.
    * - [2]
      - commit pending
-     - 1 while a commit, or the transfer after a core reset, waits to start,
-       0 after ``hresetn``
+     - 1 from a ``COMMIT`` until its transfer starts, 0 after ``hresetn``
    * - [3]
      - arm pending
-     - 1 while the committed ``PARITY_ARM`` is non-zero and not yet loaded
-       into a transfer
+     - 1 while the committed arm bits are non-zero, which is from a ``COMMIT``
+       with a non-zero arm until a transfer loads them or the core is seen in
+       reset, 0 after ``hresetn``
    * - [4]
      - arm used
-     - 0 from the start of a transfer that carries an arm until that transfer
-       has ended, then 1 within 40 ns after the core has applied the arm to
-       a descriptor. It reads 0 after ``hresetn``, and from at most 40 ns
-       after the core leaves reset until another arm is applied.
+     - the core's flag, synchronized to ``hclk``. It is cleared when the core
+       takes a set that carries an arm and by a core reset, and set when an
+       armed descriptor is accepted. It can therefore read 1 after a new arm
+       has been taken, if an earlier arm went to a descriptor at the edge at
+       which the new set was applied. ``hresetn`` does not change it.
    * - [5]
      - core in reset
      - the core reset, synchronized to ``hclk``
@@ -466,8 +478,8 @@ wrote to it. The committed set and the core's copy cannot be read.
      - reserved
      - 0
 
-When bits [2:1] both read 0 after a ``COMMIT``, the core holds the set of that
-commit, or of a later one.
+When bits [2:1] both read 0 after a ``COMMIT``, with no ``hresetn`` since, the
+core holds the set of that commit, or of a later one.
 
 .. list-table:: Configuration fields
    :header-rows: 1
@@ -493,19 +505,27 @@ commit, or of a later one.
      - arm the parity inversion at [0] /24, [1] /16, [2] /8
 
 Weights, thresholds, epoch and arm reach the core only through ``COMMIT``. A
-commit copies every shadow register into the committed set and clears the
-shadow ``PARITY_ARM``, and a transfer sends the committed set to the core as
-specified under Configuration. An idle commit is applied in the core within
-about 8 ns of the end of its data phase. The edge at which it is applied
-varies by a cycle with the phase of the two clocks, so a testbench takes it
-from the core (``cfg_load`` in ``rpe_ctrl``) or from the verdicts.
+commit copies the shadow weights, thresholds and epoch into the committed
+set, ORs the shadow ``PARITY_ARM`` into the committed arm bits and clears the
+shadow ``PARITY_ARM``. A transfer sends the committed set to the core and
+clears the committed arm bits, as specified under Configuration. An idle
+commit is applied in the core within about 8 ns of the end of its data phase.
+The edge at which it is applied varies by a cycle with the phase of the two
+clocks, so a testbench takes it from the core (``cfg_load`` in ``rpe_ctrl``)
+or from the verdicts. After ``hresetn`` nothing is sent to the core until the
+first ``COMMIT``, not even after a core reset.
 
-A counter register returns a snapshot of the core's counter. The snapshot was
-taken at most 40 ns before the data phase of the read, is never older than
-the snapshot returned by an earlier read, and holds all five counters from
-one core cycle. A descriptor enters ``DESC_ACCEPTED`` or ``DESC_DROPPED``
-within 2 core cycles of the edge that samples it, and a parity drop enters its
-counter within 12 cycles of that edge.
+A read of ``DESC_ACCEPTED`` captures all five counters from the ``hclk`` copy
+and returns the first. The copy was taken from one core cycle at most 40 ns
+before the data phase of the read, and is never older than the copy captured
+by an earlier read. Reads of 0x44 to 0x50 return the values of the last read
+of ``DESC_ACCEPTED``, so software reads 0x40 first to get five values from
+one core cycle. After ``hresetn`` these registers read 0 until the first copy
+taken after the reset has landed, at most 40 ns later. Reads of 0x44 to 0x50
+return 0 until a read of ``DESC_ACCEPTED`` has captured that copy. A descriptor
+enters ``DESC_ACCEPTED`` or ``DESC_DROPPED`` within 2 core cycles of the edge
+that samples it, and a parity drop enters its counter within 12 cycles of
+that edge.
 
 Test access port
 ----------------
@@ -558,18 +578,22 @@ instruction register holds ``IDCODE`` and the run bit is 0. Capture-IR loads
    * - [0]
      - done
      - every bank has completed a BIST run since its last ``bist_start`` or
-       reset
+       reset, and no run is requested or in progress, so 0 from the request
+       to the end of the run
    * - [1]
      - busy
-     - a BIST request is held or any bank is busy, including the clear after
+     - BIST is active (from the request until every bank has finished the run
+       and the clear after it) or any bank is busy, including the clear after
        a core reset
    * - [2+7b+m]
      - fail
      - sticky fail of macro m (as in ``bist_fail``) of bank b, cleared when
-       the next run starts
+       the next run starts, and 0 while ``done`` reads 0
 
 A rising edge of the run bit requests a run. To run again, the run bit is
-written 0 and then 1. ``busy`` reads 1 in any Capture-DR of ``MBIST_STATUS``
+written 0 and then 1. Clearing the run bit and ``trst_n`` do not stop a run,
+and ``rst_n`` does. A rising edge while the core is in reset is lost. With
+the core out of reset, ``busy`` reads 1 in any Capture-DR of ``MBIST_STATUS``
 that comes at least 3 ``tck`` cycles after the Update-DR that raised the run
 bit, which any change of instruction to ``MBIST_STATUS`` guarantees. The fail
 bits are meaningful when ``done`` reads 1 and ``busy`` reads 0.
@@ -597,8 +621,9 @@ Same set in the pipeline
        identical descriptors with severity 300 on one class give 300, 600,
        900 and 1023.
    * - Spacing 2, 3 or 4
-     - The second takes the set from the update register, the write-back
-       register or the first history register, and sees the first's write.
+     - The second takes the entry that the first wrote from the update
+       register, the write-back register or the first history register, and
+       reads the other way from the SRAM.
    * - Spacing 5
      - The second's SRAM read and the first's write of one word happen at
        the same edge. The read returns X in simulation and is replaced by the
@@ -607,8 +632,8 @@ Same set in the pipeline
    * - Spacing 6 or more
      - The SRAM returns the written word.
    * - Several earlier descriptors on the set within five slots
-     - The newest is used, and it already contains the writes of the older
-       ones.
+     - For each way, the entry of the newest descriptor that wrote that way
+       is used.
    * - Two new prefixes of one set at spacing 1 to 5, both ways invalid
      - The first is written into way 0 and the second into way 1, because
        the second sees way 0 valid.
@@ -616,9 +641,17 @@ Same set in the pipeline
      - The way choice compares against the entry just written, with its
        decayed scores.
    * - An epoch change between the two descriptors
-     - The second decays the forwarded entry with its own epoch and applies
-       its own window vectors, so a clear of the vectors between the two
-       makes the forwarded /24 way invalid and the /8 entry zero.
+     - The second decays the forwarded entry with its own epoch. A clear
+       between the two makes the forwarded /24 or /16 way invalid and the
+       /8 entry zero, and a rotation leaves it live.
+   * - A write one to six slots before the first slot of a new epoch
+     - The written entry counts as written in its own window. After a
+       rotation it is live in the previous window, and after a clear (a jump
+       of 256 or more, 16 or more at /8, or a backward step) it is not live.
+   * - A /24 way written at epoch 0x0100, the other way of its set written
+       at 0x02FF, and a reader of the set at 0x0300 two slots later
+     - The first way is not live for the reader, which finds it two windows
+       old, although the other way is forwarded to it.
    * - The same prefix at different levels, or different sets
      - Independent.
    * - Idle slots between the descriptors
@@ -644,13 +677,21 @@ Parity inversion against forwarding
        rewrites the entry with a correct parity bit.
    * - A /24 hit on the other way of a set with a failing way
      - A drop is counted, and the failing way stays until a miss replaces it.
+   * - A failing word in a way or /8 entry that is not live
+     - No drop is counted. The way counts as invalid and the /8 entry as
+       zero, because parity is checked on live ways only.
+   * - An armed write, then a clear event, then a reader of its set within
+       five slots
+     - The forwarded entry is not live, so the reader counts no drop and
+       treats the way as invalid.
    * - Several levels armed in one set
      - The same descriptor inverts the parity at every armed level.
    * - An arm applied to a descriptor whose set was itself forwarded
      - Only the descriptor's own write is inverted.
    * - An arm with no descriptor offered
-     - The arm is held in the core until a descriptor is accepted, until a
-       later non-zero arm replaces it, or until a core reset cancels it.
+     - The arm stays armed in the core until an accepted descriptor that took
+       its epoch or a later one takes it, or until a core reset cancels it. A
+       later arm is ORed into it, and both go to the same descriptor.
    * - A later commit without an arm
      - Carries ``PARITY_ARM`` = 0 and never arms again.
 
@@ -663,17 +704,22 @@ Configuration
 
    * - Case
      - Outcome
-   * - ``COMMIT`` with no transfer running
-     - The transfer starts at the next ``hclk`` edge if the acknowledge has
-       been low for 16 ``hclk`` cycles, and the set is applied in the core
-       within about 8 ns.
+   * - ``COMMIT`` with no transfer running and the core out of reset
+     - The transfer starts one ``hclk`` edge after the end of the data phase,
+       and the set is applied in the core within about 8 ns.
    * - ``COMMIT`` during a transfer
      - OKAY with no wait state. The commit is held pending (``STATUS`` [2])
-       and its transfer starts 16 ``hclk`` cycles after the running transfer's
-       acknowledge has fallen.
+       and its transfer starts at the first ``hclk`` edge at which the
+       request and the synchronized acknowledge of the running transfer are
+       both low.
    * - Several commits during one transfer
-     - One more transfer, carrying the set of the last commit before it
-       starts.
+     - One more transfer, carrying the values of the last commit before it
+       starts and the OR of their arms.
+   * - ``COMMIT`` in the ``hclk`` cycle that ends at the edge where a pending
+       transfer starts
+     - The starting transfer carries the set and arms committed before that
+       edge. The new commit's values and arm stay committed, its commit stays
+       pending, and the next transfer carries them.
    * - A shadow write after ``COMMIT``
      - Changes neither the committed set nor a running transfer. It reaches
        the core only through a later commit.
@@ -681,8 +727,11 @@ Configuration
      - The commit copies the value just written.
    * - ``COMMIT`` with an arm, then ``COMMIT`` again before the transfer
        starts
-     - The second commit copies the shadow arm, which the first cleared, so
-       the first arm is cancelled and ``STATUS`` [3] reads 0.
+     - The arms are ORed in the committed arm bits, ``STATUS`` [3] reads 1,
+       and the transfer carries both.
+   * - Two arms in two transfers, with no descriptor accepted between
+     - The core ORs them, and both go to the first accepted descriptor that
+       took the second set's epoch or a later one.
    * - ``COMMIT`` during a flood
      - The new epoch is taken by every descriptor sampled at or after the
        edge k at which the set is applied, and those descriptors, and only
@@ -693,6 +742,9 @@ Configuration
    * - ``COMMIT`` while the core is in reset
      - OKAY. The transfer starts after the core is seen out of reset. An arm
        committed while ``STATUS`` [5] reads 1 is cancelled.
+   * - ``COMMIT`` with an arm after ``STATUS`` [5] has returned to 0, before
+       the resend after a core reset starts
+     - The resend carries the arm.
 
 Register accesses
 ~~~~~~~~~~~~~~~~~
@@ -705,16 +757,19 @@ Register accesses
      - Outcome
    * - A read in the transfer after a write to the same register
      - Returns the written value.
-   * - A counter read while the counter counts
-     - Returns a snapshot taken at most 40 ns before the data phase. Which
-       increments of the last 40 ns it contains is free, but the five
-       counters come from one core cycle and a later read never returns an
-       older snapshot.
-   * - A counter read while the core is in reset
-     - Returns the last snapshot taken before the reset. The first snapshot
-       after the reset, at most 40 ns after the core leaves it, counts from 0.
+   * - A read of ``DESC_ACCEPTED`` while the counters count
+     - Returns a copy taken at most 40 ns before the data phase. Which
+       increments of the last 40 ns it contains is free, but a later read
+       never returns an older copy.
+   * - Reads of 0x44 to 0x50 after a read of ``DESC_ACCEPTED``
+     - Return the values captured with it, all from one core cycle, whatever
+       the counters have done since.
+   * - A read of ``DESC_ACCEPTED`` while the core is in reset
+     - Returns the last copy taken before the reset. The first copy after the
+       reset, at most 40 ns after the core leaves it, counts from 0.
    * - A counter read within 40 ns after ``hresetn``
-     - Returns 0 until the first snapshot after the reset has arrived.
+     - Returns 0 until the first copy after the reset has arrived and, for
+       0x44 to 0x50, a read of ``DESC_ACCEPTED`` has captured it.
    * - ``STATUS`` during a transfer
      - Bit 1 reads 1.
    * - A transfer during another slave's wait state
@@ -732,19 +787,21 @@ Memory BIST
    * - Case
      - Outcome
    * - A BIST request during traffic
-     - ``engine_ready`` falls in the next cycle. Every descriptor accepted
+     - ``engine_ready`` falls in the next cycle and stays low until every bank
+       has finished the run and the clear after it. Every descriptor accepted
        before it falls gives its verdict, and later offers are dropped and
-       counted. ``bist_start`` follows 16 cycles later. After the run the
-       tables are empty, and ``engine_ready`` rises when every bank is idle.
+       counted. ``bist_start`` follows 16 cycles later, and the run takes
+       about 906 cycles. After the run the tables are empty.
    * - A request during the clear after reset or during a run
      - Held and served when every bank is idle. Several rising edges in that
        time give one run.
    * - The run bit cleared during a run
      - The run completes.
-   * - The run bit already 1 when the core leaves reset
+   * - The run bit rising while the core is in reset, or already 1 when the
+       core leaves reset
      - No run starts.
    * - ``MBIST_STATUS`` read during a run
-     - ``busy`` reads 1 and ``done`` 0, and the fail bits carry no meaning.
+     - ``busy`` reads 1, and ``done`` and the fail bits read 0.
    * - ``rst_n`` during a run
      - The run stops, the held request is cancelled, the tables are cleared,
        and ``done`` and the fail bits read 0.
@@ -775,28 +832,42 @@ nothing during ``hresetn``, and the TAP stays in Test-Logic-Reset while
      - ``engine_ready`` and ``verdict_valid`` are low from at most the
        fourth ``clk`` edge after ``rst_n`` falls. Whether verdicts due in the
        edges before that still appear is free, and every later one is lost.
-       Tables, vectors, counters, armed bits and BIST status are cleared and
-       the core's configuration returns to its reset values. The ``hclk``
-       registers and the TAP keep their state.
+       Descriptors accepted in the 2 to 3 cycles after ``rst_n`` falls give
+       no verdict. Tables, vectors, counters, armed bits and BIST status are
+       cleared and the core's configuration returns to its reset values. The
+       ``hclk`` registers and the TAP keep their state, except that a
+       committed arm is cancelled.
    * - ``rst_n`` during a configuration transfer
      - The transfer is abandoned and the core captures nothing stale after
-       its reset. The committed set is sent again with ``PARITY_ARM`` = 0, and
+       its reset. Once the core is seen out of reset the committed set is sent
+       again, with the committed arm bits as they then stand, and
        ``engine_ready`` rises after that set has arrived and the clear has
        ended.
    * - ``hresetn`` alone in mid-traffic
      - Traffic, verdicts, the core's configuration and the counters are not
        affected. Every register reads its reset value.
    * - ``hresetn`` during a configuration transfer, in any cycle
-     - The request is cleared. The core holds either its previous set or the
-       complete set of the abandoned transfer, arm included, and never a mix.
-       No transfer starts until 16 ``hclk`` cycles after the reset ends.
+     - The request is cleared, and the core raises no acknowledge for a
+       request that falls during its 16-cycle hold. A core that was not
+       holding an earlier set takes the complete set of the cut transfer,
+       arm included, because the request was high for at least one ``hclk``
+       period. A core still holding the set of an earlier cut transfer takes
+       the cut set at the end of its hold only if it still sees the request
+       high, and otherwise keeps its set. It never holds a mix. A ``COMMIT``
+       after the reset starts its transfer as soon as the request and the
+       synchronized acknowledge are low.
    * - ``hresetn`` while the core holds no configuration
-     - After the reset the committed set, now the reset values, is sent.
+     - Nothing is sent, and ``engine_ready`` stays low, until software writes
+       ``COMMIT``.
+   * - ``hresetn``, then ``rst_n``, with no ``COMMIT`` between
+     - The core returns to its reset values and ``engine_ready`` stays low
+       until software writes ``COMMIT``.
    * - ``trst_n`` alone
      - The TAP is in Test-Logic-Reset. Nothing else changes.
    * - ``rst_n`` and ``hresetn`` together, released in either order
-     - The core receives the committed set, which is the reset values, after
-       both have ended, and ``engine_ready`` rises after the clear.
+     - ``engine_ready`` stays low until software writes ``COMMIT``. That set is
+       sent once both resets have ended, and ``engine_ready`` rises after it
+       has arrived and the clear has ended.
    * - All three together from a random state
      - Every control output is known after the resets. The tables are cleared
        before the first descriptor is accepted.
@@ -817,8 +888,9 @@ First access after each reset
    * - ``hresetn``
      - A transfer whose address phase is in the first cycle with ``hresetn``
        high is served with zero wait states. A read returns the reset value,
-       and a ``COMMIT`` is accepted, with its transfer starting no earlier
-       than 16 ``hclk`` cycles after the reset ends.
+       and a ``COMMIT`` is accepted, with its transfer starting one edge after
+       its data phase if the synchronized acknowledge is low and the core is
+       out of reset.
    * - ``trst_n``
      - The first rising ``tck`` edge at least 5 ns after ``trst_n`` rises
        moves the controller from Test-Logic-Reset as ``tms`` directs.

@@ -36,7 +36,7 @@ Hierarchy
      - 8 (``g_bank[b].u_bank``)
      - one eighth of the three tables, forwarding, window vectors, memory
        BIST engine
-     - 22,000
+     - 26,800
      - six ``fakeregfile_128x64``, one ``fakeregfile_32x46``
 
 .. list-table:: Top regions
@@ -171,7 +171,7 @@ whole set is read in one cycle.
      - 2 x 128x64
      - 128 of two ways (256 of one way)
      - macro way (set[7] with ``WAYS`` = 1), word set[6:0]
-     - 16 bits
+     - 9 bits
    * - /8
      - 1 x 32x46
      - 32 entries, direct mapped
@@ -212,8 +212,12 @@ whole set is read in one cycle.
      - [15:6]
    * - stamp
      - [9:1]
-     - [16:1]
+     - [16:8]
      - [5:1]
+   * - zero
+     - none
+     - [7:1]
+     - none
    * - parity
      - [0]
      - [0]
@@ -221,8 +225,9 @@ whole set is read in one cycle.
 
 With ``WAYS`` = 1 the /24 tag is [62:51] and the stamp [10:1], with the scores
 moved down by one bit. The /16 tag is 5 bits at [61:57], and bit 62 is stored
-as 0. The stamp is the low bits of the epoch of the last write. A cleared word
-has all data bits 0 and parity bit 1.
+as 0. The zero bits of a /16 word are stored as 0 and are covered by parity.
+The stamp is the low bits of the epoch of the last write. A cleared word has
+all data bits 0 and parity bit 1.
 
 Lookup and update
 -----------------
@@ -233,12 +238,14 @@ must never be visible. For each level, a valid descriptor with key K and
 epoch E is processed as follows.
 
 1. The set is read, both ways for /24 and /16 and the one entry for /8.
-2. A way whose stored word has even parity fails. A failing way counts as
-   invalid, and a failing /8 entry reads as zero scores.
-3. A /24 way or the /8 entry is live only if its bit is set in the current or
-   the previous window vector of its level. A /24 way that is not live counts
-   as invalid, and an /8 entry that is not live reads as zero scores. The /16
-   table has no window vectors.
+2. A way or the /8 entry is live only if its bit is set in the current or the
+   previous window vector of its level. A way that is not live counts as
+   invalid, and an /8 entry that is not live reads as zero scores, whatever
+   the stored word holds.
+3. Parity is checked on live ways only. A live way whose stored word has even
+   parity fails and sets the descriptor's drop flag for the level. A failing
+   way counts as invalid, and a failing /8 entry reads as zero scores. A live
+   /24 or /16 way that passes is valid if its valid bit is 1.
 4. The age is (E - stamp) modulo 2 to the power of the stamp width. Each
    score decays to score >> min(age, 10), so ten epochs or more give zero.
 5. For /24 and /16, the descriptor hits if a valid way holds tag(K). On a
@@ -252,7 +259,7 @@ epoch E is processed as follows.
    flagged class, saturating at 1023.
 8. Exactly one entry per level is written back, with valid set, tag(K), the
    new scores, the stamp E and the parity bit. The entry's bit is set in the
-   current window vector (/24, /8).
+   current window vector of its level.
 9. The new scores of each level are returned to the top for scoring.
 
 Every descriptor therefore writes all three levels, also when it has no
@@ -270,15 +277,16 @@ registers. The engine never advances it. Every slot of the pipeline, valid or
 not, carries the epoch that was current at its edge 1, and all decay and
 window rules use that epoch.
 
-Each bank keeps two window vectors per level for /24 and /8, marking the
-entries written in the current window and in the previous one. A /8 window is
-16 epochs (window number E[15:4]) and a /24 window is 256 epochs (E[15:8]).
-The /8 vectors are 32 bits and the /24 vectors are 512 bits, one bit per
-entry, so a bank holds 1,088 vector flops.
+Each bank keeps two window vectors per level, marking the entries written in
+the current window and in the previous one. A /8 window is 16 epochs (window
+number E[15:4]), and a /24 or /16 window is 256 epochs (E[15:8]). The vectors
+have one bit per entry, 32 for /8, 512 for /24 and 256 for /16, so a bank
+holds 1,600 vector flops.
 
 Before a slot's descriptor is processed, each bank applies the epoch event
 from the previous slot's epoch Ep to the slot's epoch E, with
-delta = (E - Ep) mod 65,536 and window width W (16 or 256).
+delta = (E - Ep) mod 65,536 and window width W (16 or 256). Window numbers
+wrap, modulo 4,096 for /8 and 256 for /24 and /16.
 
 .. list-table::
    :header-rows: 1
@@ -288,25 +296,25 @@ delta = (E - Ep) mod 65,536 and window width W (16 or 256).
      - Event on both vectors of the level
    * - delta = 0, or delta < W in the same window
      - none
-   * - delta < W and window(E) = window(Ep) + 1 (mod 4,096 for /8, mod 256
-       for /24)
+   * - delta < W and window(E) = window(Ep) + 1
      - rotate: previous takes current, current is cleared
    * - delta >= W, which includes every backward step
      - both cleared
 
-After reset and after BIST the vectors are zero, and the first slot takes its
-own epoch as Ep, so no event occurs.
+A step from 0xFFFF to 0x0000 is therefore a rotation at every level. For
+/24, a step from 0x01F0 to 0x0200 rotates, a jump of exactly 256 or 512
+clears, and any backward step clears.
+
+``rst_n`` clears the vectors, the clear generation (see Forwarding) and the
+previous-slot epoch of every bank, so the first slot after reset has no
+event. BIST clears the vectors as well.
 
 The windows keep every live age below the stamp range. A live /8 entry is at
-most 31 epochs old and a live /24 entry at most 511, so the modulo in the age
-never wraps for a live entry. For example, a /8 entry saturated at epoch 7 and
-left idle reads as zero at epoch 39, where (39 - 7) mod 32 would otherwise
-give age 0.
-
-The /16 table has no vectors and uses the full 16-bit epoch as its stamp. A
-/16 entry left idle for a multiple of 65,536 epochs therefore reads its stored
-scores again, and in general the age of a /16 entry is its idle time modulo
-65,536 epochs. This is a limit of the specification.
+most 31 epochs old and a live /24 or /16 entry at most 511, so the modulo in
+the age never wraps for a live entry. For example, a /8 entry saturated at
+epoch 7 and left idle reads as zero at epoch 39, where (39 - 7) mod 32 would
+otherwise give age 0, and a /16 entry scored 800 at epoch 1000 reads as
+invalid after the epoch has moved to 1500 and back to 1000.
 
 Parity and drops
 ----------------
@@ -317,19 +325,20 @@ Systems", Chapter 3 (Test Generation), section "Fault tolerance design using
 error correcting codes", item "Horizontal and vertical parity schemes". Only
 the horizontal part is used, to detect, and nothing is corrected.
 
-A descriptor that finds one or more failing ways at a level sets its drop
-flag for that level. It counts once per descriptor and level, in
+A descriptor that finds one or more live ways failing at a level sets its
+drop flag for that level. A way that is not live is never checked, so a stale
+or random word outside the windows counts nothing. It counts once per descriptor and level, in
 ``PARITY_DROPS_24``, ``PARITY_DROPS_16`` or ``PARITY_DROPS_8``. The failing
 way is handled as in the lookup rules, so it is replaced by the next miss in
 its set, and a failing /8 entry is rewritten by the descriptor that found it.
 The verdict itself is formed as usual.
 
 To let a test create a failing entry, ``PARITY_ARM`` holds one arm bit per
-level. An arm travels with a committed configuration set. In the core it is
-attached to the first descriptor accepted at or after the edge at which that
-set is applied, and that descriptor writes its entry at each armed level
-with the parity bit inverted. The arm is used once, and ``STATUS`` shows its
-use.
+level. An arm is committed with a configuration set and travels in exactly
+one transfer. In the core it goes to the first accepted descriptor that took
+that set's epoch or a later one, and that descriptor writes its entry at each
+armed level with the parity bit inverted. Arms that meet on the way are ORed,
+each arm is used once, and ``STATUS`` shows its use.
 
 Scoring
 -------
@@ -415,11 +424,14 @@ merges the returns with OR gates.
 Forwarding
 ----------
 
-A descriptor reads its sets at edge 4 and writes them at edge 9, five edges
-later. The five descriptors behind it therefore read the same set before the
-write has landed, and they must take the set from the pipeline instead. The
-bank forwards whole sets (all ways, with valid, tag, stored scores and stamp)
-from four registers, newest first.
+A descriptor reads its set at edge 4 and writes one entry per level at
+edge 9, five edges later. The five descriptors behind it therefore read the
+set before the write has landed, and they must take the written entry from
+the pipeline instead. Each descriptor writes exactly one way, so the bank
+forwards only the written entry, with its set, way, tag, stored scores, a
+failing flag and its clear generation. For each way of its set, the reader
+takes the newest forwarded entry that wrote that way, and otherwise the word
+read from the SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +442,7 @@ from four registers, newest first.
      - Source
    * - 1
      - update stage (edge 7)
-     - update register of the previous descriptor
+     - update register of the previous descriptor, replacing the way it wrote
    * - 2
      - set view (edge 6)
      - update register
@@ -439,7 +451,7 @@ from four registers, newest first.
      - write-back register
    * - 4
      - set view
-     - first history register (loaded at edge 9 with the written set and key)
+     - first history register (loaded at edge 9 with the written entry)
    * - 5
      - set view
      - second history register (loaded at edge 10)
@@ -447,15 +459,25 @@ from four registers, newest first.
      - none
      - the SRAM, which holds the written word
 
-A forwarded set is exactly the set as the SRAM will hold it once the pending
-writes have landed. It carries stored scores and stamps, never decayed values,
-and in place of each way's parity bit it carries a failing flag. That flag is
-set for a way that failed when it was read and for a way written with an
-inverted parity bit, and it makes the reader see the way as failing, as if it
-had read the word. The drop flags act on the set after the forwarding mux,
-never on SRAM data that a forward replaces. The window test applies to a
-forwarded way with the reader's own vector state, so a clear between the
-writer's slot and the reader's slot makes the way not live.
+A forwarded entry is exactly the word that the SRAM will hold once the write
+has landed. It carries stored scores, never decayed values, and is decayed
+with the reader's own epoch. In place of the parity bit it carries a failing
+flag, set when the entry was written with an inverted parity bit, which makes
+the reader see it as failing, as if it had read the word. The drop flags act
+after the forwarding mux, never on SRAM data that a forward replaces.
+
+A forwarded entry is live unless a clear event came between the writer's
+slot and the reader's slot. Every slot carries a one-bit clear generation,
+which flips at each clear event, and a forwarded entry from an older
+generation counts as not live. A rotation in between leaves it live in the
+previous window.
+
+Forwarding per way is the rule, because forwarding whole sets would be wrong
+across a rotation. Take way 0 of a /24 set written at epoch 0x0100, and way 1
+written at 0x02FF by the descriptor two slots ahead of a reader at 0x0300.
+A forwarded set would carry way 0 as that descriptor saw it, live in the
+previous window, while the reader must find it two windows old and invalid.
+Per-way forwarding takes way 0 from the SRAM and the reader's own vectors.
 
 At spacing 5 the SRAM read and write of one word happen at the same edge, and
 the simulation model of the macro returns X. That data is always replaced by
@@ -470,48 +492,98 @@ a write to the same set compares against the entry just written. This loop
 is the one path of the design that must close in one cycle, because
 descriptor N+1 of the same prefix must see the result of descriptor N.
 
+Window vectors in the pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank computes a slot's epoch event from the slot's epoch and the previous
+slot's epoch, held behind its request port registers, and applies it to the
+vectors at the slot's edge 5. The slot's own lookup reads the vectors in the
+cycle before, with the event applied to the bits it reads, so it sees the
+vectors after its own event.
+
+A write reaches the vectors at the writer's edge 9, with the SRAM write. The
+bank decides at edge 8 where it lands and applies it at edge 9. That edge
+also applies the event of the slot four places younger, so slot C's event and
+the write of slot C-4 fall on one edge. The order is the sequential one. The
+write goes into the vectors as they stand before C's event, and C's event
+then acts on the result, so a clear at C drops the bit, and a rotation at C
+moves a current bit into the previous vector and drops a previous one.
+
+The events of slots C-3 to C-1 have already been applied when the write
+lands. The write sets the current bit if none of them changed the window, the
+previous bit if one of them rotated, and nothing if one of them cleared. Each
+slot carries a rotation phase beside its clear generation for this decision.
+Epoch changes come only with ``cfg_load``, which is at least 16 cycles apart,
+so at most one event lies between a write's own slot and the edge at which it
+lands.
+
 Configuration
 -------------
 
 Weights, thresholds, the epoch and the parity arm are written on ``hclk``
 into shadow registers, which software can rewrite freely. A write to
-``COMMIT`` copies every shadow register into a committed set, clears the
-shadow ``PARITY_ARM`` and makes a transfer pending. A later commit overwrites
-the committed set, including its arm, so the core receives the set of the
-last commit made before the transfer starts. While the core is seen in reset
-(``STATUS`` bit 5) the committed ``PARITY_ARM`` is held at 0.
+``COMMIT`` copies the shadow weights, thresholds and epoch into a committed
+set, ORs the shadow ``PARITY_ARM`` into the committed arm bits, clears the
+shadow ``PARITY_ARM``, sets the committed-valid flag and makes a transfer
+pending. A later commit overwrites the committed values, so the core receives
+the values of the last commit made before the transfer starts, together with
+every arm committed since the last transfer. While the core is seen in reset
+(``STATUS`` bit 5) the committed arm bits are held at 0, so an arm committed
+before or during a core reset is cancelled. ``hresetn`` resets the shadow
+registers, the committed set and the committed-valid flag.
 
 Transfer
 ~~~~~~~~
 
-A transfer starts at an ``hclk`` edge when a commit is pending or the core
-reports that it holds no configuration, the core is seen out of reset, the
-request is low, and the synchronized acknowledge has been low for 16
-consecutive ``hclk`` cycles (a count that ``hresetn`` and every high
-acknowledge restart). At that edge the transfer register (which has no reset)
-loads the committed set, the committed arm is cleared, so that each arm
-travels in exactly one transfer, and a four-phase request rises. The request
-falls when the synchronized acknowledge is seen high, or when the core is seen
-in reset, which abandons the transfer. ``hresetn`` clears the request.
+A transfer is due when a commit is pending, or when the core holds no
+configuration and the committed-valid flag is set. The core reports whether
+it holds a configuration through its configured flag, synchronized to
+``hclk``. A due transfer
+starts at an ``hclk`` edge at which ``hresetn`` is high, the request is low,
+the synchronized acknowledge is low and the core is seen out of reset. At
+that edge the transfer register, which has no reset, loads the committed set,
+the committed arm bits are cleared, the pending flag is cleared and a
+four-phase request rises. A commit at that same edge goes to the next
+transfer, with its values, its arm bits and its pending flag, because the
+registers follow these rules::
 
-The core accepts a request only after it has seen the request low since its
-own reset or its last acknowledge. It captures the whole transfer register in
-one cycle (``cfg_load``) and then holds ``cfg_epoch``, ``cfg_weights``,
-``cfg_thresholds`` and ``cfg_arm`` for at least 16 cycles. It raises the
-acknowledge 16 cycles after ``cfg_load``, when the last delayed strobe has
-fired, and lowers it when it sees the request low. The core sets a
-configured flag at ``cfg_load``, which its reset clears, and the flag is
-synchronized to ``hclk`` to make the transfer after every core reset due.
+    committed_arm_next = (start ? 0 : committed_arm) | (commit ? shadow_arm : 0)
 
-The 16-cycle quiet time covers a transfer that ``hresetn`` abandons after
-the core has sampled the request. Such a core captures the set up to 3 core
-cycles (2.7 ns) after the request falls, raises its acknowledge 16 cycles
-(14.2 ns) later and drops it 3 cycles after seeing the request low, and
-``hclk`` sees each change within 3 edges (6 ns). That is about 26 ns in all,
-less than the 32 ns that must pass after ``hresetn`` ends, so a late
-acknowledge of an abandoned transfer is never taken for the acknowledge of a
-new one. A transfer abandoned by a core reset needs no such guard, because
-the reset clears the capture and the core then waits to see the request low.
+    pending_next = commit | (pending & ~start)
+
+The request falls when the synchronized acknowledge is seen high, or when
+the core is seen in reset, which abandons the transfer. ``hresetn`` clears
+it.
+
+The core takes a request at the first edge at which its synchronized copy is
+high, its acknowledge is low and it is not holding a set. At that edge it
+captures the whole transfer register, sets its configured flag and pulses
+``cfg_load`` in the next cycle. It then holds ``cfg_epoch``, ``cfg_weights``,
+``cfg_thresholds`` and ``cfg_arm`` for 16 cycles. At the end of the hold it
+raises the acknowledge, which is after the last delayed strobe has fired, and
+it lowers the acknowledge when it sees the request low. Two ``cfg_load``
+pulses are therefore at least 16 cycles apart.
+
+A request that falls during the hold has been withdrawn, since in a complete
+transfer the request falls only after the acknowledge. ``hresetn`` withdraws
+it, and so does an ``hclk`` side that sees a core reset only after the core
+has left it. The core then raises no acknowledge. A replacement request that it sees high when the hold
+ends is taken at that point. After its own reset the core captures only a
+request that it has seen low. A request still high from before the reset,
+which happens only if ``hclk`` was stopped during the reset, is taken and
+acknowledged without a capture, and the set is then sent again.
+
+A request cut by ``hresetn`` has been high for at least one ``hclk`` period
+(2 ns), longer than two core periods, so the core always sees it unless it is
+holding a set. An idle core therefore takes the complete set of the cut
+transfer. A core that is still holding the set of an earlier cut transfer,
+within 16 cycles of that capture, takes the cut set when its hold ends if it
+still sees the request high, and otherwise keeps the set that it holds. The
+core never holds a mix, because it captures within 3 core cycles (2.7 ns)
+of the request's fall, while the transfer register loads again no earlier
+than 4 ``hclk`` edges (8 ns) after it (two edges of reset, then the address
+and data phases of a ``COMMIT``).
+
 An idle commit reaches the core within about 8 ns, and a transfer lasts about
 40 ns from its start to the fall of the synchronized acknowledge.
 
@@ -522,23 +594,25 @@ The epoch register loads ``cfg_epoch`` at the edge that ends the ``cfg_load``
 cycle (edge k). Descriptors sampled at edge k or later take the new epoch at
 their edge 1. The east strip switches the weights at edge k+10 and the
 thresholds at edge k+12, so exactly the descriptors that took the new epoch
-are scored with the new weights and thresholds. A non-zero ``cfg_arm``
-replaces the armed bits held in the west strip, and a zero one leaves them.
-The armed bits go to the first accepted descriptor sampled at edge k or later
-(``req_poison``), once, and ``arm_used`` then pulses. A core reset clears the
-armed bits.
+are scored with the new weights and thresholds. At edge k the west strip ORs
+``cfg_arm`` into its armed bits. All armed bits go together to the next
+accepted descriptor (``req_poison``), once, and ``arm_used`` then pulses. The
+new bits therefore reach the first accepted descriptor sampled at edge k or
+later, while bits still armed from an earlier set may go to a descriptor
+sampled at edge k-1. A core reset clears the armed bits.
 
 Resets and the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core's copy of the configuration keeps its values through ``hresetn``.
-``hresetn`` resets the shadow and committed registers to their reset values,
-clears the request and pending flags, and starts no transfer of its own
-unless the core holds no configuration. ``rst_n`` puts the core's copy to the
-reset values (epoch 0, weights 15, thresholds 1023, no arm) and clears the
-configured flag, so the committed set is sent again, with its arm cleared,
-whatever order the two resets end in. ``engine_ready`` stays low until that
-set has reached the core.
+The core's copy of the configuration keeps its values through ``hresetn``,
+and the core keeps it until the next transfer. ``rst_n`` puts the core's copy
+to the reset values (epoch 0, weights 15, thresholds 1023, no arm) and clears
+the configured flag. The committed set is then sent again once the core is
+seen out of reset, with the committed arm bits as they stand, whatever order
+the two resets end in. This needs the committed-valid flag, so after an
+``hresetn`` with no ``COMMIT`` since, a core reset leaves the engine not ready
+until software commits. ``engine_ready`` stays low until the set has reached
+the core.
 
 Counters
 --------
@@ -555,49 +629,72 @@ Five 32-bit counters run in the core and wrap. Only ``rst_n`` resets them.
      - descriptors accepted, within 2 cycles of the edge that samples them
    * - ``DESC_DROPPED``
      - descriptors offered with ``desc_valid`` while ``engine_ready`` was low,
-       within 2 cycles, never while the core is in reset (including the
-       synchronizer tail)
+       within 2 cycles, never while the synchronized core reset is active
    * - ``PARITY_DROPS_24``, ``_16``, ``_8``
-     - descriptors that found a failing way at that level, within 12 cycles of
-       their edge 0
+     - descriptors that found a live way failing at that level, within 12
+       cycles of their edge 0
 
 The counters cross to ``hclk`` continuously by a toggle handshake. The core
-captures all five, with the arm-used flag, in one cycle, and the ``hclk``
-side loads them together. A handshake round trip takes at most about 12 ns, so
-a read returns a snapshot taken at most 40 ns before its data phase, never
-older than the snapshot of an earlier read. After ``hresetn`` the counter
-registers read 0 until the first snapshot arrives, at most 40 ns later.
+captures all five in one cycle, and the ``hclk`` side loads them together
+into its copy. A handshake round trip takes at most about 12 ns, so the copy
+is never more than 40 ns old. A read of ``DESC_ACCEPTED`` captures all five
+values of the copy into a read register set and returns the first, and reads
+of the other four counters return the values captured by the last read of
+``DESC_ACCEPTED``. Software that reads ``DESC_ACCEPTED`` first therefore gets
+five values from one core cycle.
+
+``hresetn`` clears the copy and the read registers. The ``hclk`` side
+acknowledges the first toggle after ``hresetn`` without loading it, because
+its snapshot may have waited through a long reset, so the copy reads 0 until
+the first snapshot taken after the reset lands, at most 40 ns later. The core
+takes no snapshot during its own reset and for 7 cycles after it, and the
+copy keeps the last snapshot taken before the reset until then.
 
 Table clear and memory BIST
 ---------------------------
 
 After ``rst_n`` and after every BIST run each bank clears all its tables and
 vectors. It writes every word of all seven macros in parallel with zero data
-and a parity bit of 1, which takes 128 cycles, and then lowers
-``bist_busy``.
+and a parity bit of 1, one address per cycle, and ``bist_busy`` stays high
+for 131 cycles after the bank leaves reset.
 
 Memory BIST is requested by the rising edge of the run bit of the TAP's
-``MBIST_CTRL`` register, synchronized into ``clk``. The top lowers
-``engine_ready`` in the next cycle, waits 16 cycles so that the last accepted
-descriptor has written back (its edge 9) and its verdict has left (its edge
-13), and then pulses ``bist_start`` to all eight banks. Each bank runs March
-C- on its seven macros in parallel, with one comparator per macro:
+``MBIST_CTRL`` register, synchronized into ``clk``. The request sets a
+BIST-active flag, which is cleared only when every bank has reported the end
+of this run, and ``engine_ready`` is high only when the core is configured,
+BIST is not active and every bank is idle. The top lowers ``engine_ready``
+in the cycle after the request and waits until it has been low for 16
+cycles, so that the last accepted descriptor has written back (its edge 9)
+and its verdict has left (its edge 13). It then pulses ``bist_start`` to all
+eight banks, once every bank is idle. Each bank runs March C- on its seven
+macros in parallel, with one comparator per macro::
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
 The background 0 is a word of all zeros and 1 a word of all ones, parity bit
-included. A read and the write to the same word are never issued at the same
-edge. A mismatch sets the macro's sticky fail bit. The 32-word macro runs the
-same sequence over its own range. After the last element the bank clears its
-tables, raises ``bist_done`` and lowers ``bist_busy``, at most 2,048 cycles
-after ``bist_start``. ``engine_ready`` rises again when every bank is idle.
+included. Every element starts with an idle cycle, so a read and the write to
+the same word are never issued at the same edge. A mismatch sets the macro's
+sticky fail bit. The 32-word macro runs the same sequence over its own range.
+A bank that samples ``bist_start`` at edge s clears ``bist_done`` and
+``bist_fail`` at edge s+1 and has ``bist_busy`` high by edge s+2. After the
+last element it clears its tables, then raises ``bist_done`` and lowers
+``bist_busy``, about 906 cycles after s. ``engine_ready`` rises again when
+every bank is idle.
+
+The status read through the TAP is taken from the banks. Its done bit is 1
+when every bank's ``bist_done`` is 1 and no run is requested or in progress,
+so it reads 0 from the request to the end of the run. Its busy bit is 1 while
+BIST is active or any bank is busy, which includes the clear after a core
+reset.
 
 A run, once started, completes. ``trst_n`` and clearing the run bit do not
-stop it, and ``rst_n`` does. A request that arrives while a clear or a run is
-in progress is held and served when every bank is idle, and several rising
-edges in that time give one run. The request detector takes its first sample
-after a core reset as the previous value, so a run bit that is already 1 when
-the core leaves reset starts nothing.
+stop it. ``rst_n`` stops it and cancels a held request, and the tables are
+cleared after the reset as always. A request that arrives while a clear or a
+run is in progress is held and served when every bank is idle, and several
+rising edges in that time give one run. The edge detector keeps following the
+synchronized run bit during a core reset, so a rising edge during the reset
+is lost, and a run bit that is already 1 when the core leaves reset starts
+nothing.
 
 Test access port
 ----------------
@@ -610,10 +707,10 @@ only in Shift-IR and Shift-DR. The TAP controller, the instruction register
 and the run bit are reset asynchronously by ``trst_n``, so they reach
 Test-Logic-Reset with ``tck`` stopped. The reset they see is ``trst_n`` ORed
 with ``test_mode``, so it is inactive in scan. The status of BIST is
-``done`` (every bank done), ``busy`` (a request held or any bank busy) and
-one fail bit per macro. ``done`` and ``busy`` cross to ``tck`` through
-synchronizers, and the fail bits are captured directly, since they change only
-while ``busy`` is 1.
+``done``, ``busy`` and one fail bit per macro, as described under Table clear
+and memory BIST. ``done`` and ``busy`` cross to ``tck`` through
+synchronizers. The fail bits are captured directly and read 0 unless the
+synchronized ``done`` is 1, since they change only while ``done`` is 0.
 
 Scan and clock gating
 ---------------------
@@ -681,7 +778,7 @@ that is held stable under a synchronized qualifier.
      - ``hclk`` to ``clk``
      - ``rpe_sync``, transfer register held from before the request rises
        until the acknowledge
-   * - transfer acknowledge, configured flag, core in reset,
+   * - transfer acknowledge, configured flag, core in reset, arm used,
        ``engine_ready``
      - ``clk`` to ``hclk``
      - ``rpe_sync`` each
@@ -696,7 +793,8 @@ that is held stable under a synchronized qualifier.
      - ``rpe_sync``
    * - BIST fail bits
      - ``clk`` to ``tck``
-     - captured in Capture-DR, stable while busy is 0
+     - captured in Capture-DR behind the synchronized done, stable while
+       done is 1
 
 .. list-table:: Resets
    :header-rows: 1
@@ -709,16 +807,18 @@ that is held stable under a synchronized qualifier.
    * - ``rst_n``
      - asynchronous input, synchronized by two stages, then synchronous in
        every core flop
-     - low for 8 rising ``clk`` edges, ``clk`` running
+     - low for 16 rising ``clk`` edges, ``clk`` running
      - The low level reaches the top's flops at the third edge and the
        banks' flops at the fifth, through the two synchronizer stages, the
        register to the banks and the bank's own input register. The rest of
        the pulse holds them in reset.
-       The synchronized level stays low for at least 7 cycles (6.2 ns), more
-       than two ``hclk`` periods plus a capture window, so the ``hclk`` side
-       always sees the core in reset, abandons a running transfer and later
-       sends the configuration again. The core's own synchronizers are flushed
-       within two edges.
+       The synchronized level stays low for at least 15 cycles (13.3 ns), so
+       the ``hclk`` side always sees the core in reset, abandons a running
+       transfer and cancels a committed arm. The core takes its first counter
+       snapshot 7 cycles after the reset, about 20 ns after it started, when
+       a counter handshake that was under way has finished on the ``hclk``
+       side (at most 6 ``hclk`` edges, 12 ns), so no copy is torn. The core's
+       own synchronizers are flushed within two edges.
    * - ``hresetn``
      - released synchronously to ``hclk``, used directly as a synchronous
        reset
@@ -728,7 +828,8 @@ that is held stable under a synchronized qualifier.
        synchronizers, so the first cycle after the reset sees the core's
        present acknowledge and status, and the bus outputs come from reset
        flops for a full cycle. A capture by the core that is already under
-       way is covered by the quiet time, not by the reset length.
+       way ends within 3 core cycles of the request's fall, before the
+       transfer register can load again (see Transfer).
    * - ``trst_n``
      - asynchronous reset of the TAP controller, instruction register and
        run bit
@@ -741,16 +842,22 @@ A reset of one domain alone has these effects.
 
 * ``rst_n`` alone empties the pipeline, so descriptors whose verdicts have not
   left are lost, and it stops a BIST run. It clears the counters, the window
-  vectors, the armed bits and the bank BIST status and puts the core's
-  configuration to its reset values. ``engine_ready`` and ``verdict_valid``
-  are low from at most the fourth ``clk`` edge after ``rst_n`` falls, and
+  vectors with their generation and previous-slot epoch, the armed bits and
+  the bank BIST status, and puts the core's configuration to its reset
+  values. ``engine_ready`` and ``verdict_valid`` are low from at most the
+  fourth ``clk`` edge after ``rst_n`` falls. Descriptors offered in the 2 to 3
+  cycles after ``rst_n`` falls, before the synchronized reset acts, may be
+  accepted and are then lost without a verdict. Descriptors offered while the
+  synchronized reset is active are neither accepted nor counted.
   ``engine_ready`` rises about 140 cycles after ``rst_n`` rises, after the
-  clear and the transfer of the committed set. The AHB-Lite registers and the
-  TAP keep their state, except that a committed arm not yet sent is
-  cancelled.
-* ``hresetn`` alone resets the AHB-Lite registers, the committed set, the
-  transfer request and the counter copies. Traffic, the core's configuration,
-  the counters and BIST go on unchanged.
+  clear and the transfer of the committed set, if software has committed
+  since the last ``hresetn``, and otherwise after the set of the next
+  ``COMMIT`` has arrived. The AHB-Lite registers and the TAP keep their
+  state, except that a committed arm not yet sent is cancelled.
+* ``hresetn`` alone resets the AHB-Lite registers, the committed set and its
+  valid flag, the transfer request, the counter copy and the counter read
+  registers. Traffic, the core's configuration, the counters and BIST go on
+  unchanged.
 * ``trst_n`` alone puts the TAP in Test-Logic-Reset with ``IDCODE`` selected
   and the run bit cleared. Traffic, the registers and a BIST run go on.
 
@@ -893,9 +1000,10 @@ top gets the 600 ps for its register, up to 200 um of buffered spine wire and
 the OR-merge. The flat timing run across both levels checks the sum. The
 control paths between ``rpe_ctrl`` in the south strip and the banks are
 longer, up to about 300 um, and are still single-cycle paths with the same
-split. ``rpe_ctrl`` ignores bank status for 4 cycles after it raises
-``bank_rst_n`` and after it sends ``bist_start``, which covers the bank's
-input register and the two edges the bank takes to raise ``bist_busy``.
+split. ``rpe_ctrl`` ignores bank status for 6 cycles after it raises
+``bank_rst_n`` and for 15 cycles after it raises ``bist_start``. That covers
+the bank's input register, the two edges the bank takes to raise
+``bist_busy`` and the register in ``rpe_ctrl`` that samples it.
 
 .. list-table::
    :header-rows: 1
@@ -954,18 +1062,27 @@ Area and outline
      - 1,685 um2
    * - one 32x46 macro, 6.08 x 16.8 um
      - 102 um2
-   * - about 4,100 scan flops (1,088 of them window-vector bits) at 0.3645 um2
-     - 1,494 um2
+   * - about 4,600 scan flops (1,600 of them window-vector bits) at 0.3645 um2
+     - 1,677 um2
    * - about 2,700 hold buffers at 0.058 um2
      - 157 um2
+   * - about 4,300 cells of window-vector logic (decoders, read multiplexers,
+       next-state logic) at 0.055 um2
+     - 237 um2
    * - about 15,200 other cells at 0.055 um2 on average
      - 836 um2
    * - total placed area
-     - 4,275 um2
+     - 4,694 um2
 
-The cells come to about 22,000 placed cells and 2,490 um2. At 53%
+The cells come to about 26,800 placed cells and 2,910 um2, above the 22,000
+estimated, mainly because of the window vectors. Their logic is scaled from
+an estimate of about 4,000 cells, flops included, for the 1,088 bits of the
+/24 and /8 vectors. At 53%
 utilization of the placed area, macros included, the bank needs
-4,275 / 0.53 = 8,070 um2, which is a square of about 90 um.
+4,694 / 0.53 = 8,860 um2, which is a square of about 94 um. The outline is
+set from the placed area of the first placement at 53%, and its cell count
+is recorded, before RTL freeze. The floorplan starts from a square of about
+90 um, and the figures below use that side.
 
 The hold buffers are counted because every SRAM input needs 50 ps of hold at
 every corner, about five buffers each. A bank has 538 such inputs, six times
@@ -979,11 +1096,12 @@ logic. The 232 pins of the bank, at one pin per four M5 tracks (0.192 um),
 take about 45 um of the 90 um spine edge. The rest of the edge, and the
 tracks between pins, stay free for the supply straps.
 
-The top then follows from the bank outline. Its width is two side strips of
-21 um, four banks and three 6 um gaps, 2 x 21 + 4 x 90 + 3 x 6 = 420 um. Its
+The top then follows from the bank side B. Its width is two side strips of
+21 um, four banks and three 6 um gaps, 2 x 21 + 4B + 3 x 6 = 60 + 4B. Its
 height is a 20 um south strip, two banks and the 10 um spine,
-20 + 2 x 90 + 10 = 210 um. That gives about 420 x 210 um, twice as wide as
-tall, with every channel at most 10 um.
+20 + 2B + 10 = 30 + 2B. The top is therefore twice as wide as tall for any
+bank side, with every channel at most 10 um, and B = 90 um gives about
+420 x 210 um.
 
 Models
 ------
@@ -1024,25 +1142,37 @@ and TAP scan against it. Its runs are selected with ``+test=``.
      - same-set descriptors at every spacing from 1 to 7, hits and misses in
        both ways, and the spacing-5 read that meets a write
    * - ``epoch``
-     - steps within and across windows, jumps of 16 and 256 or more, backward
-       steps, an idle /8 past 32 epochs, an idle /24 past 512 and an idle /16
-       past 65,536
+     - steps within and across windows, jumps of 16, exactly 256 and exactly
+       512, backward steps and the wrap from 0xFFFF to 0x0000 at every level,
+       an idle /8 past 32 epochs and an idle /24 and /16 past 512, a
+       same-prefix descriptor one to six slots before the first slot of a
+       rotation or a clear, and a way written two windows back beside a way
+       forwarded across a rotation
    * - ``config``
-     - commits during a flood, commits during a transfer, shadow writes after
-       a commit, and one configuration per descriptor
+     - commits during a flood, commits during a transfer, a ``COMMIT`` at every
+       ``hclk`` edge around the start of a transfer, shadow writes after a
+       commit, and one configuration per descriptor
    * - ``parity``
      - arms at each level, one way and both ways, back to back and spaced,
-       drop counters, and one use per arm across later commits and resets
+       drop counters, failing words outside the windows, arms ORed in the
+       committed set and in the core, an arm committed just after ``rst_n``,
+       and one use per arm across later commits and resets
    * - ``ahb``
      - reset values, read after write, reserved bits, every ERROR case, IDLE
-       and BUSY, wait states of other slaves and counter snapshots
+       and BUSY, wait states of other slaves, and counter reads while
+       counting (a read of ``DESC_ACCEPTED`` followed by the other four)
    * - ``tap``
      - IDCODE, BYPASS, instruction capture, unused opcodes, ``tdo`` timing,
        Test-Logic-Reset by ``tms`` and by ``trst_n``
    * - ``bist``
-     - BIST from idle and during a flood, a stuck bit in each macro reported
-       in its own fail bit, the clear after a run, and BIST against each reset
+     - BIST from idle and during a flood, ``engine_ready`` low from the
+       request to the end of the run, a stuck bit in each macro reported in
+       its own fail bit, the clear after a run, the run bit cleared and
+       ``trst_n`` during a run, and BIST against each reset
    * - ``resets``
      - each reset alone and together at the minimum length, from a random
-       start state, in mid-traffic, in each cycle of a configuration transfer,
-       and an access in the first cycle after each reset
+       start state, in mid-traffic, in each cycle of a configuration transfer
+       and of a counter copy, ``hresetn`` swept over a transfer with a check
+       for a complete set, ``hresetn`` then ``rst_n`` with no ``COMMIT``
+       between, descriptors in the cycles after ``rst_n`` falls, and an access
+       in the first cycle after each reset
