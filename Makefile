@@ -6,14 +6,17 @@
 include tools/tools.mk
 include flow/bank.mk
 include flow/top.mk
--include model/model.mk
 
 TOP_CONFIG  := signoff/rpe_top.toml
 BANK_CONFIG := signoff/rpe_bank.toml
 
-.PHONY: all bench mutants ci signoff clean
+.PHONY: all model bench mutants ci signoff clean
 
 all: bank-place top-place
+
+# Murphi models of the bank pipeline and the configuration crossing (outside CI)
+model:
+	$(MAKE) -C model
 
 # testbench, lock and design description
 bench:
@@ -22,8 +25,10 @@ bench:
 mutants:
 	$(SIGNOFF) run $(TOP_CONFIG) --only mutants
 
-# what CI runs on every landing
-ci: bench bank-ci top-early top-check
+# what CI runs on every landing; the last line is printed only when every step passed
+CI_STEPS := bench bank-ci top-early top-check
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
 	rm -rf build/rpe_bank build/rpe_top build/signoff
