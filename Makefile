@@ -6,6 +6,7 @@
 include tools/tools.mk
 include flow/bank.mk
 include flow/top.mk
+include scripts/checks.mk
 
 TOP_CONFIG  := signoff/rpe_top.toml
 BANK_CONFIG := signoff/rpe_bank.toml

@@ -1,0 +1,113 @@
+# Included by the Makefile after tools/tools.mk; every rule runs from the
+# root of the checkout.
+
+include tools/sim.mk
+
+CHECKS        ?= build/checks
+CHECK_KIT_SIM ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_CELLS   := $(CHECKS)/cells/asap7_cells.v
+CHECK_SRAMS   := tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_32x46.sv
+CHECK_ICG     := tb/models/ICGx1_ASAP7_75t_R.sv
+CHECK_SLVT    ?= 0.32
+
+# Netlists, the first that exists of each list: sign-off's final netlist,
+# the flow's, then the placed one. Flat timing takes sign-off's netlists
+# and parasitics alone.
+CHECK_BANK_NETLISTS ?= build/signoff/rpe_bank/layout/final.v build/rpe_bank/final.v build/rpe_bank/6_place.v
+CHECK_TOP_NETLISTS  ?= build/signoff/rpe_top/layout/final.v build/rpe_top/final.v \
+                       build/signoff/rpe_top.early/layout/final.v
+CHECK_BANK_FINAL    ?= build/signoff/rpe_bank/layout/final.v
+CHECK_TOP_FINAL     ?= build/signoff/rpe_top/layout/final.v
+CHECK_BANK_SPEF     ?= build/signoff/rpe_bank/parasitics/{corner}.spef
+CHECK_TOP_SPEF      ?= build/signoff/rpe_top/parasitics/{corner}.spef
+CHECK_FLAT_JOBS     ?= 4
+
+# The lists are read when the rule runs, since sign-off writes the final
+# netlists earlier in the same make. The last name stands if none exists,
+# so that the check names the missing file.
+first_file = $$(for file in $(1); do last=$$file; [ -f $$file ] && break; done; echo $$last)
+
+.PHONY: checks check-scan check-scan-bank check-scan-top check-reset check-reset-rtl check-reset-bank \
+        check-reset-top check-flat-timing check-slvt checks-selftest
+
+checks: check-scan check-reset check-flat-timing check-slvt
+
+$(CHECK_CELLS): scripts/sim_cells.py
+	python3 scripts/sim_cells.py --kit $(CHECK_KIT_SIM) --out $@
+
+# scan shift at 100 MHz through every chain
+check-scan: check-scan-bank check-scan-top
+
+check-scan-bank: $(CHECK_CELLS)
+	python3 scripts/scan_shift.py --netlist $(call first_file,$(CHECK_BANK_NETLISTS)) --top rpe_bank \
+	    --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) --clocks clk --hold scan_en=1 test_mode=1 rst_n=1 \
+	    --simulator "$(SIM_CHECK)" --work $(CHECKS)/scan_rpe_bank --report $(CHECKS)/scan_rpe_bank.txt
+
+check-scan-top: $(CHECK_CELLS)
+	python3 scripts/scan_shift.py --netlist $(call first_file,$(CHECK_TOP_NETLISTS)) \
+	    $(call first_file,$(CHECK_BANK_NETLISTS)) --top rpe_top --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) \
+	    --clocks clk hclk tck --hold scan_en=1 test_mode=1 rst_n=1 hresetn=1 trst_n=1 \
+	    --simulator "$(SIM_CHECK)" --work $(CHECKS)/scan_rpe_top --report $(CHECKS)/scan_rpe_top.txt
+
+# four-state reset from an unknown start, on the RTL and the netlists
+check-reset: check-reset-rtl check-reset-bank check-reset-top
+
+RESET_TOP_NEEDS  := start_unknown=1 verdicts=1 reads=1 tdo_samples=1
+RESET_BANK_NEEDS := start_unknown=1 responses=1 done_samples=1
+
+check-reset-rtl:
+	python3 scripts/reset_check.py --name rpe_top-rtl --bench scripts/reset_top_bench.sv \
+	    --bench-top reset_top_bench --design design.json --models $(CHECK_ICG) $(CHECK_SRAMS) \
+	    --require $(RESET_TOP_NEEDS) --simulator "$(SIM_CHECK)" \
+	    --work $(CHECKS)/reset_rpe_top_rtl --report $(CHECKS)/reset_rpe_top_rtl.txt
+	python3 scripts/reset_check.py --name rpe_bank-rtl --bench scripts/reset_bank_bench.sv \
+	    --bench-top reset_bank_bench --design designs/rpe_bank.json --models $(CHECK_ICG) $(CHECK_SRAMS) \
+	    --require $(RESET_BANK_NEEDS) --simulator "$(SIM_CHECK)" \
+	    --work $(CHECKS)/reset_rpe_bank_rtl --report $(CHECKS)/reset_rpe_bank_rtl.txt
+
+check-reset-bank: $(CHECK_CELLS)
+	python3 scripts/reset_check.py --name rpe_bank-netlist --bench scripts/reset_bank_bench.sv \
+	    --bench-top reset_bank_bench --netlist $(call first_file,$(CHECK_BANK_NETLISTS)) \
+	    --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) --require $(RESET_BANK_NEEDS) \
+	    --simulator "$(SIM_CHECK)" --work $(CHECKS)/reset_rpe_bank --report $(CHECKS)/reset_rpe_bank.txt
+
+check-reset-top: $(CHECK_CELLS)
+	python3 scripts/reset_check.py --name rpe_top-netlist --bench scripts/reset_top_bench.sv \
+	    --bench-top reset_top_bench --netlist $(call first_file,$(CHECK_TOP_NETLISTS)) \
+	    $(call first_file,$(CHECK_BANK_NETLISTS)) --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) \
+	    --require $(RESET_TOP_NEEDS) --simulator "$(SIM_CHECK)" \
+	    --work $(CHECKS)/reset_rpe_top --report $(CHECKS)/reset_rpe_top.txt
+
+# flat timing of the top and its eight banks, every mode at both corners
+check-flat-timing:
+	python3 scripts/flat_timing.py --top-netlist $(CHECK_TOP_FINAL) --block-netlist $(CHECK_BANK_FINAL) \
+	    --top-spef "$(CHECK_TOP_SPEF)" --block-spef "$(CHECK_BANK_SPEF)" \
+	    --fallback-top-netlist $(call first_file,$(CHECK_TOP_NETLISTS)) \
+	    --fallback-block-netlist $(call first_file,$(CHECK_BANK_NETLISTS)) \
+	    --sdc constraints/rpe_top.sdc --libs-slow $(LIBS_SS) build/rpe_bank/views/fakeregfile_128x64.lib \
+	    build/rpe_bank/views/fakeregfile_32x46.lib --libs-fast $(LIBS_FF) \
+	    build/rpe_bank/views/fakeregfile_128x64.lib build/rpe_bank/views/fakeregfile_32x46.lib \
+	    --jobs $(CHECK_FLAT_JOBS) --work $(CHECKS)/flat_timing --report $(CHECKS)/flat_timing.txt
+
+# SLVT share of each level's final netlist and of the whole engine
+check-slvt:
+	python3 scripts/slvt_share.py --level rpe_top=$(CHECK_TOP_FINAL) rpe_bank=$(CHECK_BANK_FINAL):8 \
+	    --fallback rpe_top=$(call first_file,$(CHECK_TOP_NETLISTS)) rpe_bank=$(call first_file,$(CHECK_BANK_NETLISTS)) \
+	    --limit $(CHECK_SLVT) --report $(CHECKS)/slvt_share.txt
+
+# the checks on small cases of their own, good and bad
+checks-selftest: $(CHECK_CELLS)
+	python3 scripts/scan_shift.py --netlist tests/cases/scan_small.v --top scan_top --cells $(CHECK_CELLS) \
+	    --clocks clk hclk --hold scan_en=1 test_mode=1 --simulator "$(SIM_CHECK)" \
+	    --work $(CHECKS)/selftest/scan_small --report $(CHECKS)/selftest/scan_small.txt
+	for broken in scan_small_unshifted scan_small_tied; do \
+	    ! python3 scripts/scan_shift.py --netlist tests/cases/$$broken.v --top scan_top --cells $(CHECK_CELLS) \
+	        --clocks clk hclk --hold scan_en=1 test_mode=1 --simulator "$(SIM_CHECK)" \
+	        --work $(CHECKS)/selftest/$$broken --report $(CHECKS)/selftest/$$broken.txt || exit 1; \
+	done
+	! python3 scripts/reset_check.py --name unreset --bench scripts/reset_bank_bench.sv \
+	    --bench-top reset_bank_bench --rtl tests/cases/reset_bank_unreset.sv --require $(RESET_BANK_NEEDS) \
+	    --simulator "$(SIM_CHECK)" --work $(CHECKS)/selftest/unreset --report $(CHECKS)/selftest/unreset.txt
+	! python3 scripts/slvt_share.py --level slvt_over=tests/cases/slvt_over.v --limit $(CHECK_SLVT) \
+	    --report $(CHECKS)/selftest/slvt_over.txt
+	@echo "checks-selftest: every case as expected"
