@@ -78,10 +78,12 @@ set_output_delay {*}$fabric_edge -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
 # test access port, south edge
+# A quarter of the tck period each way. tdo leaves on the falling edge,
+# so at the shift clock's 10 ns it has the half period less this quarter.
 set tap_edge [at_mean_arrival tck]
-set_input_delay {*}$tap_edge -max 5000 [get_ports {tms tdi}]
+set_input_delay {*}$tap_edge -max [expr {0.25 * $tap_period}] [get_ports {tms tdi}]
 set_input_delay {*}$tap_edge -min 0 [get_ports {tms tdi}]
-set_output_delay {*}$tap_edge -max 5000 [get_ports tdo]
+set_output_delay {*}$tap_edge -max [expr {0.25 * $tap_period}] [get_ports tdo]
 set_output_delay {*}$tap_edge -min 0 [get_ports tdo]
 
 # scan chains, south edge
@@ -110,7 +112,18 @@ set_max_delay -ignore_clock_latency 5000 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # crossings between clk, hclk and tck
-if {$mode ne "shift"} {
+if {$mode eq "shift"} {
+    # While shifting, scan_en holds every scan flop on SI and no chain
+    # changes clock, so data that crosses from hclk or tck into the D pin
+    # of a clk flop is never captured. The three trees are not balanced
+    # against each other, so hold is not checked across them.
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+    # The same holds from clk into the hclk flops, and the tck flops of
+    # the test access port are out of the chains and unused while shifting.
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+} else {
     # Configuration, counters and status cross by handshakes and two-flop synchronizers.
     # Each crossing is bounded by the faster clock's period so that the held data settles
     # before the synchronized strobe; hold is meaningless between asynchronous clocks.

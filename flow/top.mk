@@ -14,6 +14,7 @@ TOP_BANK_VIEWS   ?= build/rpe_bank/abstract
 TOP_BANK_LEF      = $(TOP_BANK_VIEWS)/rpe_bank.lef
 TOP_BANK_LIB_SLOW = $(TOP_BANK_VIEWS)/rpe_bank_slow.lib
 TOP_BANK_LIB_FAST = $(TOP_BANK_VIEWS)/rpe_bank_fast.lib
+TOP_BANK_LIB_TYPICAL = $(TOP_BANK_VIEWS)/rpe_bank_typical.lib
 TOP_BANK_VOLTAGES ?= build/rpe_bank/6_place_VDD.csv
 
 $(TOP_BUILD)/%: private THREADS = $(TOP_THREADS)
@@ -25,19 +26,27 @@ TOP_LAYOUT_DONT_USE = $(filter-out DFFASRHQN*,$(LAYOUT_DONT_USE))
 
 TOP_ENV = FLOW_COMMON=flow/common FLOW_TOP=flow/top FLOW_BUILD=$(TOP_BUILD) \
           FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEFS="$(CELL_LEFS)" FLOW_MACRO_LEFS= \
-          FLOW_LIBS_SLOW="$(LIBS_SS)" FLOW_LIBS_FAST="$(LIBS_FF)" FLOW_MACRO_LIBS= \
+          FLOW_LIBS_SLOW="$(LIBS_SS)" FLOW_LIBS_FAST="$(LIBS_FF)" FLOW_LIBS_TYPICAL="$(LIBS_TT)" \
+          FLOW_MACRO_LIBS= FLOW_RCX=$(KIT)/rcx_patterns.rules \
           FLOW_SDC=$(TOP_SDC) FLOW_RC=$(KIT_RC) FLOW_TRACKS=$(KIT_TRACKS) \
           FLOW_DONT_USE="$(TOP_LAYOUT_DONT_USE)" TOP_NETLIST=$(TOP_NETLIST) \
           TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) \
-          TOP_BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) SIGNOFF_MODE=func
+          TOP_BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) TOP_BANK_LIB_TYPICAL=$(TOP_BANK_LIB_TYPICAL) \
+          SIGNOFF_MODE=func
 
-.PHONY: top-synth top-floorplan top-grid top-place top-ir top-early top-check top-flow
+.PHONY: top-synth top-floorplan top-grid top-scan top-place top-cts top-groute top-route top-eco top-final top-report top-gds top-picture top-ir top-early top-check top-flow top-signoff
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-grid: $(TOP_BUILD)/3_grid.odb
-top-place: $(TOP_BUILD)/4_place.odb
-top-flow: top-place top-ir top-check
+top-scan: $(TOP_BUILD)/4_scan.odb
+top-place: $(TOP_BUILD)/5_place.odb
+top-cts: $(TOP_BUILD)/6_cts.odb
+top-groute: $(TOP_BUILD)/7_groute.odb
+top-route: $(TOP_BUILD)/8_route.odb
+top-eco: $(TOP_BUILD)/9_eco.odb
+top-final: $(TOP_BUILD)/final.odb
+top-flow: top-gds top-report top-ir top-picture top-check
 
 # synthesis at the slow corner, the bank kept as a black box
 $(TOP_BUILD)/synth/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LEF) $(SYNTH_SCRIPT)
@@ -57,25 +66,80 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) flow/top/floorplan.tcl flow/top/com
 $(TOP_BUILD)/3_grid.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/grid.tcl flow/top/common.tcl
 	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/3_grid) flow/top/grid.tcl
 
-# timing-driven placement at the slow corner, and its report
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_grid.odb flow/top/place.tcl flow/top/timing.tcl flow/top/common.tcl
-	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/4_place) flow/top/place.tcl
+# scan flops in place of the plain ones
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_grid.odb flow/top/scan_swap.tcl flow/common/scan.tcl
+	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/4_scan) flow/top/scan_swap.tcl
 
-# static drop with the banks at their planned peak power
-$(TOP_BUILD)/ir/VDD.voltage.csv: $(TOP_BUILD)/4_place.odb flow/top/ir.tcl
+# timing-driven placement at the slow corner, the scan chains, and the report
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/top/chains.tcl flow/top/merge.tcl \
+                            flow/top/timing.tcl
+	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/5_place) flow/top/place.tcl
+
+# clock trees, and repair behind them at both corners
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/timing.tcl
+	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/6_cts) flow/top/cts.tcl
+
+# global route, with repair on its wires
+$(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/6_cts.odb flow/top/groute.tcl flow/top/timing.tcl
+	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/7_groute) flow/top/groute.tcl
+
+# detailed route
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_groute.odb flow/top/route.tcl
+	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/8_route) flow/top/route.tcl
+
+# last violations on the extracted wires
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl
+	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/9_eco) flow/top/eco.tcl
+
+# fill, and the final database, DEF and netlist
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_eco.odb flow/top/finish.tcl flow/top/chains.tcl
+	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/final) flow/top/finish.tcl
+
+# reports at each corner, one corner a session
+TOP_CORNERS := slow typical fast
+TOP_REPORT_STAGE ?= final
+top-report: $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/$(TOP_REPORT_STAGE).$(corner).rpt)
+$(TOP_BUILD)/$(TOP_REPORT_STAGE).%.rpt: $(TOP_BUILD)/$(TOP_REPORT_STAGE).odb flow/top/report.tcl
+	env $(TOP_ENV) FLOW_STAGE=$(TOP_REPORT_STAGE) FLOW_VIEW_CORNER=$* \
+	    FLOW_ROUTED=$(if $(filter 8_route 9_eco final,$(TOP_REPORT_STAGE)),1,0) \
+	    $(call PNR_RUN,$(TOP_BUILD)/$(TOP_REPORT_STAGE).$*) flow/top/report.tcl
+
+# static drop with the banks at their planned peak power, and a map of
+# each bank copy
+$(TOP_BUILD)/ir/VDD.voltage.csv: $(TOP_BUILD)/final.odb flow/top/ir.tcl
 	mkdir -p $(TOP_BUILD)/ir
-	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/ir/ir) flow/top/ir.tcl
+	env $(TOP_ENV) FLOW_STAGE=final $(call PNR_RUN,$(TOP_BUILD)/ir/ir) flow/top/ir.tcl
 
 top-ir: $(TOP_BUILD)/ir/VDD.voltage.csv
 	python3 scripts/top_ir.py --top $(TOP_BUILD)/ir --bank-voltages $(TOP_BANK_VOLTAGES) \
-	    --report $(TOP_BUILD)/ir/estimate.txt
+	    --report $(TOP_BUILD)/ir/estimate.txt --pictures $(TOP_BUILD)/ir \
+	    --def $(TOP_BUILD)/final.def --bank-lef $(TOP_BANK_LEF)
+
+# the routed top with the bank's routed layout in each copy
+TOP_BANK_GDS ?= build/rpe_bank/final.gds
+TOP_CELL_GDS := $(foreach flavour,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+top-gds: $(TOP_BUILD)/final.gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb scripts/top_gds.py $(wildcard $(TOP_BANK_GDS))
+	@test -f $(TOP_BANK_GDS) || { echo "top-gds: the merge waits for the bank's routed GDS, $(TOP_BANK_GDS)"; exit 1; }
+	python3 scripts/top_gds.py --def $(TOP_BUILD)/final.def --top rpe_top --tech $(KIT)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_BANK_LEF) --gds $(TOP_CELL_GDS) $(TOP_BANK_GDS) \
+	    --allow-empty 'fakeregfile_.*' --out $@ > $(TOP_BUILD)/final_gds.log 2>&1 || { tail -5 $(TOP_BUILD)/final_gds.log; exit 1; }
+
+# a small picture of the routed top, supply mesh hidden
+top-picture: $(TOP_BUILD)/final.png
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/top/picture.tcl
+	env $(TOP_ENV) FLOW_STAGE=final $(PICTURE) flow/top/picture.tcl > $(TOP_BUILD)/final_picture.log 2>&1
+
+# the whole sign-off of the routed top
+top-signoff: top-gds
+	$(SIGNOFF) run signoff/rpe_top.toml -j $(TOP_THREADS)
 
 # constraints, exceptions and taps of every mode on the placed top
-top-early: $(TOP_BUILD)/4_place.odb
-	$(SIGNOFF) run signoff/rpe_top.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/4_place.def \
+top-early: $(TOP_BUILD)/5_place.odb
+	$(SIGNOFF) run signoff/rpe_top.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/5_place.def \
 	    -D bank_views=$(TOP_BANK_VIEWS)
 
 # outline, strips, gaps, taps, pin sides and the spine's contents
-top-check: $(TOP_BUILD)/4_place.odb
-	python3 scripts/top_outline.py --def $(TOP_BUILD)/4_place.def --bank-lef $(TOP_BANK_LEF) \
-	    --cell-lefs "$(CELL_LEFS)" --bumps $(TOP_BUILD)/3_bumps.csv
+top-check: $(TOP_BUILD)/5_place.odb
+	python3 scripts/top_outline.py --def $(TOP_BUILD)/5_place.def --bank-lef $(TOP_BANK_LEF) \
+	    --cell-lefs "$(CELL_LEFS)" --bumps $(TOP_BUILD)/3_bumps.csv --chains $(TOP_BUILD)/5_place.chains.csv

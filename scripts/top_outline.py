@@ -10,7 +10,7 @@ GAP = (5.0, 7.0)
 STRIP_MIN = 20.0
 TAP_DISTANCE = 30.0
 SHORTEST_ROW = 14.0
-SPINE_MASTERS = r"(DFFHQN|SDFH|OR\d|NOR\d|BUF|INV|HB\d|TIE|TAPCELL|FILLER|DECAP)"
+SPINE_MASTERS = r"(DFFHQN|SDFH|DLLx1|OR\d|NOR\d|BUF|INV|HB\d|TIE|TAPCELL|FILLER|DECAP)"
 RESET_GATE = r"AND2x"
 
 
@@ -103,6 +103,7 @@ def main():
     parser.add_argument("--bank-lef", required=True)
     parser.add_argument("--cell-lefs", required=True)
     parser.add_argument("--bumps", help="bump points of the grid stage, to compare with the sign-off sources")
+    parser.add_argument("--chains", help="scan chain order of the placement stage, to hold to the scan targets")
     parser.add_argument("--config", default="signoff/rpe_top.toml")
     parser.add_argument("--print-sources", action="store_true",
                         help="print the bump points as the [power] sources of the sign-off configuration")
@@ -237,6 +238,29 @@ def main():
                   f"request broadcast register within 10 um of the spine's middle ({len(broadcast)} cells)")
     checks.expect(bool(merge) and all(spine[2] - 10.0 <= x <= spine[2] for x in merge),
                   f"return merge register within 10 um of the spine's east end ({len(merge)} cells)")
+
+    # scan chains
+    # Chains 0 to 3 thread every bank's chain of the same number, each
+    # entered through a lockup latch, and chain 4 holds the fabric clock's
+    # flops. The test access port's flops are in no chain, and no chain
+    # ends on a synchronizer's first stage.
+    if args.chains:
+        chains = {}
+        with open(args.chains) as handle:
+            next(handle)
+            for line in handle:
+                chain, _, name = line.strip().split(",", 2)
+                chains.setdefault(int(chain), []).append(name)
+        checks.expect(sorted(chains) == [0, 1, 2, 3, 4], f"{len(chains)} scan chains")
+        for chain, names in sorted(chains.items()):
+            entered = [n for n in names if re.fullmatch(r"g_bank\[\d\]\.u_bank", n)]
+            latched = all(names[names.index(n) - 1].startswith("scan_lockup_") for n in entered)
+            flops = len([n for n in names if not n.startswith("scan_lockup_") and n not in entered])
+            wanted = 8 if chain < 4 else 0
+            checks.expect(len(entered) == wanted and len(set(entered)) == wanted and latched,
+                          f"chain {chain}: {flops} top flops, {len(entered)} banks, each behind a lockup latch")
+            checks.expect(not re.search(r"sync\.stage\[0\]", names[-1]), f"chain {chain} ends on {names[-1]}")
+            checks.expect(not any(n.startswith("u_ctrl.u_tap.") for n in names), f"chain {chain} holds no TAP flop")
 
     # supply sources
     if args.bumps:

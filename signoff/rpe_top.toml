@@ -83,10 +83,30 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 models = ["tb/models/ICGx1_ASAP7_75t_R.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "rpe_bank/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the flops for scan flops and stitches five chains by place; the RTL ties scan_out low"
+reason = "the layout flow swaps the flops for scan flops and stitches five chains by place, through every bank's scan ports; the RTL ties scan_out and the banks' scan_in low, and a bank ignores scan_in while scan_en is low, as its own equivalence check shows"
+
+# Each bank's scan chain is entered through a latch that is open while
+# clk is low, so that a bank whose flops see the clock late still shifts
+# in the bit of the cycle before.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one in front of each bank's chain on chains 0 to 3"
+
+# Port bits that the specification leaves unused: the host byte of the
+# source address, which no prefix covers, the byte offset of a word
+# access, the low bit of htrans, which tells NONSEQ from SEQ, and the
+# write data above the widest register field.
+[[allow]]
+what = "unread_input"
+names = ["desc_data[32]", "desc_data[33]", "desc_data[34]", "desc_data[35]",
+         "desc_data[36]", "desc_data[37]", "desc_data[38]", "desc_data[39]",
+         "haddr[0]", "haddr[1]", "htrans[0]",
+         "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "bits that the register map and the descriptor format leave unused; the RTL reads none of them"
 
 # asynchronous inputs
 [[crossing]]
@@ -94,6 +114,31 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "the core reset is asynchronous outside the block and enters only the two-flop synchronizer of the south strip"
+
+# crossings between clk, hclk and tck inside the south strip
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_bist_sequencer.bist_busy", "u_ctrl.u_bist_sequencer.bist_done", "u_ctrl.u_config_receiver.arm_applied",
+        "u_ctrl.u_config_receiver.config_missing", "u_ctrl.u_config_receiver.transfer_ack", "u_ctrl.u_config_sender.transfer_request",
+        "u_ctrl.u_counter_copy.copy_ack", "u_ctrl.u_counters.copy_request", "u_ctrl.u_tap.bist_run", "u_west.engine_ready",
+        "u_ctrl.u_reset_sync.u_sync.stage[1]"]
+reason = "single-bit requests, acknowledges and status flags, the core reset among them as STATUS[5], each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_config_sender.transfer_set"]
+reason = "the transfer register holds still from its four-phase request until the acknowledge, and the core loads it only at cfg_load, which follows from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_counters.snapshot"]
+reason = "the five counters are captured together in the core and held until the toggle handshake is acknowledged; the fabric side loads them when the synchronized request toggles"
+
+[[crossing]]
+scheme = "other"
+from = ["g_bank[*].u_bank.bist_fail"]
+to = ["u_ctrl.u_tap.data_shift"]
+reason = "the fail bits are sticky and stand still from the end of a BIST run until the next one; the tester reads MBIST_STATUS after the synchronized done bit is set"
 
 [[crossing]]
 scheme = "other"
@@ -105,102 +150,102 @@ reason = "IEEE 1149.1 test reset: it clears the TAP controller, instruction regi
 # stage writes these points, and the outline check holds this list to them.
 [power]
 sources.VDD = [
-    ["M9", 31.000, 24.300], ["M9", 31.000, 28.300], ["M9", 31.000, 32.300], ["M9", 31.000, 36.300],
-    ["M9", 37.000, 24.300], ["M9", 37.000, 28.300], ["M9", 37.000, 32.300], ["M9", 37.000, 36.300],
-    ["M9", 43.000, 24.300], ["M9", 43.000, 28.300], ["M9", 43.000, 32.300], ["M9", 43.000, 36.300],
-    ["M9", 31.000, 124.300], ["M9", 31.000, 128.300], ["M9", 31.000, 132.300], ["M9", 31.000, 136.300],
-    ["M9", 37.000, 124.300], ["M9", 37.000, 128.300], ["M9", 37.000, 132.300], ["M9", 37.000, 136.300],
-    ["M9", 43.000, 124.300], ["M9", 43.000, 128.300], ["M9", 43.000, 132.300], ["M9", 43.000, 136.300],
-    ["M9", 79.000, 74.300], ["M9", 79.000, 78.300], ["M9", 79.000, 82.300], ["M9", 79.000, 86.300],
-    ["M9", 85.000, 74.300], ["M9", 85.000, 78.300], ["M9", 85.000, 82.300], ["M9", 85.000, 86.300],
-    ["M9", 91.000, 74.300], ["M9", 91.000, 78.300], ["M9", 91.000, 82.300], ["M9", 91.000, 86.300],
-    ["M9", 79.000, 174.300], ["M9", 79.000, 178.300], ["M9", 79.000, 182.300], ["M9", 79.000, 186.300],
-    ["M9", 85.000, 174.300], ["M9", 85.000, 178.300], ["M9", 85.000, 182.300], ["M9", 85.000, 186.300],
-    ["M9", 91.000, 174.300], ["M9", 91.000, 178.300], ["M9", 91.000, 182.300], ["M9", 91.000, 186.300],
-    ["M9", 127.000, 24.300], ["M9", 127.000, 28.300], ["M9", 127.000, 32.300], ["M9", 127.000, 36.300],
-    ["M9", 133.000, 24.300], ["M9", 133.000, 28.300], ["M9", 133.000, 32.300], ["M9", 133.000, 36.300],
-    ["M9", 139.000, 24.300], ["M9", 139.000, 28.300], ["M9", 139.000, 32.300], ["M9", 139.000, 36.300],
-    ["M9", 127.000, 124.300], ["M9", 127.000, 128.300], ["M9", 127.000, 132.300], ["M9", 127.000, 136.300],
-    ["M9", 133.000, 124.300], ["M9", 133.000, 128.300], ["M9", 133.000, 132.300], ["M9", 133.000, 136.300],
-    ["M9", 139.000, 124.300], ["M9", 139.000, 128.300], ["M9", 139.000, 132.300], ["M9", 139.000, 136.300],
-    ["M9", 181.000, 74.300], ["M9", 181.000, 78.300], ["M9", 181.000, 82.300], ["M9", 181.000, 86.300],
-    ["M9", 187.000, 74.300], ["M9", 187.000, 78.300], ["M9", 187.000, 82.300], ["M9", 187.000, 86.300],
-    ["M9", 193.000, 74.300], ["M9", 193.000, 78.300], ["M9", 193.000, 82.300], ["M9", 193.000, 86.300],
-    ["M9", 181.000, 174.300], ["M9", 181.000, 178.300], ["M9", 181.000, 182.300], ["M9", 181.000, 186.300],
-    ["M9", 187.000, 174.300], ["M9", 187.000, 178.300], ["M9", 187.000, 182.300], ["M9", 187.000, 186.300],
-    ["M9", 193.000, 174.300], ["M9", 193.000, 178.300], ["M9", 193.000, 182.300], ["M9", 193.000, 186.300],
-    ["M9", 229.000, 24.300], ["M9", 229.000, 28.300], ["M9", 229.000, 32.300], ["M9", 229.000, 36.300],
-    ["M9", 235.000, 24.300], ["M9", 235.000, 28.300], ["M9", 235.000, 32.300], ["M9", 235.000, 36.300],
-    ["M9", 241.000, 24.300], ["M9", 241.000, 28.300], ["M9", 241.000, 32.300], ["M9", 241.000, 36.300],
-    ["M9", 229.000, 124.300], ["M9", 229.000, 128.300], ["M9", 229.000, 132.300], ["M9", 229.000, 136.300],
-    ["M9", 235.000, 124.300], ["M9", 235.000, 128.300], ["M9", 235.000, 132.300], ["M9", 235.000, 136.300],
-    ["M9", 241.000, 124.300], ["M9", 241.000, 128.300], ["M9", 241.000, 132.300], ["M9", 241.000, 136.300],
-    ["M9", 277.000, 74.300], ["M9", 277.000, 78.300], ["M9", 277.000, 82.300], ["M9", 277.000, 86.300],
-    ["M9", 283.000, 74.300], ["M9", 283.000, 78.300], ["M9", 283.000, 82.300], ["M9", 283.000, 86.300],
-    ["M9", 289.000, 74.300], ["M9", 289.000, 78.300], ["M9", 289.000, 82.300], ["M9", 289.000, 86.300],
-    ["M9", 277.000, 174.300], ["M9", 277.000, 178.300], ["M9", 277.000, 182.300], ["M9", 277.000, 186.300],
-    ["M9", 283.000, 174.300], ["M9", 283.000, 178.300], ["M9", 283.000, 182.300], ["M9", 283.000, 186.300],
-    ["M9", 289.000, 174.300], ["M9", 289.000, 178.300], ["M9", 289.000, 182.300], ["M9", 289.000, 186.300],
-    ["M9", 331.000, 24.300], ["M9", 331.000, 28.300], ["M9", 331.000, 32.300], ["M9", 331.000, 36.300],
-    ["M9", 337.000, 24.300], ["M9", 337.000, 28.300], ["M9", 337.000, 32.300], ["M9", 337.000, 36.300],
-    ["M9", 343.000, 24.300], ["M9", 343.000, 28.300], ["M9", 343.000, 32.300], ["M9", 343.000, 36.300],
-    ["M9", 331.000, 124.300], ["M9", 331.000, 128.300], ["M9", 331.000, 132.300], ["M9", 331.000, 136.300],
-    ["M9", 337.000, 124.300], ["M9", 337.000, 128.300], ["M9", 337.000, 132.300], ["M9", 337.000, 136.300],
-    ["M9", 343.000, 124.300], ["M9", 343.000, 128.300], ["M9", 343.000, 132.300], ["M9", 343.000, 136.300],
-    ["M9", 379.000, 74.300], ["M9", 379.000, 78.300], ["M9", 379.000, 82.300], ["M9", 379.000, 86.300],
-    ["M9", 385.000, 74.300], ["M9", 385.000, 78.300], ["M9", 385.000, 82.300], ["M9", 385.000, 86.300],
-    ["M9", 391.000, 74.300], ["M9", 391.000, 78.300], ["M9", 391.000, 82.300], ["M9", 391.000, 86.300],
-    ["M9", 379.000, 174.300], ["M9", 379.000, 178.300], ["M9", 379.000, 182.300], ["M9", 379.000, 186.300],
-    ["M9", 385.000, 174.300], ["M9", 385.000, 178.300], ["M9", 385.000, 182.300], ["M9", 385.000, 186.300],
-    ["M9", 391.000, 174.300], ["M9", 391.000, 178.300], ["M9", 391.000, 182.300], ["M9", 391.000, 186.300],
+    ["M9", 37.000, 29.160], ["M9", 37.000, 33.160], ["M9", 37.000, 37.160], ["M9", 37.000, 41.160],
+    ["M9", 43.000, 29.160], ["M9", 43.000, 33.160], ["M9", 43.000, 37.160], ["M9", 43.000, 41.160],
+    ["M9", 49.000, 29.160], ["M9", 49.000, 33.160], ["M9", 49.000, 37.160], ["M9", 49.000, 41.160],
+    ["M9", 37.000, 129.160], ["M9", 37.000, 133.160], ["M9", 37.000, 137.160], ["M9", 37.000, 141.160],
+    ["M9", 43.000, 129.160], ["M9", 43.000, 133.160], ["M9", 43.000, 137.160], ["M9", 43.000, 141.160],
+    ["M9", 49.000, 129.160], ["M9", 49.000, 133.160], ["M9", 49.000, 137.160], ["M9", 49.000, 141.160],
+    ["M9", 91.000, 79.160], ["M9", 91.000, 83.160], ["M9", 91.000, 87.160], ["M9", 91.000, 91.160],
+    ["M9", 97.000, 79.160], ["M9", 97.000, 83.160], ["M9", 97.000, 87.160], ["M9", 97.000, 91.160],
+    ["M9", 103.000, 79.160], ["M9", 103.000, 83.160], ["M9", 103.000, 87.160], ["M9", 103.000, 91.160],
+    ["M9", 91.000, 179.160], ["M9", 91.000, 183.160], ["M9", 91.000, 187.160], ["M9", 91.000, 191.160],
+    ["M9", 97.000, 179.160], ["M9", 97.000, 183.160], ["M9", 97.000, 187.160], ["M9", 97.000, 191.160],
+    ["M9", 103.000, 179.160], ["M9", 103.000, 183.160], ["M9", 103.000, 187.160], ["M9", 103.000, 191.160],
+    ["M9", 139.000, 29.160], ["M9", 139.000, 33.160], ["M9", 139.000, 37.160], ["M9", 139.000, 41.160],
+    ["M9", 145.000, 29.160], ["M9", 145.000, 33.160], ["M9", 145.000, 37.160], ["M9", 145.000, 41.160],
+    ["M9", 151.000, 29.160], ["M9", 151.000, 33.160], ["M9", 151.000, 37.160], ["M9", 151.000, 41.160],
+    ["M9", 139.000, 129.160], ["M9", 139.000, 133.160], ["M9", 139.000, 137.160], ["M9", 139.000, 141.160],
+    ["M9", 145.000, 129.160], ["M9", 145.000, 133.160], ["M9", 145.000, 137.160], ["M9", 145.000, 141.160],
+    ["M9", 151.000, 129.160], ["M9", 151.000, 133.160], ["M9", 151.000, 137.160], ["M9", 151.000, 141.160],
+    ["M9", 187.000, 79.160], ["M9", 187.000, 83.160], ["M9", 187.000, 87.160], ["M9", 187.000, 91.160],
+    ["M9", 193.000, 79.160], ["M9", 193.000, 83.160], ["M9", 193.000, 87.160], ["M9", 193.000, 91.160],
+    ["M9", 199.000, 79.160], ["M9", 199.000, 83.160], ["M9", 199.000, 87.160], ["M9", 199.000, 91.160],
+    ["M9", 187.000, 179.160], ["M9", 187.000, 183.160], ["M9", 187.000, 187.160], ["M9", 187.000, 191.160],
+    ["M9", 193.000, 179.160], ["M9", 193.000, 183.160], ["M9", 193.000, 187.160], ["M9", 193.000, 191.160],
+    ["M9", 199.000, 179.160], ["M9", 199.000, 183.160], ["M9", 199.000, 187.160], ["M9", 199.000, 191.160],
+    ["M9", 241.000, 29.160], ["M9", 241.000, 33.160], ["M9", 241.000, 37.160], ["M9", 241.000, 41.160],
+    ["M9", 247.000, 29.160], ["M9", 247.000, 33.160], ["M9", 247.000, 37.160], ["M9", 247.000, 41.160],
+    ["M9", 253.000, 29.160], ["M9", 253.000, 33.160], ["M9", 253.000, 37.160], ["M9", 253.000, 41.160],
+    ["M9", 241.000, 129.160], ["M9", 241.000, 133.160], ["M9", 241.000, 137.160], ["M9", 241.000, 141.160],
+    ["M9", 247.000, 129.160], ["M9", 247.000, 133.160], ["M9", 247.000, 137.160], ["M9", 247.000, 141.160],
+    ["M9", 253.000, 129.160], ["M9", 253.000, 133.160], ["M9", 253.000, 137.160], ["M9", 253.000, 141.160],
+    ["M9", 289.000, 79.160], ["M9", 289.000, 83.160], ["M9", 289.000, 87.160], ["M9", 289.000, 91.160],
+    ["M9", 295.000, 79.160], ["M9", 295.000, 83.160], ["M9", 295.000, 87.160], ["M9", 295.000, 91.160],
+    ["M9", 301.000, 79.160], ["M9", 301.000, 83.160], ["M9", 301.000, 87.160], ["M9", 301.000, 91.160],
+    ["M9", 289.000, 179.160], ["M9", 289.000, 183.160], ["M9", 289.000, 187.160], ["M9", 289.000, 191.160],
+    ["M9", 295.000, 179.160], ["M9", 295.000, 183.160], ["M9", 295.000, 187.160], ["M9", 295.000, 191.160],
+    ["M9", 301.000, 179.160], ["M9", 301.000, 183.160], ["M9", 301.000, 187.160], ["M9", 301.000, 191.160],
+    ["M9", 337.000, 29.160], ["M9", 337.000, 33.160], ["M9", 337.000, 37.160], ["M9", 337.000, 41.160],
+    ["M9", 343.000, 29.160], ["M9", 343.000, 33.160], ["M9", 343.000, 37.160], ["M9", 343.000, 41.160],
+    ["M9", 349.000, 29.160], ["M9", 349.000, 33.160], ["M9", 349.000, 37.160], ["M9", 349.000, 41.160],
+    ["M9", 337.000, 129.160], ["M9", 337.000, 133.160], ["M9", 337.000, 137.160], ["M9", 337.000, 141.160],
+    ["M9", 343.000, 129.160], ["M9", 343.000, 133.160], ["M9", 343.000, 137.160], ["M9", 343.000, 141.160],
+    ["M9", 349.000, 129.160], ["M9", 349.000, 133.160], ["M9", 349.000, 137.160], ["M9", 349.000, 141.160],
+    ["M9", 391.000, 79.160], ["M9", 391.000, 83.160], ["M9", 391.000, 87.160], ["M9", 391.000, 91.160],
+    ["M9", 397.000, 79.160], ["M9", 397.000, 83.160], ["M9", 397.000, 87.160], ["M9", 397.000, 91.160],
+    ["M9", 403.000, 79.160], ["M9", 403.000, 83.160], ["M9", 403.000, 87.160], ["M9", 403.000, 91.160],
+    ["M9", 391.000, 179.160], ["M9", 391.000, 183.160], ["M9", 391.000, 187.160], ["M9", 391.000, 191.160],
+    ["M9", 397.000, 179.160], ["M9", 397.000, 183.160], ["M9", 397.000, 187.160], ["M9", 397.000, 191.160],
+    ["M9", 403.000, 179.160], ["M9", 403.000, 183.160], ["M9", 403.000, 187.160], ["M9", 403.000, 191.160],
 ]
 sources.VSS = [
-    ["M9", 28.000, 74.300], ["M9", 28.000, 78.300], ["M9", 28.000, 82.300], ["M9", 28.000, 86.300],
-    ["M9", 34.000, 74.300], ["M9", 34.000, 78.300], ["M9", 34.000, 82.300], ["M9", 34.000, 86.300],
-    ["M9", 40.000, 74.300], ["M9", 40.000, 78.300], ["M9", 40.000, 82.300], ["M9", 40.000, 86.300],
-    ["M9", 28.000, 174.300], ["M9", 28.000, 178.300], ["M9", 28.000, 182.300], ["M9", 28.000, 186.300],
-    ["M9", 34.000, 174.300], ["M9", 34.000, 178.300], ["M9", 34.000, 182.300], ["M9", 34.000, 186.300],
-    ["M9", 40.000, 174.300], ["M9", 40.000, 178.300], ["M9", 40.000, 182.300], ["M9", 40.000, 186.300],
-    ["M9", 82.000, 24.300], ["M9", 82.000, 28.300], ["M9", 82.000, 32.300], ["M9", 82.000, 36.300],
-    ["M9", 88.000, 24.300], ["M9", 88.000, 28.300], ["M9", 88.000, 32.300], ["M9", 88.000, 36.300],
-    ["M9", 94.000, 24.300], ["M9", 94.000, 28.300], ["M9", 94.000, 32.300], ["M9", 94.000, 36.300],
-    ["M9", 82.000, 124.300], ["M9", 82.000, 128.300], ["M9", 82.000, 132.300], ["M9", 82.000, 136.300],
-    ["M9", 88.000, 124.300], ["M9", 88.000, 128.300], ["M9", 88.000, 132.300], ["M9", 88.000, 136.300],
-    ["M9", 94.000, 124.300], ["M9", 94.000, 128.300], ["M9", 94.000, 132.300], ["M9", 94.000, 136.300],
-    ["M9", 130.000, 74.300], ["M9", 130.000, 78.300], ["M9", 130.000, 82.300], ["M9", 130.000, 86.300],
-    ["M9", 136.000, 74.300], ["M9", 136.000, 78.300], ["M9", 136.000, 82.300], ["M9", 136.000, 86.300],
-    ["M9", 142.000, 74.300], ["M9", 142.000, 78.300], ["M9", 142.000, 82.300], ["M9", 142.000, 86.300],
-    ["M9", 130.000, 174.300], ["M9", 130.000, 178.300], ["M9", 130.000, 182.300], ["M9", 130.000, 186.300],
-    ["M9", 136.000, 174.300], ["M9", 136.000, 178.300], ["M9", 136.000, 182.300], ["M9", 136.000, 186.300],
-    ["M9", 142.000, 174.300], ["M9", 142.000, 178.300], ["M9", 142.000, 182.300], ["M9", 142.000, 186.300],
-    ["M9", 178.000, 24.300], ["M9", 178.000, 28.300], ["M9", 178.000, 32.300], ["M9", 178.000, 36.300],
-    ["M9", 184.000, 24.300], ["M9", 184.000, 28.300], ["M9", 184.000, 32.300], ["M9", 184.000, 36.300],
-    ["M9", 190.000, 24.300], ["M9", 190.000, 28.300], ["M9", 190.000, 32.300], ["M9", 190.000, 36.300],
-    ["M9", 178.000, 124.300], ["M9", 178.000, 128.300], ["M9", 178.000, 132.300], ["M9", 178.000, 136.300],
-    ["M9", 184.000, 124.300], ["M9", 184.000, 128.300], ["M9", 184.000, 132.300], ["M9", 184.000, 136.300],
-    ["M9", 190.000, 124.300], ["M9", 190.000, 128.300], ["M9", 190.000, 132.300], ["M9", 190.000, 136.300],
-    ["M9", 232.000, 74.300], ["M9", 232.000, 78.300], ["M9", 232.000, 82.300], ["M9", 232.000, 86.300],
-    ["M9", 238.000, 74.300], ["M9", 238.000, 78.300], ["M9", 238.000, 82.300], ["M9", 238.000, 86.300],
-    ["M9", 244.000, 74.300], ["M9", 244.000, 78.300], ["M9", 244.000, 82.300], ["M9", 244.000, 86.300],
-    ["M9", 232.000, 174.300], ["M9", 232.000, 178.300], ["M9", 232.000, 182.300], ["M9", 232.000, 186.300],
-    ["M9", 238.000, 174.300], ["M9", 238.000, 178.300], ["M9", 238.000, 182.300], ["M9", 238.000, 186.300],
-    ["M9", 244.000, 174.300], ["M9", 244.000, 178.300], ["M9", 244.000, 182.300], ["M9", 244.000, 186.300],
-    ["M9", 280.000, 24.300], ["M9", 280.000, 28.300], ["M9", 280.000, 32.300], ["M9", 280.000, 36.300],
-    ["M9", 286.000, 24.300], ["M9", 286.000, 28.300], ["M9", 286.000, 32.300], ["M9", 286.000, 36.300],
-    ["M9", 292.000, 24.300], ["M9", 292.000, 28.300], ["M9", 292.000, 32.300], ["M9", 292.000, 36.300],
-    ["M9", 280.000, 124.300], ["M9", 280.000, 128.300], ["M9", 280.000, 132.300], ["M9", 280.000, 136.300],
-    ["M9", 286.000, 124.300], ["M9", 286.000, 128.300], ["M9", 286.000, 132.300], ["M9", 286.000, 136.300],
-    ["M9", 292.000, 124.300], ["M9", 292.000, 128.300], ["M9", 292.000, 132.300], ["M9", 292.000, 136.300],
-    ["M9", 328.000, 74.300], ["M9", 328.000, 78.300], ["M9", 328.000, 82.300], ["M9", 328.000, 86.300],
-    ["M9", 334.000, 74.300], ["M9", 334.000, 78.300], ["M9", 334.000, 82.300], ["M9", 334.000, 86.300],
-    ["M9", 340.000, 74.300], ["M9", 340.000, 78.300], ["M9", 340.000, 82.300], ["M9", 340.000, 86.300],
-    ["M9", 328.000, 174.300], ["M9", 328.000, 178.300], ["M9", 328.000, 182.300], ["M9", 328.000, 186.300],
-    ["M9", 334.000, 174.300], ["M9", 334.000, 178.300], ["M9", 334.000, 182.300], ["M9", 334.000, 186.300],
-    ["M9", 340.000, 174.300], ["M9", 340.000, 178.300], ["M9", 340.000, 182.300], ["M9", 340.000, 186.300],
-    ["M9", 382.000, 24.300], ["M9", 382.000, 28.300], ["M9", 382.000, 32.300], ["M9", 382.000, 36.300],
-    ["M9", 388.000, 24.300], ["M9", 388.000, 28.300], ["M9", 388.000, 32.300], ["M9", 388.000, 36.300],
-    ["M9", 394.000, 24.300], ["M9", 394.000, 28.300], ["M9", 394.000, 32.300], ["M9", 394.000, 36.300],
-    ["M9", 382.000, 124.300], ["M9", 382.000, 128.300], ["M9", 382.000, 132.300], ["M9", 382.000, 136.300],
-    ["M9", 388.000, 124.300], ["M9", 388.000, 128.300], ["M9", 388.000, 132.300], ["M9", 388.000, 136.300],
-    ["M9", 394.000, 124.300], ["M9", 394.000, 128.300], ["M9", 394.000, 132.300], ["M9", 394.000, 136.300],
+    ["M9", 40.000, 79.160], ["M9", 40.000, 83.160], ["M9", 40.000, 87.160], ["M9", 40.000, 91.160],
+    ["M9", 46.000, 79.160], ["M9", 46.000, 83.160], ["M9", 46.000, 87.160], ["M9", 46.000, 91.160],
+    ["M9", 52.000, 79.160], ["M9", 52.000, 83.160], ["M9", 52.000, 87.160], ["M9", 52.000, 91.160],
+    ["M9", 40.000, 179.160], ["M9", 40.000, 183.160], ["M9", 40.000, 187.160], ["M9", 40.000, 191.160],
+    ["M9", 46.000, 179.160], ["M9", 46.000, 183.160], ["M9", 46.000, 187.160], ["M9", 46.000, 191.160],
+    ["M9", 52.000, 179.160], ["M9", 52.000, 183.160], ["M9", 52.000, 187.160], ["M9", 52.000, 191.160],
+    ["M9", 88.000, 29.160], ["M9", 88.000, 33.160], ["M9", 88.000, 37.160], ["M9", 88.000, 41.160],
+    ["M9", 94.000, 29.160], ["M9", 94.000, 33.160], ["M9", 94.000, 37.160], ["M9", 94.000, 41.160],
+    ["M9", 100.000, 29.160], ["M9", 100.000, 33.160], ["M9", 100.000, 37.160], ["M9", 100.000, 41.160],
+    ["M9", 88.000, 129.160], ["M9", 88.000, 133.160], ["M9", 88.000, 137.160], ["M9", 88.000, 141.160],
+    ["M9", 94.000, 129.160], ["M9", 94.000, 133.160], ["M9", 94.000, 137.160], ["M9", 94.000, 141.160],
+    ["M9", 100.000, 129.160], ["M9", 100.000, 133.160], ["M9", 100.000, 137.160], ["M9", 100.000, 141.160],
+    ["M9", 142.000, 79.160], ["M9", 142.000, 83.160], ["M9", 142.000, 87.160], ["M9", 142.000, 91.160],
+    ["M9", 148.000, 79.160], ["M9", 148.000, 83.160], ["M9", 148.000, 87.160], ["M9", 148.000, 91.160],
+    ["M9", 154.000, 79.160], ["M9", 154.000, 83.160], ["M9", 154.000, 87.160], ["M9", 154.000, 91.160],
+    ["M9", 142.000, 179.160], ["M9", 142.000, 183.160], ["M9", 142.000, 187.160], ["M9", 142.000, 191.160],
+    ["M9", 148.000, 179.160], ["M9", 148.000, 183.160], ["M9", 148.000, 187.160], ["M9", 148.000, 191.160],
+    ["M9", 154.000, 179.160], ["M9", 154.000, 183.160], ["M9", 154.000, 187.160], ["M9", 154.000, 191.160],
+    ["M9", 190.000, 29.160], ["M9", 190.000, 33.160], ["M9", 190.000, 37.160], ["M9", 190.000, 41.160],
+    ["M9", 196.000, 29.160], ["M9", 196.000, 33.160], ["M9", 196.000, 37.160], ["M9", 196.000, 41.160],
+    ["M9", 202.000, 29.160], ["M9", 202.000, 33.160], ["M9", 202.000, 37.160], ["M9", 202.000, 41.160],
+    ["M9", 190.000, 129.160], ["M9", 190.000, 133.160], ["M9", 190.000, 137.160], ["M9", 190.000, 141.160],
+    ["M9", 196.000, 129.160], ["M9", 196.000, 133.160], ["M9", 196.000, 137.160], ["M9", 196.000, 141.160],
+    ["M9", 202.000, 129.160], ["M9", 202.000, 133.160], ["M9", 202.000, 137.160], ["M9", 202.000, 141.160],
+    ["M9", 238.000, 79.160], ["M9", 238.000, 83.160], ["M9", 238.000, 87.160], ["M9", 238.000, 91.160],
+    ["M9", 244.000, 79.160], ["M9", 244.000, 83.160], ["M9", 244.000, 87.160], ["M9", 244.000, 91.160],
+    ["M9", 250.000, 79.160], ["M9", 250.000, 83.160], ["M9", 250.000, 87.160], ["M9", 250.000, 91.160],
+    ["M9", 238.000, 179.160], ["M9", 238.000, 183.160], ["M9", 238.000, 187.160], ["M9", 238.000, 191.160],
+    ["M9", 244.000, 179.160], ["M9", 244.000, 183.160], ["M9", 244.000, 187.160], ["M9", 244.000, 191.160],
+    ["M9", 250.000, 179.160], ["M9", 250.000, 183.160], ["M9", 250.000, 187.160], ["M9", 250.000, 191.160],
+    ["M9", 292.000, 29.160], ["M9", 292.000, 33.160], ["M9", 292.000, 37.160], ["M9", 292.000, 41.160],
+    ["M9", 298.000, 29.160], ["M9", 298.000, 33.160], ["M9", 298.000, 37.160], ["M9", 298.000, 41.160],
+    ["M9", 304.000, 29.160], ["M9", 304.000, 33.160], ["M9", 304.000, 37.160], ["M9", 304.000, 41.160],
+    ["M9", 292.000, 129.160], ["M9", 292.000, 133.160], ["M9", 292.000, 137.160], ["M9", 292.000, 141.160],
+    ["M9", 298.000, 129.160], ["M9", 298.000, 133.160], ["M9", 298.000, 137.160], ["M9", 298.000, 141.160],
+    ["M9", 304.000, 129.160], ["M9", 304.000, 133.160], ["M9", 304.000, 137.160], ["M9", 304.000, 141.160],
+    ["M9", 340.000, 79.160], ["M9", 340.000, 83.160], ["M9", 340.000, 87.160], ["M9", 340.000, 91.160],
+    ["M9", 346.000, 79.160], ["M9", 346.000, 83.160], ["M9", 346.000, 87.160], ["M9", 346.000, 91.160],
+    ["M9", 352.000, 79.160], ["M9", 352.000, 83.160], ["M9", 352.000, 87.160], ["M9", 352.000, 91.160],
+    ["M9", 340.000, 179.160], ["M9", 340.000, 183.160], ["M9", 340.000, 187.160], ["M9", 340.000, 191.160],
+    ["M9", 346.000, 179.160], ["M9", 346.000, 183.160], ["M9", 346.000, 187.160], ["M9", 346.000, 191.160],
+    ["M9", 352.000, 179.160], ["M9", 352.000, 183.160], ["M9", 352.000, 187.160], ["M9", 352.000, 191.160],
+    ["M9", 388.000, 29.160], ["M9", 388.000, 33.160], ["M9", 388.000, 37.160], ["M9", 388.000, 41.160],
+    ["M9", 394.000, 29.160], ["M9", 394.000, 33.160], ["M9", 394.000, 37.160], ["M9", 394.000, 41.160],
+    ["M9", 400.000, 29.160], ["M9", 400.000, 33.160], ["M9", 400.000, 37.160], ["M9", 400.000, 41.160],
+    ["M9", 388.000, 129.160], ["M9", 388.000, 133.160], ["M9", 388.000, 137.160], ["M9", 388.000, 141.160],
+    ["M9", 394.000, 129.160], ["M9", 394.000, 133.160], ["M9", 394.000, 137.160], ["M9", 394.000, 141.160],
+    ["M9", 400.000, 129.160], ["M9", 400.000, 133.160], ["M9", 400.000, 137.160], ["M9", 400.000, 141.160],
 ]

@@ -9,6 +9,17 @@ proc read_top_views {} {
     read_liberty -corner fast $::env(TOP_BANK_LIB_FAST)
 }
 
+# One corner a session, for reports as sign-off reads them: with several
+# corners loaded, clock arrivals and slews mix them.
+proc read_corner_views {corner} {
+    read_lef $::env(FLOW_TECH_LEF)
+    foreach lef [env_list FLOW_CELL_LEFS] { read_lef $lef }
+    read_lef $::env(TOP_BANK_LEF)
+    set upper [string toupper $corner]
+    foreach lib [env_list FLOW_LIBS_$upper] { read_liberty $lib }
+    read_liberty $::env(TOP_BANK_LIB_$upper)
+}
+
 proc um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 proc dbu {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
 

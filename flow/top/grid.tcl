@@ -26,9 +26,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offs
 # mesh over the whole block
 # M8 and M9 are close to their widest straps, 2 um wide and 1 um apart,
 # so each rail covers a third of both layers. M7 ties them to the M6
-# straps of the rows and of the banks, at half the pitch that the drop
-# alone would suggest, since its vias to M6 carry every bank's current.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.956 -pitch 5.0 -offset 1.25
+# straps of the rows and of the banks. Its vias to M6 carry every bank's
+# current, and at a pitch of 5 um the top's share of the drop reached
+# 1.7% at the banks in the corners; at 2.5 um it is 1.4%, and M7 keeps
+# over half its tracks for the wires that cross the banks.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.706 -pitch 2.5 -offset 1.25
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
 

@@ -1,6 +1,6 @@
 source $::env(FLOW_TOP)/common.tcl
 read_top_views
-read_db $::env(FLOW_BUILD)/4_place.odb
+read_db $::env(FLOW_BUILD)/$::env(FLOW_STAGE).odb
 read_constraints
 set out $::env(FLOW_BUILD)/ir
 

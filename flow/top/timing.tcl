@@ -1,4 +1,4 @@
-set report $::env(FLOW_BUILD)/4_place.timing.txt
+set report $::env(FLOW_BUILD)/$stage.timing.txt
 
 proc registers_of {pattern} {
     set flops {}
@@ -27,6 +27,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 set handle [open $report w]
 puts $handle [format "worst setup slack %.1f ps, total negative slack %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $handle [format "worst hold slack %.1f ps, total negative slack %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 puts $handle [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 close $handle
 
