@@ -26,6 +26,9 @@ SIM           := poppy
 # pictures of a DEF, with the Qt platform that needs no display
 PICTURE        = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# GDS merge, by KLayout's Python module
+STREAM        := python3 flow/common/stream.py
+
 # sign-off
 SIGNOFF       := signoff
 SIGNOFF_SDC_DIR := /opt/signoff
@@ -37,6 +40,9 @@ KIT_LEF       := $(KIT)/lef
 TECH_LEF      := $(KIT_LEF)/asap7_tech_1x_201209.lef
 KIT_RC        := $(KIT)/setRC.tcl
 KIT_TRACKS    := $(KIT)/openRoad/make_tracks.tcl
+KIT_LAYERS    := $(KIT)/KLayout/asap7.lyt
+KIT_GDS       := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                 $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # slow-corner cells by threshold flavour: L (LVT), SL (SLVT), R (RVT)
 kit_libs = $(KIT_LIB)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
