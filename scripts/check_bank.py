@@ -232,7 +232,8 @@ def check_chains(design, args, report):
             net_of[(inst, pin)] = net
     flops = {n for n, c in design.components.items() if re.match(r"(SDF|DFF)", c[0])}
     plain = {n for n in flops if not design.components[n][0].startswith("SDFH")}
-    repeaters = {n: c[0].startswith("INV") for n, c in design.components.items() if c[0].startswith(("BUF", "INV"))}
+    repeaters = {n: c[0].startswith(("INV", "CKINV")) for n, c in design.components.items()
+                 if c[0].startswith(("BUF", "INV", "CKINV"))}
 
     def through_repeaters(net):
         # the nets that one net reaches through buffers and inverters, each with its polarity

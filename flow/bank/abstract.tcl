@@ -10,10 +10,11 @@ read_db $::env(FLOW_BUILD)/$::env(FLOW_STAGE).odb
 
 # The views' SDC leaves out the driving cells, which the timing model
 # would otherwise count into every arc from a port.
-set ::clock_tree_built $::env(FLOW_TREE)
+set ::clock_tree_built 1
 set ::env(RPE_SDC_VIEWS) 1
 read_constraints
-estimate_parasitics -placement
+read_spef $::env(FLOW_BUILD)/$::env(FLOW_STAGE).spef
+report_clock_latency
 
 set corner $::env(FLOW_VIEW_CORNER)
 file mkdir $::env(FLOW_BUILD)/abstract

@@ -72,12 +72,26 @@ foreach {item what} $row_of_macros {
     if {$item eq "back"} { set macro_width [expr {$macro_width + $back_gap}]; continue }
     set macro_width [expr {$macro_width + [um [[$item getMaster] getWidth]]}]
 }
-set channel_unit [expr {($core_east - $core_west - $macro_width) / $shares}]
+
+# Each file's pins are 24 nm wide, on its pin edge, and the router
+# reaches some of them only across the file's own supply shapes unless
+# the edge stands at the right place among the kit's tracks, which repeat
+# every 144 nm. Trial routes found clean places for the pin edge at 136 nm
+# (unmirrored) and 82 nm (mirrored) past a multiple of 144 nm. Every file
+# is moved east onto the next such place, for which the channels give up
+# one pitch each.
+set track_pitch 0.144
+set edge_offset [dict create R0 0.136 MY 0.082]
+set files [expr {[llength $table8] + [llength $table24] + [llength $table16]}]
+set channel_unit [expr {($core_east - $core_west - $macro_width - $files * $track_pitch) / $shares}]
 puts "channels of [format %.2f $channel_unit] um per share"
 
 set x $core_west
 set channels {}
+set previous {}
 foreach {item what} $row_of_macros {
+    set follows_channel [expr {$previous eq "channel"}]
+    set previous $item
     if {$item eq "channel"} {
         set width [expr {$what * $channel_unit}]
         lappend channels [list $x [expr {$x + $width}]]
@@ -85,9 +99,15 @@ foreach {item what} $row_of_macros {
         continue
     }
     if {$item eq "back"} { set x [expr {$x + $back_gap}]; continue }
+    set width [um [[$item getMaster] getWidth]]
+    set edge [expr {$what eq "MY" ? $x + $width : $x}]
+    set offset [dict get $edge_offset $what]
+    set edge [expr {ceil(($edge - $offset) / $track_pitch - 1e-9) * $track_pitch + $offset}]
+    set x [expr {$what eq "MY" ? $edge - $width : $edge}]
+    if {$follows_channel} { lset channels end 1 $x }
     place_macro -macro_name [$item getName] -location [list $x $core_south] -orientation $what
     $item setPlacementStatus FIRM
-    set x [expr {$x + [um [[$item getMaster] getWidth]]}]
+    set x [expr {$x + $width}]
 }
 set macro_top [expr {$core_south + [um [[[lindex $table24 0] getMaster] getHeight]]}]
 

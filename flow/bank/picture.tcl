@@ -3,8 +3,8 @@ foreach lef [regexp -all -inline {\S+} $::env(FLOW_CELL_LEFS)] { read_lef $lef }
 foreach lef [regexp -all -inline {\S+} $::env(FLOW_MACRO_LEFS)] { read_lef $lef }
 read_def $::env(FLOW_BUILD)/$::env(FLOW_STAGE).def
 
-# cells, macros and pins, without the straps
+# cells, macros and the layers that are not hidden
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6} { lappend options -display_option [list Layers/$layer false] }
-save_image -width 900 {*}$options $::env(FLOW_BUILD)/$::env(FLOW_STAGE).png
+foreach layer [regexp -all -inline {\S+} $::env(FLOW_HIDDEN_LAYERS)] { lappend options -display_option [list Layers/$layer false] }
+save_image -width 400 {*}$options $::env(FLOW_BUILD)/$::env(FLOW_STAGE).png
 exit

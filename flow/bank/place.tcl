@@ -5,6 +5,28 @@ read_db $::env(FLOW_BUILD)/5_gpl.odb
 read_constraints
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $::env(FLOW_LAYERS) -clock $::env(FLOW_LAYERS)
+
+# input buffers
+# An input that meets a logic gate, and not only registers and buffers,
+# gets a buffer at its pin, as sign-off asks of every port.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] eq "clk"} continue
+    set gates 0
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+        set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+        if {![get_property $cell is_sequential] && ![get_property $cell is_buffer] && ![get_property $cell is_inverter]} { incr gates }
+    }
+    if {!$gates} continue
+    set name [get_full_name $port]
+    set box [[$block findBTerm $name] getBBox]
+    set label [string map {[ _ ] {}} $name]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $port]] \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu - 1.0}]] \
+        -buffer_name input_buffer_$label -net_name input_$label
+    puts "place: buffer on $name, which meets $gates gates"
+}
 estimate_parasitics -placement
 
 # electrical repair: slew, load and fanout, the scan enable tree among them
