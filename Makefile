@@ -1,4 +1,4 @@
-# Brookings-RPE: RTL to placed layout of rpe_bank and rpe_top, and the checks.
+# Brookings-RPE: RTL to routed GDS and hand-off views of rpe_bank and rpe_top, and the checks.
 # Every rule runs from the root of the checkout.
 
 .DEFAULT_GOAL := all
@@ -11,9 +11,26 @@ include scripts/checks.mk
 TOP_CONFIG  := signoff/rpe_top.toml
 BANK_CONFIG := signoff/rpe_bank.toml
 
-.PHONY: all model bench mutants ci signoff clean
+.PHONY: all handoff model bench mutants ci signoff clean
 
-all: bank-place top-place
+# both levels to GDS, with the bank's LEF and Liberty views, netlists and parasitics
+all: bank bank-views top-gds
+
+# hand-off views for chip integration, collected in one folder
+HANDOFF := build/handoff
+handoff: all
+	mkdir -p $(HANDOFF)/rpe_bank $(HANDOFF)/rpe_top
+	cp build/rpe_bank/final.gds build/rpe_bank/final.v build/rpe_bank/final.spef $(HANDOFF)/rpe_bank/
+	cp build/rpe_bank/abstract/rpe_bank.lef build/rpe_bank/abstract/rpe_bank_*.lib $(HANDOFF)/rpe_bank/
+	cp constraints/rpe_bank.sdc $(HANDOFF)/rpe_bank/
+	cp build/rpe_top/final.gds build/rpe_top/final.v build/rpe_top/final.*.spef $(HANDOFF)/rpe_top/
+	cp constraints/rpe_top.sdc $(HANDOFF)/rpe_top/
+
+# the sign-off command at each level, bank first, then the project's own checks
+signoff:
+	$(MAKE) bank-signoff
+	$(MAKE) top-signoff
+	$(MAKE) checks
 
 # Murphi models of the bank pipeline and the configuration crossing (outside CI)
 model:
