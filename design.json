@@ -30,14 +30,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rpe_tb",
@@ -49,14 +73,45 @@
       "tb/rpe_tb.sv"
     ],
     "inc": [],
-    "plusargs": ["+test=workload", "+test=random", "+test=spacing", "+test=epoch", "+test=config",
-                 "+test=parity", "+test=ahb", "+test=tap", "+test=bist", "+test=reset"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=spacing",
+      "+test=spacing +seed=2",
+      "+test=epoch",
+      "+test=config",
+      "+test=parity",
+      "+test=ahb",
+      "+test=tap",
+      "+test=bist",
+      "+test=reset"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/rpe_ref_model.sv",
-  "macros": ["rpe_bank", "fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": [
+    "rpe_bank",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top.mk", "sdc": ["constraints/rpe_top.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "constraints/rpe_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

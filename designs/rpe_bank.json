@@ -13,8 +13,18 @@
     "rtl/rpe_bank.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rpe_tb",
     "files": [
@@ -42,14 +52,44 @@
     ],
     "inc": [],
     "instance": "dut.g_bank[0].u_bank",
-    "plusargs": ["+test=workload", "+test=random", "+test=spacing", "+test=epoch", "+test=config",
-                 "+test=parity", "+test=ahb", "+test=tap", "+test=bist", "+test=reset"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=spacing",
+      "+test=spacing +seed=2",
+      "+test=epoch",
+      "+test=config",
+      "+test=parity",
+      "+test=ahb",
+      "+test=tap",
+      "+test=bist",
+      "+test=reset"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/rpe_ref_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bank.mk", "sdc": ["constraints/rpe_bank.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bank.mk",
+    "sdc": [
+      "constraints/rpe_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
