@@ -758,7 +758,12 @@ Clocks and resets
      - 0 / 8 ps
      - TAP controller and data registers
 
-The three clocks are asynchronous to each other. Flip-flops that need a
+The three clocks are asynchronous to each other. ``clk`` and ``hclk`` must
+both run while ``rst_n`` or ``hresetn`` is asserted, because the resets are
+synchronous and the crossings between the two domains are cleared by their
+clocks; with ``hclk`` stopped during a core reset the configuration model
+finds a transfer that can be taken twice and a counter copy that can tear.
+``tck`` may be stopped. Flip-flops that need a
 reset use a synchronous one, because no ASAP7 scan flop has an asynchronous
 reset. The TAP group reset by ``trst_n`` is the one exception. Every
 crossing goes through ``rpe_sync`` (two stages, no reset) or carries data
