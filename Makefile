@@ -11,7 +11,7 @@ include scripts/checks.mk
 TOP_CONFIG  := signoff/rpe_top.toml
 BANK_CONFIG := signoff/rpe_bank.toml
 
-.PHONY: all handoff model bench mutants ci signoff clean
+.PHONY: all handoff model bench function mutants ci signoff clean
 
 # both levels to GDS, with the bank's LEF and Liberty views, netlists and parasitics
 all: bank bank-views top-gds
@@ -43,8 +43,12 @@ bench:
 mutants:
 	$(SIGNOFF) run $(TOP_CONFIG) --only mutants
 
+# the bench with its coverage and mutants, as CI runs it
+function:
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants
+
 # what CI runs on every landing; the last line is printed only when every step passed
-CI_STEPS := bench bank-ci top-early top-check
+CI_STEPS := function bank-ci top-early top-check
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

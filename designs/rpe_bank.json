@@ -51,7 +51,7 @@
       "tb/rpe_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.g_bank[0].u_bank",
+    "instance": "dut.g_bank[3].u_bank",
     "plusargs": [
       "+test=workload",
       "+test=random",

@@ -1,0 +1,114 @@
+Runs
+====
+
+Each row is one run of a level's flow or of the sign-off command. Setup is the
+worst slack at the slow corner and hold the worst at the fast corner, both with
+5% OCV and the specification's uncertainty. Overflow is the global router's, DRC
+the detailed router's markers. Area is the die. Figures that rest on the
+typical-only register-file views are estimates, as are all drop figures until
+the sign-off ``ir`` check has run on the workload's power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 9 8 8 9 9 12 22
+
+   * - Level
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - bank
+     - 53a0d0f
+     - placement
+     - +46.5
+     - 0
+     - +0.2
+     - n/a
+     - n/a
+     - 8,181
+     - first placement, ideal clock, 90.72 x 90.18 um
+   * - bank
+     - a64ccdb
+     - placement
+     - +53.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 9,136
+     - ``rpe_bank/outline.rst``: outline re-derived to 95.58 um after the /16 vectors
+   * - bank
+     - d06ab87
+     - routed GDS
+     - +33.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,136
+     - ``rpe_bank/register_file_clock.rst``, ``rpe_bank/pin_access.rst``
+   * - bank
+     - d06ab87
+     - sign-off, layout and timing checks
+     - +39.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 9,136
+     - ``rpe_bank/signoff.rst``, ``rpe_bank/port_buffers.rst``
+   * - top
+     - 4b09918
+     - placement
+     - +105.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 88,717
+     - first placement with the banks' placed views
+   * - top
+     - 4bbf3d5
+     - global route
+     - first try
+     - n/a
+     - n/a
+     - 55,000
+     - n/a
+     - 97,070
+     - ``rpe_top/spine_congestion.rst``: return ORs rebuilt as chains, overflow 14
+   * - top
+     - 4bbf3d5
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 97,070
+     - ``rpe_top/clock_fences.rst``: strip fences removed before the tree, skew 227 to 43 ps
+   * - top
+     - 4bbf3d5
+     - routed GDS
+     - +112.1
+     - 0
+     - +8.0
+     - 4
+     - 0
+     - 97,070
+     - ``rpe_top/ir_mesh.rst``: M7 straps at 2.5 um, worst top share 1.68% to 1.43% (estimate)
+   * - top
+     - 4bbf3d5
+     - sign-off, whole run
+     - +129.4
+     - 0
+     - +8.8
+     - n/a
+     - 0
+     - 97,070
+     - ``rpe_top/signoff_whole.rst``; function checks failed on the bench of that time
