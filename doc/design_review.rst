@@ -54,7 +54,7 @@ sign-off command together with the project's own scripts.
      - The loop is budgeted at about 800 ps in LVT, built from LVT or SLVT
        cells and placed compactly for each level, with set matches compared
        a stage early.
-     - Trial placement of ``rpe_bank`` at the slow corner (``make place``),
+     - Placement of ``rpe_bank`` at the slow corner (``make bank-place``),
        with the loop's worst path in its run record, and ``make signoff``
    * - 4
      - A parity arm followed by the same prefix in the next cycle. The reader
@@ -73,7 +73,7 @@ sign-off command together with the project's own scripts.
      - medium
      - ``WAYS`` is 1 or 2, and the specification gives the reason.
      - First synthesis and placement of ``rpe_bank`` with ``WAYS`` = 1 and 2
-       (``make place``), placed cell counts in the run table
+       (``make bank-place``), placed cell counts in the run table
    * - 6
      - ``trst_n`` held low with ``tck`` stopped, its normal idle state. A
        synchronous reset never acts, so the TAP and the BIST control stay
@@ -84,7 +84,7 @@ sign-off command together with the project's own scripts.
      - The TAP controller, instruction register and run bit take ``trst_n``
        as an asynchronous reset, stay out of the scan chains and see the
        reset inactive while ``test_mode`` is high.
-     - Four-state reset simulation with ``tck`` stopped (``make signoff``),
+     - Four-state reset simulation with ``tck`` stopped (``make check-reset``),
        ``+test=tap``, ``+test=resets`` (first ``tck`` edge after ``trst_n``)
    * - 7
      - A master writes in the first ``hclk`` cycle after ``hresetn`` rises. A
@@ -138,7 +138,7 @@ sign-off command together with the project's own scripts.
      - The maximum is an all-pairs compare with one-hot select at edge 12,
        and the threshold compare moves to edge 13. The latency stays 14
        cycles.
-     - Placement of ``rpe_top`` at the slow corner (``make place``) and
+     - Placement of ``rpe_top`` at the slow corner (``make top-place``) and
        ``make signoff``
    * - 12
      - With 10 um gaps, 410 - 4 x 88 - 30 leaves 14 um side strips, and with
@@ -153,10 +153,10 @@ sign-off command together with the project's own scripts.
        about 2,700 buffers, which the cell and area estimates left out (12%
        more cells, utilization 55% instead of 53%).
      - medium
-     - The bank outline is sized from placed area with the buffers, about
-       90 um square, and ``WAYS`` is judged on placed cells.
-     - Trial placement of ``rpe_bank`` (``make place``), with placed cells
-       and utilization in its run record, and the floorplan check in CI
+     - The bank outline is sized from placed area with a reserve for the
+       buffers, 95.58 um square, and ``WAYS`` is judged on placed cells.
+     - Bank placement (``make bank-place``), ``runs/rpe_bank/outline.rst``,
+       and the floorplan check in CI (``make bank-check``)
    * - 14
      - ``hresetn`` falls while the core is still capturing a committed set.
        The shadow registers feeding the crossing reset under it, so the core

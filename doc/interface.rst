@@ -105,7 +105,7 @@ rpe_top ports
      - in
      - 2
      - south
-     - sampled on rising ``tck``, 10 ns input delay
+     - sampled on rising ``tck``, input delay a quarter of the ``tck`` period
      - TAP mode select and data in
    * - ``tdo``
      - out
@@ -129,13 +129,13 @@ rpe_top ports
      - in
      - 5
      - south
-     - 5 ns input delay in ``shift``
+     - 2 ns input delay in ``shift``
      - chains 0 to 3 on ``clk``, chain 4 on ``hclk``
    * - ``scan_out[4:0]``
      - out
      - 5
      - south
-     - 5 ns output delay in ``shift``
+     - 2 ns output delay in ``shift``
      - chain outputs, tied low in the RTL and stitched after placement
 
 Descriptor and verdict streams

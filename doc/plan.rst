@@ -36,7 +36,7 @@ Hierarchy
      - 8 (``g_bank[b].u_bank``)
      - one eighth of the three tables, forwarding, window vectors, memory
        BIST engine
-     - 26,800
+     - 22,000 (19,537 in the first routed layout)
      - six ``fakeregfile_128x64``, one ``fakeregfile_32x46``
 
 .. list-table:: Top regions
@@ -755,7 +755,7 @@ Clocks and resets
    * - TAP
      - ``tck``
      - 20 ns
-     - 0 / 8 ps
+     - 100 / 8 ps
      - TAP controller and data registers
 
 The three clocks are asynchronous to each other. ``clk`` and ``hclk`` must
@@ -996,12 +996,13 @@ Boundaries and ports
 
 Every bank input is registered inside the bank and every bank output comes
 from a flop, so each crossing of the bank boundary is one register-to-register
-path split between the levels. The bank is constrained with 600 ps of input
-delay on ``req_*``, ``bist_start`` and ``rst_n`` and 600 ps of output delay on
-``rsp_*`` and ``bist_*``, relative to its clock pin. That leaves the bank
-888.8 - 27 - 600 = 261.8 ps between its pin and its port register, enough for
-a buffer and a short wire, since the port registers sit next to the pins. The
-top gets the 600 ps for its register, up to 200 um of buffered spine wire and
+path split between the levels. The bank is constrained with 533.3 ps (60% of
+the period) of input delay on ``req_*``, ``bist_start`` and ``rst_n`` and
+533.3 ps of output delay on ``rsp_*`` and ``bist_*``, from the mean clock
+arrival at its registers. That leaves the bank 888.8 - 27 - 533.3 = 328.5 ps
+between its pin and its port register, enough for a buffer and a short wire,
+since the port registers sit next to the pins. The top gets the 533.3 ps for
+its register, up to 200 um of buffered spine wire and
 the OR-merge. The flat timing run across both levels checks the sum. The
 control paths between ``rpe_ctrl`` in the south strip and the banks are
 longer, up to about 300 um, and are still single-cycle paths with the same
@@ -1027,11 +1028,11 @@ the bank's input register, the two edges the bank takes to raise
      - 1.0 ns in and out
      - 2.0 - 1.0 - 0.06 = 0.94 ns
    * - ``tms``, ``tdi``, ``tdo``
-     - 10 ns (half a ``tck`` period)
-     - 10 ns, with ``tdo`` launched on the falling edge
-   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``shift``
-     - 5 ns
-     - 5 ns of the 10 ns shift period
+     - a quarter of the ``tck`` period (5 ns in ``func``, 2.5 ns in ``shift``)
+     - the rest of the period, with ``tdo`` launched on the falling edge
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 2 ns (a fifth of the 10 ns shift period)
+     - 8 ns less the uncertainty
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -1050,44 +1051,20 @@ figures replace the clock-pin energy of the kit's views, which is a
 placeholder, so the flow reads a run-time copy of each view without it. The
 peak workload concentrates on one bank, but the top counts all eight banks at
 peak power, about 3.8 W/mm2 over 0.088 mm2 (about 335 mW, 0.53 A at 0.63 V),
-of which 204 mW is SRAM. A 50 um grid over 420 x 210 um holds about 35
+of which 204 mW is SRAM. A 50 um grid over 440 x 220 um holds 32
 bumps, half of them VDD, so each VDD bump carries about 30 mA at peak. The
 top mesh is sized by hand and checked on an early top floorplan.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-.. list-table:: Bank area
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Item
-     - Area
-   * - six 128x64 macros, 8.36 x 33.6 um each
-     - 1,685 um2
-   * - one 32x46 macro, 6.08 x 16.8 um
-     - 102 um2
-   * - about 4,600 scan flops (1,600 of them window-vector bits) at 0.3645 um2
-     - 1,677 um2
-   * - about 2,700 hold buffers at 0.058 um2
-     - 157 um2
-   * - about 4,300 cells of window-vector logic (decoders, read multiplexers,
-       next-state logic) at 0.055 um2
-     - 237 um2
-   * - about 15,200 other cells at 0.055 um2 on average
-     - 836 um2
-   * - total placed area
-     - 4,694 um2
-
-The cells come to about 26,800 placed cells and 2,910 um2, above the 22,000
-estimated, mainly because of the window vectors. Their logic is scaled from
-an estimate of about 4,000 cells, flops included, for the 1,088 bits of the
-/24 and /8 vectors. At 53%
-utilization of the placed area, macros included, the bank needs
-4,694 / 0.53 = 8,860 um2, which is a square of about 94 um. The outline is
-set from the placed area of the first placement at 53%, and its cell count
-is recorded, before RTL freeze. The floorplan starts from a square of about
-90 um, and the figures below use that side.
+The bank's area follows from its first routed layout. The synthesized bank
+has 16,129 cells, of which 3,762 are flops; the routed bank has 19,537 cells,
+about 1,970 of them hold buffers, against the 22,000 estimated. The cells take
+2,964 um2 and the seven macros 1,787 um2 (six 128x64 macros of 8.36 x 33.6 um,
+one 32x46 macro of 6.08 x 16.8 um). With a reserve of 2,690 hold buffers for the
+register-file inputs counted in at placement, 53% utilization asks for a core of
+about 8,990 um2, and the outline is fixed at 95.58 x 95.58 um (9,135.5 um2).
 
 The hold buffers are counted because every SRAM input needs 50 ps of hold at
 every corner, about five buffers each. A bank has 538 such inputs, six times
@@ -1098,15 +1075,15 @@ are tied high and need none. 538 x 5 gives about 2,700 buffers.
 The macros take 6 x 8.36 + 6.08 = 56.2 um of the far edge plus their pin
 channels, and 33.6 um of depth, which leaves a band about 56 um deep for the
 logic. The 232 pins of the bank, at one pin per four M5 tracks (0.192 um),
-take about 45 um of the 90 um spine edge. The rest of the edge, and the
+take about 45 um of the 95.58 um spine edge. The rest of the edge, and the
 tracks between pins, stay free for the supply straps.
 
 The top then follows from the bank side B. Its width is two side strips of
 21 um, four banks and three 6 um gaps, 2 x 21 + 4B + 3 x 6 = 60 + 4B. Its
 height is a 20 um south strip, two banks and the 10 um spine,
 20 + 2B + 10 = 30 + 2B. The top is therefore twice as wide as tall for any
-bank side, with every channel at most 10 um, and B = 90 um gives about
-420 x 210 um.
+bank side, with every channel at most 10 um. With B = 95.58 um and the
+strips rounded to the placement grid, the top is 440.586 x 220.320 um.
 
 Models
 ------
