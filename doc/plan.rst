@@ -762,7 +762,7 @@ The three clocks are asynchronous to each other. ``clk`` and ``hclk`` must
 both run while ``rst_n`` or ``hresetn`` is asserted, because the resets are
 synchronous and the crossings between the two domains are cleared by their
 clocks; with ``hclk`` stopped during a core reset the configuration model
-finds a transfer that can be taken twice and a counter copy that can tear.
+finds an arm applied after a core reset cancelled it and a counter copy that can tear.
 ``tck`` may be stopped. Flip-flops that need a
 reset use a synchronous one, because no ASAP7 scan flop has an asynchronous
 reset. The TAP group reset by ``trst_n`` is the one exception. Every
@@ -828,8 +828,11 @@ that is held stable under a synchronized qualifier.
      - released synchronously to ``hclk``, used directly as a synchronous
        reset
      - low for 2 rising ``hclk`` edges, ``hclk`` running
-     - Every ``hclk`` flop resets at the first edge, so the request and the
-       counter acknowledge are cleared. The second edge flushes the ``hclk``
+     - Every ``hclk`` flop with a reset resets at the first edge, so the
+       request is cleared. The counter acknowledge has no reset and follows
+       the synchronized request, and no counter copy is taken in the first
+       three edges after the release, while the synchronizers and the
+       acknowledge may still hold power-up values. The second edge flushes the ``hclk``
        synchronizers, so the first cycle after the reset sees the core's
        present acknowledge and status, and the bus outputs come from reset
        flops for a full cycle. A capture by the core that is already under

@@ -8,7 +8,16 @@ RUMUR_FLAGS := --quiet --deadlock-detection stuck --counterexample-trace full
 MODEL_CFLAGS := -O2 -mcx16
 
 .PHONY: all tools models variants
+
+# the models run one after another on THREADS threads each, then the variants on one thread
+# each, THREADS of them at a time; make before 4.4 has no .WAIT and runs everything in turn
+ifeq ($(firstword $(sort $(MAKE_VERSION) 4.4)),4.4)
+MAKEFLAGS += -j$(THREADS) --output-sync=target --no-print-directory
+.NOTPARALLEL: models
+all: models .WAIT variants
+else
 all: models variants
+endif
 
 tools:
 	@command -v $(RUMUR) >/dev/null 2>&1 || { echo "model: $(RUMUR) not found (Debian package rumur)" >&2; exit 1; }
@@ -50,14 +59,56 @@ $(1): tools
 	fi
 endef
 
+# the configuration model, once per crossing: name, constants set false
+define config_passing
+.PHONY: $(1)
+models: $(1)
+$(1): tools
+	sed $(foreach constant,$(2),-e 's/^  $(constant) : true;/  $(constant) : false;/') rpe_config.m > $(BUILD)/$(1).m
+	@for constant in $(2); do grep -q "^  $$$$constant : false;" $(BUILD)/$(1).m || { echo "$(1): $$$$constant not found in rpe_config.m" >&2; exit 1; }; done
+	$(RUMUR) $(RUMUR_FLAGS) --threads $(THREADS) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
+	$(CC) $(MODEL_CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
+	@start=$$$$(date +%s); \
+	timeout $(TIME_LIMIT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1; status=$$$$?; \
+	if [ $$$$status -ne 0 ] || ! grep -q 'No error found' $(BUILD)/$(1).log; then \
+	  echo "$(1): FAILED (status $$$$status), see $(BUILD)/$(1).log" >&2; \
+	  grep -A3 -E 'error trace for|not hit' $(BUILD)/$(1).log >&2; \
+	  exit 1; \
+	fi; \
+	echo "$(1): no error, $$$$(grep -m1 -E '[0-9]+ states, ' $(BUILD)/$(1).log | grep -o -E '[0-9]+ states'), $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+# configuration variants that must fail: name, constants set false, message
+define config_failing
+.PHONY: $(1)
+variants: $(1)
+$(1): tools
+	sed $(foreach constant,$(2),-e 's/^  $(constant) : true;/  $(constant) : false;/') rpe_config.m > $(BUILD)/$(1).m
+	@for constant in $(2); do grep -q "^  $$$$constant : false;" $(BUILD)/$(1).m || { echo "$(1): $$$$constant not found in rpe_config.m" >&2; exit 1; }; done
+	$(RUMUR) $(RUMUR_FLAGS) --threads 1 --output $(BUILD)/$(1).c $(BUILD)/$(1).m
+	$(CC) $(MODEL_CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
+	@timeout $(TIME_LIMIT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1; \
+	if grep -q '$(3)' $(BUILD)/$(1).log; then \
+	  echo "$(1): counterexample as expected ($(3)), trace in $(BUILD)/$(1).log"; \
+	else \
+	  echo "$(1): FAILED, expected a counterexample with \"$(3)\"" >&2; \
+	  exit 1; \
+	fi
+endef
+
 $(eval $(call passing,rpe_pipeline))
-$(eval $(call passing,rpe_config))
+$(eval $(call config_passing,config_transfer,COUNTER_CROSSING))
+$(eval $(call config_passing,config_counters,TRANSFER_CROSSING))
 
 $(eval $(call failing,pipeline_no_history1,rpe_pipeline,FORWARD_HISTORY1,hit differs from sequential processing))
 $(eval $(call failing,pipeline_no_history2,rpe_pipeline,FORWARD_HISTORY2,undefined read data in the set view))
-$(eval $(call failing,config_stale_request_arm,rpe_config,STALE_REQUEST_DROPS_ARM,an arm is applied after a core reset cancelled it))
-$(eval $(call failing,config_short_core_reset,rpe_config,CORE_RESET_SETTLES,an arm is applied after a core reset cancelled it))
-$(eval $(call failing,config_no_hold_off,rpe_config,HOLD_OFF_AFTER_HRESETN,request rises while the core is busy))
-$(eval $(call failing,config_resend_flag,rpe_config,RESEND_WHILE_UNCONFIGURED,an idle crossing leaves the core configured))
-$(eval $(call failing,config_count_ack_reset,rpe_config,COUNT_ACK_FOLLOWS_TOGGLE_IN_RESET,the counter copy mixes two snapshots))
-$(eval $(call failing,config_snapshot_reset,rpe_config,SNAPSHOT_KEPT_IN_RESET,the counter copy mixes two snapshots))
+
+# longest first, so that the parallel variants end together
+$(eval $(call config_failing,config_no_withdrawn,COUNTER_CROSSING WITHDRAWN_RULE,an idle crossing leaves the core with the last committed set))
+$(eval $(call config_failing,config_hclk_stop,COUNTER_CROSSING HCLK_RUNS_IN_CORE_RESET,an arm is applied after a core reset cancelled it))
+$(eval $(call config_failing,config_no_seen_low,COUNTER_CROSSING HCLK_RUNS_IN_CORE_RESET SEEN_LOW_RULE,the core took a transfer that it had taken before or that a core reset abandoned))
+$(eval $(call config_failing,config_short_core_reset,COUNTER_CROSSING SIXTEEN_EDGE_CORE_RESET,an arm is applied after a core reset cancelled it))
+$(eval $(call config_failing,config_hclk_stop_counters,TRANSFER_CROSSING HCLK_RUNS_IN_CORE_RESET,the counter copy mixes two snapshots))
+$(eval $(call config_failing,config_copy_ack_reset,TRANSFER_CROSSING COPY_ACK_WITHOUT_RESET,the counter copy mixes two snapshots))
+$(eval $(call config_failing,config_snapshot_reset,TRANSFER_CROSSING SNAPSHOT_WITHOUT_RESET,the counter copy mixes two snapshots))
+$(eval $(call config_failing,config_no_copy_settle,TRANSFER_CROSSING COPY_SETTLE,the counter copy takes a snapshot register that no capture wrote))
