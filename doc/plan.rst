@@ -1102,6 +1102,19 @@ committed set, that every arm is applied at most once and that the handshake
 cannot deadlock. Every counterexample becomes a directed test in
 ``tests/cases/``.
 
+The pipeline model reaches 3.4 million states in about 80 s. To stay within
+five minutes it leaves out epochs (decay uses the reader's epoch on stored
+entries, so it cannot change a forwarding decision), lets only one prefix visit
+the second set and allows one parity inversion per run. Removing the forward
+from history 1 or history 2 gives the review's counterexamples at spacings 4
+and 5. The configuration model runs both clocks edge by edge at 2 or 3 core
+edges per ``hclk`` period, with two-flop synchronizers that may resolve late,
+and holds two counters and one strobe for the weights and thresholds. With the
+clocks running it finds no error. Variants that remove the withdrawn rule, reset
+the counter acknowledge or the snapshot, drop the settle count, shorten the core
+reset to 8 edges, or stop ``hclk`` during a core reset each give a
+counterexample.
+
 Verification
 ------------
 
