@@ -1088,6 +1088,9 @@ height is a 20 um south strip, two banks and the 10 um spine,
 bank side, with every channel at most 10 um. With B = 95.58 um and the
 strips rounded to the placement grid, the top is 440.586 x 220.320 um.
 
+The RTL and both outlines are frozen. A later change to the RTL needs a reason
+from a report, a review or a failing test.
+
 Models
 ------
 

@@ -112,3 +112,23 @@ the sign-off ``ir`` check has run on the workload's power.
      - 0
      - 97,070
      - ``rpe_top/signoff_whole.rst``; function checks failed on the bench of that time
+   * - bank
+     - 5473a02
+     - sign-off, whole run
+     - +39.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 9,136
+     - ``rpe_bank/signoff_whole.rst``: FAIL on stale pending rows and mutants (80%)
+   * - top
+     - c6e7d60
+     - sign-off, whole run
+     - +97.6
+     - 0
+     - +4.4
+     - 4
+     - 0
+     - 97,070
+     - ``rpe_top/signoff_whole_final.rst``: 27 checks pass; mutants 65% in control, levels open

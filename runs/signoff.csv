@@ -15,3 +15,20 @@ rpe_bank,setup_slack_ns,0.039687
 rpe_bank,synth_cells,16129
 rpe_bank,timed_endpoints,24717
 rpe_bank,wire_length_um,141535
+rpe_top,bench_flood_end_ns,4178
+rpe_top,bench_flood_start_ns,626
+rpe_top,bench_latency_cycles,14
+rpe_top,bench_verdicts_per_cycle,1
+rpe_top,cell_area_um2,2143.33
+rpe_top,core_area_um2,97069.9
+rpe_top,die_area_um2,97069.9
+rpe_top,excepted_endpoints,1873
+rpe_top,exceptions,20
+rpe_top,hold_slack_ns,0.004435
+rpe_top,max_delays_ns,15.8888
+rpe_top,period_ns,0.8888
+rpe_top,power_mw,231.818
+rpe_top,setup_slack_ns,0.097607
+rpe_top,synth_cells,7570
+rpe_top,timed_endpoints,15948
+rpe_top,wire_length_um,198229
