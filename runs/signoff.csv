@@ -10,7 +10,7 @@ rpe_bank,excepted_endpoints,0
 rpe_bank,exceptions,4
 rpe_bank,hold_slack_ns,0.005395
 rpe_bank,period_ns,0.8888
-rpe_bank,power_mw,28.3524
+rpe_bank,power_mw,34.2482
 rpe_bank,setup_slack_ns,0.039687
 rpe_bank,synth_cells,16129
 rpe_bank,timed_endpoints,24717
