@@ -132,3 +132,13 @@ the sign-off ``ir`` check has run on the workload's power.
      - 0
      - 97,070
      - ``rpe_top/signoff_whole_final.rst``: 27 checks pass; mutants 65% in control, levels open
+   * - bank
+     - ab5d5d0
+     - sign-off, whole run in a fresh clone
+     - +39.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 9,136
+     - ``rpe_bank/signoff_pass.rst``: SIGNOFF PASS; mutants 90% and 90%

@@ -10,12 +10,12 @@ holding its share of the three tables in seven register files.
 
 ![Routed rpe_top with its eight banks](runs/rpe_top/layout.png)
 
-The design is **not signed off**. Both levels are routed to GDS. The last whole
-sign-off runs ended FAIL at both levels: every layout, deck, timing, logic and
-function check passed except the mutant check, which is short of its bar at both
-levels, and the rest of each verdict came from pending rows that the runs made
-stale and that have since been removed. The top's `levels` check stays open
-until the bank passes. The open items are in `signoff/pending`; the run records
+The design is **not signed off**: `rpe_bank` is, `rpe_top` is not. Both levels
+are routed to GDS. The bank's last whole run gave SIGNOFF PASS. The top's last
+whole run passed 27 checks, every layout, deck, timing, logic and function check
+but the mutant check (65% of 20 in control logic, 70% needed); its `levels`
+check read an earlier failing bank run, and the top has not been run whole
+since the bank passed. The open items are in `signoff/pending`; the run records
 are in `runs/`.
 
 ## Targets and results
@@ -38,11 +38,12 @@ and are estimates.
 | Layers | bank M1 to M6, top to M7, M8 and M9 power | routing checks pass at both levels | whole sign-off runs |
 | SLVT share | at most 32% | bank 1.5%, top 1.8% | `make check-slvt` on the flow's netlists, 0fcc912 |
 | Static IR drop at 1.25 x peak | at most 3% per rail, worst of eight copies | 2.40% worst copy (bank 4, VDD), estimate | `runs/rpe_top/ir_mesh.rst`, 4bbf3d5 |
-| IR share of the bank | 0.8% at peak | 0.22% on the workload's power | bank 5473a02 whole sign-off |
+| IR share of the bank | 0.8% at peak | 0.23% on the flooded copy's workload power | bank: ab5d5d0, whole sign-off |
 | IR share of the top | 1.6% at peak | 1.23% on the workload's power (sign-off); 1.43% worst copy at planned peak, estimate | top: c6e7d60, whole sign-off; 4bbf3d5, `runs/rpe_top/ir_mesh.rst` |
 | Cells | bank 22,000, top 15,000, 191,000 placed in all | bank 19,537 placed (16,129 synthesized), top 16,120 placed, 172,416 in all | bank: 5473a02, top: c6e7d60, whole sign-off runs |
 | Coverage | 90% of lines and branches | pass at both levels | whole sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control | bank 80% of 30 (open); top 65% of 20 in control (open) | bank: 5473a02; top: c6e7d60, whole sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 90%; top 65% of 20 in control (open) | bank: ab5d5d0, whole sign-off; top: c6e7d60, whole sign-off |
+| Sign-off verdict | SIGNOFF PASS at both levels | bank PASS; top FAIL (mutants and levels open) | bank: ab5d5d0; top: c6e7d60 |
 
 ## Building and testing
 
