@@ -43,7 +43,7 @@ and are estimates.
 | Cells | bank 22,000, top 15,000, 191,000 placed in all | bank 19,537 placed (16,129 synthesized), top 16,120 placed, 172,416 in all | bank: 5473a02, top: c6e7d60, whole sign-off runs |
 | Coverage | 90% of lines and branches | pass at both levels | whole sign-off runs |
 | Mutants | 85% of 30, 70% of 20 in control | bank 90% and 90%; top 65% of 20 in control (open) | bank: ab5d5d0, whole sign-off; top: c6e7d60, whole sign-off |
-| Sign-off verdict | SIGNOFF PASS at both levels | bank PASS; top FAIL (mutants and levels open) | bank: ab5d5d0; top: c6e7d60 |
+| Sign-off verdict | SIGNOFF PASS at both levels | bank PASS; top not signed off (mutants and levels open) | bank: ab5d5d0; top: c6e7d60 |
 
 ## Building and testing
 
