@@ -142,3 +142,13 @@ the sign-off ``ir`` check has run on the workload's power.
      - 0
      - 9,136
      - ``rpe_bank/signoff_pass.rst``: SIGNOFF PASS; mutants 90% and 90%
+   * - top
+     - 8afc238
+     - mutant check alone, fresh clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 97,070
+     - mutants 96.7% over all modules and 85% in control logic; the pending row is removed

@@ -12,11 +12,12 @@ holding its share of the three tables in seven register files.
 
 The design is **not signed off**: `rpe_bank` is, `rpe_top` is not. Both levels
 are routed to GDS. The bank's last whole run gave SIGNOFF PASS. The top's last
-whole run passed 27 checks, every layout, deck, timing, logic and function check
-but the mutant check (65% of 20 in control logic, 70% needed); its `levels`
-check read an earlier failing bank run, and the top has not been run whole
-since the bank passed. The open items are in `signoff/pending`; the run records
-are in `runs/`.
+whole run (c6e7d60) passed 27 checks, every layout, deck, timing, logic and
+function check but the mutant check; with the tests widened since, the top's
+mutant check passes on its own (96.7% over all modules, 85% in control logic),
+but the top has not been run whole again, and its `levels` check still rests on
+an earlier failing bank run. The open item is in `signoff/pending`; the run
+records are in `runs/`.
 
 ## Targets and results
 
@@ -42,8 +43,8 @@ and are estimates.
 | IR share of the top | 1.6% at peak | 1.23% on the workload's power (sign-off); 1.43% worst copy at planned peak, estimate | top: c6e7d60, whole sign-off; 4bbf3d5, `runs/rpe_top/ir_mesh.rst` |
 | Cells | bank 22,000, top 15,000, 191,000 placed in all | bank 19,537 placed (16,129 synthesized), top 16,120 placed, 172,416 in all | bank: 5473a02, top: c6e7d60, whole sign-off runs |
 | Coverage | 90% of lines and branches | pass at both levels | whole sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 90%; top 65% of 20 in control (open) | bank: ab5d5d0, whole sign-off; top: c6e7d60, whole sign-off |
-| Sign-off verdict | SIGNOFF PASS at both levels | bank PASS; top not signed off (mutants and levels open) | bank: ab5d5d0; top: c6e7d60 |
+| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 90%; top 96.7% and 85% | bank: ab5d5d0, whole sign-off; top: 8afc238, mutant check in a fresh clone |
+| Sign-off verdict | SIGNOFF PASS at both levels | bank PASS; top not signed off (levels open, no whole run since) | bank: ab5d5d0; top: c6e7d60 |
 
 ## Building and testing
 
