@@ -13,7 +13,7 @@ The hand-off folder held the bank's GDS, netlist, SPEF, LEF, three Liberty views
 and constraints, and the top's GDS, DEF, netlist, SPEF at three corners,
 constraints and scan chain order. The sign-off command itself was not run in
 the clean clone: its whole runs take about 15 minutes for the bank and 40 for
-the top, and they were run on the session's build folder.
+the top, and they were run on the working build folder.
 
 The landing check, ``make ci`` through ``.ci/run`` in another fresh clone at
 commit c6e7d60, ended with ``ci: 4 passed, 0 failed`` in about 23 minutes.

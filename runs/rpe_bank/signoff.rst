@@ -8,7 +8,7 @@ checks with ``--record`` after the last changes to the clock tree and the RTL.
 The partial run found one fault of the flow, two inputs that met logic with no
 buffer (``port_buffers.rst``). With that mended, every layout, deck, logic and
 timing check passed in the whole run. What failed there all goes back to the
-testbench, which is still being finished:
+testbench, which did not yet pass at that run's commit:
 
 ::
 
