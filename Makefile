@@ -7,25 +7,18 @@ include tools/tools.mk
 include flow/bank.mk
 include flow/top.mk
 include scripts/checks.mk
+include scripts/drop.mk
+include scripts/reports.mk
+include scripts/bist.mk
+include flow/handoff.mk
 
 TOP_CONFIG  := signoff/rpe_top.toml
 BANK_CONFIG := signoff/rpe_bank.toml
 
-.PHONY: all handoff model bench function mutants ci signoff clean
+.PHONY: all model bench function mutants ci signoff clean
 
 # both levels to GDS, with the bank's LEF and Liberty views, netlists and parasitics
 all: bank bank-views top-gds
-
-# hand-off views for chip integration, collected in one folder
-HANDOFF := build/handoff
-handoff: all top-report
-	mkdir -p $(HANDOFF)/rpe_bank $(HANDOFF)/rpe_top
-	cp build/rpe_bank/final.gds build/rpe_bank/final.v build/rpe_bank/final.spef $(HANDOFF)/rpe_bank/
-	cp build/rpe_bank/abstract/rpe_bank.lef build/rpe_bank/abstract/rpe_bank_*.lib $(HANDOFF)/rpe_bank/
-	cp constraints/rpe_bank.sdc $(HANDOFF)/rpe_bank/
-	cp build/rpe_top/final.gds build/rpe_top/final.def build/rpe_top/final.v build/rpe_top/final.*.spef $(HANDOFF)/rpe_top/
-	cp build/rpe_top/5_place.chains.csv $(HANDOFF)/rpe_top/scan_chains.csv
-	cp constraints/rpe_top.sdc $(HANDOFF)/rpe_top/
 
 # the sign-off command at each level, bank first, then the project's own checks
 signoff:
