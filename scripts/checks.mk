@@ -10,27 +10,26 @@ CHECK_SRAMS   := tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_32x46.sv
 CHECK_ICG     := tb/models/ICGx1_ASAP7_75t_R.sv
 CHECK_SLVT    ?= 0.32
 
-# Netlists, the first that exists of each list: sign-off's final netlist,
-# the flow's, then the placed one. Flat timing takes sign-off's netlists
-# and parasitics alone.
-CHECK_BANK_NETLISTS ?= build/signoff/rpe_bank/layout/final.v build/rpe_bank/final.v build/rpe_bank/6_place.v
-CHECK_TOP_NETLISTS  ?= build/signoff/rpe_top/layout/final.v build/rpe_top/final.v \
-                       build/signoff/rpe_top.early/layout/final.v
+# Every check reads the final netlists, parasitics and layouts of the
+# sign-off runs, and fails on a missing file.
 CHECK_BANK_FINAL    ?= build/signoff/rpe_bank/layout/final.v
 CHECK_TOP_FINAL     ?= build/signoff/rpe_top/layout/final.v
+CHECK_BANK_DEF      ?= build/signoff/rpe_bank/layout/final.def
+CHECK_TOP_DEF       ?= build/signoff/rpe_top/layout/final.def
 CHECK_BANK_SPEF     ?= build/signoff/rpe_bank/parasitics/{corner}.spef
 CHECK_TOP_SPEF      ?= build/signoff/rpe_top/parasitics/{corner}.spef
 CHECK_FLAT_JOBS     ?= 4
 
-# The lists are read when the rule runs, since sign-off writes the final
-# netlists earlier in the same make. The last name stands if none exists,
-# so that the check names the missing file.
-first_file = $$(for file in $(1); do last=$$file; [ -f $$file ] && break; done; echo $$last)
+# outline targets, fixed at RTL freeze
+CHECK_ASPECT        ?= 1.98 2.02
+CHECK_CHANNEL_MAX   ?= 10.0
+CHECK_GAP           ?= 5.0 7.0
+CHECK_UTILIZATION   ?= 53.0
 
 .PHONY: checks check-scan check-scan-bank check-scan-top check-reset check-reset-rtl check-reset-bank \
-        check-reset-top check-flat-timing check-slvt checks-selftest
+        check-reset-top check-flat-timing check-slvt check-outline checks-selftest
 
-checks: check-scan check-reset check-flat-timing check-slvt
+checks: check-scan check-reset check-flat-timing check-slvt check-outline check-drop
 
 $(CHECK_CELLS): scripts/sim_cells.py
 	python3 scripts/sim_cells.py --kit $(CHECK_KIT_SIM) --out $@
@@ -39,13 +38,13 @@ $(CHECK_CELLS): scripts/sim_cells.py
 check-scan: check-scan-bank check-scan-top
 
 check-scan-bank: $(CHECK_CELLS)
-	python3 scripts/scan_shift.py --netlist $(call first_file,$(CHECK_BANK_NETLISTS)) --top rpe_bank \
+	python3 scripts/scan_shift.py --netlist $(CHECK_BANK_FINAL) --top rpe_bank \
 	    --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) --clocks clk --hold scan_en=1 test_mode=1 rst_n=1 \
 	    --simulator "$(SIM_CHECK)" --work $(CHECKS)/scan_rpe_bank --report $(CHECKS)/scan_rpe_bank.txt
 
 check-scan-top: $(CHECK_CELLS)
-	python3 scripts/scan_shift.py --netlist $(call first_file,$(CHECK_TOP_NETLISTS)) \
-	    $(call first_file,$(CHECK_BANK_NETLISTS)) --top rpe_top --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) \
+	python3 scripts/scan_shift.py --netlist $(CHECK_TOP_FINAL) \
+	    $(CHECK_BANK_FINAL) --top rpe_top --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) \
 	    --clocks clk hclk tck --hold scan_en=1 test_mode=1 rst_n=1 hresetn=1 trst_n=1 \
 	    --simulator "$(SIM_CHECK)" --work $(CHECKS)/scan_rpe_top --report $(CHECKS)/scan_rpe_top.txt
 
@@ -67,14 +66,14 @@ check-reset-rtl:
 
 check-reset-bank: $(CHECK_CELLS)
 	python3 scripts/reset_check.py --name rpe_bank-netlist --bench scripts/reset_bank_bench.sv \
-	    --bench-top reset_bank_bench --netlist $(call first_file,$(CHECK_BANK_NETLISTS)) \
+	    --bench-top reset_bank_bench --netlist $(CHECK_BANK_FINAL) \
 	    --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) --require $(RESET_BANK_NEEDS) \
 	    --simulator "$(SIM_CHECK)" --work $(CHECKS)/reset_rpe_bank --report $(CHECKS)/reset_rpe_bank.txt
 
 check-reset-top: $(CHECK_CELLS)
 	python3 scripts/reset_check.py --name rpe_top-netlist --bench scripts/reset_top_bench.sv \
-	    --bench-top reset_top_bench --netlist $(call first_file,$(CHECK_TOP_NETLISTS)) \
-	    $(call first_file,$(CHECK_BANK_NETLISTS)) --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) \
+	    --bench-top reset_top_bench --netlist $(CHECK_TOP_FINAL) \
+	    $(CHECK_BANK_FINAL) --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) \
 	    --require $(RESET_TOP_NEEDS) --simulator "$(SIM_CHECK)" \
 	    --work $(CHECKS)/reset_rpe_top --report $(CHECKS)/reset_rpe_top.txt
 
@@ -82,8 +81,6 @@ check-reset-top: $(CHECK_CELLS)
 check-flat-timing:
 	python3 scripts/flat_timing.py --top-netlist $(CHECK_TOP_FINAL) --block-netlist $(CHECK_BANK_FINAL) \
 	    --top-spef "$(CHECK_TOP_SPEF)" --block-spef "$(CHECK_BANK_SPEF)" \
-	    --fallback-top-netlist $(call first_file,$(CHECK_TOP_NETLISTS)) \
-	    --fallback-block-netlist $(call first_file,$(CHECK_BANK_NETLISTS)) \
 	    --sdc constraints/rpe_top.sdc --libs-slow $(LIBS_SS) build/rpe_bank/views/fakeregfile_128x64.lib \
 	    build/rpe_bank/views/fakeregfile_32x46.lib --libs-fast $(LIBS_FF) \
 	    build/rpe_bank/views/fakeregfile_128x64.lib build/rpe_bank/views/fakeregfile_32x46.lib \
@@ -92,8 +89,20 @@ check-flat-timing:
 # SLVT share of each level's final netlist and of the whole engine
 check-slvt:
 	python3 scripts/slvt_share.py --level rpe_top=$(CHECK_TOP_FINAL) rpe_bank=$(CHECK_BANK_FINAL):8 \
-	    --fallback rpe_top=$(call first_file,$(CHECK_TOP_NETLISTS)) rpe_bank=$(call first_file,$(CHECK_BANK_NETLISTS)) \
 	    --limit $(CHECK_SLVT) --report $(CHECKS)/slvt_share.txt
+
+# outline, strips, gaps and chains of the routed top, and the routed
+# bank's utilization without the estimate of hold buffers
+check-outline:
+	mkdir -p $(CHECKS)
+	python3 scripts/top_outline.py --final --def $(CHECK_TOP_DEF) --bank-lef $(TOP_BANK_LEF) \
+	    --cell-lefs "$(CELL_LEFS)" --bumps $(TOP_BUILD)/3_bumps.csv --chains $(TOP_BUILD)/5_place.chains.csv \
+	    --aspect $(CHECK_ASPECT) --channel-max $(CHECK_CHANNEL_MAX) --gap $(CHECK_GAP) > $(CHECKS)/outline.txt \
+	    || { cat $(CHECKS)/outline.txt; exit 1; }
+	python3 scripts/check_bank.py $(CHECK_BANK_DEF) --lef $(CELL_LEFS) $(BANK_LEFS) --limits signoff/rpe_bank.limits.toml \
+	    --width $(BANK_WIDTH) --height $(BANK_HEIGHT) --layers $(BANK_LAYERS) --utilization $(CHECK_UTILIZATION) \
+	    --hold-buffers 0 >> $(CHECKS)/outline.txt || { cat $(CHECKS)/outline.txt; exit 1; }
+	cat $(CHECKS)/outline.txt
 
 # the checks on small cases of their own, good and bad
 checks-selftest: $(CHECK_CELLS)
@@ -110,4 +119,10 @@ checks-selftest: $(CHECK_CELLS)
 	    --simulator "$(SIM_CHECK)" --work $(CHECKS)/selftest/unreset --report $(CHECKS)/selftest/unreset.txt
 	! python3 scripts/slvt_share.py --level slvt_over=tests/cases/slvt_over.v --limit $(CHECK_SLVT) \
 	    --report $(CHECKS)/selftest/slvt_over.txt
+	! $(MAKE) --no-print-directory check-outline CHECKS=$(CHECKS)/selftest/aspect CHECK_ASPECT="2.01 2.02" > /dev/null
+	grep -q "^FAIL die .* aspect" $(CHECKS)/selftest/aspect/outline.txt
+	! $(MAKE) --no-print-directory check-outline CHECKS=$(CHECKS)/selftest/utilization CHECK_UTILIZATION=51.0 > /dev/null
+	grep -q "^FAIL  utilization" $(CHECKS)/selftest/utilization/outline.txt
+	! $(MAKE) --no-print-directory check-flat-timing CHECKS=$(CHECKS)/selftest/flat CHECK_TOP_SPEF=tests/cases/none.spef > /dev/null
+	grep -q "^missing: tests/cases/none.spef" $(CHECKS)/selftest/flat/flat_timing.txt
 	@echo "checks-selftest: every case as expected"

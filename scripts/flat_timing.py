@@ -11,6 +11,7 @@ import time
 
 MODES = ("func", "bist", "shift")
 CORNERS = ("slow", "fast")
+SPEF_CORNERS = {"slow": "SS", "fast": "FF"}
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
 
 
@@ -97,6 +98,29 @@ def parse(mode, corner, code, log_path, parasitics):
     return values, note
 
 
+def worst_paths(path):
+    """The worst path of each path group and check, from a report_checks listing."""
+    worst = {}
+    start = end = group = kind = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if line.startswith("Startpoint:"):
+                start = words[1]
+            elif line.startswith("Endpoint:"):
+                end = words[1]
+            elif line.startswith("Path Group:"):
+                group = line.split(":", 1)[1].strip()
+            elif line.startswith("Path Type:"):
+                kind = "setup" if words[2] == "max" else "hold"
+            elif len(words) >= 2 and words[1] == "slack":
+                slack = float(words[0])
+                key = (group, kind)
+                if key not in worst or slack < worst[key][0]:
+                    worst[key] = (slack, start, end)
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=".")
@@ -105,10 +129,8 @@ def main():
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--block-netlist", required=True)
-    parser.add_argument("--top-spef", required=True, help="path with {corner}")
-    parser.add_argument("--block-spef", required=True, help="path with {corner}")
-    parser.add_argument("--fallback-top-netlist", default="")
-    parser.add_argument("--fallback-block-netlist", default="")
+    parser.add_argument("--top-spef", required=True, help="path with {corner}, which stands for SS or FF")
+    parser.add_argument("--block-spef", required=True, help="path with {corner}, which stands for SS or FF")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--libs-slow", nargs="+", required=True)
     parser.add_argument("--libs-fast", nargs="+", required=True)
@@ -136,34 +158,26 @@ def main():
         if not os.path.isfile(path):
             return finish(False, f"missing file: {path}")
 
-    top_spef = {corner: options.top_spef.format(corner=corner) for corner in CORNERS}
-    block_spef = {corner: options.block_spef.format(corner=corner) for corner in CORNERS}
-    finals = [options.top_netlist, options.block_netlist]
-    missing = [path for path in finals + list(top_spef.values()) + list(block_spef.values())
+    top_spef = {corner: options.top_spef.format(corner=SPEF_CORNERS[corner]) for corner in CORNERS}
+    block_spef = {corner: options.block_spef.format(corner=SPEF_CORNERS[corner]) for corner in CORNERS}
+    netlists = [options.top_netlist, options.block_netlist]
+    missing = [path for path in netlists + list(top_spef.values()) + list(block_spef.values())
                if not os.path.isfile(path)]
+    if missing:
+        return finish(False, "missing: " + " ".join(missing))
 
-    netlists = []
-    for final, fallback in ((options.top_netlist, options.fallback_top_netlist),
-                            (options.block_netlist, options.fallback_block_netlist)):
-        if os.path.isfile(final):
-            netlists.append(final)
-        elif fallback and os.path.isfile(fallback):
-            netlists.append(fallback)
-        else:
-            return finish(False, f"no netlist: {final} and {fallback or 'no other'} are missing")
     setup = {
         "libs": {corner: mended_libs(libs, os.path.join(options.work, "liberty", corner))
                  for corner, libs in (("slow", options.libs_slow), ("fast", options.libs_fast))},
         "netlists": netlists,
         "propagated": all(has_clock_tree(path) for path in netlists),
-        "parasitics": all(os.path.isfile(path) for path in list(top_spef.values()) + list(block_spef.values())),
+        "parasitics": True,
         "top_spef": top_spef,
         "block_spef": block_spef,
     }
     report.append(f"netlists: {' '.join(netlists)}")
     report.append("clocks: " + ("propagated" if setup["propagated"] else "ideal, a netlist has no clock tree"))
-    report.append("parasitics: " + (" ".join(list(top_spef.values()) + list(block_spef.values()))
-                                    if setup["parasitics"] else "none"))
+    report.append("parasitics: " + " ".join(list(top_spef.values()) + list(block_spef.values())))
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
         futures = [pool.submit(run_job, options, mode, corner, setup) for mode in MODES for corner in CORNERS]
@@ -193,10 +207,14 @@ def main():
     report += rows
     report.append("")
     report += notes
+    report.append("worst path of each group:")
+    for mode, corner, code, log_path in results:
+        paths = os.path.join(os.path.dirname(log_path), "paths.txt")
+        if not os.path.isfile(paths):
+            continue
+        for (group, kind), (slack, start, end) in sorted(worst_paths(paths).items()):
+            report.append(f"  {mode:5} {corner:4} {kind:5} {group:10} {slack:9.1f}  {start} -> {end}")
     report.append(f"paths: {options.work}/MODE_CORNER/paths.txt")
-    if missing:
-        passed = False
-        report.append("not final, so not a sign-off result; missing: " + " ".join(missing))
     return finish(passed)
 
 

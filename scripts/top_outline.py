@@ -105,6 +105,11 @@ def main():
     parser.add_argument("--bumps", help="bump points of the grid stage, to compare with the sign-off sources")
     parser.add_argument("--chains", help="scan chain order of the placement stage, to hold to the scan targets")
     parser.add_argument("--config", default="signoff/rpe_top.toml")
+    parser.add_argument("--aspect", type=float, nargs=2, default=ASPECT, help="least and largest width over height")
+    parser.add_argument("--channel-max", type=float, default=CHANNEL_MAX, help="widest spine channel in um")
+    parser.add_argument("--gap", type=float, nargs=2, default=GAP, help="least and widest gap between banks in um")
+    parser.add_argument("--final", action="store_true",
+                        help="a routed DEF, whose spine also holds the clock tree and the repair buffers")
     parser.add_argument("--print-sources", action="store_true",
                         help="print the bump points as the [power] sources of the sign-off configuration")
     args = parser.parse_args()
@@ -125,7 +130,7 @@ def main():
 
     # outline
     aspect = width / height
-    checks.expect(ASPECT[0] <= aspect <= ASPECT[1], f"die {width:.3f} x {height:.3f} um, aspect {aspect:.4f}")
+    checks.expect(args.aspect[0] <= aspect <= args.aspect[1], f"die {width:.3f} x {height:.3f} um, aspect {aspect:.4f}")
 
     # banks
     bank_size = masters["rpe_bank"]["size"]
@@ -142,11 +147,11 @@ def main():
     checks.expect(len({b[3] for b in lower}) == 1 and len({b[3] for b in upper}) == 1, "rows of banks level")
 
     channel = upper[0][3] - (lower[0][3] + bank_size[1])
-    checks.expect(0 < channel <= CHANNEL_MAX, f"spine channel {channel:.3f} um")
+    checks.expect(0 < channel <= args.channel_max, f"spine channel {channel:.3f} um")
     for row in (lower, upper):
         for left, right in zip(row, row[1:]):
             gap = right[2] - (left[2] + bank_size[0])
-            checks.expect(GAP[0] <= gap <= GAP[1], f"gap {left[0]} to {right[0]}: {gap:.3f} um")
+            checks.expect(args.gap[0] <= gap <= args.gap[1], f"gap {left[0]} to {right[0]}: {gap:.3f} um")
             gap_box = (left[2] + bank_size[0], left[3], right[2], left[3] + bank_size[1])
             inside = [c[0] for c in cells if masters.get(c[1], {}).get("class", "").startswith("CORE")
                       and gap_box[0] <= c[2] < gap_box[2] and gap_box[1] <= c[3] < gap_box[3]]
@@ -228,9 +233,15 @@ def main():
 
     def reset_gate(cell):
         return bool(re.match(RESET_GATE, cell[1])) and feeds_registers(cell[0])
-    strangers = sorted({c[1] for c in in_spine if not re.match(SPINE_MASTERS, c[1]) and not reset_gate(c)})
-    checks.expect(not strangers, f"{len(in_spine)} cells in the spine, only registers with their reset gates, OR gates, buffers and ties"
-                  + (f" (also {', '.join(strangers[:6])})" if strangers else ""))
+    # The placed spine's contents are a placement target. On a routed DEF
+    # only the outline, the strips and the positions below are judged.
+    if args.final:
+        print(f"note {len(in_spine)} cells in the routed spine; its contents are judged on the placed DEF")
+    else:
+        strangers = sorted({c[1] for c in in_spine if not re.match(SPINE_MASTERS, c[1]) and not reset_gate(c)})
+        checks.expect(not strangers,
+                      f"{len(in_spine)} cells in the spine, only registers with their reset gates, OR gates, buffers and ties"
+                      + (f" (also {', '.join(strangers[:6])})" if strangers else ""))
     middle = (spine[0] + spine[2]) / 2
     broadcast = [c[2] for c in cells if c[0].startswith("u_request_spine.")]
     merge = [c[2] for c in cells if c[0].startswith("u_return_spine.")]
