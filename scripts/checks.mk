@@ -29,7 +29,7 @@ CHECK_UTILIZATION   ?= 53.0
 .PHONY: checks check-scan check-scan-bank check-scan-top check-reset check-reset-rtl check-reset-bank \
         check-reset-top check-flat-timing check-slvt check-outline checks-selftest
 
-checks: check-scan check-reset check-flat-timing check-slvt check-outline check-drop
+checks: check-scan check-reset check-flat-timing check-slvt check-outline check-drop bist-netlist
 
 $(CHECK_CELLS): scripts/sim_cells.py
 	python3 scripts/sim_cells.py --kit $(CHECK_KIT_SIM) --out $@
