@@ -51,8 +51,12 @@ if {$mode eq "shift"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell $clock_driver -pin Y [get_ports {clk hclk tck}]
-set_driving_cell -lib_cell $data_driver -pin Y [all_inputs -no_clocks]
+# The timing views are written with RPE_SDC_VIEWS set and no driving
+# cells, which the model would otherwise count into every arc from a port.
+if {![info exists ::env(RPE_SDC_VIEWS)] || !$::env(RPE_SDC_VIEWS)} {
+    set_driving_cell -lib_cell $clock_driver -pin Y [get_ports {clk hclk tck}]
+    set_driving_cell -lib_cell $data_driver -pin Y [all_inputs -no_clocks]
+}
 set_load $port_load [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -1,0 +1,215 @@
+Hand-off views of both levels
+=============================
+
+``make handoff`` writes the views of ``rpe_top`` and ``rpe_bank`` into
+``build/handoff/rpe_top`` and ``build/handoff/rpe_bank``, reads every view
+back (``make handoff-check``) and compares the top's timing views with flat
+timing of its ports (``make handoff-arcs``). On a built flow the three take
+about two minutes with three threads. The figures below come from the flow's
+outputs of commit a1990dd (``build/rpe_top`` and ``build/rpe_bank``).
+
+Contents
+--------
+
+Every file is named after its level (``LEVEL``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Contents and source
+   * - ``LEVEL.gds``, ``LEVEL.def``
+     - the routed layout as the flow wrote it; the top's GDS holds the bank's
+       layout in every copy
+   * - ``LEVEL.v``
+     - the final netlist; the top's instantiates ``rpe_bank`` eight times
+   * - ``LEVEL.lef``
+     - the abstract, written from the final database with every used layer
+       blocked over the outline (202 signal pins at the top, 232 at the bank)
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models at SS, TT and FF, one corner a session
+   * - ``LEVEL.slow.spef``, ``LEVEL.typical.spef``, ``LEVEL.fast.spef``
+     - parasitics of the final layout
+   * - ``LEVEL.func.sdc``, ``LEVEL.bist.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode, written from the loaded level
+   * - ``LEVEL.pins.csv``
+     - every pin shape: name, direction, use, layer, die edge, centre and size
+       in um, from the final database
+   * - ``LEVEL.chains.csv``
+     - every scan chain in order from ``scan_in[k]`` to ``scan_out[k]``, traced
+       through the final database past repair buffers
+
+The traced chains of the top are the same, entry for entry, as the list that
+the placement stage wrote (``5_place.chains.csv``). The top's chains 0 to 3
+run through 388, 386, 387 and 387 places (flops, lockup latches and bank
+copies) and chain 4 through 727 flops. The bank's run through 941, 941, 941
+and 939 flops.
+
+Timing views of the top
+-----------------------
+
+The top's models are built in the timer from the flat design: the top's final
+netlist, the bank's final netlist in each of the eight copies, the top's SPEF
+and the bank's SPEF read under each copy with ``-path``. Paths through and
+into the banks are therefore in the model, and the clk pin's clock tree path
+runs to the bank flops (412.0 ps at SS for a rising edge of 0 ps slew, with a
+minimum period of 855.2 ps).
+
+The constraints of the model are the top's ``func`` constraints written with
+``RPE_SDC_VIEWS`` set, which leaves out the driving cells. The register files
+get their 10% derate as in the bank's constraints, and the kit's clock gate is
+read without the condition on its falling arc, as in the flat timing check.
+Each corner is written in a session of its own, since with several corners
+loaded the fast view takes the slow clock-to-output.
+
+Before the model is written, the session stops if a SPEF names a net or pin
+that the netlists lack, or if a loaded driver has no parasitics. On the flow's
+outputs no loaded driver lacked parasitics. With one net of the bank's SPEF
+renamed, the run stopped::
+
+    Error: abstract.tcl, 4 read_flat_design: parasitics do not match the netlists:
+    [WARNING STA-1650] ...: there is no net _99999x_.
+
+A net that crosses into a bank has entries in both SPEF files, which the timer
+adds (STA-3280), and that warning is allowed.
+
+The setup and hold arcs include the constraints' 5% derate, while the delay
+arcs (clock-to-output, clock tree paths) carry none, so the carrier's derate
+applies to them. On the bank, removing the derate moved the setup of
+``bist_start`` from -28.7 to -44.6 ps and left its clock-to-output at 245.1 ps.
+The same build from the bank's netlist and SPEF gave exactly the tables of
+the bank's own views, which are written from its database.
+
+.. list-table:: Clock pins of the top's views
+   :header-rows: 1
+   :widths: 16 14 24 24 22
+
+   * - View
+     - ``clk`` pin
+     - ``clk`` tree path, min to max
+     - ``clk`` minimum period
+     - ``hclk`` tree path, max
+   * - ``rpe_top_slow.lib``
+     - 15.7 fF
+     - 347.3 to 412.0 ps
+     - 855.2 ps
+     - 156.9 ps
+   * - ``rpe_top_typical.lib``
+     - 15.8 fF
+     - 256.4 to 304.6 ps
+     - 679.4 ps
+     - 114.8 ps
+   * - ``rpe_top_fast.lib``
+     - 15.9 fF
+     - 203.4 to 243.7 ps
+     - 586.8 ps
+     - 90.6 ps
+
+Parasitics
+----------
+
+The kit's extraction rules (``rcx_patterns.rules``) hold one process corner,
+so the SPEF of a layout is the same at every corner. The top's report writes
+one file per corner, and the three are identical. The bank's flow extracts
+once, in a session with the slow and the fast corner loaded, and that one file
+is handed on under all three corner names. Only the cell libraries differ
+between the corners.
+
+Constraints per mode
+--------------------
+
+Each SDC is written by ``write_sdc`` from the level loaded at the slow and the
+fast corner with its parasitics. The port budgets therefore count from the
+register whose clock arrival is nearest the mean at both corners (at the top,
+``u_ctrl.u_config_receiver.cfg_arm[0]`` for ``clk``), and the files read
+without the sign-off command's helper. The top is loaded with the bank's
+timing views, as the sign-off command times it. The library name is taken off
+every ``set_driving_cell``, because it names the slow library and would not be
+found at another corner. Times are in ps and capacitances in fF.
+
+Read-back
+---------
+
+``make handoff-check`` rebuilds nothing. It fails on a missing or empty view,
+then reads each LEF into an empty design with the three Liberty views (which
+must have the same pins), and each SDC onto the handed-off netlist. Any
+warning or error while a view is read fails the check.
+
+::
+
+    check_views: build/handoff/rpe_top/rpe_top.lef and 3 timing views agree on 202 pins of rpe_top
+    check_views: build/handoff/rpe_bank/rpe_bank.lef and 3 timing views agree on 232 pins of rpe_bank
+    check_views: build/handoff/rpe_top/rpe_top.func.sdc reads on build/handoff/rpe_top/rpe_top.v with 3 clocks
+    check_views: build/handoff/rpe_bank/rpe_bank.shift.sdc reads on build/handoff/rpe_bank/rpe_bank.v with 1 clocks
+    handoff-check: every view of both levels reads back
+
+With the top's ``func`` SDC cut to its first 20,000 bytes the check failed at
+that file (``Error: check_views.tcl, 52 STA-0341``), and with the bank's fast
+Liberty view removed it failed before any session
+(``handoff-check: .../rpe_bank_fast.lib is missing or empty``).
+
+Port arcs against flat timing
+-----------------------------
+
+``make handoff-arcs`` times the flat design at each corner with the handed-off
+``func`` constraints (driving cells included) and takes, for every port and
+edge, the quantity that the view tabulates: the setup or hold time at an input
+against the clock pin, and the clock-to-output delay at an output. The view is
+read at the slews of the flat run. Its delay arcs are multiplied by the
+constraints' derate (1.05 late, 0.95 early), as the carrier's derate would do.
+The table gives the worst difference, view minus flat, over 208 input checks
+and 148 output arcs of each kind.
+
+.. list-table:: Worst difference, view minus flat (ps)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - setup
+     - -0.9
+     - +0.7
+     - +0.8
+   * - hold
+     - +1.0
+     - -0.7
+     - -0.9
+   * - clock to output, late, at 4 fF
+     - -14.2
+     - -10.2
+     - -8.0
+   * - clock to output, early, at 4 fF
+     - -13.6
+     - -9.6
+     - -7.6
+   * - clock to output, late, at the net's load
+     - +1.9
+     - +0.8
+     - +0.6
+   * - clock to output, early, at the net's load
+     - +0.9
+     - +0.4
+     - -0.7
+
+Setup and hold agree within 1 ps. The clock-to-output tables are indexed by
+the whole capacitance of the output net, the top's own wire from its output
+buffer to the pin included, so read at the 4 fF of the constraints they are
+early. The worst port is ``hrdata[30]``, whose net carries 10.5 fF in all
+(585.6 ps flat at SS against 571.4 ps from the view). Read at the flat net's
+load, every arc agrees within 2 ps. The carrier must therefore add the top's
+own output wire to its load, at most 6.5 fF, or take up to 14.2 ps off the
+output budgets at SS. ``rst_n`` and ``trst_n`` are bounded by a path delay
+and not by a clock, so they are not compared.
+
+Not checked
+-----------
+
+* The models describe ``func`` timing, which ``bist`` shares. No model was
+  written for ``shift``.
+* The views were read back by the project's own tools only, not by a
+  carrier's.
+* The register files have a typical view alone, so all timing in the views is
+  an estimate.
