@@ -83,6 +83,10 @@ def parse(mode, corner, code, log_path, parasitics):
         reason = errors[0] if errors else (text.strip().splitlines() or ["empty log"])[-1]
         return None, f"{mode} {corner}: no result (exit {code}): {reason}; log {log_path}"
     values = [float(value) for value in match.groups()]
+    edge = re.search(rf"^flat: {mode} {corner} across bank edges setup (\S+) hold (\S+)$", text, re.M)
+    if not edge or "none" in edge.groups():
+        return None, f"{mode} {corner}: no path across a bank's edge was timed; log {log_path}"
+    values += [float(value) for value in edge.groups()]
     note = None
     if parasitics:
         annotation = re.search(r"^flat: parasitics missing on (\d+) loaded drivers, (\d+) drivers without loads", text, re.M)
@@ -191,19 +195,20 @@ def main():
         if values is None:
             passed = False
             notes.append(note)
-            rows.append(f"| {mode:5} | {corner:6} | {'-':>12} | {'-':>12} | {'-':>11} | {'-':>11} |")
+            rows.append(f"| {mode:5} | {corner:6} | {'-':>12} | {'-':>12} | {'-':>11} | {'-':>11} | {'-':>10} | {'-':>9} |")
             continue
         if note:
             passed = False
             notes.append(note)
-        setup_slack, setup_total, hold_slack, hold_total = values
+        setup_slack, setup_total, hold_slack, hold_total, edge_setup, edge_hold = values
         if setup_slack < 0 or hold_slack < 0:
             passed = False
-        rows.append(f"| {mode:5} | {corner:6} | {setup_slack:12.1f} | {setup_total:12.1f} | {hold_slack:11.1f} | {hold_total:11.1f} |")
+        rows.append(f"| {mode:5} | {corner:6} | {setup_slack:12.1f} | {setup_total:12.1f} | {hold_slack:11.1f} "
+                    f"| {hold_total:11.1f} | {edge_setup:10.1f} | {edge_hold:9.1f} |")
 
     report.append("")
-    report.append("| mode  | corner | setup WNS ps | setup TNS ps | hold WNS ps | hold TNS ps |")
-    report.append("|-------|--------|--------------|--------------|-------------|-------------|")
+    report.append("| mode  | corner | setup WNS ps | setup TNS ps | hold WNS ps | hold TNS ps | edge setup | edge hold |")
+    report.append("|-------|--------|--------------|--------------|-------------|-------------|------------|-----------|")
     report += rows
     report.append("")
     report += notes
@@ -212,8 +217,8 @@ def main():
         paths = os.path.join(os.path.dirname(log_path), "paths.txt")
         if not os.path.isfile(paths):
             continue
-        for (group, kind), (slack, start, end) in sorted(worst_paths(paths).items()):
-            report.append(f"  {mode:5} {corner:4} {kind:5} {group:10} {slack:9.1f}  {start} -> {end}")
+        for (group, kind), (slack, source, sink) in sorted(worst_paths(paths).items()):
+            report.append(f"  {mode:5} {corner:4} {kind:5} {group:10} {slack:9.1f}  {source} -> {sink}")
     report.append(f"paths: {options.work}/MODE_CORNER/paths.txt")
     return finish(passed)
 

@@ -89,6 +89,22 @@ set report [env_list FLAT_REPORT]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
 
+# paths across a bank's edge, through any of its ports
+set edge_pins {}
+foreach bank $banks {
+    foreach pin [get_pins -of_objects $bank] {
+        if {[get_property $pin name] ne "clk"} { lappend edge_pins $pin }
+    }
+}
+set edge {}
+foreach kind {max min} {
+    set paths [find_timing_paths -path_delay $kind -through $edge_pins -group_path_count 1 -sort_by_slack]
+    lappend edge [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+}
+report_checks -path_delay max -through $edge_pins -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -through $edge_pins -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+puts "flat: $mode $corner across bank edges setup [lindex $edge 0] hold [lindex $edge 1]"
+
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set setup_total [total_negative_slack -max]
