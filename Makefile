@@ -13,6 +13,8 @@ include scripts/bist.mk
 include flow/handoff.mk
 
 TOP_CONFIG  := signoff/rpe_top.toml
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 BANK_CONFIG := signoff/rpe_bank.toml
 
 .PHONY: all model bench function mutants ci signoff clean
@@ -20,11 +22,14 @@ BANK_CONFIG := signoff/rpe_bank.toml
 # both levels to GDS, with the bank's LEF and Liberty views, netlists and parasitics
 all: bank bank-views top-gds
 
-# the sign-off command at each level, bank first, then the project's own checks
+# The sign-off command at each level, bank first, then the project's own
+# checks and the timing reports of the same layouts. SIGNOFF_FLAGS=--release
+# makes it the release run.
 signoff:
 	$(MAKE) bank-signoff
 	$(MAKE) top-signoff
 	$(MAKE) checks
+	$(MAKE) timing-reports
 
 # Murphi models of the bank pipeline and the configuration crossing (outside CI)
 model:

@@ -142,8 +142,8 @@ $(BANK)/%.rpt: $(BANK)/%.odb flow/bank/report.tcl
 	    $(call PNR_RUN,$(BANK)/$*_report) flow/bank/report.tcl > $@.tmp
 	mv $@.tmp $@
 
-# static drop on the grid, an estimate before the workload's power: on
-# the placed bank (whose drop map the top reads) and the routed one
+# static drop on the grid at a uniform activity, an estimate: on the
+# placed bank and the routed one
 BANK_MACRO_POWER := fakeregfile_128x64 0.004 fakeregfile_32x46 0.0015
 bank-ir: $(BANK)/6_place_ir.log $(BANK)/final_ir.log
 $(BANK)/6_place_ir.log: private IR_WIRES = placement
@@ -185,7 +185,7 @@ bank-equiv: $(BANK)/5_gpl.odb $(BANK_VIEWS)
 
 # the whole sign-off of the routed bank
 bank-signoff: bank
-	$(SIGNOFF) run signoff/rpe_bank.toml
+	$(SIGNOFF) run signoff/rpe_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # sign-off's early checks on the placed design
 bank-early: $(BANK)/5_gpl.odb

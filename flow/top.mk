@@ -8,14 +8,13 @@ TOP_RTL      ?= rtl/rpe_pkg.sv $(filter-out rtl/rpe_pkg.sv,$(sort $(wildcard rtl
 TOP_NETLIST  ?= $(TOP_BUILD)/synth/synth.v
 
 # The bank is a black box here, seen through the views that its own flow
-# writes from its placed database, and its drop through that flow's map.
-# The LEF is written last of the views, so it stands for all of them.
+# writes from its routed database. The LEF is written last of the views,
+# so it stands for all of them.
 TOP_BANK_VIEWS   ?= build/rpe_bank/abstract
 TOP_BANK_LEF      = $(TOP_BANK_VIEWS)/rpe_bank.lef
 TOP_BANK_LIB_SLOW = $(TOP_BANK_VIEWS)/rpe_bank_slow.lib
 TOP_BANK_LIB_FAST = $(TOP_BANK_VIEWS)/rpe_bank_fast.lib
 TOP_BANK_LIB_TYPICAL = $(TOP_BANK_VIEWS)/rpe_bank_typical.lib
-TOP_BANK_VOLTAGES ?= build/rpe_bank/6_place_VDD.csv
 
 $(TOP_BUILD)/%: private THREADS = $(TOP_THREADS)
 
@@ -34,7 +33,7 @@ TOP_ENV = FLOW_COMMON=flow/common FLOW_TOP=flow/top FLOW_BUILD=$(TOP_BUILD) \
           TOP_BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) TOP_BANK_LIB_TYPICAL=$(TOP_BANK_LIB_TYPICAL) \
           SIGNOFF_MODE=func
 
-.PHONY: top-synth top-floorplan top-grid top-scan top-place top-cts top-groute top-route top-eco top-final top-report top-gds top-picture top-ir top-early top-check top-flow top-signoff
+.PHONY: top-synth top-floorplan top-grid top-scan top-place top-cts top-groute top-route top-eco top-final top-report top-gds top-picture top-early top-check top-flow top-signoff
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -46,7 +45,7 @@ top-groute: $(TOP_BUILD)/7_groute.odb
 top-route: $(TOP_BUILD)/8_route.odb
 top-eco: $(TOP_BUILD)/9_eco.odb
 top-final: $(TOP_BUILD)/final.odb
-top-flow: top-gds top-report top-ir top-picture top-check
+top-flow: top-gds top-report check-drop top-picture top-check
 
 # synthesis at the slow corner, the bank kept as a black box
 $(TOP_BUILD)/synth/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LEF) $(SYNTH_SCRIPT)
@@ -104,17 +103,6 @@ $(TOP_BUILD)/$(TOP_REPORT_STAGE).%.rpt: $(TOP_BUILD)/$(TOP_REPORT_STAGE).odb flo
 	    FLOW_ROUTED=$(if $(filter 8_route 9_eco final,$(TOP_REPORT_STAGE)),1,0) \
 	    $(call PNR_RUN,$(TOP_BUILD)/$(TOP_REPORT_STAGE).$*) flow/top/report.tcl
 
-# static drop with the banks at their planned peak power, and a map of
-# each bank copy
-$(TOP_BUILD)/ir/VDD.voltage.csv: $(TOP_BUILD)/final.odb flow/top/ir.tcl
-	mkdir -p $(TOP_BUILD)/ir
-	env $(TOP_ENV) FLOW_STAGE=final $(call PNR_RUN,$(TOP_BUILD)/ir/ir) flow/top/ir.tcl
-
-top-ir: $(TOP_BUILD)/ir/VDD.voltage.csv
-	python3 scripts/top_ir.py --top $(TOP_BUILD)/ir --bank-voltages $(TOP_BANK_VOLTAGES) \
-	    --report $(TOP_BUILD)/ir/estimate.txt --pictures $(TOP_BUILD)/ir \
-	    --def $(TOP_BUILD)/final.def --bank-lef $(TOP_BANK_LEF)
-
 # the routed top with the bank's routed layout in each copy
 TOP_BANK_GDS ?= build/rpe_bank/final.gds
 TOP_CELL_GDS := $(foreach flavour,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -132,7 +120,7 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/top/picture.tcl
 
 # the whole sign-off of the routed top
 top-signoff: top-gds
-	$(SIGNOFF) run signoff/rpe_top.toml -j $(TOP_THREADS)
+	$(SIGNOFF) run signoff/rpe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # constraints, exceptions and taps of every mode on the placed top
 top-early: $(TOP_BUILD)/5_place.odb

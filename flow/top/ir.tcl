@@ -1,51 +1,46 @@
 source $::env(FLOW_TOP)/common.tcl
-read_top_views
-read_db $::env(FLOW_BUILD)/$::env(FLOW_STAGE).odb
+read_corner_views typical
+read_db $::env(FLOW_ODB)
+set ::clock_tree_built 1
 read_constraints
-set out $::env(FLOW_BUILD)/ir
+read_spef $::env(FLOW_SPEF)
+set out $::env(FLOW_OUT)
+set scale $::env(FLOW_POWER_SCALE)
 
 # The kit's views give M8 and M9 no resistance, and the solver stops
 # without one. Sign-off takes 0.4 ohm a square on both, a little above
-# the extraction rules, and so does this estimate.
+# the extraction rules, and so does this analysis.
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
-# power at peak
-# The plan's peak is 3.8 W/mm2 over the block. The register files take
-# their own figures, and the rest is logic, shared out by cell count
-# between the banks' and the top's cells.
-set peak_density 3.8e-6
-set bank_cells 22000
-set sram_mw [expr {6 * 4.0 + 1.5}]
-set block [ord::get_db_block]
-set die_area [expr {[um [[$block getDieArea] dx]] * [um [[$block getDieArea] dy]]}]
-set top_cells {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
-    lappend top_cells $inst
+# power of the top's own cells under the flood, scaled
+source scripts/drop_activity.tcl
+set share [read_activity $::env(FLOW_ACTIVITY)/top.tsv]
+set top_w 0.0
+foreach inst [get_cells *] {
+    if {[get_property $inst ref_name] eq "rpe_bank"} continue
+    set watts [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+    set top_w [expr {$top_w + $watts}]
+    set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$scale * $watts}]
 }
-set total_mw [expr {$peak_density * $die_area * 1000}]
-set logic_mw [expr {$total_mw - 8 * $sram_mw}]
-set cell_mw [expr {$logic_mw / (8 * $bank_cells + [llength $top_cells])}]
-set bank_mw [expr {$sram_mw + $bank_cells * $cell_mw}]
-foreach bank [banks] {
-    set_pdnsim_inst_power -inst [$bank getName] -power [expr {$bank_mw / 1000}]
+
+# bank power, flooded and not, from the bank's own analysis
+set cases [open $::env(FLOW_BANK_CASES)]
+while {[gets $cases line] >= 0} {
+    lassign $line case copy milliwatts
+    set bank_mw($case) $milliwatts
 }
-foreach inst $top_cells {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cell_mw / 1000}]
-}
+close $cases
 set summary [open $out/power.txt w]
-puts $summary [format "block_mw %.2f\nbank_mw %.2f\ncell_uw %.4f\ntop_cells %d\ntop_mw %.2f\ndie_area_um2 %.1f" \
-    $total_mw $bank_mw [expr {$cell_mw * 1000}] [llength $top_cells] \
-    [expr {$cell_mw * [llength $top_cells]}] $die_area]
+puts $summary [format "top_cells_mw %.3f\nnets_pct %.1f\nflooded_mw %.3f\nunflooded_mw %.3f\nscale %s" \
+    [expr {1000 * $top_w}] $share $bank_mw(flooded) $bank_mw(unflooded) $scale]
 close $summary
 
 # sources
 # Every bump feeds the M9 straps of its net under its pad, at the points
 # that the grid stage wrote.
 set supply 0.7
-set bumps [open $::env(FLOW_BUILD)/3_bumps.csv]
+set bumps [open $::env(FLOW_BUMPS)]
 gets $bumps
 set sources {VDD {} VSS {}}
 while {[gets $bumps line] >= 0} {
@@ -53,12 +48,57 @@ while {[gets $bumps line] >= 0} {
     dict lappend sources $net [format "%s,%s,1.0,%s" $x $y [expr {$net eq "VDD" ? $supply : 0.0}]]
 }
 close $bumps
-
 foreach net {VDD VSS} {
     set file [open $out/$net.sources.csv w]
     puts $file [join [dict get $sources $net] \n]
     close $file
     set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
-    analyze_power_grid -net $net -corner slow -vsrc $out/$net.sources.csv \
-        -voltage_file $out/$net.voltage.csv -error_file $out/$net.errors.txt
 }
+
+# places of the copies, for the maps
+set places [open $out/places.tsv w]
+puts $places "copy\tx_um\ty_um\torient\twidth_um\theight_um"
+foreach bank [banks] {
+    regexp {\[(\d+)\\?\]} [$bank getName] -> index
+    set box [$bank getBBox]
+    puts $places [join [list $index [um [$box xMin]] [um [$box yMin]] [$bank getOrient] \
+        [um [$box getDX]] [um [$box getDY]]] \t]
+}
+close $places
+
+# one run per flooded copy
+# The solver gives one voltage for a copy's supply pin, which joins all of
+# its M6 straps. Each run keeps those and the worst of the top's own cells,
+# and the voltage file is dropped for its size.
+set drops [open $out/drops.tsv w]
+puts $drops "flooded\tnet\tinstance\tx_um\ty_um\tdrop_v"
+foreach flooded [banks] {
+    regexp {\[(\d+)\\?\]} [$flooded getName] -> run
+    foreach bank [banks] {
+        set milliwatts [expr {$bank eq $flooded ? $bank_mw(flooded) : $bank_mw(unflooded)}]
+        set_pdnsim_inst_power -inst [$bank getName] -power [expr {$scale * $milliwatts / 1000}]
+    }
+    foreach net {VDD VSS} {
+        set voltages $out/run$run.$net.csv
+        analyze_power_grid -net $net -vsrc $out/$net.sources.csv -voltage_file $voltages
+        set in [open $voltages]
+        gets $in
+        set worst {}
+        set worst_drop -1
+        while {[gets $in line] >= 0} {
+            lassign [split $line ,] name terminal layer x y volts
+            set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+            set name [string map {\\ {}} $name]
+            if {[regexp {^g_bank\[\d+\]\.u_bank$} $name]} {
+                puts $drops [join [list $run $net $name $x $y $drop] \t]
+            } elseif {$drop > $worst_drop} {
+                set worst_drop $drop
+                set worst [list $run $net $name $x $y $drop]
+            }
+        }
+        close $in
+        puts $drops [join $worst \t]
+        file delete $voltages
+    }
+}
+close $drops

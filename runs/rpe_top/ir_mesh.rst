@@ -27,7 +27,6 @@ overflow after global route             14 tracks        4 tracks
 
 The bank's own share (0.51% and 0.49%) is the estimate of its placed layout.
 Sign-off's ir check needs the workload's power, which the testbench does not
-give yet (see the whole run), so these are estimates. The maps
-``ir_bank0.png`` to ``ir_bank7.png`` show each copy as it is placed, north up,
-blue for no drop and red at the 3% limit, the worse of VDD and VSS at each of
-the bank's cells.
+give yet (see the whole run), so these are estimates. ``instance_drop.rst``
+replaces them with the workload's measured power, and its maps replace the
+ones of this run.
