@@ -27,7 +27,7 @@ rpe_top,exceptions,20
 rpe_top,hold_slack_ns,0.004435
 rpe_top,max_delays_ns,15.8888
 rpe_top,period_ns,0.8888
-rpe_top,power_mw,231.818
+rpe_top,power_mw,278.984
 rpe_top,setup_slack_ns,0.097607
 rpe_top,synth_cells,7570
 rpe_top,timed_endpoints,15948
