@@ -5,81 +5,126 @@ Brookings-RPE integration notes
 one 64-bit descriptor per core cycle on its west edge and returns one 32-bit
 verdict 14 cycles later on its east edge. It is built on ASAP7 for 1.125 GHz
 at SS, 0.63 V and 100 C, as a top with eight copies of the hardened bank
-``rpe_bank``. The carrier ASIC places four copies of ``rpe_top``, one per
-pipeline, and each copy has its own clocks, resets, AHB-Lite port and TAP.
-The ports and registers are specified in ``doc/interface.rst``, and the
-function, floorplan and clocking in ``doc/plan.rst``. Every figure below
-names the run record or built file that it is taken from.
+``rpe_bank``, and is handed to the chip as one hardened block. The carrier
+ASIC places four copies of ``rpe_top``, one per pipeline, and each copy has
+separate clocks, resets, AHB-Lite port and TAP. The ports and registers are
+specified in ``doc/interface.rst``, and the function, floorplan and clocking
+in ``doc/plan.rst``.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS (target ``all``) and copies the
-views into ``build/handoff/rpe_top`` and ``build/handoff/rpe_bank``. Only the
-bank is abstracted. ``rpe_top`` has no LEF and no Liberty view of its own, so
-the carrier places it from its GDS and DEF, or derives an abstract itself,
-and times it flat from its netlist and parasitics with the bank's timing
-views.
+``make handoff`` builds both levels to GDS where they are out of date and
+collects the views in ``build/handoff/rpe_top/`` and
+``build/handoff/rpe_bank/``. Each file is named after its level (``LEVEL``).
+The recipes stand in ``flow/handoff.mk``, and ``runs/rpe_top/views.rst``
+records how the views were built and checked.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 38 34 16
+   :widths: 14 36 50
 
    * - View
-     - ``rpe_top``
-     - ``rpe_bank``
-     - make target
+     - File
+     - Source and contents
    * - GDS
-     - ``final.gds``, with the bank's routed layout in every copy
-     - ``final.gds``
-     - ``top-gds``, ``bank-final``
+     - ``LEVEL.gds``
+     - routed layout, the top's with the bank's layout in each copy
+   * - DEF
+     - ``LEVEL.def``
+     - routed layout
    * - LEF
-     - none
-     - ``rpe_bank.lef``
-     - ``bank-abstract``
+     - ``LEVEL.lef``
+     - abstract of the final database, with the used layers blocked over the
+       outline (202 signal pins at the top, 232 at the bank)
    * - Liberty
-     - none
-     - ``rpe_bank_slow.lib``, ``rpe_bank_typical.lib``,
-       ``rpe_bank_fast.lib``
-     - ``bank-abstract``
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models at SS, TT and FF, each corner written by a run of its own
    * - netlist
-     - ``final.v``, with the eight banks as instances of ``rpe_bank``
-     - ``final.v``
-     - ``top-final``, ``bank-final``
+     - ``LEVEL.v``
+     - final netlist, the top's with eight instances of ``rpe_bank``
    * - SPEF
-     - ``final.slow.spef``, ``final.typical.spef``, ``final.fast.spef``
-     - ``final.spef``
-     - ``top-report``, ``bank-final``
+     - ``LEVEL.slow.spef``, ``LEVEL.typical.spef``, ``LEVEL.fast.spef``
+     - parasitics of the final layout
    * - SDC
-     - ``rpe_top.sdc``
-     - ``rpe_bank.sdc``
-     - copied from ``constraints/``
+     - ``LEVEL.func.sdc``, ``LEVEL.bist.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode, written from the loaded level
+   * - pin list
+     - ``LEVEL.pins.csv``
+     - each pin shape with its direction, use, layer, die edge, centre and
+       size in um, from the final database
+   * - scan chains
+     - ``LEVEL.chains.csv``
+     - each chain in order from ``scan_in[k]`` to ``scan_out[k]``, traced
+       through the final database past repair buffers
 
-The views are built in ``build/rpe_top/``, ``build/rpe_bank/`` and
-``build/rpe_bank/abstract/`` before they are copied. Note the following.
+After the views are collected, ``make handoff`` reads each of them back
+(``make handoff-check``) and compares the top's timing views with flat timing
+of its ports (``make handoff-arcs``). The read-back fails on a missing or empty
+view, on an SDC that sources a file, and on any warning while a LEF is read
+with its three Liberty views or an SDC is read onto the handed-off netlist.
 
-* The top's SPEF files are written by ``make top-report``, which neither
-  ``all`` nor ``handoff`` runs. ``make top-report`` must be run after the last
-  build of the top and before ``make handoff``, so that the parasitics belong
-  to the netlist that is handed over.
-* The pin positions of ``rpe_top`` stand in ``build/rpe_top/final.def`` and
-  the scan chain order in ``build/rpe_top/5_place.chains.csv``. Neither is
-  collected by ``make handoff``.
-* One SDC serves every mode. The mode is taken from the environment variable
-  ``SIGNOFF_MODE`` (``func``, ``bist`` or ``shift``, ``func`` if unset). The
-  SDC sources the ``sdc.tcl`` of the sign-off command for
-  ``at_mean_arrival``, so it reads only where that command is installed.
-* The kit's register files (``fakeregfile_128x64``, ``fakeregfile_32x46``)
-  have no layout, so the 56 register-file cells are empty in both GDS files.
+Each SDC is written by the timer from its level, loaded at SS and FF with its
+parasitics, so it reads alone, without the sign-off command's ``sdc.tcl``,
+which ``constraints/rpe_top.sdc`` sources. Port delays count from the clock pin of
+the register whose arrival is nearest the mean at both corners
+(``-reference_pin``). At the top this is ``u_ctrl.u_config_receiver.cfg_arm[0]``
+for ``clk``. Times are in ps and capacitances in fF, and the library name is
+taken off each ``set_driving_cell`` so that the files read at any corner.
+
+The kit's extraction rules hold one process corner, so the three SPEF files
+of a level are identical and only the cell libraries differ between corners.
+The kit's register files (``fakeregfile_128x64``, ``fakeregfile_32x46``) have
+no layout, so the 56 register-file cells are empty in both GDS files.
+
+The top's Liberty views are built from the flat design, with the bank's
+netlist and SPEF read under each of the eight copies, so paths that run into
+the banks are part of the model. They describe ``func`` timing, which
+``bist`` shares, and no model was written for ``shift``. The setup and hold
+arcs include the constraints' 5% derate. The delay arcs (clock to output and
+the clock tree paths) carry none, so the carrier's derate applies to them.
+
+.. list-table:: Top's views against flat timing, worst difference view minus flat in ps (``runs/rpe_top/views.rst``)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - setup
+     - -0.9
+     - +0.7
+     - +0.8
+   * - hold
+     - +1.0
+     - -0.7
+     - -0.9
+   * - clock to output, late, read at 4 fF
+     - -14.2
+     - -10.2
+     - -8.0
+   * - clock to output, late, read at the net's whole load
+     - +1.9
+     - +0.8
+     - +0.6
+
+The clock-to-output tables are indexed by the whole capacitance of the output
+net, which includes the top's own wire from its output buffer to the pin. Read
+at the 4 fF port load of the constraints they are early by up to 14.2 ps at
+SS. The worst port is ``hrdata[30]``, whose net carries 10.5 fF in all
+(585.6 ps flat at SS against 571.4 ps from the view). The carrier must
+therefore add the top's own output wire to its load, at most 6.5 fF, or take
+up to 14.2 ps off the output budgets at SS.
 
 Outline, layers and pins
 ------------------------
 
 The die of ``rpe_top`` is 440.586 x 220.320 um (97,070 um2) with its origin
 at the lower left corner, and each bank is 95.58 x 95.58 um (the ``DIEAREA``
-of ``build/rpe_top/final.def`` and the ``SIZE`` of ``rpe_bank.lef``). The
-banks stand in two rows of four on either side of a 10 um spine, as described
-under Floorplan and clocking in ``doc/plan.rst``.
+of ``rpe_top.def`` and the ``SIZE`` of ``rpe_bank.lef``). The banks stand in
+two rows of four on either side of a 10 um spine, as described under
+Floorplan and clocking in ``doc/plan.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +141,7 @@ under Floorplan and clocking in ``doc/plan.rst``.
    * - M5
      - signals, south pins and the banks' pins
    * - M6
-     - signals, supply straps of the rows and the banks' own supply straps
+     - signals, supply straps of the rows and the banks' supply straps
    * - M7
      - signals, and supply straps (0.544 um at a 2.5 um pitch) that tie M8 to
        the M6 straps
@@ -106,12 +151,11 @@ under Floorplan and clocking in ``doc/plan.rst``.
      - supply only, north-south straps 2 um wide and 1 um apart, under the
        bumps
 
-The banks use M1 to M6 only, and their abstract blocks M1 to M6 over the
-whole outline. Signals on M7 take under 2% of the layer
+The banks use M1 to M6 only. Signals on M7 take under 2% of the layer
 (``runs/rpe_top/ir_mesh.rst``), but the straps cover two thirds of M8 and M9,
 so ``rpe_top`` offers no routing channel to the carrier.
 
-.. list-table:: Signal pins (``build/rpe_top/final.def``)
+.. list-table:: Signal pins (``rpe_top.pins.csv``)
    :header-rows: 1
    :widths: 18 8 44 30
 
@@ -133,196 +177,100 @@ so ``rpe_top`` offers no routing channel to the carrier.
        ``scan_in[4:0]``, ``scan_out[4:0]`` (103 pins)
      - x = 160.668 to 280.284 um
 
-Every signal pin is a 0.024 x 0.084 um shape at the die edge. The west and
+Each signal pin is a 0.024 x 0.084 um shape at the die edge. The west and
 east pins lie within 60 um of the middle of the spine. ``VDD`` and ``VSS``
-also have pin shapes at both ends of every M8 strap (west and east edges) and
-every M9 strap (north and south edges), but the block is meant to be fed from
-the bumps over it.
-
-Supply and IR drop
-------------------
-
-The block has one supply, ``VDD`` and ``VSS``, at 0.63 V in the slow corner
-(0.70 V typical and 0.77 V fast in the bank's Liberty views). It is fed from
-bumps at a 50 um pitch over the block, with ``VDD`` and ``VSS`` alternating
-like a chessboard. The grid stage writes the bumps to
-``build/rpe_top/3_bumps.csv``, and the ``[power]`` sources of
-``signoff/rpe_top.toml`` hold the same points. There are 32 bumps in 8
-columns and 4 rows, centred on the block, 16 of them ``VDD`` and 16 ``VSS``.
-Each bump has a 16 um pad and feeds the three M9 straps of its net under the
-pad at four points each, so the configuration lists 192 source points per
-net.
-
-.. list-table:: Bump centres and nets
-   :header-rows: 1
-   :stub-columns: 1
-   :widths: 16 12 12 12 12 12 12 12 12
-
-   * - y \\ x (um)
-     - 45.293
-     - 95.293
-     - 145.293
-     - 195.293
-     - 245.293
-     - 295.293
-     - 345.293
-     - 395.293
-   * - 185.160
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-   * - 135.160
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-   * - 85.160
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-   * - 35.160
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-
-The carrier's bump map must put a bump of the listed net at each of these
-positions in each of the four copies. M9 has straps of both nets every 3 um,
-so a bump of either net connects wherever it lands, but the drop figures
-below hold only for these positions. A copy mirrored about either axis finds
-the same positions with the nets swapped, and a copy rotated by 180 degrees
-keeps both.
-
-The limit is a static drop of 3% per rail at 1.25 times peak power, counted
-from the bumps. A static drop is linear in current, so that is 2.4% at peak
-power (15.1 mV at 0.63 V). The drops of the two levels add, and the share is
-0.8% for the bank (``signoff/rpe_bank.limits.toml``) and 1.6% for the top
-(``signoff/rpe_top.limits.toml``). The top's share runs from the bumps to the
-banks' M6 straps and to the top's own cells.
-
-.. list-table:: Drop per bank copy, estimates (``runs/rpe_top/ir_estimate.txt``)
-   :header-rows: 1
-   :widths: 22 17 17 22 22
-
-   * - Copy
-     - top, VDD, at peak
-     - top, VSS, at peak
-     - total VDD at 1.25 x peak
-     - total VSS at 1.25 x peak
-   * - ``g_bank[0]``
-     - 0.73%
-     - 0.92%
-     - 1.47%
-     - 1.68%
-   * - ``g_bank[1]``
-     - 0.68%
-     - 0.70%
-     - 1.41%
-     - 1.41%
-   * - ``g_bank[2]``
-     - 0.73%
-     - 0.72%
-     - 1.48%
-     - 1.43%
-   * - ``g_bank[3]``
-     - 1.01%
-     - 0.88%
-     - 1.82%
-     - 1.64%
-   * - ``g_bank[4]``
-     - 1.38%
-     - 1.11%
-     - 2.29%
-     - 1.91%
-   * - ``g_bank[5]``
-     - 1.02%
-     - 1.05%
-     - 1.84%
-     - 1.84%
-   * - ``g_bank[6]``
-     - 1.08%
-     - 1.13%
-     - 1.91%
-     - 1.94%
-   * - ``g_bank[7]``
-     - 1.08%
-     - 1.43%
-     - 1.91%
-     - 2.32%
-
-The totals add the bank's own drop at peak, 0.45% on ``VDD`` and 0.42% on
-``VSS``, and the top's own cells see at most 1.25% and 1.29%. These figures
-are the flow's estimates, with every bank at the planned peak power of the
-plan's Static IR drop section and the bumps as the only sources. The run
-records hold no measurement of the drop by the sign-off command. The maps of
-the eight copies are ``runs/rpe_top/ir_bank0.png`` to ``ir_bank7.png``.
+also have pin shapes where the rails and straps of M1, M2, M6, M7, M8 and M9
+meet the die edge, but the block is meant to be fed from the bumps over it.
 
 Clocks
 ------
 
-.. list-table:: Clocks in ``func`` and ``bist`` (``constraints/rpe_top.sdc``, ``runs/rpe_top/final_corners.txt``)
+.. list-table:: Clock arrival at the registers of the flat top, in ps (``runs/timing/summary.txt``, ``runs/timing/rpe_top.txt``)
    :header-rows: 1
-   :widths: 10 16 18 30 26
+   :widths: 10 12 16 20 20 22
 
    * - Port
      - Period
      - Uncertainty, setup / hold
-     - Mean arrival at the registers, SS / TT / FF
-     - Skew at the registers, SS
+     - Latency, SS
+     - Latency, FF
+     - Skew, SS / FF
    * - ``clk``
      - 888.8 ps
-     - 27 / 8 ps
-     - 403.7 / 300.7 / 241.8 ps
-     - 41.4 ps
+     - 27 / 8
+     - 374.6 to 428.2
+     - 216.3 to 253.6
+     - 53.6 / 37.3
    * - ``hclk``
      - 2.0 ns
-     - 60 / 8 ps
-     - 149.5 / 108.8 / 85.3 ps
-     - 7.4 ps
+     - 60 / 8
+     - 150.9 to 162.7
+     - 87.2 to 93.3
+     - 11.8 / 6.1
    * - ``tck``
      - 20 ns
-     - 100 / 8 ps
-     - 125.1 / 92.3 / 73.6 ps
-     - 11.9 ps
+     - 100 / 8
+     - 127.6 to 137.4
+     - 73.4 to 85.3
+     - 9.8 / 11.9
+
+The figures come from the timing reports of the sign-off layouts, with the
+top's netlist and eight copies of the bank's netlist linked with their
+parasitics (``runs/timing.rst``). Latency is taken midway between early and
+late arrival, from the top's clock pin, and for ``clk`` it includes the bank
+flops. The bank's port registers (behind ``req_*``, ``bist_start``, ``rsp_*``
+and ``bist_*``) of all eight copies lie within 36.3 ps of each other at SS and
+28.0 ps at FF. Inside one bank, ``clk`` reaches the flops 195.7 to 240.1 ps
+after the bank's pin at SS, with 44.4 ps of skew and 27.1 ps over its port
+registers.
+
+The carrier balances its tree against the clock tree paths of the top's
+Liberty views, which run from the clock pin to the registers, bank flops
+included.
+
+.. list-table:: Clock pins of the top's views (``runs/rpe_top/views.rst``)
+   :header-rows: 1
+   :widths: 22 14 26 18 20
+
+   * - View
+     - ``clk`` pin
+     - ``clk`` tree path, min to max
+     - ``clk`` minimum period
+     - ``hclk`` tree path, max
+   * - ``rpe_top_slow.lib``
+     - 15.7 fF
+     - 347.3 to 412.0 ps
+     - 855.2 ps
+     - 156.9 ps
+   * - ``rpe_top_typical.lib``
+     - 15.8 fF
+     - 256.4 to 304.6 ps
+     - 679.4 ps
+     - 114.8 ps
+   * - ``rpe_top_fast.lib``
+     - 15.9 fF
+     - 203.4 to 243.7 ps
+     - 586.8 ps
+     - 90.6 ps
+
+The tree paths are given for a rising edge with 0 ps of slew at the pin.
+The port delays count from the clock at the block's reference register,
+not from the clock pin, so the carrier must treat each clock pin as a sink
+with this insertion delay for the port registers to see the same edge as the
+carrier's registers.
 
 The three clocks are asynchronous to each other and need no phase relation
-in the carrier. Every crossing goes through a two-stage synchronizer or
+in the carrier. Each crossing goes through a two-stage synchronizer or
 carries data held under a synchronized qualifier, and the SDC bounds each
 crossing by one core period with no hold check. In ``shift`` all three ports
-run at 10 ns (100 MHz) from one tester source, and the SDC treats them as one
-synchronous group. The SDC assumes each clock port is driven by a
-``BUFx8_ASAP7_75t_L``.
+run at 10 ns (100 MHz) from one tester source. Setup is then checked between
+them as between synchronous clocks, and hold is not checked across the three
+trees. The SDC assumes each clock port is driven by a ``BUFx8_ASAP7_75t_L``.
 
 ``clk`` and ``hclk`` must both run while ``rst_n`` or ``hresetn`` is
 asserted, because both resets are synchronous and the configuration and
 counter crossings are cleared by their clocks. ``tck`` may be stopped at any
 time, also during ``trst_n``.
-
-Every port delay is counted from the clock at the block's own port registers
-(the SDC's ``-reference_pin``), not from the clock pin. The carrier's tree
-must therefore treat each clock pin as a sink with the insertion delay in the
-table, so that the port registers see the same edge as the carrier's own
-registers. The port registers lie within 3.9 ps (``clk``), 4.8 ps (``hclk``)
-and 9.7 ps (``tck``) of the mean at SS, and the slew at any register clock
-pin is at most 45.3 ps at SS (``runs/rpe_top/final_corners.txt``).
 
 Resets and start-up
 -------------------
@@ -378,7 +326,7 @@ written to the shadow registers and take effect with the next ``COMMIT``.
 Port timing
 -----------
 
-.. list-table:: Port budgets in ``constraints/rpe_top.sdc``
+.. list-table:: Port budgets (``rpe_top.func.sdc``, ``rpe_top.shift.sdc``)
    :header-rows: 1
    :widths: 34 10 8 24 24
 
@@ -444,11 +392,212 @@ Port timing
      - held at 0
      - held at 1
 
-The minimum delay is 0 on every port. ``tdo`` is launched on the falling edge
+The minimum delay is 0 on all ports. ``tdo`` is launched on the falling edge
 of ``tck``, and the TAP and scan budgets are a quarter and a fifth of their
-clock's period. Every data input is assumed to be driven by a
-``BUFx4_ASAP7_75t_L`` and every output to drive 4.0 fF. A weaker driver or a
+clock's period. The data inputs are assumed to be driven by a
+``BUFx4_ASAP7_75t_L`` and the outputs to drive 4.0 fF. A weaker driver or a
 larger load comes out of the carrier's share of the cycle.
+
+Supply and IR drop
+------------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.63 V in the slow corner
+(0.70 V typical and 0.77 V fast in the Liberty views). It is fed from bumps at
+a 50 um pitch over the block, with ``VDD`` and ``VSS`` alternating like a
+chessboard. The grid stage writes the bumps to ``build/rpe_top/3_bumps.csv``,
+and the ``[power]`` sources of ``signoff/rpe_top.toml`` hold the same points.
+There are 32 bumps in 8 columns and 4 rows, centred on the block, 16 of them
+``VDD`` and 16 ``VSS``. Each bump has a 16 um pad and feeds the three M9
+straps of its net under the pad at four points each, so each rail has 192
+source points.
+
+.. list-table:: Bump centres and nets
+   :header-rows: 1
+   :stub-columns: 1
+   :widths: 16 12 12 12 12 12 12 12 12
+
+   * - y \\ x (um)
+     - 45.293
+     - 95.293
+     - 145.293
+     - 195.293
+     - 245.293
+     - 295.293
+     - 345.293
+     - 395.293
+   * - 185.160
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 135.160
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 85.160
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 35.160
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The carrier's bump map must put a bump of the listed net at each of these
+positions in each of the four copies. M9 has straps of both nets every 3 um,
+so a bump of either net connects wherever it lands, but the drop figures
+below hold only for these positions. A copy mirrored about either axis finds
+the same positions with the nets swapped, and a copy rotated by 180 degrees
+keeps both.
+
+The limit is a static drop of 3% per rail at 1.25 times peak power, in the
+worst of the eight bank copies. The drops of the two levels add, and the
+limit is divided as 0.8% at peak for the bank (``signoff/rpe_bank.limits.toml``)
+and 1.6% for the top (``signoff/rpe_top.limits.toml``), 2.4% in all. The top's
+share runs from the bumps to the banks' M6 straps and to the top's cells.
+
+Peak power is that of the sustained flood on one bank. ``make check-drop``
+measures it on the final netlists with the activity of the testbench's
+workload run and analyses each copy in turn as the flooded one
+(``runs/rpe_top/instance_drop.rst``). The analysis assumes the following.
+
+* The bumps above are the only sources, and M8 and M9 are at 0.4 ohm per
+  square.
+* The flooded copy draws 23.37 mW, each other copy 2.74 mW and the top's
+  cells 5.03 mW, at the typical corner, all multiplied by 1.25.
+* A register file draws the specification's power in proportion to its
+  reads and writes, on top of its view's leakage.
+* Drop is given in percent of 0.7 V, as sign-off counts it.
+
+.. list-table:: Drop at 1.25 x peak with the named copy flooded, release run, estimates (``runs/rpe_top/instance_drop.rst``)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Flooded copy
+     - VDD, top
+     - VDD, bank
+     - VDD, total
+     - VSS, top
+     - VSS, bank
+     - VSS, total
+   * - ``g_bank[0]``
+     - 0.41%
+     - 0.60%
+     - 1.01%
+     - 0.56%
+     - 0.37%
+     - 0.93%
+   * - ``g_bank[1]``
+     - 0.36%
+     - 0.60%
+     - 0.96%
+     - 0.38%
+     - 0.37%
+     - 0.75%
+   * - ``g_bank[2]``
+     - 0.37%
+     - 0.60%
+     - 0.97%
+     - 0.39%
+     - 0.37%
+     - 0.76%
+   * - ``g_bank[3]``
+     - 0.56%
+     - 0.60%
+     - 1.16%
+     - 0.45%
+     - 0.37%
+     - 0.82%
+   * - ``g_bank[4]``
+     - 0.85%
+     - 0.60%
+     - 1.45%
+     - 0.61%
+     - 0.37%
+     - 0.98%
+   * - ``g_bank[5]``
+     - 0.56%
+     - 0.60%
+     - 1.16%
+     - 0.58%
+     - 0.37%
+     - 0.95%
+   * - ``g_bank[6]``
+     - 0.58%
+     - 0.60%
+     - 1.18%
+     - 0.63%
+     - 0.37%
+     - 1.00%
+   * - ``g_bank[7]``
+     - 0.60%
+     - 0.60%
+     - 1.20%
+     - 0.88%
+     - 0.37%
+     - 1.24%
+
+The worst point is 1.45% on ``VDD`` with copy 4 flooded, at the supply pin of
+its /8 register file. Copy 4 stands mirrored in the north-west corner, where
+the mesh has no bumps beyond the die edge on two sides. Copy 7, in the
+north-east corner, is the worst on ``VSS`` at 1.24%. The maps
+``runs/rpe_top/drop_bank0.png`` to ``drop_bank7.png`` show each copy as it is
+placed, north up, with ``VDD`` on the left and ``VSS`` on the right, on a
+common scale from 0 to 1.5%. All these figures are estimates, because the
+register files' power rests on their typical-only views and the
+specification's figures.
+
+The sign-off command measures the drop of each level on its whole run, with
+the power of the same workload. The top's run takes the 192 bump points of
+each rail as ideal sources, and the bank's run the supply pins of its M6
+straps. These figures rest on the register files' stated power as well, and
+are estimates.
+
+.. list-table:: Sign-off drop at peak power, estimates
+   :header-rows: 1
+   :widths: 12 30 16 14 28
+
+   * - Level
+     - Power
+     - Drop
+     - Limit
+     - Record
+   * - ``rpe_bank``
+     - 34.25 mW, flooded copy
+     - 0.23%
+     - 0.8%
+     - ``runs/signoff_clean.rst``
+   * - ``rpe_top``
+     - 278.98 mW, each bank at 34.25 mW
+     - 1.49%
+     - 1.6%
+     - ``runs/signoff_clean.rst``
+
+Sign-off charges each register file its full figure of a read and a write
+per cycle and averages the activity over the whole test, so its powers are
+higher than those of ``make check-drop``. The bank's analysis in
+``make check-drop`` finds 0.48% at peak, where sign-off finds 0.23%, because
+the two solvers differ at the register files' pins, and the per-copy table
+keeps the higher figure.
 
 Test
 ----
@@ -463,7 +612,7 @@ eight banks and through the top's ``clk`` flops, with a lockup latch in front
 of each bank. Chain 4 holds the top's ``hclk`` flops. The 76 ``tck`` flops of
 the TAP are in no chain. A lockup latch adds no shift cycle.
 
-.. list-table:: Scan chains (``runs/rpe_top/stages.txt``, ``runs/rpe_bank/outline_check.txt``)
+.. list-table:: Scan chains (``rpe_top.chains.csv``, ``rpe_bank.chains.csv``)
    :header-rows: 1
    :widths: 10 12 22 18 18 20
 
@@ -476,39 +625,39 @@ the TAP are in no chain. A lockup latch adds no shift cycle.
    * - 0
      - ``clk``
      - 8 x 941
-     - 370
-     - 8
-     - 7,898
-   * - 1
-     - ``clk``
-     - 8 x 941
      - 372
      - 8
      - 7,900
-   * - 2
+   * - 1
      - ``clk``
      - 8 x 941
      - 370
      - 8
      - 7,898
+   * - 2
+     - ``clk``
+     - 8 x 941
+     - 371
+     - 8
+     - 7,899
    * - 3
      - ``clk``
      - 8 x 939
-     - 372
+     - 371
      - 8
-     - 7,884
+     - 7,883
    * - 4
      - ``hclk``
      - none
-     - 725
+     - 727
      - 0
-     - 725
+     - 727
 
 The split of the top's flops between chains follows the placement and moves
-by a few flops from one build to the next, and the final stage prints it in
-``build/rpe_top/final.log``. Test patterns are therefore generated from the
-handed-over netlist. At 100 MHz one load of the longest chain takes about
-79 us.
+by a few flops from one build to the next, so test patterns are generated from
+the handed-over netlist and chain list. At 100 MHz one load of the longest
+chain takes about 79 us. ``make check-scan`` simulates a shift through all
+chains of both levels.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
 boundary-scan register. Its instructions are ``IDCODE`` (0001, reads
@@ -523,8 +672,9 @@ March C- on all 56 register files at the core clock, in mode ``bist``.
 2. Select ``MBIST_CTRL`` and write the run bit to 0 and then to 1. The rising
    edge requests the run.
 3. ``engine_ready`` falls in the next core cycle. Descriptors offered from
-   then on are dropped and counted. The banks start 16 cycles later and the
-   run takes about 906 core cycles.
+   then on are dropped and counted. The banks start once ``engine_ready`` has
+   been low for 16 cycles, so that the last accepted descriptor has written
+   back, and the run takes 907 core cycles.
 4. Select ``MBIST_STATUS`` and read it until ``done`` (bit 0) is 1 and
    ``busy`` (bit 1) is 0. Bit 2 + 7b + m is the fail bit of register file m
    of bank b.
@@ -533,15 +683,50 @@ March C- on all 56 register files at the core clock, in mode ``bist``.
 
 ``rst_n`` stops a run, while ``trst_n`` and clearing the run bit do not.
 
+``make bist-netlist`` runs this sequence through the TAP on the final netlists
+of the top and eight bank copies in the simulator, at zero delay, with one
+fault at most planted in the register-file models
+(``runs/rpe_top/bist_netlist.rst``). Each run reads the status until ``done``
+and checks that the fail bits are those expected.
+
+.. list-table:: March C- on the final netlists (``runs/rpe_top/bist_netlist.rst``)
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - Run
+     - Fault
+     - ``MBIST_STATUS``
+     - Result
+   * - clean
+     - none
+     - 0x000000000000001
+     - pass, no fail bit
+   * - stuck
+     - bit 37 stuck at 0 in bank 5, macro 2 (``g_sram24[2]``)
+     - 0x000008000000001
+     - pass, fail bit 39 alone
+   * - coupling
+     - a rise of bit 21 in word 0 sets bit 21 of word 3, in bank 2, macro 6
+       (``g_sram8[0]``)
+     - 0x000000000400001
+     - pass, fail bit 22 alone
+
+The three runs gave 5 ``clk`` cycles from the run-bit write to ``bist_start``,
+since no configuration was loaded and ``engine_ready`` had been low since
+reset, and 907 from ``bist_start`` to every bank idle. A status read takes about
+75 ``tck`` cycles, longer than the run. The runs show the logic and
+connections of the BIST path, and its timing is covered by the ``bist`` mode
+of the timing checks.
+
 Bank timing views
 -----------------
 
 The bank's Liberty views are timing models extracted from the routed bank
-with its parasitics (``build/rpe_bank/final.spef``), one corner per session.
-They were written without driving cells on the ports and carry no derate, so
-the top's 5% derate applies to them as to any cell.
+with its parasitics, one corner per run. They were written without
+driving cells on the ports and carry no derate, so the top's 5% derate applies
+to them as to any cell.
 
-.. list-table:: Views in ``build/rpe_bank/abstract/``
+.. list-table:: ``rpe_bank`` views
    :header-rows: 1
    :widths: 24 22 14 24 16
 
@@ -567,61 +752,131 @@ the top's 5% derate applies to them as to any cell.
      - 587.1 ps
 
 The latency grows with the slew at the pin, to 182.8 to 238.1 ps at 40 ps of
-slew at SS. The top's tree is balanced against it, and on the routed top the
-bank flops see ``clk`` 414.0 to 434.2 ps after the top's clock pin at SS, the
-arrival at the bank pin plus 235.5 ps inside
-(``runs/rpe_top/final_corners.txt``). The bank's own constraints leave 60% of
-the cycle (533.3 ps) outside each port and assume a ``BUFx4_ASAP7_75t_L``
-driver and 4.0 fF on every output. The register files inside have a typical
-view alone, which every corner reads with 10% of derate, so all bank timing
-rests on an estimated SRAM model.
+slew at SS. The bank's constraints leave 60% of the cycle (533.3 ps)
+outside each port and assume a ``BUFx4_ASAP7_75t_L`` driver and 4.0 fF on
+every output. The register files inside have a typical view alone, which
+all corners read with 10% of derate, so all bank timing rests on an
+estimated SRAM model.
 
-Known limits
-------------
+Flat timing across the hierarchy
+--------------------------------
 
-Neither level is signed off. ``signoff/pending`` lists these items.
+``make check-flat-timing`` times ``rpe_top`` with eight copies of the bank's
+netlist in one timing run, for each mode at SS and FF, with the top's
+constraints, 5% OCV and the specification's uncertainty
+(``runs/rpe_top/flat_timing.rst``). It reads the final netlists of both
+levels, the top's SPEF and the bank's SPEF under each of the eight instance
+paths, and fails on a driver without parasitics or on any negative slack.
+All three modes pass at both corners.
+
+.. list-table:: Flat timing in ps (``runs/rpe_top/flat_timing.rst``)
+   :header-rows: 1
+   :widths: 12 10 16 16 22 22
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+     - Setup across a bank edge
+     - Hold across a bank edge
+   * - func, bist
+     - SS
+     - +39.7
+     - +17.2
+     - +130.2
+     - +71.2
+   * - func, bist
+     - FF
+     - +273.9
+     - +5.4
+     - +273.9
+     - +36.2
+   * - shift
+     - SS
+     - +2,295.2
+     - +17.2
+     - +4,685.8
+     - +71.2
+   * - shift
+     - FF
+     - +2,356.4
+     - +5.4
+     - +4,829.5
+     - +36.2
+
+The worst setup path at SS and the worst hold path at FF lie inside a bank
+and equal the bank's sign-off figures, so the flat view finds no path
+inside a bank worse than the bank alone. Paths through a bank's ports keep at
+least +130.2 ps of setup at SS and +36.2 ps of hold at FF. The slacks of paths
+through a register file are estimates.
+
+Sign-off status
+---------------
+
+Both levels are signed off. The release run (``runs/signoff_clean.rst``),
+one ``make signoff`` with ``--release`` from a fresh clone of commit af8e157
+with an empty build folder, gave SIGNOFF PASS for ``rpe_bank`` and for
+``rpe_top``, and every project check passed.
+
+.. list-table:: Release run
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``rpe_bank``
+     - ``rpe_top``
+   * - setup, SS, every mode
+     - +39.7 ps
+     - +97.6 ps
+   * - hold, FF, every mode
+     - +5.4 ps
+     - +4.4 ps
+   * - ``clk`` skew at the registers
+     - 44.4 ps
+     - 45.3 ps
+   * - power, workload at TT
+     - 34.25 mW
+     - 278.98 mW
+   * - static drop at peak, sign-off's sources
+     - 0.23%
+     - 1.49%
+   * - placed cells
+     - 19,537
+     - 16,120
+
+The top's sign-off times each bank by its Liberty view, so its slacks leave
+out the paths inside the banks. Those are in the flat timing above.
+
+Not checked
+-----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 28 72
 
    * - Item
-     - Figure and cause
-   * - ``rpe_bank:mutants``
-     - 24 of 30 mutants caught (80%, 85% needed)
-   * - ``rpe_top:mutants``
-     - 13 of 20 caught in the control logic (65%, 70% needed)
-   * - ``rpe_top:levels``
-     - the bank's whole run ends FAIL on its open mutants row and on rows
-       that its own run made stale, so the top's levels check cannot pass
-   * - ``rpe_top:record``
-     - ``runs/signoff.csv`` has no row for ``rpe_top`` yet
-
-The last whole sign-off run of the top in the records
-(``runs/rpe_top/signoff_whole.rst``) passed every layout, timing and netlist
-check, with 60 of 60 slack items, a setup slack of +129.4 ps at SS and a hold
-slack of +8.8 ps at FF. It failed on the testbench of that time, so power,
-static drop and gate-level simulation were not judged. The present layout
-comes from a later rebuild, for which the records give the flow's own
-figures, +112.1 ps of setup slack at SS and +8.0 ps of hold slack at FF
-(``runs/rpe_top/final_corners.txt``).
-
-The carrier must also respect the following.
-
-* The drop figures are estimates, and the sign-off command has not measured
-  the drop of either level in the records.
-* ``clk`` and ``hclk`` must run through every ``rst_n`` and ``hresetn``.
-* The bumps must stand at the positions given above, or the drop must be
-  analysed again with the carrier's positions.
-* The kit has no antenna rules, so antennas were not checked. The kit has no
-  LVS deck either, so the GDS metal and vias were traced to the cell pins and
-  no device was extracted, and the inside of ``rpe_bank`` is not traced at the
-  top. DRC ran on 207 of the die's 1,035 windows and judged only the rules
-  that stock blocks do not break.
-* One set of RC rules serves the slow and the fast corner, in the top's three
-  SPEF files and in the bank's one.
-* The register files have abstract, typical-only views and no layout.
-* The project's flat timing across both levels has no final result. Its last
-  output (``build/checks/flat_timing.txt``) was taken on an earlier netlist of
-  the top without parasitics, showed a hold slack of -6.4 ps at the fast
-  corner, and is not a sign-off result.
+     - Reason
+   * - antennas
+     - The kit has no antenna rules, so the sign-off command reports the
+       check as not applicable at both levels.
+   * - LVS devices
+     - The kit has no LVS deck. The GDS metal and vias were traced to the
+       cell pins and no device was extracted. At the top, ``rpe_bank`` is
+       traced to its pins and not inside.
+   * - DRC outside the sampled windows
+     - The deck runs on a sample of windows, 36 of the bank's 100 (the bank's
+       release run, ``runs/signoff_clean.rst``) and 207 of the top's 1,035.
+       It judges only the
+       rules that stock blocks do not break.
+   * - register-file timing and power
+     - The register files have typical-only views and no layout, so the
+       figures of paths through them and all drop figures are estimates.
+   * - ``shift`` timing model
+     - The top's Liberty views describe ``func`` and ``bist`` only.
+   * - corners of the parasitics
+     - One set of RC rules serves all corners, in both levels' SPEF files.
+   * - views in a carrier's tools
+     - The views were read back by the project's flow only.
+   * - drop across a copy's footprint
+     - ``make check-drop`` gives the top's drop as one value per copy, so how
+       it varies across the footprint of a copy is not resolved.

@@ -24,19 +24,19 @@ Hierarchy
    * - Module
      - Copies
      - Contents
-     - Estimated placed cells
+     - Placed cells
      - Macros per copy
    * - ``rpe_top``
      - 1
      - west strip (``rpe_west``), spine (``rpe_spine``), east strip
        (``rpe_east``), south strip (``rpe_ctrl``)
-     - 15,000
+     - 16,120
      - none
    * - ``rpe_bank``
      - 8 (``g_bank[b].u_bank``)
      - one eighth of the three tables, forwarding, window vectors, memory
        BIST engine
-     - 22,000 (19,537 in the first routed layout)
+     - 19,537 (16,129 synthesized)
      - six ``fakeregfile_128x64``, one ``fakeregfile_32x46``
 
 .. list-table:: Top regions
@@ -59,6 +59,10 @@ SRAMs, clock gates and synchronizers are instantiated only through the
 wrappers ``rpe_sram_128x64``, ``rpe_sram_32x46``, ``rpe_clock_gate`` and
 ``rpe_sync``. The package ``rpe_pkg`` holds the sizing parameter ``WAYS`` and
 the widths and key functions that both levels share.
+
+The counts are those of the routed layouts that the whole sign-off runs
+read (see Cell counts below), 172,416 placed cells in all. The specification
+estimated 22,000 per bank, 15,000 for the top and about 191,000 in all.
 
 ``WAYS`` sets the ways per set of the /24 and /16 tables. It is 2, and 1 must
 also build. The final value is the one whose first synthesis and placement
@@ -1068,6 +1072,46 @@ about 1,970 of them hold buffers, against the 22,000 estimated. The cells take
 one 32x46 macro of 6.08 x 16.8 um). With a reserve of 2,690 hold buffers for the
 register-file inputs counted in at placement, 53% utilization asks for a core of
 about 8,990 um2, and the outline is fixed at 95.58 x 95.58 um (9,135.5 um2).
+
+Cell counts
+~~~~~~~~~~~
+
+The counts below replace the specification's estimates as the plan's sizes.
+They come from the routed layouts of both levels as the whole sign-off runs
+read them (``runs/signoff_clean.rst``), and nothing was added or taken out to
+move them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 18 24
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Placed
+     - Placed in all
+   * - ``rpe_bank``
+     - 22,000
+     - 16,129
+     - 19,537
+     - 156,296 (eight copies)
+   * - ``rpe_top``
+     - 15,000
+     - see ``runs/index.rst``
+     - 16,120
+     - 16,120
+   * - engine
+     - 191,000
+     -
+     -
+     - 172,416
+
+The bank is 11% under its estimate because the forwarding, window and BIST
+logic of one bank maps into fewer cells than estimated, and its hold buffers
+(about 1,970) stay under the 2,690 reserved. With ``WAYS`` = 1 the bank
+synthesizes to 14,317 cells, further from the estimate than the 16,129 of
+``WAYS`` = 2, so two ways stand. The top is 7% over its estimate, mostly in
+scan lockup latches, clock and hold buffers.
 
 The hold buffers are counted because every SRAM input needs 50 ps of hold at
 every corner, about five buffers each. A bank has 538 such inputs, six times

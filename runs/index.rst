@@ -152,3 +152,53 @@ the sign-off ``ir`` check has run on the workload's power.
      - n/a
      - 97,070
      - mutants 96.7% over all modules and 85% in control logic; the pending row is removed
+   * - bank
+     - eb2db51
+     - sign-off, whole run on the present layout
+     - +39.7
+     - 0
+     - +5.4
+     - 1
+     - 0
+     - 9,136
+     - SIGNOFF PASS; the bank's passing run for the top's ``levels`` check
+   * - top
+     - ac685cb
+     - sign-off, whole run on the present layout, with the views and drop work uncommitted
+     - +97.6
+     - 0
+     - +4.4
+     - 3
+     - 0
+     - 97,070
+     - FAIL on ``design`` (a file dump in the testbench, moved to a wrapper in 2e36101) and on the stale ``levels`` row, which passed
+   * - top, flat
+     - cf05117
+     - flat timing and timing reports on the sign-off outputs
+     - +39.7
+     - 0
+     - +5.4
+     - n/a
+     - n/a
+     - 97,070
+     - ``rpe_top/flat_timing.rst``, ``timing.rst``: every mode met at SS and FF
+   * - bank
+     - af8e157
+     - release run, ``make signoff`` from a fresh clone
+     - +39.7
+     - 0
+     - +5.4
+     - 1
+     - 0
+     - 9,136
+     - ``signoff_clean.rst``: SIGNOFF PASS with ``--release``
+   * - top
+     - af8e157
+     - release run, ``make signoff`` from a fresh clone
+     - +97.6
+     - 0
+     - +4.4
+     - 3
+     - 0
+     - 97,070
+     - ``signoff_clean.rst``: SIGNOFF PASS with ``--release``; every project check passes; worst copy drop 1.45%, estimate

@@ -19,12 +19,11 @@ written under ``build/reports/LEVEL/MODE_CORNER/``.
 Inputs
 ------
 
-The excerpts were read from the frozen copy of the sign-off layouts in
-``build/snap/``. Its ``report.json`` files list the layouts that those runs
-judged, ``build/rpe_bank/final.def`` (a673b9bea8faa1ab) and
-``build/rpe_top/final.def`` (cc4c0dfd73399853), and the copies'
-``layout/final.def`` files have the same hashes. They will be regenerated from
-the final sign-off run.
+The excerpts come from the release run (``runs/signoff_clean.rst``), in which
+``make signoff`` wrote the reports from the final netlists and parasitics of
+its own sign-off runs at commit af8e157. Those runs judged
+``build/rpe_bank/final.def`` (a673b9bea8faa1ab) and ``build/rpe_top/final.def``
+(cc4c0dfd73399853).
 
 .. list-table::
    :header-rows: 1
@@ -32,14 +31,14 @@ the final sign-off run.
 
    * - File read
      - sha256, first 16 digits
-   * - ``build/snap/rpe_bank/layout/final.v``
+   * - ``build/signoff/rpe_bank/layout/final.v``
      - e00e5df9b62aa722
-   * - ``build/snap/rpe_bank/parasitics/SS.spef`` and ``FF.spef``
-     - 3858802fb6359d09
-   * - ``build/snap/rpe_top/layout/final.v``
+   * - ``build/signoff/rpe_bank/parasitics/SS.spef`` and ``FF.spef``
+     - 8bc796376da431d1
+   * - ``build/signoff/rpe_top/layout/final.v``
      - a722cdb5026189a3
-   * - ``build/snap/rpe_top/parasitics/SS.spef`` and ``FF.spef``
-     - 963c459e6cd6da04
+   * - ``build/signoff/rpe_top/parasitics/SS.spef`` and ``FF.spef``
+     - df4f43864bcccbce
    * - ``build/rpe_bank/views/fakeregfile_128x64.lib``
      - 2e9f0b44c725e1bd
    * - ``build/rpe_bank/views/fakeregfile_32x46.lib``
@@ -49,22 +48,18 @@ the final sign-off run.
    * - ``constraints/rpe_top.sdc``
      - 609d7470bce1bee3
 
-The bank's constraints are those of its sign-off run. The top's differ from
-those of its run (c8a7d316e1e4fee2) only in that the port driving cells are
-skipped when ``RPE_SDC_VIEWS`` is set, which the reports never set. ASAP7 has
+An earlier run of the same target on a copy of the previous sign-off runs'
+outputs, which judged the same two DEF files, gave the same figures.
+
+The constraints are those that both sign-off runs read. ASAP7 has
 one extraction rule set, so the SS and FF parasitics are the same file and the
 corners differ in their cell libraries alone.
 
 Run
 ---
 
-The reports were written with::
-
-    make timing-reports REPORT_BANK_NETLIST=build/snap/rpe_bank/layout/final.v \
-        REPORT_TOP_NETLIST=build/snap/rpe_top/layout/final.v \
-        REPORT_BANK_SPEF='build/snap/rpe_bank/parasitics/{corner}.spef' \
-        REPORT_TOP_SPEF='build/snap/rpe_top/parasitics/{corner}.spef'
-    make timing-excerpts
+The reports were written by ``make signoff``, which ends with
+``make timing-reports``, and the excerpts by ``make timing-excerpts``.
 
 The twelve jobs run three at a time in OpenSTA, on one thread each. A bank job
 takes about 20 s and a flat top job about 150 s, and the whole target about
@@ -227,5 +222,4 @@ do not compare with the flat ones.
 Not covered
 -----------
 
-The typical corner is not reported. The figures rest on the layout copy named
-above, not on the final sign-off run.
+The typical corner is not reported.

@@ -25,8 +25,9 @@ Netlists and models
 
 The netlists are the sign-off command's ``layout/final.v`` of both levels, as
 exported from ``build/rpe_top/final.def`` and ``build/rpe_bank/final.def`` and
-kept in ``build/snap``. At the time of the run they were identical to the
-``build/signoff`` files that the make variables name by default.
+kept in ``build/snap``. The release run (``runs/signoff_clean.rst``) repeated
+the three runs inside ``make signoff`` on its own ``build/signoff`` netlists,
+which have the same hashes, with the same results.
 
 .. list-table::
    :header-rows: 1

@@ -17,11 +17,13 @@ Before and after
 
 The earlier result came from the placed top of an earlier layout, without
 parasitics and with ideal clocks in the banks' place, and is not comparable
-path by path. It showed a hold slack of -6.4 ps at FF. The present run reads
-the routed netlists and their extracted parasitics (layout of commit 3d632e3,
-final DEFs ``a673b9be…`` for the bank and ``cc4c0dfd…`` for the top, the same
-files that the whole sign-off runs read), and every driver with a load is
-annotated.
+path by path. It showed a hold slack of -6.4 ps at FF. The present figures
+come from the release run (``runs/signoff_clean.rst``, commit af8e157), in
+which ``make signoff`` ran the check on the final netlists and parasitics of
+its own sign-off runs (final DEFs ``a673b9be…`` for the bank and
+``cc4c0dfd…`` for the top), and every driver with a load is annotated. A run
+on a copy of the previous sign-off outputs of the same layouts gave the same
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -115,5 +117,9 @@ Margins
 -------
 
 No repair was needed, so the hold margins that the levels' own repairs left
-stand as they are: +5.4 ps inside the bank and +10.4 ps at the top (``tck``
-input ``tms``), after the 8 ps hold uncertainty at FF.
+stand as they are, after the 8 ps hold uncertainty at FF: +5.4 ps inside the
+bank, and +4.4 ps at the top in its own sign-off run, on
+``u_ctrl.u_config_receiver.cfg_thresholds[69]`` to ``cfg_weights[15]``. That
+path is above +5.4 ps in the flat run, which times the top's clock nets with
+the banks' netlists in place of their Liberty views. The difference of about
+1 ps was not traced further.

@@ -83,8 +83,8 @@ Power figures
 -------------
 
 Powers are at peak, before the factor of 1.25, at the typical corner (0.7 V).
-Sign-off's figures come from its last power checks, which read the same final
-DEF files of both levels.
+Every figure here comes from the release run (``runs/signoff_clean.rst``),
+whose sign-off power checks read the same final DEF files of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -95,42 +95,41 @@ DEF files of both levels.
      - This analysis
    * - Flooded bank, cells
      - 7.64
-     - 8.85
+     - 8.76
    * - Flooded bank, register-file views
      - 1.11
-     - 1.13
+     - 1.12
    * - Flooded bank, register files by the specification
      - 25.50
      - 13.49
    * - Flooded bank, total
      - 34.25
-     - 23.47
+     - 23.37
    * - Unflooded bank, total
-     - 28.35 (each copy at the top)
-     - 2.75
+     - 34.25 (each copy at the top)
+     - 2.74
    * - Top's own cells
      - 5.00
-     - 5.10
+     - 5.03
    * - Whole engine
-     - 231.8
-     - 47.8
+     - 278.98
+     - 47.5
 
 Sign-off averages its activity over the whole test, 4,311 ns, of which the flood
 is 3,552 ns and the rest start-up and drain, while this analysis takes the
 flood alone. That explains the cells of the flooded bank, since 82% of
-8.85 mW and 18% of an idle copy's 1.84 mW give about 7.6 mW. Sign-off charges every
+8.76 mW and 18% of an idle copy's 1.83 mW give about 7.5 mW. Sign-off charges every
 register file its full figure, a read and a write each cycle, whatever it
 sees. The flood reads three of the seven macros every cycle and writes one way
 of each level, so the register files draw 13.5 mW rather than 25.5 mW. At the
-top, sign-off counts each of the eight copies at 28.35 mW, the figure of the
-bank run that the top's run read (25.5 mW of register files and 2.85 mW of
-cells), so the whole engine reads 231.8 mW there against 47.8 mW here. That
-run's cells are close to the unflooded copy's 2.75 mW measured here.
+top, sign-off counts each of the eight copies at 34.25 mW, the figure of the
+bank's run that the top's run reads, so the whole engine reads 278.98 mW there
+against 47.5 mW here.
 
-Sign-off's own drop checks ran at those powers. The top's read 1.23% at peak,
-against at most 0.70% here on a fifth of the power. The bank's read 0.23% at
+Sign-off's own drop checks ran at those powers. The top's read 1.49% at peak,
+against at most 0.70% here on a sixth of the power. The bank's read 0.23% at
 34.25 mW, with its worst point at a clock buffer next to the register files,
-while the bank's own analysis here finds 0.48% at peak on 23.47 mW, at the
+while the bank's own analysis here finds 0.48% at peak on 23.37 mW, at the
 supply pin of the /8 register file. The two solvers differ at the register
 files' pins, and the higher figure is the one kept here.
 
@@ -175,12 +174,12 @@ worst point. In every run the flooded copy is the worst point of the run.
      - 0.37%
      - 0.76%
    * - ``g_bank[3]``
-     - 0.57%
+     - 0.56%
      - 0.60%
-     - 1.17%
-     - 0.46%
+     - 1.16%
+     - 0.45%
      - 0.37%
-     - 0.83%
+     - 0.82%
    * - ``g_bank[4]``
      - 0.85%
      - 0.60%
@@ -192,9 +191,9 @@ worst point. In every run the flooded copy is the worst point of the run.
      - 0.56%
      - 0.60%
      - 1.16%
-     - 0.59%
+     - 0.58%
      - 0.37%
-     - 0.96%
+     - 0.95%
    * - ``g_bank[6]``
      - 0.58%
      - 0.60%
@@ -208,7 +207,7 @@ worst point. In every run the flooded copy is the worst point of the run.
      - 1.20%
      - 0.88%
      - 0.37%
-     - 1.25%
+     - 1.24%
 
 The unflooded copies reach at most 0.32% from the top and 0.31% of their own,
 and the top's own cells at most 0.78%, at an end cap in the north-east corner
@@ -247,9 +246,9 @@ failed as it should, on two rows:
 ::
 
     4       VDD      0.85%   0.60%   1.45%   1.45%  OVER     g_bank[4] g_sram8[0].u_sram.u_macro
-    7       VSS      0.88%   0.37%   1.25%   1.25%  OVER     g_bank[7] clkbuf_file_g_sram16_0__u_sram_u_macro_rclk1644
+    7       VSS      0.88%   0.37%   1.24%   1.24%  OVER     g_bank[7] clkbuf_file_g_sram16_0__u_sram_u_macro_rclk1644
     FAIL
-    make: *** [scripts/drop.mk:69: check-drop] Error 1
+    make: *** [scripts/drop.mk:70: check-drop] Error 1
 
 A missing input stops it too, before any analysis (``check-drop: missing
 build/...``).
@@ -264,7 +263,7 @@ Estimates and what is not checked
   spread inside a copy comes from the bank's own drop alone. How much the top's
   drop varies across a copy's footprint is not resolved.
 * The top's cells take the activity of the flood on copy 3 in every run. Their
-  power is 5.1 mW of 47.8 mW in each run, and only the spine's return path
+  power is 5.0 mW of 47.5 mW in each run, and only the spine's return path
   changes with the flooded copy.
 * Activity comes from a zero-delay simulation, so glitch power is left out,
   as at sign-off.

@@ -6,7 +6,10 @@ Hand-off views of both levels
 back (``make handoff-check``) and compares the top's timing views with flat
 timing of its ports (``make handoff-arcs``). On a built flow the three take
 about two minutes with three threads. The figures below come from the flow's
-outputs of commit a1990dd (``build/rpe_top`` and ``build/rpe_bank``).
+outputs of commit a1990dd (``build/rpe_top`` and ``build/rpe_bank``). In the
+release build (``runs/signoff_clean.rst``, commit af8e157, the same final DEF
+files) ``make handoff`` built and read back every view and passed the port-arc
+comparison at all three corners.
 
 Contents
 --------
