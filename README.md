@@ -10,62 +10,81 @@ holding its share of the three tables in seven register files.
 
 ![Routed rpe_top with its eight banks](runs/rpe_top/layout.png)
 
-The design is **not signed off**: `rpe_bank` is, `rpe_top` is not. Both levels
-are routed to GDS. The bank's last whole run gave SIGNOFF PASS. The top's last
-whole run (c6e7d60) passed 27 checks, every layout, deck, timing, logic and
-function check but the mutant check; with the tests widened since, the top's
-mutant check passes on its own (96.7% over all modules, 85% in control logic),
-but the top has not been run whole again, and its `levels` check still rests on
-an earlier failing bank run. The open item is in `signoff/pending`; the run
-records are in `runs/`.
+**Release 1.0.** Both levels are signed off. One `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of af8e157 with an empty build
+folder rebuilt both levels from RTL to GDS, gave SIGNOFF PASS for `rpe_bank`
+and `rpe_top` with the sign-off command's release bars, and every one of the
+project's own checks passed (`runs/signoff_clean.rst`). `signoff/pending` is
+empty. The release holds the RTL and testbench, the constraints per mode, the
+flow scripts of both levels, the sign-off configuration, the documents and the
+run records. `make handoff` builds from them the views that chip integration
+takes.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (commit, then run). Drop
-figures rest on the register files' typical-only views and their stated power,
-and are estimates.
+Every figure comes from the release run, one `make signoff SIGNOFF_FLAGS=--release`
+from a fresh clone of af8e157 with an empty build folder
+(`runs/signoff_clean.rst`), unless the last column names another record.
+Figures that rest on the register files' typical-only views are estimates.
 
-| Target | Specification | Result | Commit and run |
+| Target | Specification | Result | Record |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 888.8 ps, 27 ps uncertainty | bank +39.7 ps, top +97.6 ps | bank: 5473a02, whole sign-off; top: c6e7d60, whole sign-off |
-| Hold at FF, 8 ps uncertainty | no violation | bank +5.4 ps, top +4.4 ps | same runs |
-| Fabric clock, TCK, scan shift, BIST modes | 500 MHz, 50 MHz, 100 MHz, core clock | all 60 slack items pass (func, bist, shift at SS and FF) | top c6e7d60 whole sign-off |
-| Port budgets | 400 ps in, 355 ps out, AHB 1.0 ns | sdc and slack pass | top c6e7d60 whole sign-off |
-| Latency | at most 15 cycles, fixed | 14 cycles | bench workload run, c6e7d60 |
-| Throughput | one descriptor a cycle, no stall | 1.0 verdicts per cycle | bench workload run, c6e7d60 |
-| Top outline | twice as wide as tall | 440.586 x 220.320 um (2.000) | `make top-check`, c6e7d60 CI run |
-| Channels | at most 10 um | spine 9.99 um, gaps 6.0 um | `make top-check`, c6e7d60 CI run |
-| Bank utilization | 53% | 53.2% (cells, taps and macros over the whole core) | `runs/rpe_bank/outline.rst`, d06ab87 |
-| Layers | bank M1 to M6, top to M7, M8 and M9 power | routing checks pass at both levels | whole sign-off runs |
-| SLVT share | at most 32% | bank 1.5%, top 1.8% | `make check-slvt` on the flow's netlists, 0fcc912 |
-| Static IR drop at 1.25 x peak | at most 3% per rail, worst of eight copies | 2.40% worst copy (bank 4, VDD), estimate | `runs/rpe_top/ir_mesh.rst`, 4bbf3d5 |
-| IR share of the bank | 0.8% at peak | 0.23% on the flooded copy's workload power | bank: ab5d5d0, whole sign-off |
-| IR share of the top | 1.6% at peak | 1.23% on the workload's power (sign-off); 1.43% worst copy at planned peak, estimate | top: c6e7d60, whole sign-off; 4bbf3d5, `runs/rpe_top/ir_mesh.rst` |
-| Cells | bank 22,000, top 15,000, 191,000 placed in all | bank 19,537 placed (16,129 synthesized), top 16,120 placed, 172,416 in all | bank: 5473a02, top: c6e7d60, whole sign-off runs |
-| Coverage | 90% of lines and branches | pass at both levels | whole sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 90%; top 96.7% and 85% | bank: ab5d5d0, whole sign-off; top: 8afc238, mutant check in a fresh clone |
-| Sign-off verdict | SIGNOFF PASS at both levels | bank PASS; top not signed off (levels open, no whole run since) | bank: ab5d5d0; top: c6e7d60 |
+| Core clock, setup at SS with 5% OCV | 888.8 ps, 27 ps uncertainty | bank +39.7 ps, top +97.6 ps, flat +39.7 ps | sign-off `slack`, `make check-flat-timing` |
+| Hold at FF, 8 ps uncertainty | no violation | bank +5.4 ps, top +4.4 ps, flat +5.4 ps | sign-off `slack`, `make check-flat-timing` |
+| Fabric clock, TCK, scan shift, BIST modes | 500 MHz, 50 MHz, 100 MHz, core clock | every mode met at SS, TT and FF (bank 54, top 60 slack items), and flat at SS and FF | sign-off `slack`, `runs/rpe_top/flat_timing.rst` |
+| Port budgets | 400 ps in, 355 ps out, AHB 1.0 ns | met | sign-off `sdc`, `slack` |
+| Latency | at most 15 cycles, fixed | 14 cycles | bench workload run |
+| Throughput | one descriptor a cycle, no stall | 1.0 verdicts per cycle | bench workload run |
+| Top outline | twice as wide as tall | 440.586 x 220.320 um (aspect 1.9998) | `make check-outline` |
+| Channels | at most 10 um | spine 9.99 um, gaps 5.99 um | `make check-outline` |
+| Bank utilization | 53% | 53.2% of the routed bank's core | `make check-outline` |
+| Layers | bank M1 to M6, top to M7, M8 and M9 power | met | sign-off `routing` |
+| SLVT share | at most 32% | bank 0.7%, top 2.1%, 0.8% in all | `make check-slvt` |
+| Static IR drop at 1.25 x peak | at most 3% per rail, worst of eight copies | 1.45% on VDD (copy 4), 1.24% on VSS (copy 7), estimate | `make check-drop`, `runs/rpe_top/instance_drop.rst` |
+| IR share of each level, sign-off | bank 0.8%, top 1.6% | bank 0.23% at 34.2 mW, top 1.49% at 279.0 mW | sign-off `ir` |
+| Cells | bank 22,000, top 15,000, 191,000 placed in all | bank 19,537, top 16,120, 172,416 in all | sign-off `size` |
+| Coverage | 90% of lines and branches | met at both levels | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 90%, top 96.7% and 85% | sign-off `mutants` |
+| Scan shift, four-state reset | every chain shifts, no control output unknown | pass at both levels | `make check-scan`, `make check-reset` |
+| Memory BIST on the netlists | March C- through the TAP | pass, stuck-at and coupling faults found at their macro | `make bist-netlist`, `runs/rpe_top/bist_netlist.rst` |
+| Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, release bars | sign-off, `--release` |
+
+## Open and not checked
+
+- Timing, power and drop figures through the register files rest on the
+  kit's typical-only views and the specification's power, and are estimates.
+- The kit has no antenna rules and no LVS deck, so antennas were not checked
+  and LVS traced metal and vias to the cell pins without extracting devices.
+  DRC ran on the windows that the sign-off command samples (36 of 100 at the
+  bank, 207 of 1,035 at the top).
+- The per-copy drop check gives the top's drop as one value per bank copy, so
+  its spread across a copy's footprint is not resolved.
+- The top's Liberty views describe the `func` and `bist` modes only.
+- The locked limits give `tck` a setup uncertainty of 0, and the constraints
+  use 100 ps, which is tighter.
+- `doc/integration.rst` lists the rest, with the reasons.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls: the sign-off command's
 lock, design, bench, coverage and mutant checks, the bank's flow through global
 placement with its equivalence and early checks and its floorplan and scan
-check, and the top's early and outline checks. It takes about 23 minutes.
+check, and the top's early and outline checks. It takes about 12 minutes.
 
 | Command | What it does |
 |---|---|
 | `make` | both levels from RTL to GDS, with the bank's LEF and Liberty views |
-| `make handoff` | collects GDS, netlists, SPEF, LEF, Liberty and SDC in `build/handoff/` |
-| `make signoff` | the sign-off command on the bank, then on the top, then the project's own checks |
-| `make checks` | scan shift through every chain, four-state reset, flat timing, SLVT share |
+| `make handoff` | GDS, DEF, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin and scan chain lists of both levels in `build/handoff/`, each read back |
+| `make signoff` | the sign-off command on the bank, then on the top, then the project's checks and the timing reports, about an hour from an empty build folder |
+| `make checks` | scan shift through every chain, four-state reset, flat timing, SLVT share, outline, per-copy drop, memory BIST on the final netlists |
+| `make timing-reports` | setup, hold, clock and limit reports of both levels in every mode at SS and FF, in `build/reports/` |
 | `make model` | the Murphi models of the bank pipeline and the configuration crossing (outside CI) |
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools that `tools/README.rst` lists with their versions and steps, with
-OpenROAD, Verilator, KLayout and the ASAP7 platform of the installed flow
-(`FLOW_HOME`). `make model` needs Debian's `rumur`. `build/` may be a link to a
-cache folder.
+OpenROAD, OpenSTA, Verilator, KLayout and the ASAP7 platform of the installed
+flow (`FLOW_HOME`). `make model` needs Debian's `rumur`. `build/` may be a link
+to a cache folder.
 
 ## RTL freeze
 
