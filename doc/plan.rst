@@ -1146,8 +1146,14 @@ at two sets, two ways, three tags and idle slots, so that every spacing from
 configuration model holds the commit, the transfer, the request and
 acknowledge and both resets, and checks that the core only ever holds a
 committed set, that every arm is applied at most once and that the handshake
-cannot deadlock. Every counterexample becomes a directed test in
-``tests/cases/``.
+cannot deadlock. Every counterexample is kept as a trace in ``tests/cases/``.
+The testbench's spacing run replays the pipeline traces that
+``tests/cases/cases.lst`` lists. The configuration traces (``config_*.txt``)
+are not replayed. The ``config`` and ``reset`` runs reach the same situations
+by sweeping each reset across every cycle of a transfer between the clocks,
+but they are not matched to the traces one by one, and the traces of variants
+that stop ``hclk`` during a core reset describe operation that the
+specification excludes.
 
 The pipeline model reaches 3.4 million states in about 80 s. To stay within
 five minutes it leaves out epochs (decay uses the reader's epoch on stored

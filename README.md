@@ -60,6 +60,9 @@ Figures that rest on the register files' typical-only views are estimates.
 - The per-copy drop check gives the top's drop as one value per bank copy, so
   its spread across a copy's footprint is not resolved.
 - The top's Liberty views describe the `func` and `bist` modes only.
+- The configuration model's counterexample traces (`tests/cases/config_*.txt`)
+  are not replayed by the testbench, whose `config` and `reset` runs sweep the
+  same crossings instead.
 - The locked limits give `tck` a setup uncertainty of 0, and the constraints
   use 100 ps, which is tighter.
 - `doc/integration.rst` lists the rest, with the reasons.
