@@ -230,7 +230,8 @@ any single instance in the bank, and its supply pin is the bank's own worst
 point on ``VDD``. On ``VSS`` that point is the read clock buffer of
 ``g_sram16[0]``, next to the register files.
 
-The maps ``drop_bank0.png`` to ``drop_bank7.png`` show each copy as it is
+The maps ``drop_bank0.png`` to ``drop_bank7.png``, written by the release
+run's ``make check-drop``, show each copy as it is
 placed, north up, ``VDD`` left and ``VSS`` right, with the flooded power in
 that copy. The colour gives the total drop at each supply pin of the bank on a
 common scale from 0 to 1.5%, each register file takes the colour of its own
