@@ -1,5 +1,3 @@
-# Pin and scan chain lists of a level, and its LEF abstract where asked,
-# from the final database.
 read_db $::env(FLOW_ODB)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

@@ -1,12 +1,10 @@
-# Flat timing of every port at one corner with the handed-off constraints,
-# a report per port, edge and check, for the comparison with the top's
-# timing view.
 source $::env(FLOW_TOP)/flat.tcl
 read_flat_design
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 derate_register_files
 
+# one report per port, edge and check
 set out [open $::env(FLOW_ARCS_OUT) w]
 proc report_port {out port direction edge delay} {
     set option [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}]
