@@ -1,23 +1,10 @@
-include = "signoff/rpe_bank.limits.toml"
+include = ["signoff/rpe_bank.limits.toml", "signoff/rpe_bank.common.toml"]
 design = "designs/rpe_bank.json"
 
 [files]
 synth = "build/rpe_bank/synth/synth.v"
 def = "build/rpe_bank/final.def"
 gds = "build/rpe_bank/final.gds"
-
-# one SDC, whose mode follows SIGNOFF_MODE
-[[mode]]
-name = "func"
-sdc = ["constraints/rpe_bank.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/rpe_bank.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rpe_bank.sdc"]
 
 # The register files have a typical view alone. The flow reads a copy
 # without the placeholder clock-pin energy, at every corner.
@@ -30,21 +17,3 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "fakeregfile_32x46"
 lib = { slow = "build/rpe_bank/views/fakeregfile_32x46.lib", typical = "build/rpe_bank/views/fakeregfile_32x46.lib", fast = "build/rpe_bank/views/fakeregfile_32x46.lib" }
 model = ["tb/models/fakeregfile_32x46.sv"]
-
-[sim]
-models = ["tb/models/ICGx1_ASAP7_75t_R.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout flow swaps the flops for scan flops and stitches four chains by place; the RTL ties scan_out low"
-
-# Port budgets at the spine edge: the top keeps 60% of the cycle for its
-# spine registers and wires, the bank 40% for its port registers.
-[[timing.port]]
-name = "*"
-input_pct = [0.0, 60.0]
-output_pct = [0.0, 60.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0
