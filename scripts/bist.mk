@@ -3,7 +3,7 @@
 
 BIST_TOP_NETLIST  ?= build/signoff/rpe_top/layout/final.v
 BIST_BANK_NETLIST ?= build/signoff/rpe_bank/layout/final.v
-BIST_BENCH        := tb/rpe_tb_pkg.sv tb/rpe_tap_master.sv tb/rpe_bist_netlist_tb.sv
+BIST_BENCH         = $(addprefix $(CHECK_TB)/,rpe_tb_pkg.sv rpe_tap_master.sv rpe_bist_netlist_tb.sv)
 BIST_WORK         ?= $(CHECKS)/bist_netlist
 BIST_REPORT       ?= $(CHECKS)/bist_netlist.txt
 

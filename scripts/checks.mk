@@ -6,8 +6,13 @@ include tools/sim.mk
 CHECKS        ?= build/checks
 CHECK_KIT_SIM ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_CELLS   := $(CHECKS)/cells/asap7_cells.v
-CHECK_SRAMS   := tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_32x46.sv
-CHECK_ICG     := tb/models/ICGx1_ASAP7_75t_R.sv
+# The sources of the release being checked: 1.0 from rtl/ and tb/, 1.1
+# from the patched copy.
+CHECK_TB          ?= tb
+CHECK_DESIGN      ?= design.json
+CHECK_BANK_DESIGN ?= designs/rpe_bank.json
+CHECK_SRAMS    = $(CHECK_TB)/models/fakeregfile_128x64.sv $(CHECK_TB)/models/fakeregfile_32x46.sv
+CHECK_ICG      = $(CHECK_TB)/models/ICGx1_ASAP7_75t_R.sv
 CHECK_SLVT    ?= 0.32
 
 # Every check reads the final netlists, parasitics and layouts of the
@@ -56,11 +61,11 @@ RESET_BANK_NEEDS := start_unknown=1 responses=1 done_samples=1
 
 check-reset-rtl:
 	python3 scripts/reset_check.py --name rpe_top-rtl --bench scripts/reset_top_bench.sv \
-	    --bench-top reset_top_bench --design design.json --models $(CHECK_ICG) $(CHECK_SRAMS) \
+	    --bench-top reset_top_bench --design $(CHECK_DESIGN) --models $(CHECK_ICG) $(CHECK_SRAMS) \
 	    --require $(RESET_TOP_NEEDS) --simulator "$(SIM_CHECK)" \
 	    --work $(CHECKS)/reset_rpe_top_rtl --report $(CHECKS)/reset_rpe_top_rtl.txt
 	python3 scripts/reset_check.py --name rpe_bank-rtl --bench scripts/reset_bank_bench.sv \
-	    --bench-top reset_bank_bench --design designs/rpe_bank.json --models $(CHECK_ICG) $(CHECK_SRAMS) \
+	    --bench-top reset_bank_bench --design $(CHECK_BANK_DESIGN) --models $(CHECK_ICG) $(CHECK_SRAMS) \
 	    --require $(RESET_BANK_NEEDS) --simulator "$(SIM_CHECK)" \
 	    --work $(CHECKS)/reset_rpe_bank_rtl --report $(CHECKS)/reset_rpe_bank_rtl.txt
 

@@ -16,9 +16,10 @@ DROP_LIMIT        ?= 3.0
 DROP_THREADS      ?= 3
 
 DROP_CELLS        ?= $(CHECK_CELLS)
-DROP_BENCH        := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
-DROP_SIM_FILES     = tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_32x46.sv $(DROP_CELLS) \
-                     $(DROP_TOP_NETLIST) $(DROP_BANK_NETLIST) rtl/rpe_pkg.sv $(DROP_BENCH) tb/rpe_activity_bench.sv
+DROP_BENCH         = $(shell python3 -c 'import json; print(*json.load(open("$(CHECK_DESIGN)"))["bench"]["files"])')
+DROP_SIM_FILES     = $(CHECK_SRAMS) $(DROP_CELLS) $(DROP_TOP_NETLIST) $(DROP_BANK_NETLIST) \
+                     $(filter %/rpe_pkg.sv,$(DROP_RTL)) $(DROP_BENCH) $(CHECK_TB)/rpe_activity_bench.sv
+DROP_RTL           = $(shell python3 -c 'import json; print(*json.load(open("$(CHECK_DESIGN)"))["files"])')
 
 # The layouts are read where they stand and never rebuilt from here: a
 # missing one stops the check.
