@@ -11,6 +11,7 @@ include scripts/drop.mk
 include scripts/reports.mk
 include scripts/bist.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 TOP_CONFIG  := signoff/rpe_top.toml
 SIGNOFF_JOBS  ?= 8
