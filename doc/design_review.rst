@@ -376,3 +376,91 @@ tests and runs named in them have not been run against these rows yet.
      - Forwarding per way is the rule, and the specification gives the
        reason.
      - ``+test=epoch`` (this case)
+
+Review of the checkerboard backgrounds (release 1.1)
+----------------------------------------------------
+
+This review read only the requirements and the change: the specification
+text of the memory BIST with both passes, the planned changes to the engine
+and to the write-data path at the macros, and the released engine for
+reference. It worked every element of both passes through the write data
+and the comparators of a 64-bit and the 46-bit word, the boundary between
+the passes, the clear after a run and after a reset at any cycle, the parity
+of every written word, scan followed by a reset, and the top's sequencer and
+``MBIST_STATUS``. Eleven cases held, among them the expected words of every
+element (AAAA_AAAA_AAAA_AAAA and 5555_5555_5555_5555 on the checkerboard
+pass), ``bist_done`` at edge s+1680, a clear that writes 0000_0000_0000_0001
+to every word from the first address on, and a run length that nothing in
+the top depends on. The rows below are the faults it showed. Rows are
+numbered on from the review of the changes since the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 29 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 34
+     - A mutant that holds the background flag at 0 runs the solid pass
+       twice, and one that swaps the odd and even write bits together with
+       the comparator writes 5555... as background 0. Both give no fail bit
+       on a fault-free memory, the same clear and the same ``bist_done``
+       edge, so a fault-free testbench cannot tell them from the design.
+     - medium
+     - The testbench plants an intra-word coupling fault through the
+       register-file models and checks the written words at the macros'
+       write ports.
+     - ``+test=bist`` of the ECO's testbench, mutants of the ECO's sign-off
+       configuration
+   * - 35
+     - The plan named the released RTL files as the ones changed. Edited in
+       place, they would make ``make`` rebuild the released bank from the
+       new RTL, and the ECO's frozen comparison would lose its start.
+     - medium
+     - The RTL and testbench changes are patches in ``eco/``, applied to a
+       copy. ``rtl/`` stays as released, and the ECO has sign-off
+       configurations of its own with a ``[frozen]`` table.
+     - ``make eco-src``, the lock check
+   * - 36
+     - After scan without a reset the background flag can be 1 during the
+       clear, which would then write AAAA_AAAA_AAAA_AAAB. That word has odd
+       parity and its valid bit set, so every /24 way would read as a live
+       entry scored 682 in every class.
+     - low
+     - The odd write bit takes the background only outside the clear. A
+       reset after scan remains the rule, as in release 1.0.
+     - ``eco/rtl-checkerboard.patch``, ``make check-reset``
+   * - 37
+     - The text gave release 1.0 about 920 cycles from the request to done,
+       while the two releases differ by exactly 6 x 129 = 774 cycles, which
+       gives about 926.
+     - low
+     - Corrected, and the bank's figure is given as the exact edge s+1680.
+     - ``+test=bist`` measures the edge
+   * - 38
+     - A tester that waits the stated 76 ``tck`` cycles after its Update-DR
+       reads ``busy``, because the synchronizers and the walk to Capture-DR
+       put the first possible ``done`` about 79 cycles after it.
+     - low
+     - The interface states that the tester polls until ``done`` reads 1.
+     - ``make bist-netlist`` polls ``MBIST_STATUS``
+   * - 39
+     - The new case said that the solid pass cannot find a coupling between
+       neighbouring bits. It does find the half that forces a bit to the
+       opposite of its neighbour's value (bit 3 forced to 1 while bit 2
+       holds 0).
+     - low
+     - The specification names the fault classes that each pass finds.
+     - ``+test=bist`` (planted faults)
+   * - 40
+     - Bits two apart hold equal values in all four backgrounds, so a
+       coupling between bits 1 and 3 is still never seen, and logical
+       neighbours need not be physical ones.
+     - low
+     - None in this change, which aims at neighbouring bits in logical
+       order. The plan states the limit. Every pair of bits would need
+       1 + log2(64) = 7 backgrounds.
+     - none

@@ -260,11 +260,11 @@ the top and is constant, and the scan and test inputs act directly.
      - in
      - 1
      - one-cycle pulse, sampled at edge s
-     - run March C- on all seven macros, then clear
+     - run March C- on all seven macros, solid then checkerboard backgrounds, then clear
    * - ``bist_busy``
      - out
      - 1
-     - high from edge s+2 at the latest, about 906 cycles for a run
+     - high from edge s+2 at the latest until edge s+1680 for a run
      - clear after reset, BIST run, or clear after a run in progress
    * - ``bist_done``
      - out
@@ -596,7 +596,12 @@ and ``rst_n`` does. A rising edge while the core is in reset is lost. With
 the core out of reset, ``busy`` reads 1 in any Capture-DR of ``MBIST_STATUS``
 that comes at least 3 ``tck`` cycles after the Update-DR that raised the run
 bit, which any change of instruction to ``MBIST_STATUS`` guarantees. The fail
-bits are meaningful when ``done`` reads 1 and ``busy`` reads 0.
+bits are meaningful when ``done`` reads 1 and ``busy`` reads 0. A run with its
+clear takes about 1,700 core cycles from the request (1.51 us at 1.125 GHz,
+76 ``tck`` cycles at 50 MHz), against about 926 in release 1.0. With the
+synchronizers and the walk from Update-DR to Capture-DR, ``done`` can first
+read 1 about 79 ``tck`` cycles after the Update-DR that raised the run bit,
+so the tester polls ``MBIST_STATUS`` until ``done`` reads 1.
 
 Where requests meet
 -------------------
@@ -791,7 +796,7 @@ Memory BIST
        has finished the run and the clear after it. Every descriptor accepted
        before it falls gives its verdict, and later offers are dropped and
        counted. ``bist_start`` follows 16 cycles later, and the run takes
-       about 906 cycles. After the run the tables are empty.
+       about 1,680 cycles. After the run the tables are empty.
    * - A request during the clear after reset or during a run
      - Held and served when every bank is idle. Several rising edges in that
        time give one run.
@@ -800,6 +805,11 @@ Memory BIST
    * - The run bit rising while the core is in reset, or already 1 when the
        core leaves reset
      - No run starts.
+   * - A state coupling fault that forces a bit of a word to the value of
+       its neighbour (bit i+1 or i-1)
+     - The checkerboard pass finds it, and the macro's fail bit reads 1 after
+       the run. The solid pass cannot, since both bits always hold the same
+       value there.
    * - ``MBIST_STATUS`` read during a run
      - ``busy`` reads 1, and ``done`` and the fail bits read 0.
    * - ``rst_n`` during a run

@@ -671,18 +671,36 @@ in the cycle after the request and waits until it has been low for 16
 cycles, so that the last accepted descriptor has written back (its edge 9)
 and its verdict has left (its edge 13). It then pulses ``bist_start`` to all
 eight banks, once every bank is idle. Each bank runs March C- on its seven
-macros in parallel, with one comparator per macro::
+macros in parallel, with one comparator per macro, first on the solid
+backgrounds and then on the checkerboard backgrounds::
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
-The background 0 is a word of all zeros and 1 a word of all ones, parity bit
-included. Every element starts with an idle cycle, so a read and the write to
-the same word are never issued at the same edge. A mismatch sets the macro's
-sticky fail bit. The 32-word macro runs the same sequence over its own range.
+On the solid backgrounds, 0 is a word of all zeros and 1 a word of all ones.
+On the checkerboard backgrounds, bit i of background 0 is i mod 2 and
+background 1 is its inverse, so every two neighbouring bits of a word hold
+opposite values. The parity bit is bit 0 of the word and takes the pattern
+like any other bit, so background 0 writes a wide word as AAAA_AAAA_AAAA_AAAA
+(hexadecimal) with its parity bit 0. The /8 macro's 46-bit word takes bits 45
+to 0 of the same pattern (2AAA_AAAA_AAAA). The faults aimed at are state
+coupling faults between bits i and i+1 of one word, in logical bit order. The
+solid pass finds those that force a bit to the opposite of its neighbour's
+value, and the checkerboard pass adds those that force it to the same value,
+which the solid backgrounds never expose. Bits two apart hold equal values in
+all four backgrounds, so a coupling between them is not found, and the column
+order inside a macro is not known from its abstract, so logical neighbours
+stand for physical ones. Every element starts with an idle cycle, so a read
+and the write to the same word are never issued at the same edge. A mismatch
+sets the macro's sticky fail bit, and both passes set the same bit. The
+32-word macro runs the same sequence over its own range.
+
 A bank that samples ``bist_start`` at edge s clears ``bist_done`` and
-``bist_fail`` at edge s+1 and has ``bist_busy`` high by edge s+2. After the
-last element it clears its tables, then raises ``bist_done`` and lowers
-``bist_busy``, about 906 cycles after s. ``engine_ready`` rises again when
+``bist_fail`` at edge s+1 and has ``bist_busy`` high by edge s+2. Each of the
+twelve elements takes 129 cycles (the idle cycle and 128 addresses). After
+the last element the bank clears its tables with zero data and a parity bit
+of 1, whatever the background of the last pass, then raises ``bist_done`` and
+lowers ``bist_busy`` at edge s+1680 (s+906 in release 1.0, which ran the
+solid backgrounds alone). ``engine_ready`` rises again when
 every bank is idle.
 
 The status read through the TAP is taken from the banks. Its done bit is 1
