@@ -795,8 +795,10 @@ Memory BIST
      - ``engine_ready`` falls in the next cycle and stays low until every bank
        has finished the run and the clear after it. Every descriptor accepted
        before it falls gives its verdict, and later offers are dropped and
-       counted. ``bist_start`` follows 16 cycles later, and the run takes
-       about 1,680 cycles. After the run the tables are empty.
+       counted. ``bist_start`` follows 16 cycles later, each bank raises
+       ``bist_done`` 1,680 cycles after it samples ``bist_start``, and
+       ``engine_ready`` rises 4 cycles after that, 1,701 cycles after its
+       fall. After the run the tables are empty.
    * - A request during the clear after reset or during a run
      - Held and served when every bank is idle. Several rising edges in that
        time give one run.
