@@ -29,6 +29,9 @@ ECO_BANK   ?= $(ECO_BUILD)/rpe_bank
 ECO_TOP    ?= $(ECO_BUILD)/rpe_top
 ECO_CHECKS ?= build/checks-eco
 
+# the ECO's stages on the routed bank
+include flow/eco_bank.mk
+
 .PHONY: eco-top-gds eco-bank-signoff eco-top-signoff eco-checks eco-timing-reports eco-bench
 
 # The top's layout is that of 1.0. Its GDS is merged again with the ECO
@@ -96,3 +99,10 @@ comma := ,
 eco-bist-before: eco-src
 	$(MAKE) --no-print-directory bist-netlist CHECK_TB=$(ECO_SRC)/tb BIST_WORK=$(ECO_CHECKS)/bist_before \
 	    BIST_REPORT=$(ECO_CHECKS)/bist_before.txt BIST_RUNS="$(BIST_RUNS) $(addsuffix $(comma)expect=0,$(ECO_INTRAWORD_RUNS))"
+# The ECO's cells that the bank's frozen check lets through, written into
+# a committed part of its configuration. Run again after a change to the
+# ECO, and commit the result.
+.PHONY: eco-frozen-list
+eco-frozen-list: $(ECO_BANK)/final.odb
+	python3 scripts/eco_frozen.py --removed $(ECO_BANK)/cells_removed.txt --added $(ECO_BANK)/cells_added.txt \
+	    --out signoff/rpe_bank_eco.frozen.toml
