@@ -18,15 +18,23 @@ SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 BANK_CONFIG := signoff/rpe_bank.toml
 
-.PHONY: all model bench function mutants ci signoff clean
+.PHONY: all model bench function mutants ci signoff signoff-1.0 clean
 
 # both levels to GDS, with the bank's LEF and Liberty views, netlists and parasitics
 all: bank bank-views top-gds
 
-# The sign-off command at each level, bank first, then the project's own
-# checks and the timing reports of the same layouts. SIGNOFF_FLAGS=--release
-# makes it the release run.
+# Release 1.1: the 1.0 layouts, the ECO on the bank, the sign-off command
+# on the ECO's configurations, bank first, then the project's own checks
+# and the timing reports of the same layouts. SIGNOFF_FLAGS=--release makes
+# it the release run.
 signoff:
+	$(MAKE) eco-bank-signoff
+	$(MAKE) eco-top-signoff
+	$(MAKE) eco-checks
+	$(MAKE) eco-timing-reports
+
+# the same for release 1.0 on its own layouts
+signoff-1.0:
 	$(MAKE) bank-signoff
 	$(MAKE) top-signoff
 	$(MAKE) checks
@@ -48,9 +56,9 @@ function:
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants
 
 # what CI runs on every landing; the last line is printed only when every step passed
-CI_STEPS := function bank-ci top-early top-check
+CI_STEPS := function eco-bench bank-ci top-early top-check
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
-	rm -rf build/rpe_bank build/rpe_top build/signoff
+	rm -rf build/rpe_bank build/rpe_top build/eco build/signoff
