@@ -14,11 +14,17 @@ in ``doc/plan.rst``.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS where they are out of date and
-collects the views in ``build/handoff/rpe_top/`` and
-``build/handoff/rpe_bank/``. Each file is named after its level (``LEVEL``).
-The recipes stand in ``flow/handoff.mk``, and ``runs/rpe_top/views.rst``
-records how the views were built and checked.
+``make handoff`` builds what is out of date and collects the views of
+release 1.1 in ``build/handoff/rpe_top/`` and ``build/handoff/rpe_bank/``.
+Release 1.1 is the bank's functional ECO in the routed top of release 1.0.
+Its bank views come from the ECO's database in ``build/eco/rpe_bank/``, and
+its top GDS is the top of 1.0 merged again with the ECO bank
+(``build/eco/rpe_top/final.gds``). The top's DEF, LEF, netlist and SPEF are
+those of 1.0, while its Liberty views and SDC files are written again with the
+ECO bank in every copy. ``make handoff-1.0`` collects the views of release
+1.0 from the flows' own outputs in ``build/handoff-1.0/``. Each file is named
+after its level (``LEVEL``). The recipes stand in ``flow/handoff.mk``, and
+``runs/rpe_top/views.rst`` records how the views were built and checked.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +45,12 @@ records how the views were built and checked.
        outline (202 signal pins at the top, 232 at the bank)
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing models at SS, TT and FF, each corner written by a run of its own
+     - timing models at SS, TT and FF, each corner written by a run of its
+       own, at the top for ``func`` and ``bist``
+   * - Liberty, shift
+     - ``rpe_top_shift_slow.lib``, ``rpe_top_shift_typical.lib``,
+       ``rpe_top_shift_fast.lib``
+     - the top's timing models for ``shift`` at the same corners
    * - netlist
      - ``LEVEL.v``
      - final netlist, the top's with eight instances of ``rpe_bank``
@@ -58,11 +69,11 @@ records how the views were built and checked.
      - each chain in order from ``scan_in[k]`` to ``scan_out[k]``, traced
        through the final database past repair buffers
 
-After the views are collected, ``make handoff`` reads each of them back
-(``make handoff-check``) and compares the top's timing views with flat timing
-of its ports (``make handoff-arcs``). The read-back fails on a missing or empty
-view, on an SDC that sources a file, and on any warning while a LEF is read
-with its three Liberty views or an SDC is read onto the handed-off netlist.
+After the views are collected, both targets read each of them back and
+compare the top's timing views of each mode with flat timing of its ports in
+the same mode. The read-back fails on a missing or empty view, on an SDC that
+sources a file, and on any warning while a LEF is read with the Liberty views
+of its level or an SDC is read onto the handed-off netlist.
 
 Each SDC is written by the timer from its level, loaded at SS and FF with its
 parasitics, so it reads alone, without the sign-off command's ``sdc.tcl``,
@@ -79,10 +90,15 @@ no layout, so the 56 register-file cells are empty in both GDS files.
 
 The top's Liberty views are built from the flat design, with the bank's
 netlist and SPEF read under each of the eight copies, so paths that run into
-the banks are part of the model. They describe ``func`` timing, which
-``bist`` shares, and no model was written for ``shift``. The setup and hold
-arcs include the constraints' 5% derate. The delay arcs (clock to output and
-the clock tree paths) carry none, so the carrier's derate applies to them.
+the banks are part of the model. ``rpe_top_CORNER.lib`` is written under the
+``func`` constraints, which ``bist`` shares, and ``rpe_top_shift_CORNER.lib``
+under the ``shift`` constraints, with ``scan_en`` and ``test_mode`` held at 1.
+The arcs of a model do not depend on the clock periods, so the two sets have
+the same tables, except that the ``shift`` views have no arc at ``trst_n``.
+In test mode the TAP's reset is held inactive, so ``trst_n`` reaches no
+register there. The setup and hold arcs include the constraints' 5% derate.
+The delay arcs (clock to output and the clock tree paths) carry none, so the
+carrier's derate applies to them.
 
 .. list-table:: Top's views against flat timing, worst difference view minus flat in ps (``runs/rpe_top/views.rst``)
    :header-rows: 1
@@ -116,6 +132,13 @@ SS. The worst port is ``hrdata[30]``, whose net carries 10.5 fF in all
 (585.6 ps flat at SS against 571.4 ps from the view). The carrier must
 therefore add the top's own output wire to its load, at most 6.5 fF, or take
 up to 14.2 ps off the output budgets at SS.
+
+The ``shift`` views, compared with flat timing under the ``shift``
+constraints, give the same worst differences at every corner, and so do the
+views of both modes in release 1.1. On the scan ports the setup and hold
+arcs lie within 1.0 ps of flat timing, and the clock-to-output arcs of
+``scan_out`` read at 4 fF within 5.4 ps at SS (``scan_out[2]``, 503.7 ps flat
+against 498.3 ps from the view, early).
 
 Outline, layers and pins
 ------------------------
@@ -871,8 +894,6 @@ Not checked
    * - register-file timing and power
      - The register files have typical-only views and no layout, so the
        figures of paths through them and all drop figures are estimates.
-   * - ``shift`` timing model
-     - The top's Liberty views describe ``func`` and ``bist`` only.
    * - corners of the parasitics
      - One set of RC rules serves all corners, in both levels' SPEF files.
    * - views in a carrier's tools

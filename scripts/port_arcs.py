@@ -120,6 +120,7 @@ def main():
     parser.add_argument("--sdc", required=True, help="the constraints of the flat run")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--show", help="list every arc of the ports that match this expression")
     options = parser.parse_args()
 
     templates, pins = read_liberty(options.liberty)
@@ -180,6 +181,12 @@ def main():
         whole = max(chosen, key=lambda row: abs(row[6]))
         out.append(f"{kind:24} {len(chosen):5} {worst[5]:12.1f} {whole[6]:11.1f}  {worst[1]} ({worst[2]}, flat {worst[3]:.1f}, view {worst[4]:.1f})")
     out.append("")
+    if options.show:
+        out.append(f"{'arc':24} {'port':16} {'edge':4} {'flat':>8} {'view':>8} {'view - flat':>11}")
+        for kind, port, edge, flat, model, difference, _ in sorted(rows, key=lambda row: (row[1], row[0], row[2])):
+            if re.search(options.show, port):
+                out.append(f"{kind:24} {port:16} {edge:4} {flat:8.1f} {model:8.1f} {difference:11.1f}")
+        out.append("")
     if skipped:
         out.append("bounded by a path delay, not by a clock, so not compared: " + " ".join(sorted(skipped)))
     out += [f"no arc in the view: {line}" for line in unmatched]

@@ -9,5 +9,4 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 derate_register_files
 
-set corner $::env(FLOW_VIEW_CORNER)
-write_timing_model -library_name rpe_top_$corner -cell_name rpe_top $::env(FLOW_VIEW_OUT)
+write_timing_model -library_name $::env(FLOW_VIEW_LIBRARY) -cell_name rpe_top $::env(FLOW_VIEW_OUT)
