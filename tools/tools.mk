@@ -26,6 +26,9 @@ SIM           := poppy
 # pictures of a DEF, with the Qt platform that needs no display
 PICTURE        = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# a DEF read into a database of the sign-off command's own format
+OPENROAD_RUN   = openroad -no_init -no_splash -log $(1).log -exit
+
 # GDS merge, by KLayout's Python module
 STREAM        := python3 flow/common/stream.py
 
