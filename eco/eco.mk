@@ -34,12 +34,27 @@ include flow/eco_bank.mk
 
 .PHONY: eco-top-gds eco-bank-signoff eco-top-signoff eco-checks eco-timing-reports eco-bench
 
-# The top's layout is that of 1.0. Its GDS is merged again with the ECO
-# bank's layout in every copy.
-eco-top-gds: $(ECO_TOP)/final.gds
-$(ECO_TOP)/final.gds: $(TOP_BUILD)/final.odb scripts/top_gds.py $(ECO_BANK)/final.gds $(ECO_BANK)/abstract/rpe_bank.lef
+# The top's layout is that of 1.0. It is read back with the ECO bank's
+# abstract in each copy, and its GDS is merged again with the ECO bank's
+# layout.
+ECO_TOP_ENV = $(TOP_ENV) FLOW_BUILD=$(ECO_TOP) ECO_TOP_RELEASED=$(TOP_BUILD) \
+              TOP_BANK_LEF=$(ECO_BANK)/abstract/rpe_bank.lef TOP_BANK_LIB_SLOW=$(ECO_BANK)/abstract/rpe_bank_slow.lib \
+              TOP_BANK_LIB_FAST=$(ECO_BANK)/abstract/rpe_bank_fast.lib
+$(ECO_TOP)/final.odb: $(TOP_BUILD)/final.odb $(ECO_BANK)/abstract/rpe_bank.lef flow/eco/top.tcl
 	mkdir -p $(@D)
-	python3 scripts/top_gds.py --def $(TOP_BUILD)/final.def --top rpe_top --tech $(KIT)/KLayout/asap7.lyt \
+	env $(ECO_TOP_ENV) $(call PNR_RUN,$(ECO_TOP)/final) flow/eco/top.tcl
+
+# The top's ECO layout equals its released one byte for byte, and the
+# sign-off command will not take a start that is the final layout itself,
+# so the frozen check starts from the released DEF loaded into a database.
+$(ECO_TOP)/released.odb: $(TOP_BUILD)/final.odb flow/eco/released_db.tcl
+	mkdir -p $(@D)
+	FLOW_COMMON=flow/common FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEFS="$(CELL_LEFS)" FLOW_MACRO_LEFS=$(TOP_BANK_LEF) \
+	    FLOW_DEF=$(TOP_BUILD)/final.def FLOW_ODB_OUT=$@ $(call OPENROAD_RUN,$(ECO_TOP)/released) flow/eco/released_db.tcl > /dev/null
+
+eco-top-gds: $(ECO_TOP)/final.gds
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb scripts/top_gds.py $(ECO_BANK)/final.gds
+	python3 scripts/top_gds.py --def $(ECO_TOP)/final.def --top rpe_top --tech $(KIT)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(ECO_BANK)/abstract/rpe_bank.lef --gds $(TOP_CELL_GDS) $(ECO_BANK)/final.gds \
 	    --allow-empty 'fakeregfile_.*' --out $@ > $(ECO_TOP)/final_gds.log 2>&1 || { tail -5 $(ECO_TOP)/final_gds.log; exit 1; }
 
@@ -47,7 +62,7 @@ $(ECO_TOP)/final.gds: $(TOP_BUILD)/final.odb scripts/top_gds.py $(ECO_BANK)/fina
 eco-bank-signoff: eco-bank eco-src
 	$(SIGNOFF) run signoff/rpe_bank_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-eco-top-signoff: eco-top-gds eco-src
+eco-top-signoff: eco-top-gds $(ECO_TOP)/released.odb eco-src
 	$(SIGNOFF) run signoff/rpe_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # testbench, lock and design description of both ECO configurations, as CI runs them
@@ -66,7 +81,7 @@ ECO_CHECK_VARS = CHECKS=$(ECO_CHECKS) CHECK_TB=$(ECO_SRC)/tb CHECK_DESIGN=$(ECO_
                  CHECK_BANK_SPEF='build/signoff/rpe_bank_eco/parasitics/{corner}.spef' \
                  CHECK_TOP_SPEF='build/signoff/rpe_top_eco/parasitics/{corner}.spef' \
                  TOP_BANK_VIEWS=$(ECO_BANK)/abstract \
-                 DROP_BANK_ODB=$(ECO_BANK)/final.odb DROP_WORK=$(ECO_CHECKS)/drop DROP_REPORT=$(ECO_CHECKS)/drop.txt \
+                 DROP_BANK_ODB=$(ECO_BANK)/final.odb DROP_TOP_ODB=$(ECO_TOP)/final.odb DROP_WORK=$(ECO_CHECKS)/drop DROP_REPORT=$(ECO_CHECKS)/drop.txt \
                  DROP_TOP_NETLIST=build/signoff/rpe_top_eco/layout/final.v \
                  DROP_BANK_NETLIST=build/signoff/rpe_bank_eco/layout/final.v \
                  DROP_TOP_SPEF=build/signoff/rpe_top_eco/parasitics/TT.spef \

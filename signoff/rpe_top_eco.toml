@@ -4,10 +4,11 @@ design = "build/eco/src/design.json"
 [vars]
 bank_views = "build/eco/rpe_bank/abstract"
 
-# the released top with the ECO bank's layout merged into every copy
+# the released top, read back with the ECO bank's abstract and merged
+# with its layout in every copy
 [files]
 synth = "build/rpe_top/synth/synth.v"
-def = "build/rpe_top/final.def"
+def = "build/eco/rpe_top/final.def"
 gds = "build/eco/rpe_top/final.gds"
 
 # the ECO bank, eight copies, timed by the views of its own layout
@@ -31,8 +32,10 @@ model = ["build/eco/src/tb/models/fakeregfile_32x46.sv"]
 
 # The top is not changed by the ECO. Its netlist, placement, routing
 # layers, ports, pins, outline and clock tree are those of release 1.0.
+# The start is the released DEF in a database, because the ECO's DEF is
+# the same file byte for byte, which the command will not take as a start.
 [frozen]
-start = "build/rpe_top/final.def"
+start = "build/eco/rpe_top/released.odb"
 keep = ["netlist", "placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the change is inside the bank, whose ports, pins and outline stay"
 
