@@ -15,6 +15,22 @@ rpe_bank,setup_slack_ns,0.039687
 rpe_bank,synth_cells,16129
 rpe_bank,timed_endpoints,24717
 rpe_bank,wire_length_um,141535
+rpe_bank_eco,bench_flood_end_ns,4178
+rpe_bank_eco,bench_flood_start_ns,626
+rpe_bank_eco,bench_latency_cycles,14
+rpe_bank_eco,bench_verdicts_per_cycle,1
+rpe_bank_eco,cell_area_um2,2989.07
+rpe_bank_eco,core_area_um2,5587.38
+rpe_bank_eco,die_area_um2,9135.54
+rpe_bank_eco,excepted_endpoints,0
+rpe_bank_eco,exceptions,4
+rpe_bank_eco,hold_slack_ns,0.005981
+rpe_bank_eco,period_ns,0.8888
+rpe_bank_eco,power_mw,34.2833
+rpe_bank_eco,setup_slack_ns,0.039407
+rpe_bank_eco,synth_cells,16466
+rpe_bank_eco,timed_endpoints,24747
+rpe_bank_eco,wire_length_um,143136
 rpe_top,bench_flood_end_ns,4178
 rpe_top,bench_flood_start_ns,626
 rpe_top,bench_latency_cycles,14
@@ -32,3 +48,20 @@ rpe_top,setup_slack_ns,0.097607
 rpe_top,synth_cells,7570
 rpe_top,timed_endpoints,15948
 rpe_top,wire_length_um,198229
+rpe_top_eco,bench_flood_end_ns,4178
+rpe_top_eco,bench_flood_start_ns,626
+rpe_top_eco,bench_latency_cycles,14
+rpe_top_eco,bench_verdicts_per_cycle,1
+rpe_top_eco,cell_area_um2,2143.33
+rpe_top_eco,core_area_um2,97069.9
+rpe_top_eco,die_area_um2,97069.9
+rpe_top_eco,excepted_endpoints,1873
+rpe_top_eco,exceptions,20
+rpe_top_eco,hold_slack_ns,0.004435
+rpe_top_eco,max_delays_ns,15.8888
+rpe_top_eco,period_ns,0.8888
+rpe_top_eco,power_mw,279.266
+rpe_top_eco,setup_slack_ns,0.097607
+rpe_top_eco,synth_cells,7570
+rpe_top_eco,timed_endpoints,15948
+rpe_top_eco,wire_length_um,198229
