@@ -97,6 +97,18 @@ class Checks:
             self.failed += 1
 
 
+# the [power] sources of a sign-off configuration, its included files too
+def config_sources(path):
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    sources = dict(config.get("power", {}).get("sources", {}))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for net, points in config_sources(name).items():
+            sources.setdefault(net, []).extend(points)
+    return sources
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -276,8 +288,7 @@ def main():
     # supply sources
     if args.bumps:
         points = read_bumps(args.bumps)
-        with open(args.config, "rb") as handle:
-            sources = tomllib.load(handle).get("power", {}).get("sources", {})
+        sources = config_sources(args.config)
         for net in ("VDD", "VSS"):
             given = sorted((s[0], round(s[1], 3), round(s[2], 3)) for s in sources.get(net, []))
             built = sorted((p[0], round(p[1], 3), round(p[2], 3)) for p in points[net])
