@@ -72,7 +72,9 @@
       "tb/rpe_tap_master.sv",
       "tb/rpe_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=random",

@@ -1166,12 +1166,10 @@ acknowledge and both resets, and checks that the core only ever holds a
 committed set, that every arm is applied at most once and that the handshake
 cannot deadlock. Every counterexample is kept as a trace in ``tests/cases/``.
 The testbench's spacing run replays the pipeline traces that
-``tests/cases/cases.lst`` lists. The configuration traces (``config_*.txt``)
-are not replayed. The ``config`` and ``reset`` runs reach the same situations
-by sweeping each reset across every cycle of a transfer between the clocks,
-but they are not matched to the traces one by one, and the traces of variants
-that stop ``hclk`` during a core reset describe operation that the
-specification excludes.
+``tests/cases/cases.lst`` lists, and its ``config`` run replays the eleven
+configuration traces (``config_*.txt``) one by one, as described under
+Verification. The ``config`` and ``reset`` runs also sweep each reset across
+every cycle of a transfer between the clocks.
 
 The pipeline model reaches 3.4 million states in about 80 s. To stay within
 five minutes it leaves out epochs (decay uses the reader's epoch on stored
@@ -1245,3 +1243,28 @@ and TAP scan against it. Its runs are selected with ``+test=``.
        for a complete set, ``hresetn`` then ``rst_n`` with no ``COMMIT``
        between, descriptors in the cycles after ``rst_n`` falls, and an access
        in the first cycle after each reset
+
+The ``config`` run ends by replaying the configuration model's eleven
+counterexamples, each read from its file in ``tests/cases/`` (a missing file
+or a line it cannot read fails the run). As the bench may not look inside the
+design, it follows the crossing registers in a cycle model of its own,
+computed from the ports it drives and the outputs it sees and compared with
+every ``STATUS`` and counter read. It plans each trace on that model: it picks
+the start among the next 72 ``clk`` edges that meets the most wait events,
+keeps each clock's own count of edges between its events, drives ``rst_n``
+and the AHB writes so that the design takes them at the edges the trace gives,
+and moves a drive a few edges later where the model lets a synchronizer
+resolve late. It then makes the trace's check on the design: the counters and
+``STATUS`` against the model, the parity drops and ``STATUS`` [4] of a probe
+where a trace arms, and the verdicts for the set that the core holds. The
+traces that stop ``hclk`` in a core reset (``config_hclk_stop_*`` and
+``config_no_seen_low``) cannot happen, because ``hclk`` must run while either
+reset is asserted. They are replayed in the nearest order that is allowed,
+with ``hclk`` running, so the fabric side sees the reset in time, withdraws
+the transfer and cancels the arm, and the check is that of this situation.
+The core's seen-low rule is then never needed, and removing it fails no run.
+``config_short_core_reset`` holds ``rst_n`` for 8 edges; it is replayed with
+the specified 16 (15 after the synchronizer), where the request passes while
+the core is still in reset. A wait event that the design does not meet,
+because it keeps the rule that the model's variant removes, is printed and
+passed over. All eleven pass on the released RTL.

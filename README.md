@@ -61,8 +61,10 @@ Figures that rest on the register files' typical-only views are estimates.
   its spread across a copy's footprint is not resolved.
 - The top's Liberty views describe the `func` and `bist` modes only.
 - The configuration model's counterexample traces (`tests/cases/config_*.txt`)
-  are not replayed by the testbench, whose `config` and `reset` runs sweep the
-  same crossings instead.
+  are replayed by the testbench's `config` run. Those that stop `hclk` during a
+  core reset, or hold `rst_n` for 8 edges, are replayed in the nearest order
+  that the specification allows (`hclk` running, `rst_n` for 16 edges), so the
+  stop itself is not simulated.
 - The locked limits give `tck` a setup uncertainty of 0, and the constraints
   use 100 ps, which is tighter.
 - `doc/integration.rst` lists the rest, with the reasons.
