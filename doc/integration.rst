@@ -659,10 +659,10 @@ the TAP are in no chain. A lockup latch adds no shift cycle.
      - 7,898
    * - 2
      - ``clk``
-     - 8 x 941
+     - 8 x 946
      - 371
      - 8
-     - 7,899
+     - 7,939
    * - 3
      - ``clk``
      - 8 x 939
@@ -676,7 +676,9 @@ the TAP are in no chain. A lockup latch adds no shift cycle.
      - 0
      - 727
 
-The split of the top's flops between chains follows the placement and moves
+The table is that of release 1.1, whose ECO put the five new flops of each
+bank in its chain 2 (8 x 941 and 7,899 flops in 1.0). The split of the top's
+flops between chains follows the placement and moves
 by a few flops from one build to the next, so test patterns are generated from
 the handed-over netlist and chain list. At 100 MHz one load of the longest
 chain takes about 79 us. ``make check-scan`` simulates a shift through all
@@ -687,7 +689,9 @@ boundary-scan register. Its instructions are ``IDCODE`` (0001, reads
 0x15250001), ``MBIST_CTRL`` (0100, the 1-bit run bit), ``MBIST_STATUS``
 (0101, 58 bits) and ``BYPASS`` (1111 and every other code). The fields are
 given under Test access port in ``doc/interface.rst``. Memory BIST runs
-March C- on all 56 register files at the core clock, in mode ``bist``.
+March C- on all 56 register files at the core clock, in mode ``bist``, first
+on the solid and then on the checkerboard backgrounds (release 1.0 ran the
+solid backgrounds alone).
 
 1. Hold ``test_mode`` and ``scan_en`` at 0, run ``clk`` at 888.8 ps and
    release ``rst_n``. A request during the table clear after reset is held
@@ -697,7 +701,9 @@ March C- on all 56 register files at the core clock, in mode ``bist``.
 3. ``engine_ready`` falls in the next core cycle. Descriptors offered from
    then on are dropped and counted. The banks start once ``engine_ready`` has
    been low for 16 cycles, so that the last accepted descriptor has written
-   back, and the run takes 907 core cycles.
+   back, and each bank raises ``bist_done`` 1,680 core cycles after it
+   samples ``bist_start`` (906 in release 1.0). ``engine_ready`` stays low
+   for 1,701 cycles in all.
 4. Select ``MBIST_STATUS`` and read it until ``done`` (bit 0) is 1 and
    ``busy`` (bit 1) is 0. Bit 2 + 7b + m is the fail bit of register file m
    of bank b.
@@ -708,13 +714,15 @@ March C- on all 56 register files at the core clock, in mode ``bist``.
 
 ``make bist-netlist`` runs this sequence through the TAP on the final netlists
 of the top and eight bank copies in the simulator, at zero delay, with one
-fault at most planted in the register-file models
-(``runs/rpe_top/bist_netlist.rst``). Each run reads the status until ``done``
-and checks that the fail bits are those expected.
+fault at most planted in the register-file models. Each run reads the status
+until ``done`` and checks that the fail bits are those expected. For release
+1.1 (``make eco-checks``) the runs include an intra-word coupling fault, in
+which a bit reads 1 while its neighbour in the same word holds 1, which only
+the checkerboard pass can find (``runs/rpe_bank/eco.rst``).
 
-.. list-table:: March C- on the final netlists (``runs/rpe_top/bist_netlist.rst``)
+.. list-table:: March C- on the final netlists of release 1.1 (``runs/rpe_bank/eco.rst``)
    :header-rows: 1
-   :widths: 12 44 22 22
+   :widths: 16 44 22 18
 
    * - Run
      - Fault
@@ -733,13 +741,25 @@ and checks that the fail bits are those expected.
        (``g_sram8[0]``)
      - 0x000000000400001
      - pass, fail bit 22 alone
+   * - intraword
+     - bit 13 of word 77 reads 1 while bit 12 holds 1, in bank 6, macro 1
+       (``g_sram24[1]``)
+     - 0x000200000000001
+     - pass, fail bit 45 alone
+   * - intraword_narrow
+     - bit 29 of word 21 reads 1 while bit 30 holds 1, in bank 3, macro 6
+       (``g_sram8[0]``)
+     - 0x000000020000001
+     - pass, fail bit 29 alone
 
-The three runs gave 5 ``clk`` cycles from the run-bit write to ``bist_start``,
-since no configuration was loaded and ``engine_ready`` had been low since
-reset, and 907 from ``bist_start`` to every bank idle. A status read takes about
-75 ``tck`` cycles, longer than the run. The runs show the logic and
-connections of the BIST path, and its timing is covered by the ``bist`` mode
-of the timing checks.
+On the 1.0 netlists the two intra-word faults set no fail bit
+(``runs/rpe_bank/bist_intraword_1.0.rst``). Every run gave 5 ``clk`` cycles
+from the run-bit write to ``bist_start``, since no configuration was loaded
+and ``engine_ready`` had been low since reset, and 1,681 from ``bist_start``
+to every bank idle. A status read takes about 75 ``tck`` cycles, longer than the
+run, so the second read found ``done`` at 1, as in 1.0. The runs show
+the logic and connections of the BIST path, and its timing is covered by the
+``bist`` mode of the timing checks.
 
 Bank timing views
 -----------------
