@@ -202,3 +202,53 @@ the sign-off ``ir`` check has run on the workload's power.
      - 0
      - 97,070
      - ``signoff_clean.rst``: SIGNOFF PASS with ``--release``; every project check passes; worst copy drop 1.45%, estimate
+   * - bank
+     - 388c028
+     - netlist BIST with the intra-word fault on the 1.0 netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,136
+     - ``rpe_bank/bist_intraword_1.0.rst``: the fault is read with its aggressor at 1 and never seen
+   * - bank, ECO
+     - a5f5c15
+     - ECO on the routed 1.0 bank, through GDS and views
+     - +33.6
+     - 0
+     - +6.5
+     - 23, rerouted
+     - 0
+     - 9,136
+     - ``rpe_bank/eco.rst``: 958 cells added, 618 swept, none moved; flow's own timing
+   * - bank, ECO
+     - a5f5c15
+     - sign-off, whole run of the ECO configuration
+     - +39.4
+     - 0
+     - +6.0
+     - 23, rerouted
+     - 0
+     - 9,136
+     - SIGNOFF PASS; figures recorded in ``signoff.csv``
+   * - top, ECO
+     - b3d8814
+     - sign-off, whole run of the ECO configuration
+     - +97.6
+     - 0
+     - +4.4
+     - 3
+     - 0
+     - 97,070
+     - SIGNOFF PASS, ``levels`` on the ECO bank's run; figures recorded
+   * - top, ECO
+     - f4c6ac3
+     - project checks and timing reports on the ECO's sign-off outputs
+     - +39.4
+     - 0
+     - +6.0
+     - n/a
+     - n/a
+     - 97,070
+     - ``rpe_bank/eco.rst``: every check passes; intra-word faults found at their macro

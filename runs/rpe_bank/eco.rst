@@ -137,7 +137,7 @@ The new wires mostly replace the ones that they take over, so the usage
 hardly changes, but they gather on M3 and on M5 between the straps. The M4
 counts sit at the pin edges and are the same before and after. The
 incremental global route reported an overflow of 23 before its rerouting
-passes and none after them. Detailed routing left 3 markers in its first
+passes and printed no figure after them. Detailed routing left 3 markers in its first
 round and none after the second, and the repair round ended at 0.
 
 Timing
