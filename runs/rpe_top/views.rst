@@ -216,3 +216,56 @@ Not checked
   carrier's.
 * The register files have a typical view alone, so all timing in the views is
   an estimate.
+
+Release 1.1 and the shift views
+-------------------------------
+
+``make handoff`` now writes the views of release 1.1: the ECO bank's GDS,
+DEF, netlist, SPEF, LEF and Liberty views, the top's DEF and netlist of 1.0,
+its GDS merged again with the ECO bank, and the top's Liberty views and SDC
+files written again with the ECO bank's netlist and SPEF in every copy.
+``make handoff-1.0`` writes those of 1.0 into ``build/handoff-1.0``. The top
+also gets a Liberty view of the ``shift`` mode at each corner
+(``rpe_top_shift_CORNER.lib``), written from the flat design under the
+``shift`` constraints with ``scan_en`` and ``test_mode`` held at 1. A model's
+arcs do not depend on the clock periods, so it equals the ``func`` view
+except that it has no arc at ``trst_n``, which reaches no register in test
+mode.
+
+On the ECO's outputs of commit 2289360, ``make handoff`` took 2 min 36 s. It
+read back both LEFs with their timing views (202 pins of the top in its six
+Liberty files, 232 of the bank in three) and all six SDC files, and compared
+each of the top's views with flat timing of its ports in the view's own mode.
+Worst difference, view minus flat, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Arc, both modes
+     - SS
+     - TT
+     - FF
+   * - setup
+     - -0.9 (``scan_in[3]``)
+     - +0.7
+     - +0.8
+   * - hold
+     - +1.0 (``desc_data[62]``)
+     - -0.7
+     - -0.9
+   * - clock to output, late
+     - -14.2 (``hrdata[30]``)
+     - -10.2
+     - -8.0
+   * - clock to output, early
+     - -13.6
+     - -9.6
+     - -7.6
+
+The ``func`` and ``shift`` views gave the same worst differences within
+0.1 ps, and they equal those of 1.0, since the ECO changed nothing at the
+bank's ports. On the scan ports, setup and hold agree with flat timing within
+1.0 ps and clock to ``scan_out`` within 5.4 ps at SS (``scan_out[2]``,
+503.7 ps flat, 498.3 ps in the view). The clock-to-output difference is the
+top's own output wire at the 4 fF port load, as for 1.0 above.
