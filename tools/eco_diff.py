@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Equivalence jobs for the bank's ECO, and the points where two netlists differ."""
 
 import argparse
 import json
