@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Registers and register-file pins whose function differs between two syntheses."""
 
 import argparse
 import re

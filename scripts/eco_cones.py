@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""The fan-in cones of the changed pins, from the patched synthesis, as a patch for the layout."""
 
 import argparse
 import re

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Routing demand against free tracks beside the register files' pins, from the global route guides."""
 
 import argparse
 import re
