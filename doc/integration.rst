@@ -505,13 +505,13 @@ workload run and analyses each copy in turn as the flooded one
 
 * The bumps above are the only sources, and M8 and M9 are at 0.4 ohm per
   square.
-* The flooded copy draws 23.37 mW, each other copy 2.74 mW and the top's
+* The flooded copy draws 23.41 mW, each other copy 2.73 mW and the top's
   cells 5.03 mW, at the typical corner, all multiplied by 1.25.
 * A register file draws the specification's power in proportion to its
   reads and writes, on top of its view's leakage.
 * Drop is given in percent of 0.7 V, as sign-off counts it.
 
-.. list-table:: Drop at 1.25 x peak with the named copy flooded, release run, estimates (``runs/rpe_top/instance_drop.rst``)
+.. list-table:: Drop at 1.25 x peak with the named copy flooded, release run of 1.1, estimates (``runs/signoff_release_1.1.rst``)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -528,7 +528,7 @@ workload run and analyses each copy in turn as the flooded one
      - 1.01%
      - 0.56%
      - 0.37%
-     - 0.93%
+     - 0.94%
    * - ``g_bank[1]``
      - 0.36%
      - 0.60%
@@ -542,42 +542,42 @@ workload run and analyses each copy in turn as the flooded one
      - 0.97%
      - 0.39%
      - 0.37%
-     - 0.76%
+     - 0.77%
    * - ``g_bank[3]``
      - 0.56%
      - 0.60%
      - 1.16%
      - 0.45%
      - 0.37%
-     - 0.82%
+     - 0.83%
    * - ``g_bank[4]``
      - 0.85%
      - 0.60%
      - 1.45%
      - 0.61%
      - 0.37%
-     - 0.98%
+     - 0.99%
    * - ``g_bank[5]``
      - 0.56%
      - 0.60%
      - 1.16%
-     - 0.58%
+     - 0.59%
      - 0.37%
-     - 0.95%
+     - 0.96%
    * - ``g_bank[6]``
      - 0.58%
      - 0.60%
      - 1.18%
      - 0.63%
      - 0.37%
-     - 1.00%
+     - 1.01%
    * - ``g_bank[7]``
      - 0.60%
      - 0.60%
      - 1.20%
      - 0.88%
      - 0.37%
-     - 1.24%
+     - 1.25%
 
 The worst point is 1.45% on ``VDD`` with copy 4 flooded, at the supply pin of
 its /8 register file. Copy 4 stands mirrored in the north-west corner, where
@@ -605,15 +605,15 @@ are estimates.
      - Limit
      - Record
    * - ``rpe_bank``
-     - 34.25 mW, flooded copy
-     - 0.23%
+     - 34.28 mW, flooded copy
+     - 0.26%
      - 0.8%
-     - ``runs/signoff_clean.rst``
+     - ``runs/signoff_release_1.1.rst``
    * - ``rpe_top``
-     - 278.98 mW, each bank at 34.25 mW
+     - 279.27 mW, each bank at 34.28 mW
      - 1.49%
      - 1.6%
-     - ``runs/signoff_clean.rst``
+     - ``runs/signoff_release_1.1.rst``
 
 Sign-off charges each register file its full figure of a read and a write
 per cycle and averages the activity over the whole test, so its powers are
@@ -812,7 +812,7 @@ levels, the top's SPEF and the bank's SPEF under each of the eight instance
 paths, and fails on a driver without parasitics or on any negative slack.
 All three modes pass at both corners.
 
-.. list-table:: Flat timing in ps (``runs/rpe_top/flat_timing.rst``)
+.. list-table:: Flat timing of release 1.1 in ps (``runs/signoff_release_1.1.rst``)
    :header-rows: 1
    :widths: 12 10 16 16 22 22
 
@@ -824,44 +824,48 @@ All three modes pass at both corners.
      - Hold across a bank edge
    * - func, bist
      - SS
-     - +39.7
+     - +39.4
      - +17.2
-     - +130.2
-     - +71.2
+     - +130.0
+     - +71.4
    * - func, bist
      - FF
-     - +273.9
-     - +5.4
-     - +273.9
-     - +36.2
+     - +273.8
+     - +6.0
+     - +273.8
+     - +36.3
    * - shift
      - SS
      - +2,295.2
      - +17.2
-     - +4,685.8
-     - +71.2
+     - +4,685.6
+     - +71.4
    * - shift
      - FF
      - +2,356.4
-     - +5.4
-     - +4,829.5
-     - +36.2
+     - +6.0
+     - +4,829.4
+     - +36.3
 
 The worst setup path at SS and the worst hold path at FF lie inside a bank
 and equal the bank's sign-off figures, so the flat view finds no path
 inside a bank worse than the bank alone. Paths through a bank's ports keep at
-least +130.2 ps of setup at SS and +36.2 ps of hold at FF. The slacks of paths
-through a register file are estimates.
+least +130.0 ps of setup at SS and +36.3 ps of hold at FF. The slacks of paths
+through a register file are estimates. Release 1.0 gave +39.7 ps and +5.4 ps
+(``runs/rpe_top/flat_timing.rst``, ``runs/rpe_bank/eco.rst``).
 
 Sign-off status
 ---------------
 
-Both levels are signed off. The release run (``runs/signoff_clean.rst``),
-one ``make signoff`` with ``--release`` from a fresh clone of commit af8e157
-with an empty build folder, gave SIGNOFF PASS for ``rpe_bank`` and for
-``rpe_top``, and every project check passed.
+Both levels of release 1.1 are signed off. Its release run
+(``runs/signoff_release_1.1.rst``), one ``make signoff`` with ``--release``
+from a fresh clone of commit 2289360 with an empty build folder, gave SIGNOFF
+PASS for the ECO's configurations of ``rpe_bank`` and ``rpe_top``, and every
+project check passed. Release 1.0 was signed off the same way at commit
+af8e157 (``runs/signoff_clean.rst``) and stays reproducible with
+``make signoff-1.0``.
 
-.. list-table:: Release run
+.. list-table:: Release run of 1.1
    :header-rows: 1
    :widths: 40 30 30
 
@@ -869,22 +873,22 @@ with an empty build folder, gave SIGNOFF PASS for ``rpe_bank`` and for
      - ``rpe_bank``
      - ``rpe_top``
    * - setup, SS, every mode
-     - +39.7 ps
+     - +39.4 ps
      - +97.6 ps
    * - hold, FF, every mode
-     - +5.4 ps
+     - +6.0 ps
      - +4.4 ps
    * - ``clk`` skew at the registers
-     - 44.4 ps
+     - 45.8 ps
      - 45.3 ps
    * - power, workload at TT
-     - 34.25 mW
-     - 278.98 mW
+     - 34.28 mW
+     - 279.27 mW
    * - static drop at peak, sign-off's sources
-     - 0.23%
+     - 0.26%
      - 1.49%
    * - placed cells
-     - 19,537
+     - 19,877
      - 16,120
 
 The top's sign-off times each bank by its Liberty view, so its slacks leave
@@ -907,10 +911,9 @@ Not checked
        cell pins and no device was extracted. At the top, ``rpe_bank`` is
        traced to its pins and not inside.
    * - DRC outside the sampled windows
-     - The deck runs on a sample of windows, 36 of the bank's 100 (the bank's
-       release run, ``runs/signoff_clean.rst``) and 207 of the top's 1,035.
-       It judges only the
-       rules that stock blocks do not break.
+     - The deck runs on a sample of windows, 36 of the bank's 100 and 207 of
+       the top's 1,035 in the release runs of both releases. It judges only
+       the rules that stock blocks do not break.
    * - register-file timing and power
      - The register files have typical-only views and no layout, so the
        figures of paths through them and all drop figures are estimates.
@@ -921,3 +924,12 @@ Not checked
    * - drop across a copy's footprint
      - ``make check-drop`` gives the top's drop as one value per copy, so how
        it varies across the footprint of a copy is not resolved.
+   * - couplings beyond neighbouring bits
+     - The checkerboard pass separates bits i and i+1 of a word in logical
+       order. Bits two apart hold equal values in every background, and the
+       register files' physical column order is not known, so couplings
+       between other bit pairs are not targeted.
+   * - the BIST pass that finds a fault
+     - The fail bits read 0 until ``done``, so no test sees in which pass a
+       fault was found. The testbench checks instead that the solid pass
+       reads an intra-word fault's word without a change.

@@ -252,3 +252,23 @@ the sign-off ``ir`` check has run on the workload's power.
      - n/a
      - 97,070
      - ``rpe_bank/eco.rst``: every check passes; intra-word faults found at their macro
+   * - bank, ECO
+     - 2289360
+     - release run of 1.1, ``make signoff`` from a fresh clone
+     - +39.4
+     - 0
+     - +6.0
+     - 23, rerouted
+     - 0
+     - 9,136
+     - ``signoff_release_1.1.rst``: SIGNOFF PASS with ``--release``
+   * - top, ECO
+     - 2289360
+     - release run of 1.1, ``make signoff`` from a fresh clone
+     - +97.6
+     - 0
+     - +4.4
+     - 3
+     - 0
+     - 97,070
+     - ``signoff_release_1.1.rst``: SIGNOFF PASS with ``--release``; every project check passes; worst copy drop 1.45%, estimate

@@ -14,16 +14,18 @@ of the constraints.
 The committed excerpts are ``runs/timing/summary.txt`` (one row per level,
 mode and corner), ``runs/timing/rpe_bank.txt`` and ``runs/timing/rpe_top.txt``
 (the worst paths of each clock pair and path group). The full reports are
-written under ``build/reports/LEVEL/MODE_CORNER/``.
+written under ``build/reports-eco/LEVEL/MODE_CORNER/`` (``build/reports/`` for
+release 1.0).
 
 Inputs
 ------
 
-The excerpts come from the release run (``runs/signoff_clean.rst``), in which
-``make signoff`` wrote the reports from the final netlists and parasitics of
-its own sign-off runs at commit af8e157. Those runs judged
-``build/rpe_bank/final.def`` (a673b9bea8faa1ab) and ``build/rpe_top/final.def``
-(cc4c0dfd73399853).
+The excerpts come from the release run of 1.1 (``runs/signoff_release_1.1.rst``),
+in which ``make signoff`` wrote the reports from the final netlists and
+parasitics of its own sign-off runs of the ECO's configurations at commit
+2289360. Those runs judged ``build/eco/rpe_bank/final.def``
+(9e151bab42e67fb5) and ``build/eco/rpe_top/final.def`` (cc4c0dfd73399853,
+the top of 1.0 byte for byte).
 
 .. list-table::
    :header-rows: 1
@@ -31,14 +33,14 @@ its own sign-off runs at commit af8e157. Those runs judged
 
    * - File read
      - sha256, first 16 digits
-   * - ``build/signoff/rpe_bank/layout/final.v``
-     - e00e5df9b62aa722
-   * - ``build/signoff/rpe_bank/parasitics/SS.spef`` and ``FF.spef``
-     - 8bc796376da431d1
-   * - ``build/signoff/rpe_top/layout/final.v``
+   * - ``build/signoff/rpe_bank_eco/layout/final.v``
+     - 6bc4b15ce1b5e805
+   * - ``build/signoff/rpe_bank_eco/parasitics/SS.spef`` and ``FF.spef``
+     - 681d90a12891e80b
+   * - ``build/signoff/rpe_top_eco/layout/final.v``
      - a722cdb5026189a3
-   * - ``build/signoff/rpe_top/parasitics/SS.spef`` and ``FF.spef``
-     - df4f43864bcccbce
+   * - ``build/signoff/rpe_top_eco/parasitics/SS.spef`` and ``FF.spef``
+     - f53b34f3df471dfb
    * - ``build/rpe_bank/views/fakeregfile_128x64.lib``
      - 2e9f0b44c725e1bd
    * - ``build/rpe_bank/views/fakeregfile_32x46.lib``
@@ -48,18 +50,20 @@ its own sign-off runs at commit af8e157. Those runs judged
    * - ``constraints/rpe_top.sdc``
      - 609d7470bce1bee3
 
-An earlier run of the same target on a copy of the previous sign-off runs'
-outputs, which judged the same two DEF files, gave the same figures.
-
-The constraints are those that both sign-off runs read. ASAP7 has
-one extraction rule set, so the SS and FF parasitics are the same file and the
-corners differ in their cell libraries alone.
+The top's netlist is that of 1.0. Its SPEF differs from 1.0's because the
+sign-off command extracts it with the ECO bank's abstract in every copy. The
+constraints are those that both sign-off runs read. ASAP7 has one extraction
+rule set, so the SS and FF parasitics are the same file and the corners
+differ in their cell libraries alone. The excerpts of release 1.0 came from
+its release run (``runs/signoff_clean.rst``, commit af8e157).
 
 Run
 ---
 
 The reports were written by ``make signoff``, which ends with
-``make timing-reports``, and the excerpts by ``make timing-excerpts``.
+``make eco-timing-reports`` into ``build/reports-eco``, and the excerpts by
+``make timing-excerpts REPORTS=build/reports-eco``. ``make signoff-1.0`` ends
+with ``make timing-reports`` on the outputs of release 1.0.
 
 The twelve jobs run three at a time in OpenSTA, on one thread each. A bank job
 takes about 20 s and a flat top job about 150 s, and the whole target about
@@ -102,69 +106,69 @@ Neither the constraints nor the libraries set a fanout limit.
    * - bank
      - func, bist
      - SS
-     - +39.7
+     - +39.4
      - 0
-     - +20.2
+     - +20.3
      - 0
      - 0, 0
-     - 195.7 to 240.1
-     - 44.4
-     - 27.1
+     - 195.4 to 241.1
+     - 45.8
+     - 27.3
    * - bank
      - func, bist
      - FF
-     - +234.8
+     - +234.9
      - 0
-     - +5.4
+     - +5.5
      - 0
      - 0, 0
-     - 108.6 to 134.0
-     - 25.4
-     - 16.2
+     - 108.6 to 134.5
+     - 25.9
+     - 16.3
    * - bank
      - shift
      - SS
-     - +3794.6
+     - +3794.3
      - 0
-     - +20.2
+     - +20.3
      - 0
      - 0, 0
-     - 195.7 to 240.1
-     - 44.4
-     - 27.1
+     - 195.4 to 241.1
+     - 45.8
+     - 27.3
    * - bank
      - shift
      - FF
-     - +3879.3
+     - +3879.4
      - 0
-     - +5.4
+     - +5.5
      - 0
      - 0, 0
-     - 108.6 to 134.0
-     - 25.4
-     - 16.2
+     - 108.6 to 134.5
+     - 25.9
+     - 16.3
    * - top, flat
      - func, bist
      - SS
-     - +39.7
+     - +39.4
      - 0
      - +17.2
      - 0
      - 0, 0
-     - 374.6 to 428.2
-     - 53.6
-     - 36.3
+     - 374.3 to 429.3
+     - 54.9
+     - 36.5
    * - top, flat
      - func, bist
      - FF
-     - +273.9
+     - +273.8
      - 0
-     - +5.4
+     - +6.0
      - 0
      - 0, 0
-     - 216.3 to 253.6
-     - 37.3
-     - 28.0
+     - 216.4 to 254.1
+     - 37.7
+     - 28.2
    * - top, flat
      - shift
      - SS
@@ -173,51 +177,54 @@ Neither the constraints nor the libraries set a fanout limit.
      - +17.2
      - 0
      - 0, 0
-     - 374.6 to 428.2
-     - 53.6
-     - 36.3
+     - 374.3 to 429.3
+     - 54.9
+     - 36.5
    * - top, flat
      - shift
      - FF
      - +2356.4
      - 0
-     - +5.4
+     - +6.0
      - 0
      - 0, 0
-     - 216.3 to 253.6
-     - 37.3
-     - 28.0
+     - 216.4 to 254.1
+     - 37.7
+     - 28.2
 
 Every level meets setup and hold in every mode at both corners, with no slew
-or capacitance violation. The worst slew is 192.5 ps against the library's
-320 ps at SS, and the worst load 7.8 fF against 23.0 fF at FF. ``bist`` gives
-the same paths and slacks as ``func``, because the two modes share every
-constraint.
+or capacitance violation. The worst slew is 286.3 ps against the library's
+320 ps at SS (192.5 ps in 1.0), and the worst load 7.8 fF against 23.0 fF at
+FF. ``bist`` gives the same paths and slacks as ``func``, because the two
+modes share every constraint.
 
-The flat top's worst setup path is the bank's own, from
-``u_level24.fetch_pick`` to the way choice, at +39.7 ps in each of the eight
-copies. The next, at +40.7 ps, starts at a /24 register file's read data and
-is an estimate. Paths through the banks' functional ports keep +159.7 ps of
-setup at SS (``u_request_spine.req_key24`` into a bank's request register) and
-+44.5 ps of hold at FF (a bank's ``rsp_score`` into ``u_return_spine``). In
-``func`` mode at FF the worst setup path of the top is a scan lockup latch
-into the first flop of a bank's chain, a half-cycle path that the
-unconditional scan input arcs keep timed. In ``shift`` mode the worst setup is
-``tdo``, which leaves on the falling edge of the 10 ns clock.
+The flat top's worst setup path is the bank's own, from a /24 register
+file's read data to ``u_level24.fetch_age``, at +39.4 ps in each of the eight
+copies, an estimate. The next, at +39.7 ps, is the worst of 1.0, from
+``u_level24.fetch_pick`` to the way choice. Paths through the banks'
+functional ports keep +159.6 ps of setup at SS (``u_request_spine.req_key24``
+into a bank's request register) and +44.4 ps of hold at FF (a bank's
+``rsp_score`` into ``u_return_spine``). In ``func`` mode at FF the worst setup
+path of the top is a scan lockup latch into the first flop of a bank's chain,
+a half-cycle path that the unconditional scan input arcs keep timed. In
+``shift`` mode the worst setup is ``tdo``, which leaves on the falling edge of
+the 10 ns clock.
 
 In the top, ``hclk`` reaches its registers at 150.9 to 162.7 ps and ``tck`` at
 127.6 to 137.4 ps at SS. The bank's port registers of all eight copies lie
-within 36.3 ps of each other at SS.
+within 36.5 ps of each other at SS.
 
 The bank's figures agree with its sign-off run on the same layout, except on
-the paths from its inputs. Both give setup +39.7 ps at SS, hold +5.4 ps at FF
-and a skew of 44.4 ps. The sign-off run gives setup +231.2 ps at FF, +3792.9 ps
-in ``shift`` at SS and +3875.7 ps in ``shift`` at FF, against +234.8, +3794.6
-and +3879.3 ps here. Each of these three worst paths here starts at
-``bist_start``, whose input delay counts from the register nearest the mean
-clock arrival, and which register the sign-off session chose was not checked.
-The top's sign-off run times the banks by their Liberty views, so its figures
-do not compare with the flat ones.
+the paths from its inputs. Both give setup +39.4 ps at SS and a skew of
+45.8 ps. Here the worst hold at FF is +5.5 ps, on the input
+``req_severity[8]``, where the sign-off run gives +6.0 ps inside the bank, and
+the worst setup at FF and in ``shift`` starts at ``bist_start`` (+234.9,
++3,794.3 and +3,879.4 ps here, +231.0, +3,792.7 and +3,875.5 ps in sign-off).
+An input's delay counts from the register nearest the mean clock arrival,
+which the five new flops of the ECO moved, and which register the sign-off
+session chose was not checked. In the flat top the same inputs keep +44.4 ps
+of hold at FF. The top's sign-off run times the banks by their Liberty views,
+so its figures do not compare with the flat ones.
 
 Not covered
 -----------

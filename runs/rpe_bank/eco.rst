@@ -246,7 +246,16 @@ inside a bank, flat and alone, in every mode, and the top's own worst, +4.4 ps
 at its ``tms`` input in the sign-off command's timing, is that of 1.0. At SS
 the worst hold is +17.2 ps flat and +20.3 ps in the bank alone, at TT +11.0 ps
 in the bank and +7.9 ps at the top. These margins stay thin, as in 1.0. The
-bank's at FF is 0.6 ps wider, and nothing else moved by more than 0.3 ps.
+bank's at FF is 0.6 ps wider, and nothing else moved by more than 0.3 ps. The
+timing reports of the bank alone (``runs/timing.rst``) give +5.5 ps at FF on
+the input ``req_severity[8]``, whose input delay counts from the register
+nearest the mean clock arrival, which the new flops moved. In the flat top the
+banks' inputs keep +44.4 ps of hold at FF.
+
+The bank's worst slew is now 286.3 ps at SS against the library's 320 ps
+(192.5 ps in 1.0), at a two-input NOR gate of the patch that drives 32 of the
+odd write-data inputs. Repair left it, since it is within the limit and its
+paths meet timing.
 
 Memory BIST before and after
 ----------------------------

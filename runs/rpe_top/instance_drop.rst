@@ -270,3 +270,13 @@ Estimates and what is not checked
   as at sign-off.
 * Drop is counted in percent of the typical 0.7 V, as sign-off counts it. The
   plan's shares (15.1 mV at 2.4%) are taken at the slow corner's 0.63 V.
+
+Release 1.1
+-----------
+
+The release run of 1.1 (``runs/signoff_release_1.1.rst``) ran the same
+check on the ECO's final netlists and the ECO bank's database. The flooded
+copy drew 23.41 mW (23.37 mW in 1.0) and each other copy 2.73 mW, with the
+top's cells at 5.03 mW. The worst point stayed at 1.45% on VDD with copy 4
+flooded, and the worst on VSS was 1.25% with copy 7 (1.24%). No copy's
+total moved by more than 0.01%, so the maps above stand for both releases.
