@@ -439,7 +439,9 @@ numbered on from the review of the changes since the plan.
        gives about 926.
      - low
      - Corrected, and the bank's figure is given as the exact edge s+1680.
-     - ``+test=bist`` measures the edge
+     - ``+test=bist`` (each macro's writes 1,675 cycles from first to last,
+       ``engine_ready`` low for 1,701 cycles), ``make eco-checks`` (1,681
+       cycles to every bank idle)
    * - 38
      - A tester that waits the stated 76 ``tck`` cycles after its Update-DR
        reads ``busy``, because the synchronizers and the walk to Capture-DR
