@@ -92,7 +92,8 @@ lock, design, bench, coverage and mutant checks, the lock, design and bench
 checks of the ECO's configurations on the patched copy, the bank's flow
 through global placement with its equivalence and early checks and its
 floorplan and scan check, and the top's early and outline checks. It took 19
-minutes at commit 2289360, with the release run beside it on the same machine.
+minutes at commit 2289360 with the release run beside it on the same machine,
+and 19 minutes alone at b3946ca.
 
 | Command | What it does |
 |---|---|
