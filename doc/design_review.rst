@@ -466,3 +466,109 @@ numbered on from the review of the changes since the plan.
        order. The plan states the limit. Every pair of bits would need
        1 + log2(64) = 7 backgrounds.
      - none
+
+Review of the spare groups and decap (release 1.2)
+--------------------------------------------------
+
+This review read only the requirements and the change: the specification's
+section on spare cells and decap with the floorplan it builds on, the
+layout stages and make rules of the change, and its two sign-off
+configurations, and it inspected the trial layouts. It worked the reach
+through from the far corners of the bank's band of logic and the middle of
+the top's spine, counted tie loads and tie wires, followed the spare flops
+through the scan and reset checks and the clock-tree check, compared the
+released and new wiring net by net, and ran the sign-off command's frozen,
+structure, equivalence, LVS, DRC, placement, routing, grid, clock and
+electrical checks on the trial bank. Among the cases that held: the worst
+function cell stands 20.8 um from a spare of some kind in the bank and
+52.0 um at the top, against reaches of 29.4 and 64.1 um; no released cell
+moved, changed size or went away; a tie cell has at most 16 loads and each
+load its own branch; each group keeps a free TIEHIx1 and TIELOx1; all 3,767
+scan flops of a bank copy and none of the spares are on the chains; and no
+wire changed within 2.3 um of the bank's pin edge. The rows below are the
+faults it showed, numbered on from the review of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 29 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 41
+     - The reach assumes a 5.1 kohm drive, but the sum output of a full
+       adder drives at 21.9 kohm. ``_28548_/SN`` in the bank keeps 110.0 ps
+       at SS, and a fix through the nearest spare AND2x2, 14.1 um away,
+       adds 129.6 ps. The reach for such a fix is 8.9 um in the bank and
+       25.2 um at the top, and 151 and 10 full adders stand further than
+       that from a spare.
+     - medium
+     - None in this release. The specification states the adders' reach and
+       that such a fix can be made with metal alone only where the path
+       keeps more slack.
+     - none
+   * - 42
+     - The lock, design and bench checks of the 1.2 configurations, as CI
+       runs them, empty the sign-off runs' folders, so a run between the
+       bank's and the top's sign-off leaves the top's ``levels`` check
+       without the bank's report and the project's checks without their
+       netlists and parasitics.
+     - medium
+     - Those checks run under names of their own (``-D run=-bench``).
+     - ``make spare-bench``, then the release run
+   * - 43
+     - The goals did not measure what the specification said. The rerouted
+       nets count the tie nets themselves (212 in the bank, 132 of them
+       released), and the added cells leave out the two spare tie cells of
+       each group (440, not 480).
+     - low
+     - The specification and both configurations give the figures as the
+       sign-off command counts them; the added cells are bounded from both
+       sides.
+     - sign-off ``goals``
+   * - 44
+     - The router moved released wires beside the tie wires, among them a
+       jog on the clock leaf net ``clknet_leaf_3__04203_`` and wires of
+       register-file nets on M5. Setup at SS moved by 0.24 ps and hold at
+       FF by 0.01 ps in the flow's timing.
+     - low
+     - None in this release. The specification states that the frozen
+       check compares the clock tree's cells, places and sinks, not its
+       wires.
+     - sign-off ``slack``, ``frozen``
+   * - 45
+     - Ten of the bank's 80 tie nets climb to M5 or M6 (``spare_4_lo1``
+       runs 18.0 um up to M6), the layers that the bank's pins and straps
+       compete for.
+     - low
+     - None. They take 40 um of M5 and M6 in all, and the specification
+       states it.
+     - ``make spare-cells`` (tie wire per layer)
+   * - 46
+     - The top's global route of the tie nets wrote no guides, because the
+       top is read from its DEF with no global routes and the nets were made
+       before the incremental route began.
+     - low
+     - The tie nets are made inside the incremental global route, and the
+       stage fails unless every tie net has a global route.
+     - ``make spare-top`` (stage ``2_ties``)
+   * - 47
+     - The specification placed groups between the register files, where no
+       row stands, chose strengths that the levels do not use most, left the
+       decap out of the added leakage and compared it with the wrong power.
+     - low
+     - Corrected: 20 groups in the band of logic, the x4 inverter and buffer
+       named as the strong pair, 54 uW with the decap, against the top's
+       279 mW workload power.
+     - ``make spare-cells``, ``make spare-bank``
+   * - 48
+     - The groups hold no clock gate, latch or delay cell, a register-file
+       input needs about five hold buffers while a group holds two, two of
+       the top's spare flops stand 51 to 54 um from the nearest clock
+       buffer, and every spare is marked not to be touched.
+     - low
+     - None in this release. The specification and the integration notes
+       state what a metal-only change must bring or clear.
+     - none

@@ -1153,6 +1153,226 @@ strips rounded to the placement grid, the top is 440.586 x 220.320 um.
 The RTL and both outlines are frozen. A later change to the RTL needs a reason
 from a report, a review or a failing test.
 
+Spare cells and decap
+---------------------
+
+Release 1.2 adds groups of spare cells and decap fill to both levels, so
+that a later metal-only change finds gates in the base layers, and the
+supply gets decoupling beyond the cells' own. Both are added to the routed
+layouts of release 1.1. The function, every released cell and its place,
+the clock trees, the ports and the pins stay as they are.
+
+Group contents
+~~~~~~~~~~~~~~
+
+A group holds one cell of each kind below, all LVT. The kinds are the gates
+that a small fix usually needs, each in the strength that the levels use
+most, and the inverter and the buffer also at x4, to drive the longer wire
+of a fix. The kit has no multiplexer, so a two-input multiplexer is built
+from AO22x1 and an inverter of the group for the select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Kind
+     - Kit cells (``*_ASAP7_75t_L``)
+     - Bank uses
+     - Top uses
+   * - inverters
+     - INVx1, INVx4
+     - 3,027 / 44
+     - 1,617 / 12
+   * - buffers
+     - BUFx2, BUFx4
+     - 1,486 / 608
+     - 3,845 / 950
+   * - NAND and NOR
+     - NAND2x1, NOR2x1
+     - 123 / 268
+     - 198 / 441
+   * - AND-OR and OR-AND inverting
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 19 / 505 / 49 / 68
+     - 7 / 16 / 1 / 11
+   * - exclusive OR
+     - XOR2x2, XNOR2x2
+     - 152 / 98
+     - 17 / 2
+   * - AND and OR
+     - AND2x2, OR2x2
+     - 939 / 406
+     - 84 / 460
+   * - AND-OR, two-input multiplexer
+     - AO21x1, AO22x1
+     - 741 / 3
+     - 114 / 3
+   * - scan flop without reset
+     - SDFHx1
+     - 3,651
+     - 1,995
+   * - flop without reset, not scanned
+     - DFFHQNx1 (top only)
+     -
+     - 65
+   * - flop with asynchronous set and reset
+     - DFFASRHQNx1
+     -
+     - 10
+   * - constants for the change
+     - TIEHIx1, TIELOx1
+     - 432 / 7
+     - 14 / 12
+
+The bank's own registers reset synchronously, through logic, so a fix there
+builds a reset register from SDFHx1 and AND2x2. DFFASRHQNx1 is kept in the
+bank's groups as well, for a register that must clear while the clock is
+stopped. The top's flops without scan (DFFHQNx1) are its synchronizer
+stages.
+
+Every spare input is tied through a tie cell of its own group. The inputs
+that are tied low (every gate input, and the clock, data, scan enable, scan
+input and reset of the flops) share TIELOx1 cells of at most 16 loads, so
+that each tie net stays within the rows of its group. The set input of
+DFFASRHQNx1 is tied high through one TIEHIx1. With its reset held, that flop
+holds 0, and the four-state reset check sees no unknown there. The flops
+without reset have their clock held low and are never clocked. Spare
+outputs are left open. The spare flops are not stitched into the scan
+chains and are not sinks of the clock tree. Spare cells are named
+``spare_<group>_<kind>`` (``spare_7_nand2x1``), their tie cells
+``spare_<group>_tie_lo<n>`` and ``spare_<group>_tie_hi<n>``, and the tie
+nets ``spare_<group>_lo<n>`` and ``spare_<group>_hi<n>``. A group of the bank
+holds 24 cells (20 kinds, three TIELOx1 and one TIEHIx1), one of the top 25.
+
+The groups hold no clock gate, latch or delay cell, so a fix that needs a
+new gated clock or a lockup latch needs new base layers, and new hold delay
+comes from the two buffers of a group. The database marks every spare as
+not to be touched, so a change clears that mark before it reconnects one.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A metal-only fix puts a spare gate into a path. Its wire runs from the
+function cell that drives it to the spare and from the spare back to the
+load, so it adds two wires of the spare's distance d and the spare's own
+delay. The flow's RC gives M2 to M5 a mean of 30.5 ohm and 0.175 fF per um.
+Both wires are taken as driven by an x1 gate at SS, 5.1 kohm from the
+NAND2x1 tables, into a NAND2x1 input of 0.96 fF, and the spare NAND2x1 adds
+29 ps. With the 5% late derate the fix then adds 82 ps at 20 um, 127 ps at
+40 um and 177 ps at 60 um.
+
+The budget is the setup slack at SS that nine in ten function cells keep on
+their worst path (the 10th percentile over cells of the worst slack through
+each cell, timed with the extracted parasitics of the 1.1 sign-off runs),
+so that a fix can touch nine cells in ten without a new setup miss. The
+largest d within that budget is the reach: no function cell may be further
+than that from the nearest spare of any kind.
+
+The full adders drive more weakly than the x1 gates, at 21.9 kohm from the
+sum output of FAx1 and 9.8 kohm from its carry. A fix that taps a sum
+output has a reach of 8.9 um in the bank and 25.2 um at the top, and 151
+of the bank's 440 full adders and 10 of the top's 209 stand further than
+that from a spare. Such a fix can be made with metal alone only where the
+path keeps more slack than the budget.
+
+Groups stand at the function cell nearest to the middle of each tile of a
+square grid of pitch P, and only tiles that hold function cells get one, so
+no group falls on a register file or a bank. A cell is at most P from the
+middle of its tile, half a pitch in each direction, and legalization moves a
+group's cells by up to 7.5 um. The pitch therefore keeps P + 7.5 um within
+the reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Figure
+     - ``rpe_bank``
+     - ``rpe_top``
+   * - cells timed, slack at SS (10th percentile)
+     - 19,135, 102.6 ps
+     - 15,767, 188.0 ps
+   * - reach
+     - 29.4 um
+     - 64.1 um
+   * - pitch, tiles
+     - 20 um, 5 x 5
+     - 50 um, 9 x 5
+   * - groups
+     - 20, in the band of logic above the register files
+     - 22: 8 in the south strip, 8 in the spine, 2 in the west and 4 in
+       the east strip
+   * - spare and tie cells
+     - 480, 2.4% of 19,877 function cells
+     - 550, 3.4% of 16,120 function cells
+
+The bank's 95.58 um outline takes five tiles a side. The register files
+fill the bank's lower edge and its rows start at 35.9 um, so the lowest row
+of tiles holds no function cell and gets no group. The top's tiles over the banks hold only
+the spine and the strips, so its groups stand along the spine and in the
+strips. These figures come from ``make spare-plan``, which times both
+levels of release 1.1, and from the 1.2 layouts.
+
+Decap
+~~~~~
+
+After the groups are placed, every gap in the rows of four sites (0.216 um)
+or more takes the kit's DECAPx10, x6, x4, x2 or x1 cells, widest first, and
+FILLER and FILLERxp5 close the rest. Each gap takes the threshold flavour of
+its neighbours, so decap is LVT except beside SLVT cells. The fill goes in
+before the tie nets are routed, so that the router sees the decap cells'
+M1 shapes. Signal routing starts at M2, so no released wire meets them.
+
+The kit's Liberty has no DECAP cells. Their capacitance and leakage are
+estimates from the kit's transistor netlists, simulated with its BSIM-CMG
+models at each corner (``make spare-cells``). A DECAPx10 gives 3.3 fF at
+SS from the netlist without the cell's wiring, 4.7 fF from the extracted
+netlist and 6.0 fF from the Liberty input capacitance per fin, and the
+lowest is used. The spare cells' leakage is the Liberty's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (SS / TT / FF)
+     - ``rpe_bank``
+     - ``rpe_top``
+   * - spare and tie cell leakage
+     - 5.6 / 0.58 / 0.31 uW
+     - 6.6 / 0.69 / 0.37 uW
+   * - decap cells
+     - 12,525
+     - 57,822
+   * - decap capacitance (estimate)
+     - 21.7 / 26.4 / 33.1 pF
+     - 168 / 204 / 256 pF
+   * - decap leakage (estimate)
+     - 0.18 / 0.15 / 0.18 uW
+     - 1.4 / 1.1 / 1.4 uW
+
+The engine's eight banks and top add about 54 uW of leakage at SS, spares
+and decap together, against the 279 mW that the 1.1 sign-off run gives the
+top's workload at TT. Dynamic drop is not analysed, so the decap's benefit
+is not quantified beyond its capacitance.
+
+Frozen and goals
+~~~~~~~~~~~~~~~~
+
+Each level's 1.2 sign-off configuration starts from its 1.1 final layout
+and keeps ports, pins, pin order, outline, placement, clock tree and logic,
+with ``spare_*`` excepted. No released cell may move, change size or be
+removed. The added cells are exactly the groups' cells (440 in the bank and
+506 at the top), since the count leaves out the two spare tie cells of each
+group, which connect nothing. The rerouted nets count the tie nets (80 in
+the bank, 88 at the top) and the released nets whose wires the router moves
+where a tie wire needs their track, 132 and 106 in the 1.2 layouts. The
+bound allows two released nets for each tie net (240 and 264).
+
+The tie nets run on M2 to M4, apart from 40 um on M5 and M6 in the bank.
+The router keeps the released wires where it can, but it may move them, a
+clock net's included. The frozen check compares the clock tree's cells,
+places and sinks, not its wires.
+
 Models
 ------
 
