@@ -86,7 +86,12 @@ if {$::env(FLOW_TREE)} {
         if {[get_property $pin is_port]} continue
         dict set at_ports [get_full_name [get_cells -of_objects $pin]] 1
     }
-    set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
+    # spare flops have their clock tied
+    set registers [lmap cell [get_cells -filter "ref_name =~ SDF*"] {
+        if {[string match spare_* [get_full_name $cell]]} continue
+        set cell
+    }]
+    set register_pins [get_pins -of_objects $registers -filter "name == CLK"]
     set file_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile_*"] -filter "name =~ *clk"]
     foreach scene {slow fast} {
         set arrivals {}
