@@ -57,6 +57,7 @@ class Tracer:
         self.in_port = in_port
         self.out_port = out_port
         self.done = {}
+        self.spares = {}
 
     def drivers(self, module):
         found = {}
@@ -151,8 +152,14 @@ class Tracer:
             chain.flops.reverse()
             chains[index] = chain
 
+        # Spare flops stay off the chains, with their inputs tied.
         scan_flops = [i.name for i in module.instances if SCAN_FLOP.match(i.cell) or FALLING_SCAN_FLOP.match(i.cell)]
-        left_out = [flop for flop in scan_flops if flop not in visited]
+        spares = [flop for flop in scan_flops if flop.startswith("spare_")]
+        chained = [flop for flop in spares if flop in visited]
+        if chained:
+            raise ChainError(f"{name}: the spare flop {chained[0]} is on a chain")
+        self.spares[name] = len(spares)
+        left_out = [flop for flop in scan_flops if flop not in visited and flop not in spares]
         if left_out:
             raise ChainError(f"{name}: {len(left_out)} of {len(scan_flops)} scan flops are on no chain, "
                              f"such as {left_out[0]}")
@@ -332,6 +339,9 @@ def main():
         chain = chains[index]
         report.append(f"traced chain {index}: {chain.length} flops, {chain.inversions} inversions, "
                       f"{chain.lockups} lockup latches, from {chain.flops[0]} to {chain.flops[-1]}")
+    for name, count in sorted(tracer.spares.items()):
+        if count:
+            report.append(f"spare flops off the chains in {name}: {count}")
     longest = max(chain.length for chain in chains.values())
     patterns = {index: pattern(index, 64) for index in chains}
     cycles = longest + 64
