@@ -1,5 +1,5 @@
-# Included by the Makefile after flow/bank.mk and flow/top.mk; every rule
-# runs from the root of the checkout.
+# Included by the Makefile after flow/bank.mk, flow/top.mk and
+# flow/spare.mk; every rule runs from the root of the checkout.
 
 HANDOFF         ?= build/handoff
 HANDOFF_MODES   := func bist shift
@@ -14,22 +14,34 @@ HANDOFF_LIBS_fast    = $(LIBS_FF)
 # them back to floorplanning.
 HANDOFF_BANK_BUILD ?= $(BANK)
 HANDOFF_BANK_VIEWS ?= $(HANDOFF_BANK_BUILD)/abstract
-HANDOFF_TOP_GDS    ?= $(TOP_BUILD)/final.gds
+HANDOFF_TOP_BUILD  ?= $(TOP_BUILD)
+HANDOFF_TOP_GDS    ?= $(HANDOFF_TOP_BUILD)/final.gds
 TOP_ABSTRACT       ?= $(TOP_BUILD)/abstract
 
 # what each level hands on, in $(HANDOFF)/LEVEL/
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .lef .v .pins.csv .chains.csv \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib .$(corner).spef) \
                   $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
-HANDOFF_TOP  := $(call handoff_views,rpe_top) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rpe_top/rpe_top_shift_$(corner).lib)
-HANDOFF_BANK := $(call handoff_views,rpe_bank)
+# spare and tie cells of each level, from release 1.2 on
+HANDOFF_SPARES ?= 0
+handoff_spares = $(if $(filter 1,$(HANDOFF_SPARES)),$(HANDOFF)/$(1)/$(1).spares.csv)
+HANDOFF_TOP  := $(call handoff_views,rpe_top) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rpe_top/rpe_top_shift_$(corner).lib) \
+                $(call handoff_spares,rpe_top)
+HANDOFF_BANK := $(call handoff_views,rpe_bank) $(call handoff_spares,rpe_bank)
 
-.PHONY: handoff handoff-1.0 handoff-release handoff-views handoff-check handoff-arcs handoff-clean
+.PHONY: handoff handoff-1.1 handoff-1.0 handoff-release handoff-views handoff-check handoff-arcs handoff-clean
+
+# release 1.2, both levels with their spare cells
+HANDOFF_SPARE_ABSTRACT ?= $(SPARE_TOP)/abstract
+handoff:
+	$(MAKE) --no-print-directory handoff-release HANDOFF_BANK_BUILD=$(SPARE_BANK) HANDOFF_TOP_BUILD=$(SPARE_TOP) \
+	    TOP_ABSTRACT=$(HANDOFF_SPARE_ABSTRACT) HANDOFF_SPARES=1
 
 # release 1.1, the ECO bank in the top of 1.0
+HANDOFF_1.1 ?= build/handoff-1.1
 HANDOFF_ECO_ABSTRACT ?= $(ECO_TOP)/abstract
-handoff:
-	$(MAKE) --no-print-directory handoff-release HANDOFF_BANK_BUILD=$(ECO_BANK) \
+handoff-1.1:
+	$(MAKE) --no-print-directory handoff-release HANDOFF=$(HANDOFF_1.1) HANDOFF_BANK_BUILD=$(ECO_BANK) \
 	    HANDOFF_TOP_GDS=$(ECO_TOP)/final.gds TOP_ABSTRACT=$(HANDOFF_ECO_ABSTRACT)
 
 # release 1.0 from the flows' own outputs
@@ -46,6 +58,15 @@ handoff-views: $(HANDOFF_TOP) $(HANDOFF_BANK)
 # follow the final database.
 $(TOP_BUILD)/final.%.spef: $(TOP_BUILD)/final.%.rpt ;
 
+# the same report on the 1.2 top, each bank copy on the 1.2 views
+.PRECIOUS: $(SPARE_TOP)/final.%.rpt
+$(SPARE_TOP)/final.%.spef: $(SPARE_TOP)/final.%.rpt ;
+$(SPARE_TOP)/final.%.rpt: $(SPARE_TOP)/final.odb $(SPARE_BANK)/abstract/rpe_bank.lef flow/top/report.tcl
+	env $(TOP_ENV) FLOW_BUILD=$(SPARE_TOP) TOP_BANK_LEF=$(SPARE_BANK)/abstract/rpe_bank.lef \
+	    TOP_BANK_LIB_SLOW=$(SPARE_BANK)/abstract/rpe_bank_slow.lib TOP_BANK_LIB_FAST=$(SPARE_BANK)/abstract/rpe_bank_fast.lib \
+	    TOP_BANK_LIB_TYPICAL=$(SPARE_BANK)/abstract/rpe_bank_typical.lib \
+	    FLOW_STAGE=final FLOW_VIEW_CORNER=$* FLOW_ROUTED=1 $(call PNR_RUN,$(SPARE_TOP)/final.$*) flow/top/report.tcl
+
 # Layout, netlist and parasitics as the flows wrote them. The extraction
 # rules have one corner, so the bank's one file serves all three.
 define copy_view
@@ -54,24 +75,26 @@ $(1): $(2) $(3)
 	cp $(2) $$@
 endef
 $(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top.gds,$(HANDOFF_TOP_GDS)))
-$(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top.def,$(TOP_BUILD)/final.def,$(TOP_BUILD)/final.odb))
-$(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top.v,$(TOP_BUILD)/final.v,$(TOP_BUILD)/final.odb))
+$(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top.def,$(HANDOFF_TOP_BUILD)/final.def,$(HANDOFF_TOP_BUILD)/final.odb))
+$(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top.v,$(HANDOFF_TOP_BUILD)/final.v,$(HANDOFF_TOP_BUILD)/final.odb))
 $(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top.lef,$(TOP_ABSTRACT)/rpe_top.lef))
 $(eval $(call copy_view,$(HANDOFF)/rpe_bank/rpe_bank.gds,$(HANDOFF_BANK_BUILD)/final.gds))
 $(eval $(call copy_view,$(HANDOFF)/rpe_bank/rpe_bank.def,$(HANDOFF_BANK_BUILD)/final.def,$(HANDOFF_BANK_BUILD)/final.odb))
 $(eval $(call copy_view,$(HANDOFF)/rpe_bank/rpe_bank.v,$(HANDOFF_BANK_BUILD)/final.v,$(HANDOFF_BANK_BUILD)/final.odb))
 $(eval $(call copy_view,$(HANDOFF)/rpe_bank/rpe_bank.lef,$(HANDOFF_BANK_VIEWS)/rpe_bank.lef))
 $(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top.$(corner).spef,$(TOP_BUILD)/final.$(corner).spef)) \
+    $(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top.$(corner).spef,$(HANDOFF_TOP_BUILD)/final.$(corner).spef)) \
     $(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top_$(corner).lib,$(TOP_ABSTRACT)/func/rpe_top_$(corner).lib)) \
     $(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top_shift_$(corner).lib,$(TOP_ABSTRACT)/shift/rpe_top_shift_$(corner).lib)) \
     $(eval $(call copy_view,$(HANDOFF)/rpe_bank/rpe_bank.$(corner).spef,$(HANDOFF_BANK_BUILD)/final.spef)) \
     $(eval $(call copy_view,$(HANDOFF)/rpe_bank/rpe_bank_$(corner).lib,$(HANDOFF_BANK_VIEWS)/rpe_bank_$(corner).lib,$(HANDOFF_BANK_VIEWS)/rpe_bank.lef)))
+$(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top.spares.csv,$(HANDOFF_TOP_BUILD)/spares.csv))
+$(eval $(call copy_view,$(HANDOFF)/rpe_bank/rpe_bank.spares.csv,$(HANDOFF_BANK_BUILD)/spares.csv))
 
 # pins and scan chains of each level, from its final database; the top's
 # LEF abstract from the same session
 $(HANDOFF)/rpe_top/rpe_top.pins.csv $(HANDOFF)/rpe_top/rpe_top.chains.csv: $(TOP_ABSTRACT)/rpe_top.lef
-$(TOP_ABSTRACT)/rpe_top.lef: $(TOP_BUILD)/final.odb flow/common/layout_views.tcl
+$(TOP_ABSTRACT)/rpe_top.lef: $(HANDOFF_TOP_BUILD)/final.odb flow/common/layout_views.tcl
 	mkdir -p $(@D) $(HANDOFF)/rpe_top
 	FLOW_ODB=$< FLOW_LEF_OUT=$@ FLOW_PINS_OUT=$(HANDOFF)/rpe_top/rpe_top.pins.csv \
 	    FLOW_CHAINS_OUT=$(HANDOFF)/rpe_top/rpe_top.chains.csv \
@@ -85,7 +108,7 @@ $(HANDOFF)/rpe_bank/rpe_bank.pins.csv: $(HANDOFF_BANK_BUILD)/final.odb flow/comm
 # Constraints per mode, written from the loaded level so that they read
 # without the sign-off command's helper file. The top is loaded with the
 # bank's timing views, as the sign-off command times it.
-SDC_ENV_rpe_top  = FLOW_DESIGN=rpe_top FLOW_NETLIST=$(TOP_BUILD)/final.v FLOW_SPEF=$(TOP_BUILD)/final.slow.spef \
+SDC_ENV_rpe_top  = FLOW_DESIGN=rpe_top FLOW_NETLIST=$(HANDOFF_TOP_BUILD)/final.v FLOW_SPEF=$(HANDOFF_TOP_BUILD)/final.slow.spef \
                    FLOW_SDC=$(TOP_SDC) FLOW_SDC_LIBS_SLOW="$(LIBS_SS) $(HANDOFF_BANK_VIEWS)/rpe_bank_slow.lib" \
                    FLOW_SDC_LIBS_FAST="$(LIBS_FF) $(HANDOFF_BANK_VIEWS)/rpe_bank_fast.lib"
 SDC_ENV_rpe_bank = FLOW_DESIGN=rpe_bank FLOW_NETLIST=$(HANDOFF_BANK_BUILD)/final.v \
@@ -93,7 +116,7 @@ SDC_ENV_rpe_bank = FLOW_DESIGN=rpe_bank FLOW_NETLIST=$(HANDOFF_BANK_BUILD)/final
                    FLOW_SDC=$(BANK_SDC) FLOW_SDC_LIBS_SLOW="$(LIBS_SS) $(BANK_VIEWS)" \
                    FLOW_SDC_LIBS_FAST="$(LIBS_FF) $(BANK_VIEWS)"
 SDC_INPUTS = flow/common/write_sdc.tcl /opt/signoff/sdc.tcl
-SDC_TOP_INPUTS = $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.slow.spef $(HANDOFF_BANK_VIEWS)/rpe_bank.lef \
+SDC_TOP_INPUTS = $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.slow.spef $(HANDOFF_BANK_VIEWS)/rpe_bank.lef \
                  $(TOP_SDC) $(SDC_INPUTS)
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/rpe_top/rpe_top.$(mode).sdc): $(SDC_TOP_INPUTS)
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/rpe_bank/rpe_bank.$(mode).sdc): \
@@ -115,9 +138,9 @@ $(TOP_ABSTRACT)/liberty/%.list: scripts/flat_timing.py
 
 .PRECIOUS: $(TOP_ABSTRACT)/liberty/%.list $(TOP_ABSTRACT)/func/rpe_top_%.lib $(TOP_ABSTRACT)/shift/rpe_top_shift_%.lib
 
-TOP_FLAT_ENV = FLOW_COMMON=flow/common FLOW_TOP=flow/top TOP_NETLIST=$(TOP_BUILD)/final.v \
+TOP_FLAT_ENV = FLOW_COMMON=flow/common FLOW_TOP=flow/top TOP_NETLIST=$(HANDOFF_TOP_BUILD)/final.v \
                TOP_BANK_NETLIST=$(HANDOFF_BANK_BUILD)/final.v TOP_BANK_SPEF=$(HANDOFF_BANK_BUILD)/final.spef
-TOP_FLAT_INPUTS = $(TOP_BUILD)/final.odb $(HANDOFF_BANK_BUILD)/final.odb $(HANDOFF_BANK_BUILD)/final.spef \
+TOP_FLAT_INPUTS = $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_BANK_BUILD)/final.odb $(HANDOFF_BANK_BUILD)/final.spef \
                   $(BANK_VIEWS) flow/top/flat.tcl
 
 # One set of views per mode, in a folder of its own: func, which bist
@@ -131,8 +154,8 @@ $(TOP_ABSTRACT)/$(1)/views.sdc: $(SDC_TOP_INPUTS)
 	    $$(call PNR_RUN,$$(@D)/views_sdc) flow/common/write_sdc.tcl > /dev/null
 
 $(TOP_ABSTRACT)/$(1)/$(2)_%.lib: $(TOP_ABSTRACT)/$(1)/views.sdc $(TOP_ABSTRACT)/liberty/%.list \
-                                 $(TOP_BUILD)/final.%.spef $(TOP_FLAT_INPUTS) flow/top/abstract.tcl
-	env $$(TOP_FLAT_ENV) TOP_SPEF=$(TOP_BUILD)/final.$$*.spef FLOW_SDC=$$< \
+                                 $(HANDOFF_TOP_BUILD)/final.%.spef $(TOP_FLAT_INPUTS) flow/top/abstract.tcl
+	env $$(TOP_FLAT_ENV) TOP_SPEF=$(HANDOFF_TOP_BUILD)/final.$$*.spef FLOW_SDC=$$< \
 	    FLOW_VIEW_LIBS="$$$$(cat $(TOP_ABSTRACT)/liberty/$$*.list) $(BANK_VIEWS)" \
 	    FLOW_VIEW_LIBRARY=$(2)_$$* FLOW_VIEW_OUT=$$@.tmp \
 	    $$(call PNR_RUN,$$(@D)/abstract_$$*) flow/top/abstract.tcl > /dev/null
@@ -140,7 +163,7 @@ $(TOP_ABSTRACT)/$(1)/$(2)_%.lib: $(TOP_ABSTRACT)/$(1)/views.sdc $(TOP_ABSTRACT)/
 
 $(TOP_ABSTRACT)/$(1)/port_arcs.%.txt: $(TOP_ABSTRACT)/$(1)/$(2)_%.lib $(HANDOFF)/rpe_top/rpe_top.$(1).sdc \
                                       flow/top/port_arcs.tcl scripts/port_arcs.py
-	env $$(TOP_FLAT_ENV) TOP_SPEF=$(TOP_BUILD)/final.$$*.spef FLOW_SDC=$(HANDOFF)/rpe_top/rpe_top.$(1).sdc \
+	env $$(TOP_FLAT_ENV) TOP_SPEF=$(HANDOFF_TOP_BUILD)/final.$$*.spef FLOW_SDC=$(HANDOFF)/rpe_top/rpe_top.$(1).sdc \
 	    FLOW_VIEW_LIBS="$$$$(cat $(TOP_ABSTRACT)/liberty/$$*.list) $(BANK_VIEWS)" \
 	    FLOW_ARCS_OUT=$$(@D)/port_paths.$$*.txt \
 	    $$(call PNR_RUN,$$(@D)/port_arcs_$$*) flow/top/port_arcs.tcl > /dev/null
@@ -162,6 +185,9 @@ handoff-check:
 	mkdir -p $(HANDOFF)/logs
 	for view in $(HANDOFF_TOP) $(HANDOFF_BANK); do \
 	    test -s $$view || { echo "handoff-check: $$view is missing or empty"; exit 1; }; \
+	done
+	for list in $(filter %.spares.csv,$(HANDOFF_TOP) $(HANDOFF_BANK)); do \
+	    test $$(sed 1d $$list | grep -c .) -gt 0 || { echo "handoff-check: $$list lists no cell"; exit 1; }; \
 	done
 	! grep -l "^source \|at_mean_arrival" $(HANDOFF)/*/*.sdc
 	for level in rpe_top rpe_bank; do \
@@ -185,4 +211,4 @@ handoff-arcs: $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(TO
 	cat $^
 
 handoff-clean:
-	rm -rf $(HANDOFF) $(HANDOFF_1.0) $(TOP_ABSTRACT) $(HANDOFF_ECO_ABSTRACT)
+	rm -rf $(HANDOFF) $(HANDOFF_1.1) $(HANDOFF_1.0) $(TOP_ABSTRACT) $(HANDOFF_ECO_ABSTRACT) $(HANDOFF_SPARE_ABSTRACT)
