@@ -132,17 +132,24 @@ def check_outline(design, args, report):
 def check_utilization(design, args, report):
     core = design.core()
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    # The target holds for the function. Spare cells of a later release
+    # are counted apart.
     used = 0.0
+    spares = 0.0
     for name, (master, x, y, orient) in design.components.items():
         if master.startswith(("FILLER", "DECAP")):
             continue
         width, height = design.sizes[master]
-        used += width * height
+        if name.startswith("spare_"):
+            spares += width * height
+        else:
+            used += width * height
     hold = args.hold_buffers * design.sizes[HOLD_BUFFER][0] * design.sizes[HOLD_BUFFER][1]
     share = 100.0 * (used + hold) / core_area
+    with_spares = f", {100.0 * (used + spares) / core_area:.1f}% with the spare cells" if spares else ""
     report.item("utilization", abs(share - args.utilization) <= TARGET_TOLERANCE,
                 f"{share:.1f}% of {core_area:.0f} um2 with {args.hold_buffers} hold buffers for the register"
-                f" files ({100.0 * used / core_area:.1f}% placed), target {args.utilization}%")
+                f" files ({100.0 * used / core_area:.1f}% placed{with_spares}), target {args.utilization}%")
 
 
 def check_keepouts(design, report):
@@ -230,7 +237,9 @@ def check_chains(design, args, report):
         for inst, pin in pins:
             pins_of[net].append((inst, pin))
             net_of[(inst, pin)] = net
-    flops = {n for n, c in design.components.items() if re.match(r"(SDF|DFF)", c[0])}
+    # Spare flops stay off the chains, with their inputs tied.
+    spares = {n for n, c in design.components.items() if re.match(r"(SDF|DFF)", c[0]) and n.startswith("spare_")}
+    flops = {n for n, c in design.components.items() if re.match(r"(SDF|DFF)", c[0]) and n not in spares}
     plain = {n for n in flops if not design.components[n][0].startswith("SDFH")}
     repeaters = {n: c[0].startswith(("INV", "CKINV")) for n, c in design.components.items()
                  if c[0].startswith(("BUF", "INV", "CKINV"))}
@@ -260,6 +269,9 @@ def check_chains(design, args, report):
             if len(loads) != 1 or loads[0] in seen:
                 faults.append(f"chain {chain} breaks after {count} flops")
                 break
+            if loads[0] in spares:
+                faults.append(f"chain {chain} runs through the spare flop {loads[0]}")
+                break
             seen.add(loads[0])
             count += 1
             net = net_of.get((loads[0], "QN"))
@@ -276,7 +288,8 @@ def check_chains(design, args, report):
     loose = [n for n in flops - plain if net_of.get((n, "SE")) not in enable_nets]
     if loose:
         faults.append(f"{len(loose)} SE pins off the scan_en tree")
-    report.item("chains", not faults, f"{args.chains} chains of {lengths} flops"
+    held = f", {len(spares)} spare flops off them" if spares else ""
+    report.item("chains", not faults, f"{args.chains} chains of {lengths} flops{held}"
                 + (f"; {faults[0]}" if faults else ""))
 
 
