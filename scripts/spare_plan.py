@@ -332,12 +332,12 @@ def report(timing, layers, wire, cells, table):
         print(f"{row['distance']:>5} {row['first_segment']:>12.1f} {row['nand']:>10.1f} "
               f"{row['second_segment']:>12.1f} {row['total']:>8.1f}")
 
-    print(f"\nlargest d whose added delay, derated by {DERATE:g}, fits the slack through a cell, and the group pitch P = d")
+    print(f"\nlargest d whose added delay, derated by {DERATE:g}, fits the slack through a cell")
     labels = {"p10": "10th percentile", "p25": "25th percentile", "p50": "median"}
     for level, figures in timing.items():
         for key, entry in figures["budgets"].items():
             distance = entry["distance"]
-            fit = "none fits" if distance is None else f"d {distance:5.1f} um   P {distance:5.1f} um"
+            fit = "none fits" if distance is None else f"reach {distance:5.1f} um"
             print(f"  {level:<9} {labels[key]:<16} {entry['budget']:6.1f} ps   {fit}")
 
 
