@@ -31,6 +31,22 @@ rpe_bank_eco,setup_slack_ns,0.039407
 rpe_bank_eco,synth_cells,16466
 rpe_bank_eco,timed_endpoints,24747
 rpe_bank_eco,wire_length_um,143136
+rpe_bank_spare,bench_flood_end_ns,4178
+rpe_bank_spare,bench_flood_start_ns,626
+rpe_bank_spare,bench_latency_cycles,14
+rpe_bank_spare,bench_verdicts_per_cycle,1
+rpe_bank_spare,cell_area_um2,3043.6
+rpe_bank_spare,core_area_um2,5587.38
+rpe_bank_spare,die_area_um2,9135.54
+rpe_bank_spare,excepted_endpoints,0
+rpe_bank_spare,exceptions,4
+rpe_bank_spare,hold_slack_ns,0.005981
+rpe_bank_spare,period_ns,0.8888
+rpe_bank_spare,power_mw,34.2848
+rpe_bank_spare,setup_slack_ns,0.039342
+rpe_bank_spare,synth_cells,16466
+rpe_bank_spare,timed_endpoints,24747
+rpe_bank_spare,wire_length_um,143669
 rpe_top,bench_flood_end_ns,4178
 rpe_top,bench_flood_start_ns,626
 rpe_top,bench_latency_cycles,14
@@ -65,3 +81,20 @@ rpe_top_eco,setup_slack_ns,0.097607
 rpe_top_eco,synth_cells,7570
 rpe_top_eco,timed_endpoints,15948
 rpe_top_eco,wire_length_um,198229
+rpe_top_spare,bench_flood_end_ns,4178
+rpe_top_spare,bench_flood_start_ns,626
+rpe_top_spare,bench_latency_cycles,14
+rpe_top_spare,bench_verdicts_per_cycle,1
+rpe_top_spare,cell_area_um2,2209.73
+rpe_top_spare,core_area_um2,97069.9
+rpe_top_spare,die_area_um2,97069.9
+rpe_top_spare,excepted_endpoints,1873
+rpe_top_spare,exceptions,20
+rpe_top_spare,hold_slack_ns,0.004477
+rpe_top_spare,max_delays_ns,15.8888
+rpe_top_spare,period_ns,0.8888
+rpe_top_spare,power_mw,279.279
+rpe_top_spare,setup_slack_ns,0.097605
+rpe_top_spare,synth_cells,7570
+rpe_top_spare,timed_endpoints,15948
+rpe_top_spare,wire_length_um,198704
