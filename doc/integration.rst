@@ -15,13 +15,13 @@ Hand-off views
 --------------
 
 ``make handoff`` builds what is out of date and collects the views of
-release 1.1 in ``build/handoff/rpe_top/`` and ``build/handoff/rpe_bank/``.
-Release 1.1 is the bank's functional ECO in the routed top of release 1.0.
-Its bank views come from the ECO's database in ``build/eco/rpe_bank/``, and
-its top GDS is the top of 1.0 merged again with the ECO bank
-(``build/eco/rpe_top/final.gds``). The top's DEF, LEF, netlist and SPEF are
-those of 1.0, while its Liberty views and SDC files are written again with the
-ECO bank in every copy. ``make handoff-1.0`` collects the views of release
+release 1.2 in ``build/handoff/rpe_top/`` and ``build/handoff/rpe_bank/``.
+Release 1.2 adds spare-cell groups and decap to both levels of release 1.1
+as a physical ECO. Its bank views come from ``build/spare/rpe_bank/`` and its
+top views from ``build/spare/rpe_top/``, the top merged with the 1.2 bank in
+every copy. Each level also gets its spare-cell list (``LEVEL.spares.csv``).
+``make handoff-1.1`` collects release 1.1 (the bank's functional ECO in the
+routed top of 1.0) in ``build/handoff-1.1/``, and ``make handoff-1.0`` release
 1.0 from the flows' own outputs in ``build/handoff-1.0/``. Each file is named
 after its level (``LEVEL``). The recipes stand in ``flow/handoff.mk``, and
 ``runs/rpe_top/views.rst`` records how the views were built and checked.
@@ -68,6 +68,10 @@ after its level (``LEVEL``). The recipes stand in ``flow/handoff.mk``, and
      - ``LEVEL.chains.csv``
      - each chain in order from ``scan_in[k]`` to ``scan_out[k]``, traced
        through the final database past repair buffers
+   * - spare cells
+     - ``LEVEL.spares.csv``
+     - every spare and tie cell of release 1.2 with its kit cell and the
+       lower-left corner of its place in um
 
 After the views are collected, both targets read each of them back and
 compare the top's timing views of each mode with flat timing of its ports in
@@ -621,6 +625,55 @@ higher than those of ``make check-drop``. The bank's analysis in
 ``make check-drop`` finds 0.48% at peak, where sign-off finds 0.23%, because
 the two solvers differ at the register files' pins, and the per-copy table
 keeps the higher figure.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.2 leaves groups of spare cells in the base layers of both levels,
+so that a later fix can be made by a change of metal and via masks alone.
+The bank holds 20 groups, in its band of logic above the register files,
+and the top 22, in its south, west and east strips and along the spine. The
+specification gives the contents, the pitch and the reach that they follow
+from. ``LEVEL.spares.csv`` lists every spare and tie cell with its kit cell
+and place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Name
+     - Cell
+   * - ``spare_<g>_<kind>``
+     - one cell of each kind in group ``<g>``, such as ``spare_7_nand2x1``
+       (NAND2x1_ASAP7_75t_L); outputs open
+   * - ``spare_<g>_tie_lo<n>``, ``spare_<g>_tie_hi<n>``
+     - the tie cells that hold the group's inputs, on the nets
+       ``spare_<g>_lo<n>`` and ``spare_<g>_hi<n>``, at most 16 loads each
+   * - ``spare_<g>_tielox1``, ``spare_<g>_tiehix1``
+     - free constants for the change, connected to nothing
+
+A change takes a spare by cutting the input branches that it needs from the
+group's tie net, since each load has a branch of its own, and by wiring the
+spare's inputs and output to the function nets. Inputs left unused stay on
+the tie net. A spare flop without reset has its clock, data, scan enable and
+scan input held low. A new register is wired to the nearest leaf net of the
+clock tree, which at the top can be up to 54 um away, and joins no scan
+chain. DFFASRHQNx1 holds 0 while its reset input stays tied low. Every spare
+is marked not to be touched in the level's database, and the change clears
+that mark before it reconnects one.
+
+The reach bounds the distance from any function cell to the nearest spare of
+each kind (29.4 um in the bank, 64.1 um at the top). Within it, a fix that
+inserts one spare gate driven by an x1 gate keeps setup at SS on nine paths
+in ten. A fix that taps the sum output of a full adder has a reach of 8.9 um
+in the bank and 25.2 um at the top. The groups hold no clock gate, latch or
+delay cell. Hold on a new path is mended with the group's two buffers, and
+a fix that needs a new gated clock or a lockup latch needs new base layers.
+
+The gaps in the rows are filled with the kit's DECAP cells where they fit,
+12,528 in the bank and 57,825 at the top, about 21.7 pF and 168 pF at SS by
+estimate. Their leakage and that of the spares add about 54 uW at SS to the
+engine.
 
 Test
 ----

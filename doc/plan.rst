@@ -1235,10 +1235,11 @@ that are tied low (every gate input, and the clock, data, scan enable, scan
 input and reset of the flops) share TIELOx1 cells of at most 16 loads, so
 that each tie net stays within the rows of its group. The set input of
 DFFASRHQNx1 is tied high through one TIEHIx1. With its reset held, that flop
-holds 0, and the four-state reset check sees no unknown there. The flops
-without reset have their clock held low and are never clocked. Spare
-outputs are left open. The spare flops are not stitched into the scan
-chains and are not sinks of the clock tree. Spare cells are named
+holds 0. The flops without reset have their clock held low and are never
+clocked, so they stay unknown in the four-state reset check, which judges
+the control outputs, and no spare output reaches one. Spare outputs are
+left open. The spare flops are not stitched into the scan chains, and the
+scan check fails if one is, and they are not sinks of the clock tree. Spare cells are named
 ``spare_<group>_<kind>`` (``spare_7_nand2x1``), their tie cells
 ``spare_<group>_tie_lo<n>`` and ``spare_<group>_tie_hi<n>``, and the tie
 nets ``spare_<group>_lo<n>`` and ``spare_<group>_hi<n>``. A group of the bank
