@@ -13,7 +13,7 @@ SUFFIX = "_ASAP7_75t_L"
 CORNERS = ("SS", "TT", "FF")
 DECAPS = ["DECAPx10", "DECAPx6", "DECAPx4", "DECAPx2", "DECAPx1"]
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
-PDK = "/opt/pdk/asap7"
+PDK = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "asap7")
 FREQUENCY = 1e6
 
 NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
