@@ -272,3 +272,25 @@ the sign-off ``ir`` check has run on the workload's power.
      - 0
      - 97,070
      - ``signoff_release_1.1.rst``: SIGNOFF PASS with ``--release``; every project check passes; worst copy drop 1.45%, estimate
+   * - bank, 1.2
+     - 9608557
+     - whole sign-off of the 1.2 configuration, ``make signoff`` with ``--record``
+     - +39.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,136
+     - ``spare.rst``: SIGNOFF PASS, 440 cells added, 212 nets rerouted
+   * - top, 1.2
+     - 9608557
+     - whole sign-off of the 1.2 configuration, then the project's checks
+     - +97.6
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 97,070
+     - ``spare.rst``: SIGNOFF PASS; the bank's outline check failed its
+       utilization target (54.0% with the spares) and counted the spare flops
+       as flops off the chains, fixed in 660e39f, after which every check passed
