@@ -121,25 +121,26 @@ carrier's derate applies to them.
      - -0.7
      - -0.9
    * - clock to output, late, read at 4 fF
-     - -14.2
-     - -10.2
+     - -14.4
+     - -10.3
      - -8.0
    * - clock to output, late, read at the net's whole load
      - +1.9
      - +0.8
-     - +0.6
+     - +0.5
 
 The clock-to-output tables are indexed by the whole capacitance of the output
 net, which includes the top's own wire from its output buffer to the pin. Read
-at the 4 fF port load of the constraints they are early by up to 14.2 ps at
-SS. The worst port is ``hrdata[30]``, whose net carries 10.5 fF in all
-(585.6 ps flat at SS against 571.4 ps from the view). The carrier must
-therefore add the top's own output wire to its load, at most 6.5 fF, or take
-up to 14.2 ps off the output budgets at SS.
+at the 4 fF port load of the constraints they are early by up to 14.4 ps at
+SS in release 1.2. The worst port is ``hrdata[29]`` (545.5 ps flat at SS
+against 531.1 ps from the view), and in 1.1 it was ``hrdata[30]``, whose net
+carries 10.5 fF in all. The carrier must therefore add the top's own output
+wire to its load, at most 6.5 fF, or take up to 14.4 ps off the output
+budgets at SS.
 
 The ``shift`` views, compared with flat timing under the ``shift``
 constraints, give the same worst differences at every corner, and so do the
-views of both modes in release 1.1. On the scan ports the setup and hold
+views of both modes in releases 1.1 and 1.2. On the scan ports the setup and hold
 arcs lie within 1.0 ps of flat timing, and the clock-to-output arcs of
 ``scan_out`` read at 4 fF within 5.4 ps at SS (``scan_out[2]``, 503.7 ps flat
 against 498.3 ps from the view, early).
@@ -515,7 +516,7 @@ workload run and analyses each copy in turn as the flooded one
   reads and writes, on top of its view's leakage.
 * Drop is given in percent of 0.7 V, as sign-off counts it.
 
-.. list-table:: Drop at 1.25 x peak with the named copy flooded, release run of 1.1, estimates (``runs/signoff_release_1.1.rst``)
+.. list-table:: Drop at 1.25 x peak with the named copy flooded, release run of 1.2, the same as in 1.1, estimates (``runs/signoff_release_1.2.rst``)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -612,12 +613,12 @@ are estimates.
      - 34.28 mW, flooded copy
      - 0.26%
      - 0.8%
-     - ``runs/signoff_release_1.1.rst``
+     - ``runs/signoff_release_1.2.rst``
    * - ``rpe_top``
-     - 279.27 mW, each bank at 34.28 mW
+     - 279.28 mW, each bank at 34.28 mW
      - 1.49%
      - 1.6%
-     - ``runs/signoff_release_1.1.rst``
+     - ``runs/signoff_release_1.2.rst``
 
 Sign-off charges each register file its full figure of a read and a write
 per cycle and averages the activity over the whole test, so its powers are
@@ -865,7 +866,7 @@ levels, the top's SPEF and the bank's SPEF under each of the eight instance
 paths, and fails on a driver without parasitics or on any negative slack.
 All three modes pass at both corners.
 
-.. list-table:: Flat timing of release 1.1 in ps (``runs/signoff_release_1.1.rst``)
+.. list-table:: Flat timing of release 1.2 in ps (``runs/signoff_release_1.2.rst``)
    :header-rows: 1
    :widths: 12 10 16 16 22 22
 
@@ -877,7 +878,7 @@ All three modes pass at both corners.
      - Hold across a bank edge
    * - func, bist
      - SS
-     - +39.4
+     - +39.3
      - +17.2
      - +130.0
      - +71.4
@@ -910,15 +911,16 @@ through a register file are estimates. Release 1.0 gave +39.7 ps and +5.4 ps
 Sign-off status
 ---------------
 
-Both levels of release 1.1 are signed off. Its release run
-(``runs/signoff_release_1.1.rst``), one ``make signoff`` with ``--release``
-from a fresh clone of commit 2289360 with an empty build folder, gave SIGNOFF
-PASS for the ECO's configurations of ``rpe_bank`` and ``rpe_top``, and every
-project check passed. Release 1.0 was signed off the same way at commit
-af8e157 (``runs/signoff_clean.rst``) and stays reproducible with
-``make signoff-1.0``.
+Both levels of release 1.2 are signed off. Its release run
+(``runs/signoff_release_1.2.rst``), one ``make signoff`` with ``--release``
+from a fresh clone of commit 1486012 with an empty build folder, gave SIGNOFF
+PASS for the 1.2 configurations of ``rpe_bank`` and ``rpe_top``, and every
+project check passed, the spare reach included. Release 1.1 was signed off the
+same way at commit 2289360 (``runs/signoff_release_1.1.rst``) and release 1.0
+at af8e157 (``runs/signoff_clean.rst``), and both stay reproducible with
+``make signoff-1.1`` and ``make signoff-1.0``.
 
-.. list-table:: Release run of 1.1
+.. list-table:: Release run of 1.2
    :header-rows: 1
    :widths: 40 30 30
 
@@ -926,23 +928,26 @@ af8e157 (``runs/signoff_clean.rst``) and stays reproducible with
      - ``rpe_bank``
      - ``rpe_top``
    * - setup, SS, every mode
-     - +39.4 ps
+     - +39.3 ps
      - +97.6 ps
    * - hold, FF, every mode
      - +6.0 ps
-     - +4.4 ps
+     - +4.5 ps
    * - ``clk`` skew at the registers
-     - 45.8 ps
+     - 45.9 ps
      - 45.3 ps
    * - power, workload at TT
      - 34.28 mW
-     - 279.27 mW
+     - 279.28 mW
    * - static drop at peak, sign-off's sources
      - 0.26%
      - 1.49%
-   * - placed cells
+   * - function cells
      - 19,877
      - 16,120
+   * - spare, tie and decap cells
+     - 400, 80 and 12,528
+     - 462, 88 and 57,825
 
 The top's sign-off times each bank by its Liberty view, so its slacks leave
 out the paths inside the banks. Those are in the flat timing above.
@@ -986,3 +991,15 @@ Not checked
      - The fail bits read 0 until ``done``, so no test sees in which pass a
        fault was found. The testbench checks instead that the solid pass
        reads an intra-word fault's word without a change.
+   * - dynamic drop and decap
+     - Dynamic drop is not analysed, so the decap of release 1.2 is given by
+       its capacitance alone, an estimate from the kit's transistor netlists
+       without the cells' wiring.
+   * - a metal-only change on the spares
+     - None was tried. The reach and the tie scheme are checked on the
+       layouts, not by a change that uses them.
+   * - released wires beside the tie wires
+     - The 1.2 router moved 132 released nets of the bank and 106 of the top
+       where the tie wires needed their tracks, a jog on one clock leaf net
+       among them. The frozen check compares the clock tree's cells, places
+       and sinks, and timing is checked again on the final layouts.

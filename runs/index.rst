@@ -294,3 +294,25 @@ the sign-off ``ir`` check has run on the workload's power.
      - ``spare.rst``: SIGNOFF PASS; the bank's outline check failed its
        utilization target (54.0% with the spares) and counted the spare flops
        as flops off the chains, fixed in 660e39f, after which every check passed
+   * - bank, 1.2
+     - 1486012
+     - release run of 1.2, ``make signoff`` from a fresh clone
+     - +39.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,136
+     - ``signoff_release_1.2.rst``: SIGNOFF PASS with ``--release``
+   * - top, 1.2
+     - 1486012
+     - release run of 1.2, ``make signoff`` from a fresh clone
+     - +97.6
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 97,070
+     - ``signoff_release_1.2.rst``: SIGNOFF PASS with ``--release``; every
+       project check passes; spare reach 20.8 and 51.9 um; worst copy drop
+       1.45%, estimate

@@ -20,12 +20,12 @@ release 1.0).
 Inputs
 ------
 
-The excerpts come from the release run of 1.1 (``runs/signoff_release_1.1.rst``),
+The excerpts come from the release run of 1.2 (``runs/signoff_release_1.2.rst``),
 in which ``make signoff`` wrote the reports from the final netlists and
-parasitics of its own sign-off runs of the ECO's configurations at commit
-2289360. Those runs judged ``build/eco/rpe_bank/final.def``
-(9e151bab42e67fb5) and ``build/eco/rpe_top/final.def`` (cc4c0dfd73399853,
-the top of 1.0 byte for byte).
+parasitics of its own sign-off runs of the 1.2 configurations at commit
+1486012. Those runs judged ``build/spare/rpe_bank/final.def``
+(ca12cc7c7b98e86e) and ``build/spare/rpe_top/final.def``
+(d5c21a634e56cee5).
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +33,14 @@ the top of 1.0 byte for byte).
 
    * - File read
      - sha256, first 16 digits
-   * - ``build/signoff/rpe_bank_eco/layout/final.v``
-     - 6bc4b15ce1b5e805
-   * - ``build/signoff/rpe_bank_eco/parasitics/SS.spef`` and ``FF.spef``
-     - 681d90a12891e80b
-   * - ``build/signoff/rpe_top_eco/layout/final.v``
-     - a722cdb5026189a3
-   * - ``build/signoff/rpe_top_eco/parasitics/SS.spef`` and ``FF.spef``
-     - f53b34f3df471dfb
+   * - ``build/signoff/rpe_bank_spare/layout/final.v``
+     - f4bf808529fb90bd
+   * - ``build/signoff/rpe_bank_spare/parasitics/SS.spef`` and ``FF.spef``
+     - 6c9e9fa8deb42881
+   * - ``build/signoff/rpe_top_spare/layout/final.v``
+     - ea103457aa9db9eb
+   * - ``build/signoff/rpe_top_spare/parasitics/SS.spef`` and ``FF.spef``
+     - ca582d800fb0ce8c
    * - ``build/rpe_bank/views/fakeregfile_128x64.lib``
      - 2e9f0b44c725e1bd
    * - ``build/rpe_bank/views/fakeregfile_32x46.lib``
@@ -50,20 +50,22 @@ the top of 1.0 byte for byte).
    * - ``constraints/rpe_top.sdc``
      - 609d7470bce1bee3
 
-The top's netlist is that of 1.0. Its SPEF differs from 1.0's because the
-sign-off command extracts it with the ECO bank's abstract in every copy. The
-constraints are those that both sign-off runs read. ASAP7 has one extraction
-rule set, so the SS and FF parasitics are the same file and the corners
-differ in their cell libraries alone. The excerpts of release 1.0 came from
-its release run (``runs/signoff_clean.rst``, commit af8e157).
+The netlists hold the spare and tie cells of 1.2, whose flops are unclocked
+and whose outputs drive nothing, so they add no timed path. The constraints
+are those that both sign-off runs read. ASAP7 has one extraction rule set,
+so the SS and FF parasitics are the same file and the corners differ in
+their cell libraries alone. The excerpts of release 1.1 came from its
+release run at commit 2289360 (``runs/signoff_release_1.1.rst``) and those
+of 1.0 from its release run at af8e157 (``runs/signoff_clean.rst``).
 
 Run
 ---
 
 The reports were written by ``make signoff``, which ends with
-``make eco-timing-reports`` into ``build/reports-eco``, and the excerpts by
-``make timing-excerpts REPORTS=build/reports-eco``. ``make signoff-1.0`` ends
-with ``make timing-reports`` on the outputs of release 1.0.
+``make spare-timing-reports`` into ``build/reports-spare``, and the excerpts
+by ``make timing-excerpts REPORTS=build/reports-spare``. ``make signoff-1.1``
+and ``make signoff-1.0`` end with ``make eco-timing-reports`` and
+``make timing-reports`` on the outputs of their releases.
 
 The twelve jobs run three at a time in OpenSTA, on one thread each. A bank job
 takes about 20 s and a flat top job about 150 s, and the whole target about
@@ -106,14 +108,14 @@ Neither the constraints nor the libraries set a fanout limit.
    * - bank
      - func, bist
      - SS
-     - +39.4
+     - +39.3
      - 0
      - +20.3
      - 0
      - 0, 0
-     - 195.4 to 241.1
-     - 45.8
-     - 27.3
+     - 195.4 to 241.2
+     - 45.9
+     - 27.4
    * - bank
      - func, bist
      - FF
@@ -124,7 +126,7 @@ Neither the constraints nor the libraries set a fanout limit.
      - 0, 0
      - 108.6 to 134.5
      - 25.9
-     - 16.3
+     - 16.4
    * - bank
      - shift
      - SS
@@ -133,9 +135,9 @@ Neither the constraints nor the libraries set a fanout limit.
      - +20.3
      - 0
      - 0, 0
-     - 195.4 to 241.1
-     - 45.8
-     - 27.3
+     - 195.4 to 241.2
+     - 45.9
+     - 27.4
    * - bank
      - shift
      - FF
@@ -146,17 +148,17 @@ Neither the constraints nor the libraries set a fanout limit.
      - 0, 0
      - 108.6 to 134.5
      - 25.9
-     - 16.3
+     - 16.4
    * - top, flat
      - func, bist
      - SS
-     - +39.4
+     - +39.3
      - 0
      - +17.2
      - 0
      - 0, 0
-     - 374.3 to 429.3
-     - 54.9
+     - 374.3 to 429.4
+     - 55.0
      - 36.5
    * - top, flat
      - func, bist
@@ -167,7 +169,7 @@ Neither the constraints nor the libraries set a fanout limit.
      - 0
      - 0, 0
      - 216.4 to 254.1
-     - 37.7
+     - 37.8
      - 28.2
    * - top, flat
      - shift
@@ -177,8 +179,8 @@ Neither the constraints nor the libraries set a fanout limit.
      - +17.2
      - 0
      - 0, 0
-     - 374.3 to 429.3
-     - 54.9
+     - 374.3 to 429.4
+     - 55.0
      - 36.5
    * - top, flat
      - shift
@@ -189,20 +191,20 @@ Neither the constraints nor the libraries set a fanout limit.
      - 0
      - 0, 0
      - 216.4 to 254.1
-     - 37.7
+     - 37.8
      - 28.2
 
 Every level meets setup and hold in every mode at both corners, with no slew
-or capacitance violation. The worst slew is 286.3 ps against the library's
+or capacitance violation. The worst slew is 286.9 ps against the library's
 320 ps at SS (192.5 ps in 1.0), and the worst load 7.8 fF against 23.0 fF at
 FF. ``bist`` gives the same paths and slacks as ``func``, because the two
 modes share every constraint.
 
 The flat top's worst setup path is the bank's own, from a /24 register
-file's read data to ``u_level24.fetch_age``, at +39.4 ps in each of the eight
+file's read data to ``u_level24.fetch_age``, at +39.3 ps in each of the eight
 copies, an estimate. The next, at +39.7 ps, is the worst of 1.0, from
 ``u_level24.fetch_pick`` to the way choice. Paths through the banks'
-functional ports keep +159.6 ps of setup at SS (``u_request_spine.req_key24``
+functional ports keep +159.2 ps of setup at SS (``u_request_spine.req_key24``
 into a bank's request register) and +44.4 ps of hold at FF (a bank's
 ``rsp_score`` into ``u_return_spine``). In ``func`` mode at FF the worst setup
 path of the top is a scan lockup latch into the first flop of a bank's chain,
@@ -215,11 +217,11 @@ In the top, ``hclk`` reaches its registers at 150.9 to 162.7 ps and ``tck`` at
 within 36.5 ps of each other at SS.
 
 The bank's figures agree with its sign-off run on the same layout, except on
-the paths from its inputs. Both give setup +39.4 ps at SS and a skew of
-45.8 ps. Here the worst hold at FF is +5.5 ps, on the input
+the paths from its inputs. Both give setup +39.3 ps at SS and a skew of
+45.9 ps. Here the worst hold at FF is +5.5 ps, on the input
 ``req_severity[8]``, where the sign-off run gives +6.0 ps inside the bank, and
 the worst setup at FF and in ``shift`` starts at ``bist_start`` (+234.9,
-+3,794.3 and +3,879.4 ps here, +231.0, +3,792.7 and +3,875.5 ps in sign-off).
++3,794.3 and +3,879.4 ps here, +231.1, +3,792.7 and +3,875.6 ps in sign-off).
 An input's delay counts from the register nearest the mean clock arrival,
 which the five new flops of the ECO moved, and which register the sign-off
 session chose was not checked. In the flat top the same inputs keep +44.4 ps

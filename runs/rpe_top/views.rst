@@ -269,3 +269,22 @@ bank's ports. On the scan ports, setup and hold agree with flat timing within
 1.0 ps and clock to ``scan_out`` within 5.4 ps at SS (``scan_out[2]``,
 503.7 ps flat, 498.3 ps in the view). The clock-to-output difference is the
 top's own output wire at the 4 fF port load, as for 1.0 above.
+
+Release 1.2 and the spare lists
+-------------------------------
+
+``make handoff`` now writes release 1.2: both levels' views from their 1.2
+layouts in ``build/spare/``, the top's DEF, netlist and per-corner SPEF from
+its own 1.2 database, and a spare-cell list per level
+(``LEVEL.spares.csv``: instance, kit cell, lower-left corner in um; 480 rows
+in the bank and 550 at the top). ``make handoff-1.1`` keeps 1.1. The read-back
+fails when a spare list is missing, empty or holds no cell, which it did on a
+deleted, an empty and a header-only list.
+
+On the 1.2 layouts of commit cd860f9 (bank ``ca12cc7c7b98e86e``, top
+``d5c21a634e56cee5``, the release run's), ``make handoff`` took 2 min 0 s at 4
+threads beside the release run. Every view read back, and every port-arc
+comparison passed with the worst differences of 1.1 within 0.2 ps: setup
+-0.9, +0.7, +0.8 ps and hold +1.0, -0.7, -0.9 ps at SS, TT and FF, and clock
+to output late, read at 4 fF, -14.4 ps at SS (``hrdata[29]``), +1.9 ps read at
+the net's whole load.

@@ -10,54 +10,61 @@ holding its share of the three tables in seven register files.
 
 ![Routed rpe_top with its eight banks](runs/rpe_top/layout.png)
 
-**Release 1.1.** Both levels are signed off. Release 1.1 adds checkerboard
-data backgrounds to the banks' memory BIST, which now runs March C- on the
-solid and then on the checkerboard backgrounds and so finds coupling faults
-between neighbouring bits of one word that 1.0 never sees
-(`runs/rpe_bank/bist_intraword_1.0.rst`). The change is a functional ECO on
-the released layouts: `rtl/` stays as in 1.0, the RTL and testbench
-changes of the ECO are patches in `eco/` that make applies to a copy, and a scripted ECO brings the changed logic
-into the routed 1.0 bank without moving a released cell. The top's netlist,
-placement and routing are those of 1.0, with the ECO bank in every copy. A
-BIST run now takes 1,680 core cycles in each bank (906 in 1.0), and each bank
-holds five more flops, in its scan chain 2 (`runs/rpe_bank/eco.rst`).
-One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of 2289360 with
-an empty build folder built 1.0, applied the ECO, gave SIGNOFF PASS for the
-ECO's configurations of `rpe_bank` and `rpe_top` with the sign-off command's
-release bars, and passed every one of the project's own checks on their
-outputs (`runs/signoff_release_1.1.rst`). `signoff/pending` is empty.
+**Release 1.2.** Both levels are signed off. Release 1.2 adds groups of
+spare cells and decap fill to the bank and the top, so that a later fix can
+be made by a change of metal masks alone (`runs/spare.rst`). It is a physical
+ECO on the routed layouts of 1.1, with no change to the RTL or the
+testbench, and every released cell keeps its master and its place. Each
+tile of a pitch derived from the reach of a fix at SS gets one group of 20
+LVT spare kinds (21 at the top) with its tie cells, 20 groups in the bank
+(480 cells, 2.4%) and 22 at the top (550 cells, 3.4%). Every function cell
+lies within the reach of a spare of each kind. The gaps in the rows take the kit's DECAP cells where
+they fit. The hand-off lists every spare with its place for chip
+integration's ECO work. One `make signoff SIGNOFF_FLAGS=--release` from a
+fresh clone of 1486012 with an empty build folder built 1.0, applied the
+ECOs of 1.1 and 1.2, gave SIGNOFF PASS for the 1.2 configurations of
+`rpe_bank` and `rpe_top` with the sign-off command's release bars, and
+passed every one of the project's own checks on their outputs
+(`runs/signoff_release_1.2.rst`). `signoff/pending` is empty.
+
+**Release 1.1** (commit 2289360, `runs/signoff_release_1.1.rst`) added
+checkerboard data backgrounds to the banks' memory BIST as a functional ECO
+on the 1.0 layouts. Its RTL and testbench changes are the patches in `eco/`,
+which release 1.2 keeps. It is signed off again by `make signoff-1.1`.
 
 **Release 1.0** (commit af8e157, `runs/signoff_clean.rst`) is still built by
 `make` and signed off by `make signoff-1.0`.
 
 ## Targets and results
 
-Every figure comes from the release run of 1.1, one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
-of 2289360 with an empty build folder (`runs/signoff_release_1.1.rst`),
+Every figure comes from the release run of 1.2, one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
+of 1486012 with an empty build folder (`runs/signoff_release_1.2.rst`),
 unless the last column names another record. Figures that rest on the
-register files' typical-only views are estimates.
+register files' typical-only views are estimates. Cell targets are compared
+with the function cells, without the spare, tie and decap cells of 1.2.
 
 | Target | Specification | Result | Record |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 888.8 ps, 27 ps uncertainty | bank +39.4 ps, top +97.6 ps, flat +39.4 ps | sign-off `slack`, `make check-flat-timing` |
-| Hold at FF, 8 ps uncertainty | no violation | bank +6.0 ps, top +4.4 ps, flat +6.0 ps | sign-off `slack`, `make check-flat-timing` |
-| Fabric clock, TCK, scan shift, BIST modes | 500 MHz, 50 MHz, 100 MHz, core clock | every mode met at SS, TT and FF (bank 54, top 60 slack items), and flat at SS and FF | sign-off `slack`, `runs/rpe_bank/eco.rst` |
+| Core clock, setup at SS with 5% OCV | 888.8 ps, 27 ps uncertainty | bank +39.3 ps, top +97.6 ps, flat +39.3 ps | sign-off `slack`, `make check-flat-timing` |
+| Hold at FF, 8 ps uncertainty | no violation | bank +6.0 ps, top +4.5 ps, flat +6.0 ps | sign-off `slack`, `make check-flat-timing` |
+| Fabric clock, TCK, scan shift, BIST modes | 500 MHz, 50 MHz, 100 MHz, core clock | every mode met at SS, TT and FF (bank 54, top 60 slack items), and flat at SS and FF | sign-off `slack`, `runs/spare.rst` |
 | Port budgets | 400 ps in, 355 ps out, AHB 1.0 ns | met | sign-off `sdc`, `slack` |
 | Latency | at most 15 cycles, fixed | 14 cycles | bench workload run |
 | Throughput | one descriptor a cycle, no stall | 1.0 verdicts per cycle | bench workload run |
 | Top outline | twice as wide as tall | 440.586 x 220.320 um (aspect 1.9998) | `make check-outline` |
 | Channels | at most 10 um | spine 9.99 um, gaps 5.99 um | `make check-outline` |
-| Bank utilization | 53% | 53.4% of the routed bank's core (53.2% in 1.0) | `make check-outline` |
+| Bank utilization | 53% | 53.4% of the routed bank's core by its function cells, 54.0% with the spare cells | `make check-outline` |
 | Layers | bank M1 to M6, top to M7, M8 and M9 power | met | sign-off `routing` |
-| SLVT share | at most 32% | bank 0.7%, top 2.1%, 0.8% in all | `make check-slvt` |
+| SLVT share | at most 32% | bank 0.7%, top 2.0%, 0.8% in all (spare cells counted) | `make check-slvt` |
 | Static IR drop at 1.25 x peak | at most 3% per rail, worst of eight copies | 1.45% on VDD (copy 4), 1.25% on VSS (copy 7), estimate | `make check-drop` |
 | IR share of each level, sign-off | bank 0.8%, top 1.6% | bank 0.26% at 34.3 mW, top 1.49% at 279.3 mW | sign-off `ir` |
-| Cells | bank 22,000, top 15,000, 191,000 placed in all | bank 19,877, top 16,120, 175,136 in all | `make check-slvt` |
+| Cells | bank 22,000, top 15,000, 191,000 placed in all | function cells: bank 19,877, top 16,120, 175,136 in all; besides them spare, tie and decap cells: bank 400, 80 and 12,528, top 462, 88 and 57,825 | `runs/spare.rst` |
 | Coverage | 90% of lines and branches | met at both levels | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | bank 90% and 95%, top 96.7% and 85% | sign-off `mutants` |
-| Scan shift, four-state reset | every chain shifts, no control output unknown | pass at both levels | `make check-scan`, `make check-reset` |
+| Scan shift, four-state reset | every chain shifts, no control output unknown | pass at both levels, spare flops off the chains | `make check-scan`, `make check-reset` |
 | Memory BIST on the netlists | March C- on solid and checkerboard backgrounds through the TAP | pass; stuck-at, inter-word and intra-word coupling faults found at their macro | `make bist-netlist`, `runs/rpe_bank/eco.rst` |
-| ECO | no released cell moved; top unchanged | bank 958 cells added, 618 swept, 0 moved or resized; top 0 added, moved or rerouted | sign-off `frozen`, `goals` |
+| Spare reach (release 1.2) | the plan's reach from every function cell to a spare of each kind: bank 29.4 um, top 64.1 um | bank 20.8 um, top 51.9 um | `make check-spare-reach`, `runs/spare.rst` |
+| ECO of 1.2 | no released cell moved, resized or removed; added cells and rerouted nets within the plan's bounds | 0 moved, resized or removed; bank 440 cells added, 212 nets rerouted (80 of them tie nets); top 506 and 194 (88) | sign-off `frozen`, `goals` |
 | Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, release bars | sign-off, `--release` |
 
 ## Open and not checked
@@ -78,9 +85,21 @@ register files' typical-only views are estimates.
   hold `rst_n` for 8 edges, are replayed in the nearest order that the
   specification allows (`hclk` running, `rst_n` for 16 edges), so the stop
   itself is not simulated.
-- The top's frozen check starts from the released DEF loaded into a database,
-  because the ECO's top DEF is the same file byte for byte, which the
-  sign-off command does not take as a start.
+- The top's frozen check of release 1.1 starts from the released DEF loaded
+  into a database, because that ECO's top DEF is the same file byte for
+  byte, which the sign-off command does not take as a start.
+- The spare reach rests on an x1 drive. A fix that taps the sum output of a
+  full adder (21.9 kohm at SS) reaches 8.9 um in the bank and 25.2 um at the
+  top, and 151 of the bank's 440 full adders and 10 of the top's 209 stand
+  further than that from a spare.
+- The groups hold no clock gate, latch or delay cell, so a fix that needs
+  one needs new base layers.
+- The router of the 1.2 ECO moved released wires beside the tie wires (132
+  nets in the bank, 106 at the top), a jog on one clock leaf net among them.
+  The frozen check compares the clock tree's cells, places and sinks, not its
+  wires, and setup at SS moved by 0.1 ps.
+- The decap capacitance and leakage are estimates from the kit's transistor
+  netlists, and dynamic drop is not analysed.
 - The locked limits give `tck` a setup uncertainty of 0, and the constraints
   use 100 ps, which is tighter.
 - `doc/integration.rst` lists the rest, with the reasons.
@@ -89,40 +108,45 @@ register files' typical-only views are estimates.
 
 The test command is `make ci`, which `.ci/run` calls: the sign-off command's
 lock, design, bench, coverage and mutant checks, the lock, design and bench
-checks of the ECO's configurations on the patched copy, the bank's flow
+checks of the 1.2 configurations on the patched copy, the bank's flow
 through global placement with its equivalence and early checks and its
-floorplan and scan check, and the top's early and outline checks. It took 19
-minutes at commit 2289360 with the release run beside it on the same machine,
-and 19 minutes alone at b3946ca.
+floorplan and scan check, and the top's early and outline checks. It took
+17 minutes at commit 1486012 with the release run beside it on the same
+machine.
 
 | Command | What it does |
 |---|---|
 | `make` | release 1.0: both levels from RTL to GDS, with the bank's LEF and Liberty views |
 | `make eco-bank eco-top-gds` | release 1.1: the 1.0 layouts, then the ECO on the bank's routed database and the top's GDS with the ECO bank |
-| `make signoff` | release 1.1 from an empty build folder: both layouts, the sign-off command on the ECO's configurations of the bank and then the top, the project's checks and the timing reports on their outputs; 75 min of wall time in the release run, with the landing check beside it for 19 of them, and 7.1 CPU-hours (5.6 cores on average); the wall time grows with the machine's load |
-| `make signoff-1.0` | the same for release 1.0 on its own layouts |
-| `make handoff` | the views of release 1.1: GDS, DEF, LEF, Liberty per corner (the top's for `func` and `bist` and for `shift`), netlist, SPEF per corner, SDC per mode, pin and scan chain lists of both levels in `build/handoff/`, each read back; `make handoff-1.0` writes those of 1.0 |
-| `make checks`, `make eco-checks` | scan shift through every chain, four-state reset, flat timing, SLVT share, outline, per-copy drop, memory BIST on the final netlists of 1.0 or 1.1 |
+| `make spare-bank spare-top` | release 1.2: the 1.1 layouts, then the spare groups and decap on both levels and the top's GDS with the 1.2 bank |
+| `make signoff` | release 1.2 from an empty build folder: every layout, the sign-off command on the 1.2 configurations of the bank and then the top, the project's checks, the spare reach and the timing reports on their outputs; 63 min of wall time in the release run, with the landing check beside it for 18 of them, and 5.9 CPU-hours (5.6 cores on average); the wall time grows with the machine's load |
+| `make signoff-1.1`, `make signoff-1.0` | the same for release 1.1 or 1.0 on its own layouts |
+| `make handoff` | the views of release 1.2: GDS, DEF, LEF, Liberty per corner (the top's for `func` and `bist` and for `shift`), netlist, SPEF per corner, SDC per mode, pin, scan chain and spare-cell lists of both levels in `build/handoff/`, each read back; `make handoff-1.1` and `make handoff-1.0` write those of the earlier releases |
+| `make checks`, `make eco-checks`, `make spare-checks` | scan shift through every chain, four-state reset, flat timing, SLVT share, outline, per-copy drop, memory BIST on the final netlists of 1.0, 1.1 or 1.2, and for 1.2 the spare reach |
+| `make spare-plan`, `make spare-cells` | the plan's reach from timing both levels of 1.1, and the spare cells' leakage with the decap's capacitance and leakage per level |
 | `make eco-bist-before` | the intra-word coupling fault on the 1.0 netlists, which the 1.0 BIST does not find |
-| `make timing-reports`, `make eco-timing-reports` | setup, hold, clock and limit reports of both levels in every mode at SS and FF |
+| `make timing-reports`, `make eco-timing-reports`, `make spare-timing-reports` | setup, hold, clock and limit reports of both levels in every mode at SS and FF |
 | `make model` | the Murphi models of the bank pipeline and the configuration crossing (outside CI) |
 
-The ECO's patches, its make include and the script that writes the design
-descriptions of the patched copy are in `eco/`, its layout stages in `flow/eco/` and
-`flow/eco_bank.mk`, and its sign-off configurations in
-`signoff/rpe_bank_eco.toml` and `signoff/rpe_top_eco.toml`.
+The 1.1 ECO's patches, its make include and the script that writes the
+design descriptions of the patched copy are in `eco/`, its layout stages in
+`flow/eco/` and `flow/eco_bank.mk`, and its sign-off configurations in
+`signoff/rpe_bank_eco.toml` and `signoff/rpe_top_eco.toml`. The stages of
+release 1.2 are in `flow/spare/` and `flow/spare.mk`, and its
+configurations in `signoff/rpe_bank_spare.toml` and
+`signoff/rpe_top_spare.toml`.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools that `tools/README.rst` lists with their versions and steps, with
-OpenROAD, OpenSTA, Verilator, KLayout, `patch` and the ASAP7 platform of the
-installed flow (`FLOW_HOME`). `make model` needs Debian's `rumur`. `build/`
-may be a link to a cache folder.
+OpenROAD, OpenSTA, Verilator, KLayout, ngspice, `patch` and the ASAP7 platform
+and kit of the installed flow (`FLOW_HOME`, `PDK_ROOT`). `make model` needs
+Debian's `rumur`. `build/` may be a link to a cache folder.
 
 ## RTL freeze
 
 The RTL is frozen as of commit 5473a02 and the outlines as of d06ab87; `rtl/`
 has not changed since, and release 1.1 changes the RTL only through
-`eco/rtl-checkerboard.patch`. The bank outline is
+`eco/rtl-checkerboard.patch`, which release 1.2 keeps. The bank outline is
 95.58 x 95.58 um (9,135.5 um2), set by 53% utilization of its placed area; the
 top is 440.586 x 220.320 um (97,070 um2), twice as wide as tall, with a 9.99 um
 spine and 6.0 um gaps. After the freeze, an RTL change needs a reason from a
