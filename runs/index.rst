@@ -316,3 +316,15 @@ the sign-off ``ir`` check has run on the workload's power.
      - ``signoff_release_1.2.rst``: SIGNOFF PASS with ``--release``; every
        project check passes; spare reach 20.8 and 51.9 um; worst copy drop
        1.45%, estimate
+   * - both, 1.1
+     - 564d5c0
+     - ``make signoff-1.1`` again, on the 1.1 layouts with the scripts of 1.2
+     - +39.4, +97.6
+     - 0
+     - +6.0, +4.4
+     - 0
+     - 0
+     - 9,136, 97,070
+     - SIGNOFF PASS at both levels (30 and 31 checks), every project check
+       and the timing reports passed in 56 minutes, so release 1.1 stays
+       reproducible after the changes to the scan and floorplan checks
