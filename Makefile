@@ -12,6 +12,8 @@ include scripts/reports.mk
 include scripts/bist.mk
 include eco/eco.mk
 include flow/spare.mk
+include eco/rev2.mk
+include flow/rev2.mk
 include flow/handoff.mk
 
 TOP_CONFIG  := signoff/rpe_top.toml

@@ -7,6 +7,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--source", required=True, help="folder holding the patched rtl/ and tb/")
 parser.add_argument("--design", required=True, help="the released design description")
 parser.add_argument("--out", required=True)
+parser.add_argument("--plusargs", nargs="*", default=[], help="bench runs added to the released list")
 args = parser.parse_args()
 
 
@@ -26,6 +27,10 @@ def moved(value):
 
 with open(args.design) as handle:
     design = json.load(handle)
+design = moved(design)
+if args.plusargs:
+    runs = design["bench"]["plusargs"]
+    runs += [run for run in args.plusargs if run not in runs]
 with open(args.out, "w") as handle:
-    json.dump(moved(design), handle, indent=2)
+    json.dump(design, handle, indent=2)
     handle.write("\n")
