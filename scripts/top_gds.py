@@ -30,6 +30,11 @@ def main():
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
 
+    # Placement blockages and regions are no mask layers. The kit's map has
+    # no number for them, so the reader would give them a free one.
+    options.lefdef_config.produce_placement_blockages = False
+    options.lefdef_config.produce_regions = False
+
     layout = kdb.Layout()
     layout.read(args.def_file, options)
     top = layout.cell(args.top)
