@@ -47,6 +47,11 @@ KIT_LAYERS    := $(KIT)/KLayout/asap7.lyt
 KIT_GDS       := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
                  $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
 
+# transistor netlists and models of the cells, for the decap figures
+KIT_SPICE     = $(if $(PDK_ROOT),$(PDK_ROOT)/asap7,$(error PDK_ROOT is not set; it names the folder of the installed process kits))
+KIT_CDL       = $(KIT_SPICE)/netlist/asap7sc7p5t_28_L.cdl $(KIT_SPICE)/netlist/asap7sc7p5t_28_SL.cdl
+KIT_MODELS    = $(KIT_SPICE)/models
+
 # slow-corner cells by threshold flavour: L (LVT), SL (SLVT), R (RVT)
 kit_libs = $(KIT_LIB)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
            $(KIT_LIB)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
