@@ -140,6 +140,7 @@ spare-cells: $(SPARE_BANK)/final.odb $(SPARE_TOP)/final.odb
 	python3 scripts/spare_cells.py --cells $(patsubst %_ASAP7_75t_L,%,$(sort $(SPARE_BANK_CELLS) $(SPARE_TOP_CELLS))) \
 	    --libs-ss $(LIBS_SS) --libs-tt $(LIBS_TT) --libs-ff $(LIBS_FF) \
 	    --decaps $(SPARE_DECAP_SIZES) $(addsuffix _ASAP7_75t_SL,$(SPARE_DECAP_SIZES)) \
+	    --netlist $(KIT_CDL) --models $(KIT_MODELS) --lef $(filter-out %_R_1x_220121a.lef,$(CELL_LEFS)) \
 	    --work $(SPARE_BUILD)/cells/spice --json $(SPARE_BUILD)/cells/cells.json > $(SPARE_BUILD)/cells/cells.txt \
 	    || { cat $(SPARE_BUILD)/cells/cells.txt; exit 1; }
 	python3 scripts/spare_totals.py --cells $(SPARE_BUILD)/cells/cells.json \

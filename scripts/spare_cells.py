@@ -12,8 +12,6 @@ import sys
 SUFFIX = "_ASAP7_75t_L"
 CORNERS = ("SS", "TT", "FF")
 DECAPS = ["DECAPx10", "DECAPx6", "DECAPx4", "DECAPx2", "DECAPx1"]
-KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
-PDK = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "asap7")
 FREQUENCY = 1e6
 
 NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
@@ -303,9 +301,9 @@ def main():
     for corner in CORNERS:
         parser.add_argument(f"--libs-{corner.lower()}", nargs="+", required=True, help=f"{corner} Liberty files")
     parser.add_argument("--decaps", nargs="+", default=DECAPS, help="short names, or whole names of another flavour")
-    parser.add_argument("--netlist", nargs="+", default=[f"{PDK}/netlist/asap7sc7p5t_28_{flavour}.cdl" for flavour in ("L", "SL")])
-    parser.add_argument("--models", default=f"{PDK}/models")
-    parser.add_argument("--lef", nargs="+", default=[f"{KIT}/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "SL")])
+    parser.add_argument("--netlist", nargs="+", required=True, help="the kit's transistor netlists of the cells")
+    parser.add_argument("--models", required=True, help="the kit's transistor models")
+    parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--work", default="build/cells", help="folder for the decks and their logs")
     parser.add_argument("--json")
     options = parser.parse_args()
