@@ -8,6 +8,7 @@ parser.add_argument("--source", required=True, help="folder holding the patched 
 parser.add_argument("--design", required=True, help="the released design description")
 parser.add_argument("--out", required=True)
 parser.add_argument("--plusargs", nargs="*", default=[], help="bench runs added to the released list")
+parser.add_argument("--drop", nargs="*", default=[], help="bench runs taken off the released list")
 args = parser.parse_args()
 
 
@@ -28,9 +29,12 @@ def moved(value):
 with open(args.design) as handle:
     design = json.load(handle)
 design = moved(design)
-if args.plusargs:
-    runs = design["bench"]["plusargs"]
-    runs += [run for run in args.plusargs if run not in runs]
+runs = design["bench"]["plusargs"]
+for run in args.drop:
+    if run not in runs:
+        raise SystemExit(f"design.py: no bench run '{run}' to drop")
+    runs.remove(run)
+runs += [run for run in args.plusargs if run not in runs]
 with open(args.out, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")

@@ -13,17 +13,20 @@ REV2_TB_PATCHES  := $(sort $(wildcard eco/rev2/tb-*.patch))
 
 # Revision 2 is a copy of the 1.1 sources with the patches of eco/rev2/
 # applied after those of eco/, remade when the contents of its inputs change.
+# The sign-off command takes at most 12 bench runs, so the second seed of
+# the spacing run gives way to the revision run.
+REV2_RUNS := --plusargs "+test=revision" --drop "+test=spacing +seed=2"
 rev2-src: $(REV2_SRC)/inputs.sha256
 $(REV2_SRC)/inputs.sha256: eco-src
 	mkdir -p $(@D)
-	sha256sum $(ECO_SRC)/inputs.sha256 $(REV2_RTL_PATCHES) $(REV2_TB_PATCHES) eco/design.py > $(REV2_BUILD)/src.sha256.new
+	sha256sum $(ECO_SRC)/inputs.sha256 $(REV2_RTL_PATCHES) $(REV2_TB_PATCHES) eco/design.py eco/rev2.mk > $(REV2_BUILD)/src.sha256.new
 	if cmp -s $(REV2_BUILD)/src.sha256.new $@; then rm $(REV2_BUILD)/src.sha256.new; else \
 	    rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC) && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(REV2_SRC)/ && \
 	    for patch in $(REV2_RTL_PATCHES) $(REV2_TB_PATCHES); do \
 	        patch -s -d $(REV2_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	    done && \
-	    python3 eco/design.py --source $(REV2_SRC) --design design.json --out $(REV2_SRC)/design.json --plusargs "+test=revision" && \
-	    python3 eco/design.py --source $(REV2_SRC) --design designs/rpe_bank.json --out $(REV2_SRC)/rpe_bank.json --plusargs "+test=revision" && \
+	    python3 eco/design.py --source $(REV2_SRC) --design design.json --out $(REV2_SRC)/design.json $(REV2_RUNS) && \
+	    python3 eco/design.py --source $(REV2_SRC) --design designs/rpe_bank.json --out $(REV2_SRC)/rpe_bank.json $(REV2_RUNS) && \
 	    mv $(REV2_BUILD)/src.sha256.new $@; fi
 
 
