@@ -69,10 +69,12 @@ $(REV2_TOP)/table.csv: $(SPARE_TOP)/final.odb $(REV2_TOP)/synth/synth.v $(TOP_NE
 	mv $@.tmp $@
 	cat $(@D)/table.txt
 
-# The committed tables are the reviewed change; the derived ones must equal them.
-rev2-table-check: rev2-table
-	grep -v '^#' eco/rev2/rpe_bank.table.csv | diff - $(REV2_BANK)/table.csv
-	grep -v '^#' eco/rev2/rpe_top.table.csv | diff - $(REV2_TOP)/table.csv
+# The committed tables are the reviewed change. The layout takes a derived
+# table only where it equals the committed one.
+rev2-table-check: $(REV2_BANK)/table.checked $(REV2_TOP)/table.checked
+$(REV2_BUILD)/%/table.checked: $(REV2_BUILD)/%/table.csv eco/rev2/%.table.csv
+	grep -v '^#' eco/rev2/$*.table.csv | diff - $< > $@.diff || { cat $@.diff; echo "$< differs from eco/rev2/$*.table.csv"; exit 1; }
+	mv $@.diff $@
 
 # Stages of each level, each from the one before, the first from the
 # level's 1.2 layout: the changes inside an incremental global route, the
@@ -81,15 +83,22 @@ REV2_ENV = FLOW_COMMON=flow/common FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEFS="$(C
 REV2_BANK_ENV = $(REV2_ENV) FLOW_BUILD=$(REV2_BANK) FLOW_MACRO_LEFS="$(BANK_LEFS)" \
                 FLOW_LAYERS=$(BANK_LAYERS) FLOW_CLOCK_LAYERS=$(BANK_CLOCK_LAYERS) \
                 REV2_START=$(SPARE_BANK)/final.odb REV2_TABLE=$(REV2_BANK)/table.csv
-# The top's changed nets are short and stay below M7, so that M7 to M9 keep
-# their masks.
+# The top routes with its own layers. With M7 left out, the router took the
+# banks' M5 obstructions for shorts against 8,080 released wires.
 REV2_TOP_ENV  = $(REV2_ENV) FLOW_BUILD=$(REV2_TOP) FLOW_MACRO_LEFS=$(REV2_BANK)/abstract/rpe_bank.lef \
-                FLOW_LAYERS=M2-M6 FLOW_CLOCK_LAYERS=M4-M6 \
+                FLOW_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 \
                 REV2_START=$(SPARE_TOP)/final.def REV2_TABLE=$(REV2_TOP)/table.csv
 REV2_STAGE := flow/rev2/common.tcl $(BANK_COMMON)
 
+# The settings reach the stages through a copy that is rewritten only when
+# they change.
+$(REV2_BUILD)/%.settings: FORCE
+	mkdir -p $(@D)
+	echo '$(REV2_$(if $(filter rpe_bank,$*),BANK,TOP)_ENV)' > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 define rev2_stages
-$(1)/1_connect.odb: $(2) $(1)/table.csv flow/rev2/connect.tcl $(REV2_STAGE)
+$(1)/1_connect.odb: $(2) $(1)/table.checked $(REV2_BUILD)/$(notdir $(1)).settings flow/rev2/connect.tcl $(REV2_STAGE)
 	env $$($(3)) $$(call PNR_RUN,$(1)/1_connect) flow/rev2/connect.tcl
 $(1)/2_route.odb: $(1)/1_connect.odb flow/rev2/route.tcl
 	env $$($(3)) $$(call PNR_RUN,$(1)/2_route) flow/rev2/route.tcl
@@ -177,3 +186,97 @@ rev2-masks-check: $(SPARE_BANK)/final.gds scripts/mask_layers.py
 	    --lowest $(REV2_LOWEST_MASK) --out $(REV2_MASKS)/moved.txt > $(REV2_MASKS)/moved.log; then \
 	    echo "mask_layers.py passed a moved cell"; exit 1; fi
 	grep "^  moved " $(REV2_MASKS)/moved.txt || { echo "mask_layers.py did not name the moved cell"; exit 1; }
+
+# sign-off of release 1.3, bank first
+.PHONY: rev2-bank-signoff rev2-top-signoff rev2-bench rev2-checks check-rev2-reach rev2-timing-reports
+rev2-bank-signoff: rev2-bank rev2-synth rev2-src
+	$(SIGNOFF) run signoff/rpe_bank_rev2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+rev2-top-signoff: rev2-top rev2-synth rev2-src
+	$(SIGNOFF) run signoff/rpe_top_rev2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Lock, design and testbench of the 1.3 configurations, as CI runs them,
+# under names of their own.
+rev2-bench: rev2-src
+	$(SIGNOFF) run signoff/rpe_bank_rev2.toml -D run=-bench --only lock,design
+	$(SIGNOFF) run signoff/rpe_top_rev2.toml -D run=-bench --only lock,design,bench
+
+# The project's own checks on the 1.3 sign-off outputs, with the sources of
+# revision 2, then the reach of the spares left and the mask list.
+REV2_CHECKS ?= build/checks-rev2
+REV2_CHECK_VARS = CHECKS=$(REV2_CHECKS) CHECK_TB=$(REV2_SRC)/tb CHECK_DESIGN=$(REV2_SRC)/design.json \
+                  CHECK_BANK_DESIGN=$(REV2_SRC)/rpe_bank.json \
+                  CHECK_BANK_FINAL=build/signoff/rpe_bank_rev2/layout/final.v \
+                  CHECK_TOP_FINAL=build/signoff/rpe_top_rev2/layout/final.v \
+                  CHECK_BANK_DEF=build/signoff/rpe_bank_rev2/layout/final.def \
+                  CHECK_TOP_DEF=build/signoff/rpe_top_rev2/layout/final.def \
+                  CHECK_BANK_SPEF='build/signoff/rpe_bank_rev2/parasitics/{corner}.spef' \
+                  CHECK_TOP_SPEF='build/signoff/rpe_top_rev2/parasitics/{corner}.spef' \
+                  TOP_BANK_VIEWS=$(REV2_BANK)/abstract \
+                  DROP_BANK_ODB=$(REV2_BANK)/final.odb DROP_TOP_ODB=$(REV2_TOP)/final.odb \
+                  DROP_WORK=$(REV2_CHECKS)/drop DROP_REPORT=$(REV2_CHECKS)/drop.txt \
+                  DROP_TOP_NETLIST=build/signoff/rpe_top_rev2/layout/final.v \
+                  DROP_BANK_NETLIST=build/signoff/rpe_bank_rev2/layout/final.v \
+                  DROP_TOP_SPEF=build/signoff/rpe_top_rev2/parasitics/TT.spef \
+                  DROP_BANK_SPEF=build/signoff/rpe_bank_rev2/parasitics/TT.spef \
+                  BIST_TOP_NETLIST=build/signoff/rpe_top_rev2/layout/final.v \
+                  BIST_BANK_NETLIST=build/signoff/rpe_bank_rev2/layout/final.v \
+                  BIST_WORK=$(REV2_CHECKS)/bist_netlist BIST_REPORT=$(REV2_CHECKS)/bist_netlist.txt \
+                  BIST_RUNS="$(ECO_BIST_RUNS)"
+
+rev2-checks: rev2-src
+	$(MAKE) --no-print-directory checks $(REV2_CHECK_VARS)
+	$(MAKE) --no-print-directory check-rev2-reach rev2-masks
+
+# The spares that revision 2 took are left out of the reach, and the kinds
+# that they leave short are listed with their reach. The check must still
+# fail on a copy of the bank with group 0 alone.
+rev2_used = $(shell grep -v '^\#' $(1) | cut -d, -f2 | grep '^spare_' | sort -u)
+check-rev2-reach: $(REV2_BANK)/table.csv $(REV2_TOP)/table.csv
+	mkdir -p $(REV2_CHECKS)/reach
+	$(SPARE_REACH_RUN) --def build/signoff/rpe_bank_rev2/layout/final.def --bound $(SPARE_REACH_BANK) \
+	    --kinds $(call spare_kinds,$(SPARE_BANK_CELLS)) --used $(call rev2_used,$(REV2_BANK)/table.csv) \
+	    > $(REV2_CHECKS)/reach/rpe_bank.txt || { cat $(REV2_CHECKS)/reach/rpe_bank.txt; exit 1; }
+	$(SPARE_REACH_RUN) $(REV2_BANK)/abstract/rpe_bank.lef --def build/signoff/rpe_top_rev2/layout/final.def \
+	    --bound $(SPARE_REACH_TOP) --kinds $(call spare_kinds,$(SPARE_TOP_CELLS)) --used $(call rev2_used,$(REV2_TOP)/table.csv) \
+	    > $(REV2_CHECKS)/reach/rpe_top.txt || { cat $(REV2_CHECKS)/reach/rpe_top.txt; exit 1; }
+	$(SPARE_STRIP) build/signoff/rpe_bank_rev2/layout/final.def $(REV2_CHECKS)/reach/rpe_bank_group0.def
+	! $(SPARE_REACH_RUN) --def $(REV2_CHECKS)/reach/rpe_bank_group0.def --bound $(SPARE_REACH_BANK) \
+	    --kinds $(call spare_kinds,$(SPARE_BANK_CELLS)) > $(REV2_CHECKS)/reach/rpe_bank_group0.txt
+	grep -q "^spare reach FAIL" $(REV2_CHECKS)/reach/rpe_bank_group0.txt
+	cat $(REV2_CHECKS)/reach/rpe_bank.txt $(REV2_CHECKS)/reach/rpe_top.txt
+	@echo "check-rev2-reach: the spares left are within the reach but for the holes listed; the bank with group 0 alone fails as it must"
+
+# The timing reports add the worst slack through every pin that the change
+# table rewires and every spare output that it uses, on 1.3 and, for the
+# record, on the 1.2 sign-off outputs.
+REV2_THROUGH = --through-bank $(REV2_BANK)/through.txt --through-top $(REV2_TOP)/through.txt
+$(REV2_BANK)/through.txt $(REV2_TOP)/through.txt: $(REV2_BUILD)/%/through.txt: $(REV2_BUILD)/%/table.csv
+	awk -F, '$$1 == "move" || $$1 == "spare" { print $$2 "/" $$4 }' $< | sort -u > $@
+
+rev2-timing-reports: $(REV2_BANK)/through.txt $(REV2_TOP)/through.txt
+	$(MAKE) --no-print-directory timing-reports REPORTS=build/reports-rev2 \
+	    REPORT_BANK_NETLIST=build/signoff/rpe_bank_rev2/layout/final.v \
+	    REPORT_TOP_NETLIST=build/signoff/rpe_top_rev2/layout/final.v \
+	    REPORT_BANK_SPEF='build/signoff/rpe_bank_rev2/parasitics/{corner}.spef' \
+	    REPORT_TOP_SPEF='build/signoff/rpe_top_rev2/parasitics/{corner}.spef' REPORT_EXTRA='$(REV2_THROUGH)'
+
+.PHONY: rev2-timing-before
+rev2-timing-before: $(REV2_BANK)/through.txt $(REV2_TOP)/through.txt
+	$(MAKE) --no-print-directory timing-reports REPORTS=build/reports-rev2-before \
+	    REPORT_BANK_NETLIST=build/signoff/rpe_bank_spare/layout/final.v \
+	    REPORT_TOP_NETLIST=build/signoff/rpe_top_spare/layout/final.v \
+	    REPORT_BANK_SPEF='build/signoff/rpe_bank_spare/parasitics/{corner}.spef' \
+	    REPORT_TOP_SPEF='build/signoff/rpe_top_spare/parasitics/{corner}.spef' REPORT_EXTRA='$(REV2_THROUGH)'
+
+# pictures with the changed nets marked, whole and around the change
+$(REV2_BANK)/final.png: $(REV2_BANK)/final.odb flow/rev2/picture.tcl
+	FLOW_HIDDEN_LAYERS=M6 FLOW_PICTURE_WIDTH=400 FLOW_PICTURE=$@ FLOW_PICTURE_ZOOM=$(REV2_BANK)/change.png \
+	    $(PICTURE) flow/rev2/picture.tcl > $(REV2_BANK)/final_picture.log 2>&1 || { tail -3 $(REV2_BANK)/final_picture.log; exit 1; }
+$(REV2_TOP)/final.png: $(REV2_TOP)/final.odb flow/rev2/picture.tcl
+	env $(REV2_TOP_ENV) FLOW_HIDDEN_LAYERS="M7 M8 M9 V7 V8" FLOW_PICTURE_WIDTH=600 FLOW_PICTURE=$@ \
+	    FLOW_PICTURE_ZOOM=$(REV2_TOP)/change.png \
+	    $(PICTURE) flow/rev2/picture.tcl > $(REV2_TOP)/final_picture.log 2>&1 || { tail -3 $(REV2_TOP)/final_picture.log; exit 1; }
+
+.PHONY: rev2-pictures
+rev2-pictures: $(REV2_BANK)/final.png $(REV2_TOP)/final.png

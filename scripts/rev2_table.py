@@ -268,6 +268,16 @@ def functional_loads(design, net):
     return loads
 
 
+def reaches_scan_input(design, name):
+    follow = design.follower(name)
+    if follow is None:
+        return False
+    for load, pin in design.loads.get(design.net(name, follow[0]), []):
+        if pin == "SI" or reaches_scan_input(design, load):
+            return True
+    return False
+
+
 # leaf pins behind passing and inverting cells, with their parity
 def leaves(design, net, parity=0, passed=None):
     found = []
@@ -291,8 +301,20 @@ class Spares:
         self.free = {}
         for name in design.places:
             match = SPARE.match(plain(name))
-            if match and not GROUP_TIE.match(name) and name in design.cells:
+            if match and not GROUP_TIE.match(plain(name)) and name in design.cells and self.is_free(name):
                 self.free.setdefault(design.master(name), []).append(name)
+
+    # A spare is free while its inputs sit on tie nets of its own group and
+    # its output drives nothing, so that a later change never takes a spare
+    # that an earlier one wired.
+    def is_free(self, name):
+        group = SPARE.match(plain(name)).group(1)
+        for pin in self.design.inputs(name):
+            driver = self.design.drivers.get(self.design.net(name, pin))
+            if driver is None or not re.match(rf"spare_{group}_tie_(lo|hi)\d+$", plain(driver[0])):
+                return False
+        outputs = [pin for pin in self.design.cells[name].pins if pin not in self.design.inputs(name)]
+        return all(not self.design.loads.get(self.design.net(name, pin)) for pin in outputs)
 
     # A constant comes from a group's own tie net, which keeps its tie
     # cell within the fanout that the groups were built with.
@@ -349,7 +371,12 @@ def shift_down(design, spares, prefix, actions, fanout):
     if len(set(pins.values())) != 1:
         raise DeriveError(f"{prefix}: the bits drive from different pins {pins}")
 
-    # each bit's loads take the next bit up
+    # Each bit's loads take the next bit up. A reader that also leads to a
+    # scan input would carry the chain along, so it stops the derivation.
+    for bit in range(width):
+        for name, pin in functional_loads(design, nets[bit]):
+            if reaches_scan_input(design, name):
+                raise DeriveError(f"{prefix}[{bit}]: reader {name} also feeds a scan input")
     for bit in range(width - 1):
         for name, pin in functional_loads(design, nets[bit]):
             actions.append(dict(kind="move", instance=name, pin=pin, source=nets[bit], target=nets[bit + 1],
@@ -468,6 +495,8 @@ def move_term(design, spares, kind, prefix, old, new, selection, actions, fanout
         copies = [net for net, value in active.items() if value == active[choice[3]]]
         term = min(copies, key=lambda net: distance(design.place(design.drivers[net][0]), design.place(spare)))
         new_net = f"rev2_{spare}"
+        if new_net in design.drivers or new_net in design.loads:
+            raise DeriveError(f"{new_net} exists already")
         for spare_pin in design.inputs(spare):
             actions.append(dict(kind="cut", instance=spare, pin=spare_pin, source=design.net(spare, spare_pin),
                                 target="", reason=f"input of spare {gate.upper()}2 of group {group_of(spare)} "
@@ -504,13 +533,16 @@ def estimate(design, actions, library, wire, reach):
         points = [design.place(driver)] + [design.place(name) for name in others]
         here = design.place(action["instance"])
         length = min(distance(here, point) for point in points)
+        # The driver's arc into its loads and the new wire, both at SS. The
+        # driver's other loads are counted, so the figure covers the stage.
         if design.master(driver) in TIE_MASTER.values():
             delay = None
         else:
             load = library.input_capacitance(design.master(action["instance"]))
-            drive = library.drive_resistance(design.master(driver))
-            delay = DERATE * (drive * (capacitance * length + load)
-                              + resistance * length * (capacitance * length / 2 + load))
+            others_load = sum(library.input_capacitance(design.master(name)) for name in others
+                              if design.is_standard(name))
+            cell_delay, _ = library.delay(design.master(driver), others_load + load + capacitance * length)
+            delay = DERATE * (cell_delay + resistance * length * (capacitance * length / 2 + load))
         results.append(dict(action, driver=driver, driver_cell=design.master(driver), length=length,
                             delay=delay, within=length <= reach))
     return results
@@ -576,7 +608,7 @@ def main():
     with open(options.out, "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["action", "instance", "cell", "pin", "from_net", "to_net", "driver", "length_um",
-                         "delay_ps", "within_reach", "reason"])
+                         "stage_delay_ps", "within_reach", "reason"])
         for action in actions:
             row = by_key.get((action["instance"], action["pin"], action["target"]))
             cell = design.master(action["instance"])

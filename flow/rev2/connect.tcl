@@ -7,8 +7,12 @@ set_routing_layers -signal $::env(FLOW_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
 # Every cell of 1.2 keeps its master and place. The changes are made
 # inside an incremental global route, which then routes the changed nets
 # alone on the released routes.
+set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
 global_route -start_incremental
 
@@ -20,9 +24,15 @@ proc find_iterm {instance pin} {
     return $iterm
 }
 
-proc net_named {name} {
+# A spare's output gets a new net; every other target must exist.
+proc net_named {name action} {
     set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} { set net [odb::dbNet_create [ord::get_db_block] $name] }
+    if {$action eq "spare"} {
+        if {$net ne "NULL"} { error "connect: the spare's new net $name exists already" }
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+    } elseif {$net eq "NULL"} {
+        error "connect: no net $name"
+    }
     return $net
 }
 
@@ -63,7 +73,7 @@ foreach row $rows {
         $iterm disconnect
     }
     if {$target ne ""} {
-        $iterm connect [net_named $target]
+        $iterm connect [net_named $target $action]
         lappend changed $target
     }
 }
@@ -76,7 +86,16 @@ set routed {}
 foreach name $changed {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { incr drivers } else { incr loads }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+    }
+    if {$drivers != 1} { error "connect: $name has $drivers drivers" }
+    if {$loads} {
         lappend routed $name
     } else {
         puts "connect: $name keeps its driver alone"
@@ -95,8 +114,6 @@ foreach name $routed {
     if {[lsearch -exact $guided $name] < 0} { error "connect: $name has no global route" }
 }
 
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 save_stage 1_connect
