@@ -11,6 +11,7 @@ REPORT_REGISTER_FILES ?= build/rpe_bank/views/fakeregfile_128x64.lib build/rpe_b
 REPORT_TIMER          ?= sta -no_init -no_splash -threads 1 -exit
 REPORT_JOBS           ?= 3
 REPORT_LEVELS         ?= rpe_bank rpe_top
+REPORT_EXTRA          ?=
 
 .PHONY: timing-reports timing-excerpts
 
@@ -19,7 +20,7 @@ timing-reports:
 	    --bank-spef "$(REPORT_BANK_SPEF)" --top-spef "$(REPORT_TOP_SPEF)" \
 	    --bank-sdc constraints/rpe_bank.sdc --top-sdc constraints/rpe_top.sdc \
 	    --libs-ss $(LIBS_SS) --libs-ff $(LIBS_FF) --register-files $(REPORT_REGISTER_FILES) \
-	    --levels $(REPORT_LEVELS) --timer "$(REPORT_TIMER)" --jobs $(REPORT_JOBS) --out $(REPORTS)
+	    --levels $(REPORT_LEVELS) --timer "$(REPORT_TIMER)" --jobs $(REPORT_JOBS) $(REPORT_EXTRA) --out $(REPORTS)
 
 # short excerpts of the last reports for runs/
 timing-excerpts:

@@ -44,6 +44,9 @@ def job_setup(options, level, mode, corner, libs):
         "REPORT_LISTED": str(options.listed),
         "REPORT_FOLDER": os.path.abspath(os.path.join(options.out, level, f"{mode}_{corner}")),
     })
+    pins = options.through_bank if level == "rpe_bank" else options.through_top
+    if pins:
+        environment["REPORT_THROUGH"] = " ".join(pins)
     if level == "rpe_bank":
         environment.update({
             "REPORT_NETLISTS": os.path.abspath(options.bank_netlist),
@@ -81,17 +84,20 @@ def run_job(options, level, mode, corner, libs):
     return level, mode, corner, code, log_path, time.time() - start
 
 
-def parse(level, mode, corner, code, log_path):
+def parse(options, level, mode, corner, code, log_path):
     name = f"{level} {mode} {corner}"
     text = open(log_path, errors="replace").read()
     results = {}
     latency = {}
+    through = {}
     for line in text.splitlines():
         if not line.startswith("report: "):
             continue
         words = line.split()[1:]
         if words[0] == "latency":
             latency[words[1]] = words[2:]
+        elif words[0] == "through":
+            through[words[1]] = words[2:]
         else:
             results[words[0]] = words[1:]
     errors = [line for line in text.splitlines() if line.startswith("Error")]
@@ -121,6 +127,11 @@ def parse(level, mode, corner, code, log_path):
             figures["edge"] = [float(value) for value in results["edge"]]
         except ValueError:
             return None, f"{name}: unparsed slack through the banks' ports in {log_path}"
+    pins = options.through_bank if level == "rpe_bank" else options.through_top
+    absent = [pin for pin in pins if through.get(pin, ["missing"])[0] == "missing"]
+    if absent:
+        return None, f"{name}: no pin {absent[0]} for the slack through it, log {log_path}"
+    figures["through"] = through
     if figures["paths"][0] < 1:
         return None, f"{name}: no constrained path in {log_path}"
     if "clk" not in figures["latency"]:
@@ -151,8 +162,20 @@ def table(rows):
     return lines
 
 
+def pin_list(path):
+    if not path:
+        return []
+    with open(path) as handle:
+        pins = handle.read().split()
+    if not pins:
+        raise SystemExit(f"timing_reports: {path} names no pin")
+    return pins
+
+
 def run(options):
     start = time.time()
+    options.through_bank = pin_list(options.through_bank)
+    options.through_top = pin_list(options.through_top)
     report = ["timing reports of every level, mode and corner, written by make timing-reports"]
     inputs = [options.bank_netlist] + [options.bank_spef.format(corner=corner) for corner in CORNERS]
     if "rpe_bank" in options.levels:
@@ -196,7 +219,7 @@ def run(options):
         for mode in MODES:
             for corner in CORNERS:
                 _, _, _, code, log_path, seconds = results[(level, mode, corner)]
-                figures, note = parse(level, mode, corner, code, log_path)
+                figures, note = parse(options, level, mode, corner, code, log_path)
                 if figures is None:
                     passed = False
                     notes.append(note)
@@ -218,6 +241,8 @@ def run(options):
                 limits += [f"{name} latency {values[3]:.1f}-{values[4]:.1f} skew {values[5]:.1f}"
                            for name, values in figures["latency"].items() if name != "clk"]
                 notes.append(f"{level} {mode} {corner}: {', '.join(limits)}")
+                for pin, values in figures["through"].items():
+                    notes.append(f"{level} {mode} {corner}: through {pin} setup {values[0]} hold {values[1]}")
                 notes.append(f"{level} {mode} {corner}: {seconds:.0f} s")
 
     report.append("")
@@ -313,6 +338,8 @@ def main():
     runner.add_argument("--timer", required=True)
     runner.add_argument("--jobs", type=int, default=3)
     runner.add_argument("--timeout", type=int, default=900)
+    runner.add_argument("--through-bank", help="file of pins whose worst slack is reported, one a line")
+    runner.add_argument("--through-top", help="file of pins whose worst slack is reported, one a line")
     runner.add_argument("--out", required=True)
     copier = commands.add_parser("excerpt")
     copier.add_argument("--out", required=True)

@@ -270,4 +270,24 @@ close $limits
 report_check_types -max_slew -max_capacitance -max_fanout -digits 2 >> $folder/limits.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 50 -digits 2 >> $folder/limits.txt
 
+# worst slack through named pins, such as those of a change
+if {[info exists ::env(REPORT_THROUGH)]} {
+    set through [open $folder/through.txt w]
+    foreach name [regexp -all -inline {\S+} $::env(REPORT_THROUGH)] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            result through $name missing missing
+            continue
+        }
+        set values {}
+        foreach side {max min} {
+            set slack [get_property $pin slack_$side]
+            lappend values [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.1f $slack] : "none"}]
+        }
+        result through $name {*}$values
+        puts $through [format "%-48s setup %8s  hold %8s" $name {*}$values]
+    }
+    close $through
+}
+
 result done
