@@ -21,17 +21,24 @@ SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 BANK_CONFIG := signoff/rpe_bank.toml
 
-.PHONY: all model bench function mutants ci signoff signoff-1.1 signoff-1.0 clean
+.PHONY: all model bench function mutants ci signoff signoff-1.2 signoff-1.1 signoff-1.0 clean
 
 # both levels to GDS, with the bank's LEF and Liberty views, netlists and parasitics
 all: bank bank-views top-gds
 
-# Release 1.2: the 1.0 layouts, the functional ECO of 1.1 on the bank, the
-# spare groups and decap of 1.2 on both levels, the sign-off command on the
-# 1.2 configurations, bank first, then the project's own checks and the
-# timing reports of the same layouts. SIGNOFF_FLAGS=--release makes it the
-# release run.
+# Release 1.3: the 1.0 layouts, the functional ECO of 1.1 on the bank, the
+# spare groups and decap of 1.2 on both levels, revision 2 made by metal on
+# both, the sign-off command on the 1.3 configurations, bank first, then the
+# project's own checks and the timing reports of the same layouts.
+# SIGNOFF_FLAGS=--release makes it the release run.
 signoff:
+	$(MAKE) rev2-bank-signoff
+	$(MAKE) rev2-top-signoff
+	$(MAKE) rev2-checks
+	$(MAKE) rev2-timing-reports
+
+# release 1.2 on its own layouts
+signoff-1.2:
 	$(MAKE) spare-bank-signoff
 	$(MAKE) spare-top-signoff
 	$(MAKE) spare-checks
@@ -67,9 +74,9 @@ function:
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants
 
 # what CI runs on every landing; the last line is printed only when every step passed
-CI_STEPS := function spare-bench bank-ci top-early top-check
+CI_STEPS := function rev2-bench bank-ci top-early top-check
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
-	rm -rf build/rpe_bank build/rpe_top build/eco build/spare build/signoff
+	rm -rf build/rpe_bank build/rpe_top build/eco build/spare build/rev2 build/signoff

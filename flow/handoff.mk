@@ -1,5 +1,5 @@
-# Included by the Makefile after flow/bank.mk, flow/top.mk and
-# flow/spare.mk; every rule runs from the root of the checkout.
+# Included by the Makefile after flow/bank.mk, flow/top.mk, flow/spare.mk
+# and flow/rev2.mk; every rule runs from the root of the checkout.
 
 HANDOFF         ?= build/handoff
 HANDOFF_MODES   := func bist shift
@@ -26,16 +26,28 @@ handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .lef .v .pins.csv .ch
 HANDOFF_SPARES ?= 0
 handoff_spares = $(if $(filter 1,$(HANDOFF_SPARES)),$(HANDOFF)/$(1)/$(1).spares.csv)
 HANDOFF_TOP  := $(call handoff_views,rpe_top) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rpe_top/rpe_top_shift_$(corner).lib) \
-                $(call handoff_spares,rpe_top)
-HANDOFF_BANK := $(call handoff_views,rpe_bank) $(call handoff_spares,rpe_bank)
+                $(call handoff_spares,rpe_top) $(call handoff_masks,rpe_top)
+HANDOFF_BANK := $(call handoff_views,rpe_bank) $(call handoff_spares,rpe_bank) $(call handoff_masks,rpe_bank)
 
-.PHONY: handoff handoff-1.1 handoff-1.0 handoff-release handoff-views handoff-check handoff-arcs handoff-clean
+# the mask layers that a metal-only release changed against the one before
+HANDOFF_MASKS ?= 0
+handoff_masks = $(if $(filter 1,$(HANDOFF_MASKS)),$(HANDOFF)/$(1)/$(1).masks.txt)
+
+.PHONY: handoff handoff-1.2 handoff-1.1 handoff-1.0 handoff-release handoff-views handoff-check handoff-arcs handoff-clean
+
+# release 1.3, both levels with the spares that revision 2 used and the
+# mask layers that it changed
+HANDOFF_REV2_ABSTRACT ?= $(REV2_TOP)/abstract
+handoff:
+	$(MAKE) --no-print-directory handoff-release HANDOFF_BANK_BUILD=$(REV2_BANK) HANDOFF_TOP_BUILD=$(REV2_TOP) \
+	    TOP_ABSTRACT=$(HANDOFF_REV2_ABSTRACT) HANDOFF_SPARES=1 HANDOFF_MASKS=1
 
 # release 1.2, both levels with their spare cells
+HANDOFF_1.2 ?= build/handoff-1.2
 HANDOFF_SPARE_ABSTRACT ?= $(SPARE_TOP)/abstract
-handoff:
-	$(MAKE) --no-print-directory handoff-release HANDOFF_BANK_BUILD=$(SPARE_BANK) HANDOFF_TOP_BUILD=$(SPARE_TOP) \
-	    TOP_ABSTRACT=$(HANDOFF_SPARE_ABSTRACT) HANDOFF_SPARES=1
+handoff-1.2:
+	$(MAKE) --no-print-directory handoff-release HANDOFF=$(HANDOFF_1.2) HANDOFF_BANK_BUILD=$(SPARE_BANK) \
+	    HANDOFF_TOP_BUILD=$(SPARE_TOP) TOP_ABSTRACT=$(HANDOFF_SPARE_ABSTRACT) HANDOFF_SPARES=1
 
 # release 1.1, the ECO bank in the top of 1.0
 HANDOFF_1.1 ?= build/handoff-1.1
@@ -67,6 +79,15 @@ $(SPARE_TOP)/final.%.rpt: $(SPARE_TOP)/final.odb $(SPARE_BANK)/abstract/rpe_bank
 	    TOP_BANK_LIB_TYPICAL=$(SPARE_BANK)/abstract/rpe_bank_typical.lib \
 	    FLOW_STAGE=final FLOW_VIEW_CORNER=$* FLOW_ROUTED=1 $(call PNR_RUN,$(SPARE_TOP)/final.$*) flow/top/report.tcl
 
+# the same on the 1.3 top, each bank copy on the 1.3 views
+.PRECIOUS: $(REV2_TOP)/final.%.rpt
+$(REV2_TOP)/final.%.spef: $(REV2_TOP)/final.%.rpt ;
+$(REV2_TOP)/final.%.rpt: $(REV2_TOP)/final.odb $(REV2_BANK)/abstract/rpe_bank.lef flow/top/report.tcl
+	env $(TOP_ENV) FLOW_BUILD=$(REV2_TOP) TOP_BANK_LEF=$(REV2_BANK)/abstract/rpe_bank.lef \
+	    TOP_BANK_LIB_SLOW=$(REV2_BANK)/abstract/rpe_bank_slow.lib TOP_BANK_LIB_FAST=$(REV2_BANK)/abstract/rpe_bank_fast.lib \
+	    TOP_BANK_LIB_TYPICAL=$(REV2_BANK)/abstract/rpe_bank_typical.lib \
+	    FLOW_STAGE=final FLOW_VIEW_CORNER=$* FLOW_ROUTED=1 $(call PNR_RUN,$(REV2_TOP)/final.$*) flow/top/report.tcl
+
 # Layout, netlist and parasitics as the flows wrote them. The extraction
 # rules have one corner, so the bank's one file serves all three.
 define copy_view
@@ -90,6 +111,8 @@ $(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call copy_view,$(HANDOFF)/rpe_bank/rpe_bank_$(corner).lib,$(HANDOFF_BANK_VIEWS)/rpe_bank_$(corner).lib,$(HANDOFF_BANK_VIEWS)/rpe_bank.lef)))
 $(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top.spares.csv,$(HANDOFF_TOP_BUILD)/spares.csv))
 $(eval $(call copy_view,$(HANDOFF)/rpe_bank/rpe_bank.spares.csv,$(HANDOFF_BANK_BUILD)/spares.csv))
+$(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top.masks.txt,$(REV2_MASKS)/rpe_top.txt))
+$(eval $(call copy_view,$(HANDOFF)/rpe_bank/rpe_bank.masks.txt,$(REV2_MASKS)/rpe_bank.txt))
 
 # pins and scan chains of each level, from its final database; the top's
 # LEF abstract from the same session
@@ -189,6 +212,9 @@ handoff-check:
 	for list in $(filter %.spares.csv,$(HANDOFF_TOP) $(HANDOFF_BANK)); do \
 	    test $$(sed 1d $$list | grep -c .) -gt 0 || { echo "handoff-check: $$list lists no cell"; exit 1; }; \
 	done
+	for list in $(filter %.masks.txt,$(HANDOFF_TOP) $(HANDOFF_BANK)); do \
+	    grep -q "^verdict: PASS" $$list || { echo "handoff-check: $$list has no passing verdict"; exit 1; }; \
+	done
 	! grep -l "^source \|at_mean_arrival" $(HANDOFF)/*/*.sdc
 	for level in rpe_top rpe_bank; do \
 	    libs="$(CHECK_VIEWS_rpe_top)"; [ $$level = rpe_bank ] && libs="$(CHECK_VIEWS_rpe_bank)"; \
@@ -211,4 +237,5 @@ handoff-arcs: $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(TO
 	cat $^
 
 handoff-clean:
-	rm -rf $(HANDOFF) $(HANDOFF_1.1) $(HANDOFF_1.0) $(TOP_ABSTRACT) $(HANDOFF_ECO_ABSTRACT) $(HANDOFF_SPARE_ABSTRACT)
+	rm -rf $(HANDOFF) $(HANDOFF_1.2) $(HANDOFF_1.1) $(HANDOFF_1.0) $(TOP_ABSTRACT) $(HANDOFF_ECO_ABSTRACT) \
+	    $(HANDOFF_SPARE_ABSTRACT) $(HANDOFF_REV2_ABSTRACT)

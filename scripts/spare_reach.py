@@ -74,12 +74,14 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--bound", type=float, required=True, help="um")
     parser.add_argument("--kinds", nargs="+", required=True, help="lower-case short names, such as nand2x1")
+    parser.add_argument("--used", nargs="*", default=[], help="spares that a change has taken")
     options = parser.parse_args()
+    used = set(options.used)
 
     components = read_def(options.design, read_lefs(options.lef))
 
     # sort components
-    cells, spares, groups, unlisted = [], {}, {}, set()
+    cells, spares, groups, unlisted, taken = [], {}, {}, set(), {}
     for name, master, kind, x, y in components:
         if not name.startswith("spare_"):
             if kind in FUNCTION:
@@ -92,6 +94,11 @@ def main():
         groups.setdefault(group, set())
         if TIE.match(spare_kind):
             continue
+        if name in used:
+            used.discard(name)
+            groups[group].add(spare_kind)
+            taken.setdefault(spare_kind, []).append(group)
+            continue
         if not master.lower().startswith(spare_kind + "_"):
             raise Failure(f"{options.design}: {name} is a {master}")
         groups[group].add(spare_kind)
@@ -100,17 +107,21 @@ def main():
             unlisted.add(spare_kind)
     if not cells:
         raise Failure(f"{options.design}: no function cell")
+    if used:
+        raise Failure(f"{options.design}: no spare {' '.join(sorted(used))}")
 
     print(f"design {options.design}")
     print(f"function cells {len(cells)}")
     print(f"groups {len(groups)}")
     if unlisted:
         print(f"kinds not listed, not measured: {' '.join(sorted(unlisted))}")
+    for spare_kind, taken_groups in sorted(taken.items()):
+        print(f"taken {spare_kind} of group {' '.join(str(group) for group in sorted(taken_groups))}, not measured")
     print(f"{'kind':12} {'spares':>6} {'reach um':>9} {'bound um':>9}  result  at cell (x, y um)")
 
     # nearest spare of each kind, in slices to bound the memory
     centres = numpy.array([(x, y) for _, x, y in cells])
-    misses = 0
+    misses = holes = 0
     for spare_kind in options.kinds:
         points = numpy.array(spares.get(spare_kind, []), dtype=float).reshape(-1, 2)
         if not len(points):
@@ -124,9 +135,13 @@ def main():
             nearest[start:start + 4096] = distance.min(axis=1)
         worst = int(nearest.argmax())
         reach = float(nearest[worst])
-        verdict = "pass" if reach <= options.bound else "fail"
+        # A kind that a change has taken leaves a hole, which is listed
+        # with its reach; any other kind must stay within the bound.
+        verdict = "pass" if reach <= options.bound else "hole" if spare_kind in taken else "fail"
         if verdict == "fail":
             misses += 1
+        if verdict == "hole":
+            holes += 1
         name, x, y = cells[worst]
         print(f"{spare_kind:12} {len(points):6d} {reach:9.2f} {options.bound:9.2f}  {verdict:6}  {name} ({x:.2f}, {y:.2f})")
 
@@ -140,7 +155,8 @@ def main():
     if misses or incomplete:
         print(f"spare reach FAIL: {misses} of {len(options.kinds)} kinds missed, {incomplete} of {len(groups)} groups incomplete")
         return 1
-    print(f"spare reach PASS: {len(options.kinds)} kinds within {options.bound:g} um, {len(groups)} groups complete")
+    print(f"spare reach PASS: {len(options.kinds) - holes} kinds within {options.bound:g} um"
+          + (f", {holes} taken kinds beyond it" if holes else "") + f", {len(groups)} groups complete")
     return 0
 
 
