@@ -280,3 +280,11 @@ $(REV2_TOP)/final.png: $(REV2_TOP)/final.odb flow/rev2/picture.tcl
 
 .PHONY: rev2-pictures
 rev2-pictures: $(REV2_BANK)/final.png $(REV2_TOP)/final.png
+
+# wire and vias of the changed nets on 1.2 and on 1.3, for the record
+.PHONY: rev2-wires
+rev2-wires: $(REV2_BANK)/wires.txt $(REV2_TOP)/wires.txt
+$(REV2_BANK)/wires.txt $(REV2_TOP)/wires.txt: $(REV2_BUILD)/%/wires.txt: $(REV2_BUILD)/%/final.odb scripts/net_wires.py
+	python3 scripts/net_wires.py --before $(SPARE_BUILD)/$*/final.def --after $(REV2_BUILD)/$*/final.def \
+	    --nets $(REV2_BUILD)/$*/changed_nets.txt > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@

@@ -34,8 +34,10 @@ foreach layer [regexp -all -inline {\S+} $::env(FLOW_HIDDEN_LAYERS)] { lappend o
 # one that shows no window: the whole level, then the changed region.
 gui::show {
     foreach name $names { select -type Net -name $name -highlight 0 }
-    save_image -width $::env(FLOW_PICTURE_WIDTH) {*}$options $::env(FLOW_PICTURE)
-    save_image -area $area -width $::env(FLOW_PICTURE_WIDTH) $::env(FLOW_PICTURE_ZOOM)
+    save_image -width $::env(FLOW_PICTURE_WIDTH) {*}$options -display_option {Nets/Signal false} \
+        -display_option {Nets/Clock false} $::env(FLOW_PICTURE)
+    save_image -area $area -width $::env(FLOW_PICTURE_WIDTH) -display_option {Nets/Signal false} \
+        -display_option {Nets/Clock false} $::env(FLOW_PICTURE_ZOOM)
     gui::hide
 } false
 exit
