@@ -572,3 +572,89 @@ faults it showed, numbered on from the review of release 1.1.
      - None in this release. The specification and the integration notes
        state what a metal-only change must bring or clear.
      - none
+
+Review of revision 2 as a metal-only change (release 1.3)
+----------------------------------------------------------
+
+This review read only the requirements and the change: the revision 2
+RTL patch, the change tables and the script that derives them, the layout
+stages, the two 1.3 sign-off configurations, and the 1.2 and 1.3 netlists,
+placements and databases. It timed the changed paths in the timer on both
+releases' netlists, ran the derivation on altered inputs and read the
+sign-off command's trial runs of both levels without the function checks.
+Among the cases that held: the /8 severity paths keep at least 195.0 ps of
+setup slack at SS (214.9 ps in 1.2) and the bank's worst stays at 39.4 ps;
+hold at FF stays at 5.98 ps in the bank and 4.49 ps at the top, the
+nearest new bank wire has 10.6 ps, ``data_shift[29]`` 52.0 ps and
+``hrdata[1]`` 111.1 ps; no input is open and no tie net has more than 16
+loads; the 548 spares that the change did not take keep their do-not-touch
+mark; the scan chain list is the same as in 1.2, the three unread /8
+severity registers among it; the identifier terms are 1 for exactly one
+of 256 instruction and state values and 0 for exactly one of 64 AHB words;
+and the frozen exceptions match exactly the 40 and 4 changed endpoints.
+The rows below are the faults it showed, numbered on from the review of
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 29 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 49
+     - Derived again on the 1.3 top for an IDCODE of 0x35250001, the table
+       takes ``spare_16_or2x2`` a second time, although it already drives
+       ``data_shift[29]``, and names its output net after the existing one,
+       so two flops would share one driver. The top's spares get their
+       do-not-touch mark back after the DEF is read, so the connect stage's
+       guard passes too.
+     - medium
+     - A spare counts as free only with its inputs on its own group's tie
+       nets and its output open, a new net's name must not exist, and the
+       connect stage stops where a spare's new net exists already.
+     - the same derivation now takes ``spare_18_or2x2``
+   * - 50
+     - The committed tables are never compared in a build, so a rebuild
+       that renamed a 1.2 net or buffer would make another change
+       unnoticed.
+     - medium
+     - The connect stage takes a derived table only where it equals the
+       committed one.
+     - a copy of the committed table with one cell changed stops the bank's
+       build before the connect stage
+   * - 51
+     - In a copy of the bank netlist where the hold chain to
+       ``u_level24.slot_step[6]/SI`` starts behind the bit 0 reader buffer,
+       the derivation gives the same table, which would shift
+       ``view_severity[1]`` into that chain. Equivalence runs with
+       ``scan_en`` at 0 and cannot see it.
+     - low
+     - The derivation stops where a reader that it moves also leads to a
+       scan input.
+     - the altered netlist now stops the derivation
+   * - 52
+     - With one target net misspelt, the connect stage creates the net and
+       leaves an adder input floating until the structure check.
+     - low
+     - Nets are created only for spare outputs, a missing target stops the
+       stage, and every changed net must have exactly one driver.
+     - ``make rev2-bank`` (stage ``1_connect``)
+   * - 53
+     - The connect stage set every locked cell to placed, so the bank's 872
+       tap and edge cells lost their lock.
+     - low
+     - The stage unlocks only the cells that it locked. The 1.3 bank holds
+       872 locked cells, as 1.2 does.
+     - ``make rev2-bank``
+   * - 54
+     - The table's delay counted the new wire alone: 23.4 ps for the TAP
+       change that costs 64.2 ps of slack at sign-off, and 25.3 ps for the
+       AHB change that costs 44.7 ps.
+     - low
+     - The table gives each connection's stage delay, with the driver's
+       arc into all its loads. The slack through every rewired pin is
+       reported on 1.2 and 1.3 (``make rev2-timing-reports``).
+     - ``runs/rev2.rst``

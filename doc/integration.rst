@@ -15,11 +15,15 @@ Hand-off views
 --------------
 
 ``make handoff`` builds what is out of date and collects the views of
-release 1.2 in ``build/handoff/rpe_top/`` and ``build/handoff/rpe_bank/``.
-Release 1.2 adds spare-cell groups and decap to both levels of release 1.1
-as a physical ECO. Its bank views come from ``build/spare/rpe_bank/`` and its
-top views from ``build/spare/rpe_top/``, the top merged with the 1.2 bank in
-every copy. Each level also gets its spare-cell list (``LEVEL.spares.csv``).
+release 1.3 in ``build/handoff/rpe_top/`` and ``build/handoff/rpe_bank/``.
+Release 1.3 is revision 2 of the engine, made by metal and via masks on the
+routed layouts of release 1.2. Its bank views come from
+``build/rev2/rpe_bank/`` and its top views from ``build/rev2/rpe_top/``, the
+top merged with the 1.3 bank in every copy. Each level also gets its
+spare-cell list (``LEVEL.spares.csv``), whose last column marks what
+revision 2 used, and the list of mask layers that changed against 1.2
+(``LEVEL.masks.txt``). ``make handoff-1.2`` collects release 1.2 (spare
+groups and decap on the 1.1 layouts) in ``build/handoff-1.2/``.
 ``make handoff-1.1`` collects release 1.1 (the bank's functional ECO in the
 routed top of 1.0) in ``build/handoff-1.1/``, and ``make handoff-1.0`` release
 1.0 from the flows' own outputs in ``build/handoff-1.0/``. Each file is named
@@ -676,6 +680,45 @@ The gaps in the rows are filled with the kit's DECAP cells where they fit,
 estimate. Their leakage and that of the spares add about 54 uW at SS to the
 engine.
 
+Revision 2 (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes only metal and via masks. Every cell of 1.2 keeps its
+master and place, so the base layers, M1 and V0 of both levels are those of
+1.2, and so are M7 to M9 and the vias between them at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.3
+   * - ``IDCODE`` Capture-DR
+     - 0x25250001 (version 2)
+   * - AHB ``ID``
+     - 0x52504532 ("RPE2")
+   * - /8 update
+     - adds severity >> 1 to each flagged class
+   * - changed masks, ``rpe_bank``
+     - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
+   * - changed masks, ``rpe_top`` with its banks
+     - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
+   * - spares used, ``rpe_bank``
+     - none; four adder inputs joined the tie-high net of group 1
+   * - spares used, ``rpe_top``
+     - ``spare_16_or2x2`` (TAP), ``spare_14_and2x2`` (AHB); an input of
+       ``IDCODE`` bit 28 joined the tie-low net of group 16, and one of
+       ``ID`` bit 0 the tie-high net of group 14
+
+The top's own change lies in its south strip, so the top's masks change
+there, and in every bank copy. ``make rev2-masks`` writes the lists from the
+two releases' GDS files. The pads of the new pin-access vias lie on the
+cells' M1 pins, so the merged M1 mask is unchanged. Every other spare is
+still free and marked not to be touched. With the OR2 of group 16 and the
+AND2 of group 14 taken, the farthest function cell at the top stands 66.6
+um from a free OR2 and 67.9 um from a free AND2, beyond the reach of 64.1
+um. Every other kind stays within the reach at both levels.
+
 Test
 ----
 
@@ -740,7 +783,7 @@ chains of both levels.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
 boundary-scan register. Its instructions are ``IDCODE`` (0001, reads
-0x15250001), ``MBIST_CTRL`` (0100, the 1-bit run bit), ``MBIST_STATUS``
+0x25250001 in release 1.3 and 0x15250001 before), ``MBIST_CTRL`` (0100, the 1-bit run bit), ``MBIST_STATUS``
 (0101, 58 bits) and ``BYPASS`` (1111 and every other code). The fields are
 given under Test access port in ``doc/interface.rst``. Memory BIST runs
 March C- on all 56 register files at the core clock, in mode ``bist``, first

@@ -906,3 +906,27 @@ First access after each reset
    * - ``trst_n``
      - The first rising ``tck`` edge at least 5 ns after ``trst_n`` rises
        moves the controller from Test-Logic-Reset as ``tms`` directs.
+
+Revision 2
+----------
+
+Release 1.3 implements revision 2. Everything above holds for it but for
+the three items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision 2
+   * - /8 update
+     - Each flagged class adds severity >> 1 (rounded down) to its decayed
+       score, saturating at 1023. /24 and /16 add the whole severity.
+   * - ``IDCODE`` Capture-DR
+     - 0x25250001 (version 2, part 0x5250, manufacturer 0, bit 0 set)
+   * - ``ID`` (0x00)
+     - 0x52504532 ("RPE2")
+
+The descriptor 0xC0A80101_59612345 (classes 0 and 2, severity 300) sent
+four times at one epoch to empty tables gives /8 class 0 scores of 150,
+300, 450 and 600, and /24 and /16 class 0 scores of 300, 600, 900 and 1023.

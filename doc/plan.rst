@@ -1374,6 +1374,122 @@ The router keeps the released wires where it can, but it may move them, a
 clock net's included. The frozen check compares the clock tree's cells,
 places and sinks, not its wires.
 
+Revision 2
+----------
+
+Revision 2 of the engine changes the /8 update and the two identifiers.
+Release 1.3 makes it by metal and via masks alone on the routed layouts of
+release 1.2, with every cell of 1.2 (function, spare, tie, decap and fill)
+kept with its master and in its place. Releases 1.0 to 1.2 keep revision 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Revision 1
+     - Revision 2
+   * - /8 update (step 7 of the lookup)
+     - decayed score plus the severity for each flagged class
+     - decayed score plus severity >> 1 for each flagged class
+   * - ``IDCODE`` Capture-DR
+     - 0x15250001
+     - 0x25250001 (version 2, part and manufacturer unchanged)
+   * - AHB ``ID``
+     - 0x52504531 ("RPE1")
+     - 0x52504532 ("RPE2")
+
+An /8 entry gathers the traffic of up to 65,536 /24 prefixes. At full
+severity a flood saturated it within four descriptors of severity 300,
+which no weight could undo. Saturation at 1023 still follows the addition,
+and /24 and /16 are unchanged, as are decay, parity, windows, forwarding
+and BIST at /8. For example, the descriptor 0xC0A80101_59612345 sent four
+times at one epoch to empty tables gives /8 class 0 scores of 150, 300,
+450 and 600, while /24 and /16 still give 300, 600, 900 and 1023. A
+severity of 1 adds nothing at /8. The testbench checks these cases through
+the verdicts with the /24 and /16 weights at 0 (``+test=revision``), and
+the same run fails on revision 1.
+
+Change table
+~~~~~~~~~~~~
+
+``make rev2-table`` derives the change of each level from its 1.2 final
+netlist and placement and from the syntheses of both revisions, and the
+result is committed as ``eco/rev2/rpe_bank.table.csv`` and
+``eco/rev2/rpe_top.table.csv``. The layout stages read the derived table,
+and ``make rev2-table-check`` fails where it differs from the committed one.
+
+In the bank, the nine /8 severity registers each drive one buffer or
+inverter that feeds the four class adders, and the adders take each bit
+in the polarity that their full-adder chain needs. Moving the input of
+that buffer or inverter to the next bit's register shifts the severity by
+one bit in the same polarity. The four adder inputs of bit 8 then see a
+zero, which in their polarity is a 1, so they move to the tie-high net of
+group 1. No spare gate is needed. The longest new wire is 14.4 um against
+the plan's reach of 29.4 um.
+
+At the top, one net in each identifier's logic selects the identifier:
+the decode of ``IDCODE`` in Capture-DR, and the decode of AHB word 0. The
+derivation finds it as the net whose fan-in is only the selecting
+registers and which reaches several bits that read 1 and none that read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Bit
+     - Change
+     - Why this structure
+   * - ``IDCODE`` bit 28, 1 to 0
+     - the decode input of its AO221 goes to group 16's tie-low net
+     - the term enters the bit through that OR input alone
+   * - ``IDCODE`` bit 29, 0 to 1
+     - a spare OR2 of group 16 takes the old next state and the decode, and
+       drives the flop's D
+     - the bit's AO332 has no free input, and an OR ahead of D adds the term
+       unchanged in every other state
+   * - ``ID`` bit 0, 1 to 0
+     - the inverted word-0 decode input of an AND5 goes to group 14's
+       tie-high net
+     - the term enters as a 0 on that AND input alone
+   * - ``ID`` bit 1, 0 to 1
+     - a spare AND2 of group 14 takes the bit's inverted value and the
+       inverted decode, ahead of its output inverter
+     - the decode is available only inverted, and an AND before the
+       inverter gives the OR of the term after it
+
+Each spare gate's two inputs leave their group's tie-low net, and the
+gate loses its do-not-touch mark. The new wires are 8.6 to 16.6 um long
+against the top's reach of 64.1 um.
+
+Revision 2 reads no bit 0 of the /8 severity, so that bit's lookup, fetch
+and view registers keep no function load. They stay in place and in their
+scan chains. Equivalence with the synthesis of revision 2 compares only
+the registers that it holds, and the scan and four-state reset checks see
+the three registers as before, since their chains and resets are unchanged.
+Buffer ``rebuffer90`` of bit 8 keeps its driver and no load.
+
+Layout
+~~~~~~
+
+Each level starts from its 1.2 final layout, with every cell locked. The
+changes are made inside an incremental global route, every changed net
+loses its old wires, and the router routes those nets alone. The top is
+read from its 1.2 DEF with the 1.3 bank's abstract, whose pins and
+obstructions equal those of 1.2, and its spares get back the do-not-touch
+mark that a DEF does not hold. The router keeps the top's changed nets
+below M7, and the frozen check holds M7 to M9 and the vias between them.
+
+Each level's 1.3 sign-off configuration starts from its 1.2 final DEF and
+keeps ports, pins, pin order, outline, base layers, placement, clock tree
+and logic, with the changed cones excepted. Cells added, removed, moved and
+resized are bounded at 0. The rerouted nets are those of the table (11 in
+the bank, 11 at the top) and, at the top, three neighbours that the router
+moved to clear the new wires' spacing. ``make rev2-masks`` compares each
+level's 1.2 and 1.3 GDS layer by layer and lists the changed masks. It
+fails where a layer below V1 differs. The pads of the pin-access vias lie
+on the cells' own M1 pins, so the merged M1 mask is unchanged.
+
 Models
 ------
 
