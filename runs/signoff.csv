@@ -31,6 +31,22 @@ rpe_bank_eco,setup_slack_ns,0.039407
 rpe_bank_eco,synth_cells,16466
 rpe_bank_eco,timed_endpoints,24747
 rpe_bank_eco,wire_length_um,143136
+rpe_bank_rev2,bench_flood_end_ns,4178
+rpe_bank_rev2,bench_flood_start_ns,626
+rpe_bank_rev2,bench_latency_cycles,14
+rpe_bank_rev2,bench_verdicts_per_cycle,1
+rpe_bank_rev2,cell_area_um2,3043.6
+rpe_bank_rev2,core_area_um2,5587.38
+rpe_bank_rev2,die_area_um2,9135.54
+rpe_bank_rev2,excepted_endpoints,0
+rpe_bank_rev2,exceptions,4
+rpe_bank_rev2,hold_slack_ns,0.00598
+rpe_bank_rev2,period_ns,0.8888
+rpe_bank_rev2,power_mw,34.3158
+rpe_bank_rev2,setup_slack_ns,0.039392
+rpe_bank_rev2,synth_cells,16361
+rpe_bank_rev2,timed_endpoints,24747
+rpe_bank_rev2,wire_length_um,143668
 rpe_bank_spare,bench_flood_end_ns,4178
 rpe_bank_spare,bench_flood_start_ns,626
 rpe_bank_spare,bench_latency_cycles,14
@@ -81,6 +97,23 @@ rpe_top_eco,setup_slack_ns,0.097607
 rpe_top_eco,synth_cells,7570
 rpe_top_eco,timed_endpoints,15948
 rpe_top_eco,wire_length_um,198229
+rpe_top_rev2,bench_flood_end_ns,4178
+rpe_top_rev2,bench_flood_start_ns,626
+rpe_top_rev2,bench_latency_cycles,14
+rpe_top_rev2,bench_verdicts_per_cycle,1
+rpe_top_rev2,cell_area_um2,2209.73
+rpe_top_rev2,core_area_um2,97069.9
+rpe_top_rev2,die_area_um2,97069.9
+rpe_top_rev2,excepted_endpoints,1873
+rpe_top_rev2,exceptions,20
+rpe_top_rev2,hold_slack_ns,0.004494
+rpe_top_rev2,max_delays_ns,15.8888
+rpe_top_rev2,period_ns,0.8888
+rpe_top_rev2,power_mw,279.56
+rpe_top_rev2,setup_slack_ns,0.097605
+rpe_top_rev2,synth_cells,7544
+rpe_top_rev2,timed_endpoints,15948
+rpe_top_rev2,wire_length_um,198801
 rpe_top_spare,bench_flood_end_ns,4178
 rpe_top_spare,bench_flood_start_ns,626
 rpe_top_spare,bench_latency_cycles,14
