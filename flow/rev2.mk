@@ -31,7 +31,7 @@ $(REV2_BANK)/synth/synth.v: $(REV2_BANK)/synth/inputs.sha256 $(BANK_VIEWS)
 	    -libs "$(LIBS_SS) $(BANK_VIEWS)" -files "$(REV2_BANK_FILES)" > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; exit 1; }
 
-$(REV2_TOP)/synth/synth.v: $(REV2_TOP)/synth/inputs.sha256 $(TOP_BANK_LIB_SLOW)
+$(REV2_TOP)/synth/synth.v: $(REV2_TOP)/synth/inputs.sha256 $(TOP_BANK_LEF)
 	mkdir -p $(@D)
 	$(call SYNTH_RUN,$(REV2_TOP)/synth/synth) -top rpe_top -out $(@D) \
 	    -sdc $(TOP_SDC) -sdc_dir $(SIGNOFF_SDC_DIR) -threads $(THREADS) \
