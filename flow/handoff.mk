@@ -22,16 +22,16 @@ TOP_ABSTRACT       ?= $(TOP_BUILD)/abstract
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .lef .v .pins.csv .chains.csv \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib .$(corner).spef) \
                   $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+# the mask layers that a metal-only release changed against the one before
+HANDOFF_MASKS ?= 0
+handoff_masks = $(if $(filter 1,$(HANDOFF_MASKS)),$(HANDOFF)/$(1)/$(1).masks.txt)
+
 # spare and tie cells of each level, from release 1.2 on
 HANDOFF_SPARES ?= 0
 handoff_spares = $(if $(filter 1,$(HANDOFF_SPARES)),$(HANDOFF)/$(1)/$(1).spares.csv)
 HANDOFF_TOP  := $(call handoff_views,rpe_top) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rpe_top/rpe_top_shift_$(corner).lib) \
                 $(call handoff_spares,rpe_top) $(call handoff_masks,rpe_top)
 HANDOFF_BANK := $(call handoff_views,rpe_bank) $(call handoff_spares,rpe_bank) $(call handoff_masks,rpe_bank)
-
-# the mask layers that a metal-only release changed against the one before
-HANDOFF_MASKS ?= 0
-handoff_masks = $(if $(filter 1,$(HANDOFF_MASKS)),$(HANDOFF)/$(1)/$(1).masks.txt)
 
 .PHONY: handoff handoff-1.2 handoff-1.1 handoff-1.0 handoff-release handoff-views handoff-check handoff-arcs handoff-clean
 
