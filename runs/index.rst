@@ -328,3 +328,25 @@ the sign-off ``ir`` check has run on the workload's power.
      - SIGNOFF PASS at both levels (30 and 31 checks), every project check
        and the timing reports passed in 56 minutes, so release 1.1 stays
        reproducible after the changes to the scan and floorplan checks
+   * - bank, 1.3
+     - bbf2dab
+     - whole sign-off of the 1.3 configuration, with ``--record``
+     - +39.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,136
+     - ``rev2.rst``: SIGNOFF PASS (29 checks, 15 min), 0 cells added,
+       removed, moved or resized, 11 nets rerouted
+   * - top, 1.3
+     - 1710764
+     - whole sign-off of the 1.3 configuration, with ``--record``
+     - +97.6
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 97,070
+     - ``rev2.rst``: SIGNOFF PASS (30 checks, levels on the 1.3 bank's run,
+       30 min), 0 cells added, removed, moved or resized, 14 nets rerouted

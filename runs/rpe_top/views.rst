@@ -288,3 +288,22 @@ comparison passed with the worst differences of 1.1 within 0.2 ps: setup
 -0.9, +0.7, +0.8 ps and hold +1.0, -0.7, -0.9 ps at SS, TT and FF, and clock
 to output late, read at 4 fF, -14.4 ps at SS (``hrdata[29]``), +1.9 ps read at
 the net's whole load.
+
+Release 1.3 and the mask lists
+------------------------------
+
+``make handoff`` now writes release 1.3: both levels' views from their 1.3
+layouts in ``build/rev2/``, the spare lists with a last column that marks
+what revision 2 used (``spare_14_and2x2`` and ``spare_16_or2x2`` at the top,
+and the tie cells whose nets took new loads, ``spare_1_tie_hi0`` in the bank
+and ``spare_14_tie_hi0`` and ``spare_16_tie_lo2`` at the top), and each
+level's mask list against 1.2 (``LEVEL.masks.txt``). ``make handoff-1.2``
+keeps 1.2. The read-back fails when a mask list has no passing verdict.
+The first try left the mask lists out of the hand-off, because their list
+was defined after the view lists that named it.
+
+On the 1.3 layouts of commit 36ab610 (bank ``c1f518c0d276dcd3``, top
+``20485b75f39d93e4``), every view read back, and every port-arc comparison
+passed with the figures of 1.2: setup -0.9, +0.7, +0.8 ps and hold +1.0,
+-0.7, -0.9 ps at SS, TT and FF, and clock to output late, read at 4 fF,
+-14.4 ps at SS (``hrdata[29]``), +1.9 ps read at the net's whole load.
