@@ -954,16 +954,20 @@ through a register file are estimates. Release 1.0 gave +39.7 ps and +5.4 ps
 Sign-off status
 ---------------
 
-Both levels of release 1.2 are signed off. Its release run
-(``runs/signoff_release_1.2.rst``), one ``make signoff`` with ``--release``
-from a fresh clone of commit 1486012 with an empty build folder, gave SIGNOFF
-PASS for the 1.2 configurations of ``rpe_bank`` and ``rpe_top``, and every
-project check passed, the spare reach included. Release 1.1 was signed off the
-same way at commit 2289360 (``runs/signoff_release_1.1.rst``) and release 1.0
-at af8e157 (``runs/signoff_clean.rst``), and both stay reproducible with
-``make signoff-1.1`` and ``make signoff-1.0``.
+Both levels of release 1.3 are signed off. Its release run
+(``runs/signoff_release_1.3.rst``), one ``make signoff`` with ``--release``
+from a fresh clone of commit 36ab610 with an empty build folder, gave SIGNOFF
+PASS for the 1.3 configurations of ``rpe_bank`` and ``rpe_top`` with no cell
+added, removed, moved or resized, and every project check passed, the reach
+of the spares left and the mask lists included. Release 1.2 was signed off
+the same way at commit 1486012 (``runs/signoff_release_1.2.rst``), release
+1.1 at 2289360 (``runs/signoff_release_1.1.rst``) and release 1.0 at af8e157
+(``runs/signoff_clean.rst``), and they stay reproducible with
+``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0``. Those
+three were not run again after the changes of 1.3, which leave their
+layouts alone but drop the placement blockages from the top's GDS.
 
-.. list-table:: Release run of 1.2
+.. list-table:: Release run of 1.3
    :header-rows: 1
    :widths: 40 30 30
 
@@ -971,17 +975,17 @@ at af8e157 (``runs/signoff_clean.rst``), and both stay reproducible with
      - ``rpe_bank``
      - ``rpe_top``
    * - setup, SS, every mode
-     - +39.3 ps
+     - +39.4 ps
      - +97.6 ps
    * - hold, FF, every mode
      - +6.0 ps
      - +4.5 ps
    * - ``clk`` skew at the registers
      - 45.9 ps
-     - 45.3 ps
+     - 45.2 ps
    * - power, workload at TT
-     - 34.28 mW
-     - 279.28 mW
+     - 34.32 mW
+     - 279.56 mW
    * - static drop at peak, sign-off's sources
      - 0.26%
      - 1.49%
@@ -991,6 +995,9 @@ at af8e157 (``runs/signoff_clean.rst``), and both stay reproducible with
    * - spare, tie and decap cells
      - 400, 80 and 12,528
      - 462, 88 and 57,825
+   * - spares taken by revision 2
+     - none
+     - 2
 
 The top's sign-off times each bank by its Liberty view, so its slacks leave
 out the paths inside the banks. Those are in the flat timing above.
@@ -1025,6 +1032,13 @@ Not checked
    * - drop across a copy's footprint
      - ``make check-drop`` gives the top's drop as one value per copy, so how
        it varies across the footprint of a copy is not resolved.
+   * - mutants in revision 2's lines
+     - The sign-off command's draw took no mutant in the changed lines of
+       revision 2. Eight mutants of them were run by hand on the revision
+       test and all were caught.
+   * - releases 1.0 to 1.2 after 1.3
+     - ``make signoff-1.2``, ``signoff-1.1`` and ``signoff-1.0`` were not run
+       again after the changes of 1.3.
    * - couplings beyond neighbouring bits
      - The checkerboard pass separates bits i and i+1 of a word in logical
        order. Bits two apart hold equal values in every background, and the

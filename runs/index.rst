@@ -350,3 +350,25 @@ the sign-off ``ir`` check has run on the workload's power.
      - 97,070
      - ``rev2.rst``: SIGNOFF PASS (30 checks, levels on the 1.3 bank's run,
        30 min), 0 cells added, removed, moved or resized, 14 nets rerouted
+   * - bank, 1.3
+     - 36ab610
+     - release run of 1.3, ``make signoff`` from a fresh clone
+     - +39.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,136
+     - ``signoff_release_1.3.rst``: SIGNOFF PASS with ``--release``
+   * - top, 1.3
+     - 36ab610
+     - release run of 1.3, ``make signoff`` from a fresh clone
+     - +97.6
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 97,070
+     - ``signoff_release_1.3.rst``: SIGNOFF PASS with ``--release``; every
+       project check passes; spare holes 66.6 and 67.9 um at the top; masks
+       V1, M2 to M6 and V2 to V5; worst copy drop 1.45%, estimate

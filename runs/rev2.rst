@@ -55,6 +55,38 @@ weight alone at 15, the verdict's worst score is the /8 score, so revision 1
 shows 300 where revision 2 must give 150. The target fails when the test
 passes and when it fails for another reason, and was seen to do both.
 
+Bench, coverage and mutants on revision 2
+-----------------------------------------
+
+The whole sign-off runs of the 1.3 configurations ran every bench run on
+the revision 2 RTL and on its synthesized and final netlists, and the
+coverage and mutant checks. Every run passed. The sign-off command takes at
+most 12 bench runs, so ``+test=revision`` takes the place of the spacing
+test's second seed (``eco/rev2.mk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - ``rpe_bank_rev2``
+     - ``rpe_top_rev2``
+   * - lines, branches
+     - 100%, 100%
+     - 99.7%, 95.9%
+   * - mutants, all and control
+     - 90% (27 of 30), 95% (19 of 20)
+     - 96.7% (29 of 30), 85% (17 of 20)
+
+The survivors are those of 1.2, none in the changed lines: the bank's /8
+update register's reset (``rpe_bank_direct.sv`` line 141), two bits of the
+live-window logic and a window's select copy, and at the top a window
+index, the configuration receiver's seen-low flag, a BIST state and a
+request field, for which ``rpe_top/mutants.rst`` gives the reasons. The draw took no mutant in the severity add, ``IDCODE`` or
+``ID``. Eight mutants of those lines run by hand on ``+test=revision``
+(halved severity bit 0 forced to 1 or bit 7 to 0, a shift of 3 or of 0, no
+saturation, ``IDCODE`` bit 28 or bit 0, ``ID`` bit 1) were all caught.
+
 Change tables
 -------------
 

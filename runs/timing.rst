@@ -20,12 +20,13 @@ release 1.0).
 Inputs
 ------
 
-The excerpts come from the release run of 1.2 (``runs/signoff_release_1.2.rst``),
+The excerpts come from the release run of 1.3 (``runs/signoff_release_1.3.rst``),
 in which ``make signoff`` wrote the reports from the final netlists and
-parasitics of its own sign-off runs of the 1.2 configurations at commit
-1486012. Those runs judged ``build/spare/rpe_bank/final.def``
-(ca12cc7c7b98e86e) and ``build/spare/rpe_top/final.def``
-(d5c21a634e56cee5).
+parasitics of its own sign-off runs of the 1.3 configurations at commit
+36ab610. Those runs judged ``build/rev2/rpe_bank/final.def``
+(c1f518c0d276dcd3) and ``build/rev2/rpe_top/final.def``
+(20485b75f39d93e4). The same run reports the slack through every pin that
+revision 2 rewired (``runs/rev2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +34,14 @@ parasitics of its own sign-off runs of the 1.2 configurations at commit
 
    * - File read
      - sha256, first 16 digits
-   * - ``build/signoff/rpe_bank_spare/layout/final.v``
-     - f4bf808529fb90bd
-   * - ``build/signoff/rpe_bank_spare/parasitics/SS.spef`` and ``FF.spef``
-     - 6c9e9fa8deb42881
-   * - ``build/signoff/rpe_top_spare/layout/final.v``
-     - ea103457aa9db9eb
-   * - ``build/signoff/rpe_top_spare/parasitics/SS.spef`` and ``FF.spef``
-     - ca582d800fb0ce8c
+   * - ``build/signoff/rpe_bank_rev2/layout/final.v``
+     - 3c55c02a57d35db8
+   * - ``build/signoff/rpe_bank_rev2/parasitics/SS.spef`` and ``FF.spef``
+     - 72945ebd67d7f657
+   * - ``build/signoff/rpe_top_rev2/layout/final.v``
+     - a67c09d9f19faea3
+   * - ``build/signoff/rpe_top_rev2/parasitics/SS.spef`` and ``FF.spef``
+     - ad70413d9a102a7e
    * - ``build/rpe_bank/views/fakeregfile_128x64.lib``
      - 2e9f0b44c725e1bd
    * - ``build/rpe_bank/views/fakeregfile_32x46.lib``
@@ -54,7 +55,9 @@ The netlists hold the spare and tie cells of 1.2, whose flops are unclocked
 and whose outputs drive nothing, so they add no timed path. The constraints
 are those that both sign-off runs read. ASAP7 has one extraction rule set,
 so the SS and FF parasitics are the same file and the corners differ in
-their cell libraries alone. The excerpts of release 1.1 came from its
+their cell libraries alone. The excerpts of release 1.2 came from its
+release run at commit 1486012 (``runs/signoff_release_1.2.rst``), those of
+release 1.1 from its
 release run at commit 2289360 (``runs/signoff_release_1.1.rst``) and those
 of 1.0 from its release run at af8e157 (``runs/signoff_clean.rst``).
 
@@ -62,9 +65,10 @@ Run
 ---
 
 The reports were written by ``make signoff``, which ends with
-``make spare-timing-reports`` into ``build/reports-spare``, and the excerpts
-by ``make timing-excerpts REPORTS=build/reports-spare``. ``make signoff-1.1``
-and ``make signoff-1.0`` end with ``make eco-timing-reports`` and
+``make rev2-timing-reports`` into ``build/reports-rev2``, and the excerpts
+by ``make timing-excerpts REPORTS=build/reports-rev2``. ``make signoff-1.2``,
+``make signoff-1.1`` and ``make signoff-1.0`` end with
+``make spare-timing-reports``, ``make eco-timing-reports`` and
 ``make timing-reports`` on the outputs of their releases.
 
 The twelve jobs run three at a time in OpenSTA, on one thread each. A bank job
@@ -108,14 +112,14 @@ Neither the constraints nor the libraries set a fanout limit.
    * - bank
      - func, bist
      - SS
-     - +39.3
+     - +39.4
      - 0
-     - +20.3
+     - +20.1
      - 0
      - 0, 0
-     - 195.4 to 241.2
+     - 195.4 to 241.3
      - 45.9
-     - 27.4
+     - 27.3
    * - bank
      - func, bist
      - FF
@@ -126,18 +130,18 @@ Neither the constraints nor the libraries set a fanout limit.
      - 0, 0
      - 108.6 to 134.5
      - 25.9
-     - 16.4
+     - 16.3
    * - bank
      - shift
      - SS
      - +3794.3
      - 0
-     - +20.3
+     - +20.1
      - 0
      - 0, 0
-     - 195.4 to 241.2
+     - 195.4 to 241.3
      - 45.9
-     - 27.4
+     - 27.3
    * - bank
      - shift
      - FF
@@ -148,13 +152,13 @@ Neither the constraints nor the libraries set a fanout limit.
      - 0, 0
      - 108.6 to 134.5
      - 25.9
-     - 16.4
+     - 16.3
    * - top, flat
      - func, bist
      - SS
-     - +39.3
+     - +39.4
      - 0
-     - +17.2
+     - +17.4
      - 0
      - 0, 0
      - 374.3 to 429.4
@@ -174,9 +178,9 @@ Neither the constraints nor the libraries set a fanout limit.
    * - top, flat
      - shift
      - SS
-     - +2295.2
+     - +2295.4
      - 0
-     - +17.2
+     - +17.4
      - 0
      - 0, 0
      - 374.3 to 429.4
@@ -185,7 +189,7 @@ Neither the constraints nor the libraries set a fanout limit.
    * - top, flat
      - shift
      - FF
-     - +2356.4
+     - +2356.5
      - 0
      - +6.0
      - 0
@@ -201,7 +205,7 @@ FF. ``bist`` gives the same paths and slacks as ``func``, because the two
 modes share every constraint.
 
 The flat top's worst setup path is the bank's own, from a /24 register
-file's read data to ``u_level24.fetch_age``, at +39.3 ps in each of the eight
+file's read data to ``u_level24.fetch_age``, at +39.4 ps in each of the eight
 copies, an estimate. The next, at +39.7 ps, is the worst of 1.0, from
 ``u_level24.fetch_pick`` to the way choice. Paths through the banks'
 functional ports keep +159.2 ps of setup at SS (``u_request_spine.req_key24``
@@ -212,16 +216,16 @@ a half-cycle path that the unconditional scan input arcs keep timed. In
 ``shift`` mode the worst setup is ``tdo``, which leaves on the falling edge of
 the 10 ns clock.
 
-In the top, ``hclk`` reaches its registers at 150.9 to 162.7 ps and ``tck`` at
-127.6 to 137.4 ps at SS. The bank's port registers of all eight copies lie
+In the top, ``hclk`` reaches its registers at 150.9 to 162.8 ps and ``tck`` at
+127.6 to 137.6 ps at SS. The bank's port registers of all eight copies lie
 within 36.5 ps of each other at SS.
 
 The bank's figures agree with its sign-off run on the same layout, except on
-the paths from its inputs. Both give setup +39.3 ps at SS and a skew of
+the paths from its inputs. Both give setup +39.4 ps at SS and a skew of
 45.9 ps. Here the worst hold at FF is +5.5 ps, on the input
 ``req_severity[8]``, where the sign-off run gives +6.0 ps inside the bank, and
 the worst setup at FF and in ``shift`` starts at ``bist_start`` (+234.9,
-+3,794.3 and +3,879.4 ps here, +231.1, +3,792.7 and +3,875.6 ps in sign-off).
++3,794.3 and +3,879.4 ps here, +231.1, +3,792.1 and +3,875.6 ps in sign-off).
 An input's delay counts from the register nearest the mean clock arrival,
 which the five new flops of the ECO moved, and which register the sign-off
 session chose was not checked. In the flat top the same inputs keep +44.4 ps

@@ -10,44 +10,50 @@ holding its share of the three tables in seven register files.
 
 ![Routed rpe_top with its eight banks](runs/rpe_top/layout.png)
 
-**Release 1.2.** Both levels are signed off. Release 1.2 adds groups of
-spare cells and decap fill to the bank and the top, so that a later fix can
-be made by a change of metal masks alone (`runs/spare.rst`). It is a physical
-ECO on the routed layouts of 1.1, with no change to the RTL or the
-testbench, and every released cell keeps its master and its place. Each
-tile of a pitch derived from the reach of a fix at SS gets one group of 20
-LVT spare kinds (21 at the top) with its tie cells, 20 groups in the bank
-(480 cells, 2.4%) and 22 at the top (550 cells, 3.4%). Every function cell
-lies within the reach of a spare of each kind. The gaps in the rows take the kit's DECAP cells where
-they fit. The hand-off lists every spare with its place for chip
-integration's ECO work. One `make signoff SIGNOFF_FLAGS=--release` from a
-fresh clone of 1486012 with an empty build folder built 1.0, applied the
-ECOs of 1.1 and 1.2, gave SIGNOFF PASS for the 1.2 configurations of
-`rpe_bank` and `rpe_top` with the sign-off command's release bars, and
-passed every one of the project's own checks on their outputs
-(`runs/signoff_release_1.2.rst`). `signoff/pending` is empty.
+**Release 1.3.** Both levels are signed off. Release 1.3 is revision 2 of
+the engine: the /8 level adds half the descriptor's severity, rounded down,
+the TAP's `IDCODE` reads 0x25250001 (version 2) and the AHB `ID` register
+0x52504532 ("RPE2"). It is made by metal and via masks alone on the routed
+layouts of 1.2 (`runs/rev2.rst`). Every cell of 1.2 keeps its master and its
+place. In the bank, the readers of the /8 severity registers move to the
+next bit up and bit 8's adder inputs join a spare group's tie-high net. At
+the top, one identifier bit of each register loses its decode term through
+a group tie net and the next gains it through a spare OR2 (TAP) or AND2
+(AHB). The changed masks are V1, M2 to M6 and V2 to V5 at both levels. The
+base layers, V0 and M1 are those of 1.2, and so are M7 to M9 at the top.
+One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of 36ab610
+with an empty build folder built 1.0, applied the changes of 1.1, 1.2 and
+1.3, gave SIGNOFF PASS for the 1.3 configurations of `rpe_bank` and
+`rpe_top` with the sign-off command's release bars, with no cell added,
+removed, moved or resized, and passed every one of the project's own checks
+on their outputs (`runs/signoff_release_1.3.rst`). `signoff/pending` is
+empty.
+
+**Release 1.2** (commit 1486012, `runs/signoff_release_1.2.rst`) added groups
+of spare cells and decap fill to both levels as a physical ECO on the 1.1
+layouts (`runs/spare.rst`), and is signed off again by `make signoff-1.2`.
 
 **Release 1.1** (commit 2289360, `runs/signoff_release_1.1.rst`) added
 checkerboard data backgrounds to the banks' memory BIST as a functional ECO
 on the 1.0 layouts. Its RTL and testbench changes are the patches in `eco/`,
-which release 1.2 keeps. It is signed off again by `make signoff-1.1`.
+which releases 1.2 and 1.3 keep. It is signed off again by `make signoff-1.1`.
 
 **Release 1.0** (commit af8e157, `runs/signoff_clean.rst`) is still built by
 `make` and signed off by `make signoff-1.0`.
 
 ## Targets and results
 
-Every figure comes from the release run of 1.2, one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
-of 1486012 with an empty build folder (`runs/signoff_release_1.2.rst`),
+Every figure comes from the release run of 1.3, one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
+of 36ab610 with an empty build folder (`runs/signoff_release_1.3.rst`),
 unless the last column names another record. Figures that rest on the
 register files' typical-only views are estimates. Cell targets are compared
 with the function cells, without the spare, tie and decap cells of 1.2.
 
 | Target | Specification | Result | Record |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 888.8 ps, 27 ps uncertainty | bank +39.3 ps, top +97.6 ps, flat +39.3 ps | sign-off `slack`, `make check-flat-timing` |
+| Core clock, setup at SS with 5% OCV | 888.8 ps, 27 ps uncertainty | bank +39.4 ps, top +97.6 ps, flat +39.4 ps | sign-off `slack`, `make check-flat-timing` |
 | Hold at FF, 8 ps uncertainty | no violation | bank +6.0 ps, top +4.5 ps, flat +6.0 ps | sign-off `slack`, `make check-flat-timing` |
-| Fabric clock, TCK, scan shift, BIST modes | 500 MHz, 50 MHz, 100 MHz, core clock | every mode met at SS, TT and FF (bank 54, top 60 slack items), and flat at SS and FF | sign-off `slack`, `runs/spare.rst` |
+| Fabric clock, TCK, scan shift, BIST modes | 500 MHz, 50 MHz, 100 MHz, core clock | every mode met at SS, TT and FF (bank 54, top 60 slack items), and flat at SS and FF | sign-off `slack`, `runs/rev2.rst` |
 | Port budgets | 400 ps in, 355 ps out, AHB 1.0 ns | met | sign-off `sdc`, `slack` |
 | Latency | at most 15 cycles, fixed | 14 cycles | bench workload run |
 | Throughput | one descriptor a cycle, no stall | 1.0 verdicts per cycle | bench workload run |
@@ -57,14 +63,17 @@ with the function cells, without the spare, tie and decap cells of 1.2.
 | Layers | bank M1 to M6, top to M7, M8 and M9 power | met | sign-off `routing` |
 | SLVT share | at most 32% | bank 0.7%, top 2.0%, 0.8% in all (spare cells counted) | `make check-slvt` |
 | Static IR drop at 1.25 x peak | at most 3% per rail, worst of eight copies | 1.45% on VDD (copy 4), 1.25% on VSS (copy 7), estimate | `make check-drop` |
-| IR share of each level, sign-off | bank 0.8%, top 1.6% | bank 0.26% at 34.3 mW, top 1.49% at 279.3 mW | sign-off `ir` |
+| IR share of each level, sign-off | bank 0.8%, top 1.6% | bank 0.26% at 34.3 mW, top 1.49% at 279.6 mW | sign-off `ir` |
 | Cells | bank 22,000, top 15,000, 191,000 placed in all | function cells: bank 19,877, top 16,120, 175,136 in all; besides them spare, tie and decap cells: bank 400, 80 and 12,528, top 462, 88 and 57,825 | `runs/spare.rst` |
 | Coverage | 90% of lines and branches | met at both levels | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | bank 90% and 95%, top 96.7% and 85% | sign-off `mutants` |
 | Scan shift, four-state reset | every chain shifts, no control output unknown | pass at both levels, spare flops off the chains | `make check-scan`, `make check-reset` |
 | Memory BIST on the netlists | March C- on solid and checkerboard backgrounds through the TAP | pass; stuck-at, inter-word and intra-word coupling faults found at their macro | `make bist-netlist`, `runs/rpe_bank/eco.rst` |
-| Spare reach (release 1.2) | the plan's reach from every function cell to a spare of each kind: bank 29.4 um, top 64.1 um | bank 20.8 um, top 51.9 um | `make check-spare-reach`, `runs/spare.rst` |
-| ECO of 1.2 | no released cell moved, resized or removed; added cells and rerouted nets within the plan's bounds | 0 moved, resized or removed; bank 440 cells added, 212 nets rerouted (80 of them tie nets); top 506 and 194 (88) | sign-off `frozen`, `goals` |
+| Spare reach | the plan's reach from every function cell to a spare of each kind: bank 29.4 um, top 64.1 um | bank 20.8 um; top 51.9 um but for the OR2 and AND2 that revision 2 took (66.6 and 67.9 um) | `make check-rev2-reach`, `runs/rev2.rst` |
+| ECO of 1.2 | no released cell moved, resized or removed; added cells and rerouted nets within the plan's bounds | 0 moved, resized or removed; bank 440 cells added, 212 nets rerouted (80 of them tie nets); top 506 and 194 (88) | `runs/signoff_release_1.2.rst` |
+| Revision 2 (release 1.3) | /8 adds severity >> 1; `IDCODE` 0x25250001; `ID` 0x52504532 | met: `+test=revision` passes on revision 2 and fails on revision 1 | sign-off `bench`, `make rev2-bench-before` |
+| Metal-only change (release 1.3) | no cell added, removed, moved or resized; nets rerouted within the change table | 0, 0, 0, 0 at both levels; 11 nets rerouted in the bank (the table's 11), 14 at the top (11 and 3 neighbours) | sign-off `frozen`, `goals` |
+| Masks changed against 1.2 | metal and vias only | V1, M2 to M6 and V2 to V5 at both levels; base layers, V0 and M1 unchanged, and M7 to M9 at the top | `make rev2-masks` |
 | Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, release bars | sign-off, `--release` |
 
 ## Open and not checked
@@ -100,6 +109,20 @@ with the function cells, without the spare, tie and decap cells of 1.2.
   wires, and setup at SS moved by 0.1 ps.
 - The decap capacitance and leakage are estimates from the kit's transistor
   netlists, and dynamic drop is not analysed.
+- Revision 2 took the OR2 of group 16 and the AND2 of group 14 at the top,
+  so the farthest function cell there now stands 66.6 um from a free OR2 and
+  67.9 um from a free AND2, beyond the plan's reach of 64.1 um.
+- The sign-off command's mutant draw on the revision 2 RTL did not touch the
+  changed lines. Eight mutants of those lines, run by hand on
+  `+test=revision`, were all caught. The command takes at most 12 bench runs,
+  so the 1.3 list runs the spacing test with one seed instead of two.
+- The revision test takes its expected identifiers from the testbench's
+  package, which the same patch changes, and shows a score through the
+  verdict, which rounds it: a severity of 1 on an empty entry gives the same
+  verdict in both revisions, and the rounding is proven by the steps after it.
+- The stage delays of the change tables are estimates from Liberty and the
+  flow's mean wire RC. The slack through each rewired pin comes from the
+  timing reports.
 - The locked limits give `tck` a setup uncertainty of 0, and the constraints
   use 100 ps, which is tighter.
 - `doc/integration.rst` lists the rest, with the reasons.
@@ -108,10 +131,10 @@ with the function cells, without the spare, tie and decap cells of 1.2.
 
 The test command is `make ci`, which `.ci/run` calls: the sign-off command's
 lock, design, bench, coverage and mutant checks, the lock, design and bench
-checks of the 1.2 configurations on the patched copy, the bank's flow
+checks of the 1.3 configurations on the revision 2 copy, the bank's flow
 through global placement with its equivalence and early checks and its
 floorplan and scan check, and the top's early and outline checks. It took
-17 minutes at commit 1486012 with the release run beside it on the same
+17 minutes at commit 3f5963c with the release run beside it on the same
 machine.
 
 | Command | What it does |
@@ -119,13 +142,15 @@ machine.
 | `make` | release 1.0: both levels from RTL to GDS, with the bank's LEF and Liberty views |
 | `make eco-bank eco-top-gds` | release 1.1: the 1.0 layouts, then the ECO on the bank's routed database and the top's GDS with the ECO bank |
 | `make spare-bank spare-top` | release 1.2: the 1.1 layouts, then the spare groups and decap on both levels and the top's GDS with the 1.2 bank |
-| `make signoff` | release 1.2 from an empty build folder: every layout, the sign-off command on the 1.2 configurations of the bank and then the top, the project's checks, the spare reach and the timing reports on their outputs; 63 min of wall time in the release run, with the landing check beside it for 18 of them, and 5.9 CPU-hours (5.6 cores on average); the wall time grows with the machine's load |
-| `make signoff-1.1`, `make signoff-1.0` | the same for release 1.1 or 1.0 on its own layouts |
-| `make handoff` | the views of release 1.2: GDS, DEF, LEF, Liberty per corner (the top's for `func` and `bist` and for `shift`), netlist, SPEF per corner, SDC per mode, pin, scan chain and spare-cell lists of both levels in `build/handoff/`, each read back; `make handoff-1.1` and `make handoff-1.0` write those of the earlier releases |
-| `make checks`, `make eco-checks`, `make spare-checks` | scan shift through every chain, four-state reset, flat timing, SLVT share, outline, per-copy drop, memory BIST on the final netlists of 1.0, 1.1 or 1.2, and for 1.2 the spare reach |
+| `make rev2-bank rev2-top` | release 1.3: the 1.2 layouts, then revision 2 by metal on both levels and the top's GDS with the 1.3 bank |
+| `make signoff` | release 1.3 from an empty build folder: every layout, the sign-off command on the 1.3 configurations of the bank and then the top, the project's checks, the reach of the spares left, the mask lists and the timing reports on their outputs; 62 min of wall time in the release run, with the landing check beside it for 35 of them, and 5.8 CPU-hours (5.6 cores on average); the wall time grows with the machine's load |
+| `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for release 1.2, 1.1 or 1.0 on its own layouts |
+| `make handoff` | the views of release 1.3: GDS, DEF, LEF, Liberty per corner (the top's for `func` and `bist` and for `shift`), netlist, SPEF per corner, SDC per mode, pin, scan chain and spare-cell lists (marking what revision 2 used) and the mask list against 1.2 of both levels in `build/handoff/`, each read back; `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` write those of the earlier releases |
+| `make checks`, `make eco-checks`, `make spare-checks`, `make rev2-checks` | scan shift through every chain, four-state reset, flat timing, SLVT share, outline, per-copy drop, memory BIST on the final netlists of 1.0, 1.1, 1.2 or 1.3, for 1.2 and 1.3 the spare reach, and for 1.3 the mask list against 1.2 |
+| `make rev2-table`, `make rev2-bench-before`, `make rev2-wires` | the change tables of revision 2 from the 1.2 netlists, the revision test on revision 1 (which must fail), and the wire of the changed nets |
 | `make spare-plan`, `make spare-cells` | the plan's reach from timing both levels of 1.1, and the spare cells' leakage with the decap's capacitance and leakage per level |
 | `make eco-bist-before` | the intra-word coupling fault on the 1.0 netlists, which the 1.0 BIST does not find |
-| `make timing-reports`, `make eco-timing-reports`, `make spare-timing-reports` | setup, hold, clock and limit reports of both levels in every mode at SS and FF |
+| `make timing-reports`, `make eco-timing-reports`, `make spare-timing-reports`, `make rev2-timing-reports` | setup, hold, clock and limit reports of both levels in every mode at SS and FF; for 1.3 with the slack through every rewired pin, and `make rev2-timing-before` the same pins on 1.2 |
 | `make model` | the Murphi models of the bank pipeline and the configuration crossing (outside CI) |
 
 The 1.1 ECO's patches, its make include and the script that writes the
@@ -134,7 +159,10 @@ design descriptions of the patched copy are in `eco/`, its layout stages in
 `signoff/rpe_bank_eco.toml` and `signoff/rpe_top_eco.toml`. The stages of
 release 1.2 are in `flow/spare/` and `flow/spare.mk`, and its
 configurations in `signoff/rpe_bank_spare.toml` and
-`signoff/rpe_top_spare.toml`.
+`signoff/rpe_top_spare.toml`. Revision 2's patches, its reviewed change
+tables and its make include are in `eco/rev2/` and `eco/rev2.mk`, the stages
+of release 1.3 in `flow/rev2/` and `flow/rev2.mk`, and its configurations in
+`signoff/rpe_bank_rev2.toml` and `signoff/rpe_top_rev2.toml`.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools that `tools/README.rst` lists with their versions and steps, with
@@ -145,8 +173,9 @@ Debian's `rumur`. `build/` may be a link to a cache folder.
 ## RTL freeze
 
 The RTL is frozen as of commit 5473a02 and the outlines as of d06ab87; `rtl/`
-has not changed since, and release 1.1 changes the RTL only through
-`eco/rtl-checkerboard.patch`, which release 1.2 keeps. The bank outline is
+has not changed since. Release 1.1 changes the RTL only through
+`eco/rtl-checkerboard.patch`, which releases 1.2 and 1.3 keep, and release
+1.3 through `eco/rev2/rtl-revision2.patch` after it. The bank outline is
 95.58 x 95.58 um (9,135.5 um2), set by 53% utilization of its placed area; the
 top is 440.586 x 220.320 um (97,070 um2), twice as wide as tall, with a 9.99 um
 spine and 6.0 um gaps. After the freeze, an RTL change needs a reason from a
