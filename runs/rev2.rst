@@ -5,8 +5,8 @@ Release 1.3 makes revision 2 of the engine (half the severity at /8, the
 TAP's ``IDCODE`` at version 2, the AHB ``ID`` "RPE2") on the routed layouts
 of release 1.2 by metal and via masks alone. ``make rev2-bank rev2-top``
 derives the change of each level, connects it with every cell locked and
-routes the changed nets. The whole chain of both levels, with the views, GDS
-and pictures, takes under a minute at 8 threads. The final DEFs are bank
+routes the changed nets. The connect and route stages take seconds at 8
+threads (the top's detailed route 3.7 s, the bank's 0.35 s). The final DEFs are bank
 ``c1f518c0d276dcd3`` and top ``20485b75f39d93e4``, and the top's was the same
 in two builds.
 
