@@ -151,7 +151,6 @@ class Design:
 
     # one-input cells that pass or invert their input
     def follower(self, name):
-        function = None
         pins = self.functions.get(self.master(name), {})
         outputs = [pin for pin, (direction, _) in pins.items() if direction == "output"]
         inputs = self.inputs(name)
@@ -399,7 +398,6 @@ def shift_down(design, spares, prefix, actions, fanout):
     for name in passed:
         actions.append(dict(kind="unloaded", instance=name, pin="", source="", target="",
                             reason="buffer of the top bit left without a load"))
-    return [bits[0]]
 
 
 def endpoints(design, kind, prefix, width):
@@ -510,7 +508,6 @@ def move_term(design, spares, kind, prefix, old, new, selection, actions, fanout
                             reason=f"spare of group {group_of(spare)} gives {prefix}[{bit}] with the term"))
         actions.append(dict(kind="move", instance=load_name, pin=load_pin, source=chain_net, target=new_net,
                             reason=f"{prefix}[{bit}] reader takes the new value"))
-    return []
 
 
 # distances and delays of the new connections
