@@ -963,9 +963,10 @@ of the spares left and the mask lists included. Release 1.2 was signed off
 the same way at commit 1486012 (``runs/signoff_release_1.2.rst``), release
 1.1 at 2289360 (``runs/signoff_release_1.1.rst``) and release 1.0 at af8e157
 (``runs/signoff_clean.rst``), and they stay reproducible with
-``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0``. Those
-three were not run again after the changes of 1.3, which leave their
-layouts alone but drop the placement blockages from the top's GDS.
+``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0``. After
+the changes of 1.3, which leave their layouts alone but drop the placement
+blockages from the top's GDS, ``make signoff-1.2`` was run again at commit
+f5872ce and passed whole; the other two were not run again.
 
 .. list-table:: Release run of 1.3
    :header-rows: 1
@@ -1036,9 +1037,9 @@ Not checked
      - The sign-off command's draw took no mutant in the changed lines of
        revision 2. Eight mutants of them were run by hand on the revision
        test and all were caught.
-   * - releases 1.0 to 1.2 after 1.3
-     - ``make signoff-1.2``, ``signoff-1.1`` and ``signoff-1.0`` were not run
-       again after the changes of 1.3.
+   * - releases 1.0 and 1.1 after 1.3
+     - ``make signoff-1.1`` and ``signoff-1.0`` were not run again after the
+       changes of 1.3. ``make signoff-1.2`` was, and passed.
    * - couplings beyond neighbouring bits
      - The checkerboard pass separates bits i and i+1 of a word in logical
        order. Bits two apart hold equal values in every background, and the

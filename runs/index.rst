@@ -372,3 +372,15 @@ the sign-off ``ir`` check has run on the workload's power.
      - ``signoff_release_1.3.rst``: SIGNOFF PASS with ``--release``; every
        project check passes; spare holes 66.6 and 67.9 um at the top; masks
        V1, M2 to M6 and V2 to V5; worst copy drop 1.45%, estimate
+   * - both, 1.2
+     - f5872ce
+     - ``make signoff-1.2`` again, on the 1.2 layouts with the scripts of 1.3
+     - +39.3, +97.6
+     - 0
+     - +6.0, +4.5
+     - 0
+     - 0
+     - 9,136, 97,070
+     - SIGNOFF PASS at both levels (30 and 31 checks), every project check
+       and the timing reports passed in 57 minutes, with the top's GDS now
+       free of placement blockages
