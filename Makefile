@@ -14,6 +14,7 @@ include eco/eco.mk
 include flow/spare.mk
 include eco/rev2.mk
 include flow/rev2.mk
+include flow/grade.mk
 include flow/handoff.mk
 
 TOP_CONFIG  := signoff/rpe_top.toml

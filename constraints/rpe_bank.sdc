@@ -5,12 +5,16 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} { set mode $::env(SIGNOFF_MODE) }
 if {$mode ni {func bist shift}} { error "rpe_bank.sdc: unknown mode $mode" }
 
-# core clock
+# core clock: 888.8 ps (1.125 GHz), or the period in ps that a speed grade
+# gives in RPE_CORE_PERIOD (800.0 for the 1.25 GHz grade)
 # Memory BIST runs at the core clock, so bist is timed as func is.
+set core_period 888.8
+if {[info exists ::env(RPE_CORE_PERIOD)] && $::env(RPE_CORE_PERIOD) ne ""} { set core_period $::env(RPE_CORE_PERIOD) }
+if {![string is double -strict $core_period] || $core_period <= 0} { error "rpe_bank.sdc: bad core period $core_period" }
 if {$mode eq "shift"} {
     set period 10000.0
 } else {
-    set period 888.8
+    set period $core_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]

@@ -11,14 +11,19 @@ set clock_driver BUFx8_ASAP7_75t_L
 set port_load 4.0
 
 # clocks
+# The core clock is 888.8 ps (1.125 GHz), or the period in ps that a speed
+# grade gives in RPE_CORE_PERIOD (800.0 for the 1.25 GHz grade).
 # The tester shifts every chain from one 100 MHz source, so in shift mode
 # the three clocks are one synchronous group and need no crossing bounds.
+set grade_period 888.8
+if {[info exists ::env(RPE_CORE_PERIOD)] && $::env(RPE_CORE_PERIOD) ne ""} { set grade_period $::env(RPE_CORE_PERIOD) }
+if {![string is double -strict $grade_period] || $grade_period <= 0} { error "rpe_top.sdc: bad core period $grade_period" }
 if {$mode eq "shift"} {
     set core_period 10000.0
     set fabric_period 10000.0
     set tap_period 10000.0
 } else {
-    set core_period 888.8
+    set core_period $grade_period
     set fabric_period 2000.0
     set tap_period 20000.0
 }

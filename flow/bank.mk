@@ -73,11 +73,11 @@ $(BANK)/views/fakeregfile_%.lib: $(KIT_LIB)/fakeregfile_%.lib flow/common/sram_v
 	tclsh flow/common/sram_view.tcl $< $@
 
 # Synthesis follows the contents of the RTL, the constraints and its
-# script, not their dates: a file that is saved again unchanged rebuilds
-# nothing.
+# script, and of a speed grade's settings where one is built, not their
+# dates: a file that is saved again unchanged rebuilds nothing.
 $(BANK)/synth/inputs.sha256: bank-inputs
 	mkdir -p $(@D)
-	sha256sum $(BANK_RTL) $(BANK_SDC) $(SYNTH_SCRIPT) > $@.new
+	sha256sum $(BANK_RTL) $(BANK_SDC) $(SYNTH_SCRIPT) $(BANK_SYNTH_SETTINGS) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis at the slow corner

@@ -7,6 +7,11 @@ SPARE_BANK  ?= $(SPARE_BUILD)/rpe_bank
 SPARE_TOP   ?= $(SPARE_BUILD)/rpe_top
 SPARE_STAGE := flow/spare/common.tcl $(BANK_COMMON)
 
+# the routed layouts that the stages start from: those of release 1.1, or
+# a speed grade's own
+SPARE_BANK_START ?= $(ECO_BANK)
+SPARE_TOP_START  ?= $(ECO_TOP)
+
 # group contents, LVT alone
 spare_cells = $(addsuffix _ASAP7_75t_L,$(1))
 SPARE_LOGIC      := INVx1 INVx4 BUFx2 BUFx4 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 \
@@ -26,11 +31,11 @@ SPARE_ENV = FLOW_COMMON=flow/common FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEFS="$(
             SPARE_TIE_FANOUT=16 SPARE_GROUP_WIDTH=5 SPARE_DISPLACEMENT="40 10" SPARE_DECAP="$(SPARE_DECAP)"
 SPARE_BANK_ENV = $(SPARE_ENV) FLOW_BUILD=$(SPARE_BANK) FLOW_MACRO_LEFS="$(BANK_LEFS)" \
                  FLOW_LAYERS=$(BANK_LAYERS) FLOW_CLOCK_LAYERS=$(BANK_CLOCK_LAYERS) \
-                 SPARE_START=$(ECO_BANK)/final.odb SPARE_PITCH=$(SPARE_BANK_PITCH) SPARE_CELLS="$(SPARE_BANK_CELLS)" \
+                 SPARE_START=$(SPARE_BANK_START)/final.odb SPARE_PITCH=$(SPARE_BANK_PITCH) SPARE_CELLS="$(SPARE_BANK_CELLS)" \
                  SPARE_FILL="FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*"
 SPARE_TOP_ENV  = $(SPARE_ENV) FLOW_BUILD=$(SPARE_TOP) FLOW_MACRO_LEFS=$(SPARE_BANK)/abstract/rpe_bank.lef \
                  FLOW_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 \
-                 SPARE_START=$(ECO_TOP)/final.def SPARE_PITCH=$(SPARE_TOP_PITCH) SPARE_CELLS="$(SPARE_TOP_CELLS)" \
+                 SPARE_START=$(SPARE_TOP_START)/final.def SPARE_PITCH=$(SPARE_TOP_PITCH) SPARE_CELLS="$(SPARE_TOP_CELLS)" \
                  SPARE_FILL="FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R"
 
 .PHONY: spare-bank spare-top spare-bank-views spare-clean
@@ -58,8 +63,8 @@ $(1)/$(word 1,$(subst :, ,$(stage))).odb: flow/spare/$(word 2,$(subst :, ,$(stag
 	mkdir -p $$(@D)
 	env $$($(3)) $$(call PNR_RUN,$(1)/$(word 1,$(subst :, ,$(stage)))) flow/spare/$(word 2,$(subst :, ,$(stage))).tcl)
 endef
-$(eval $(call spare_stages,$(SPARE_BANK),$(ECO_BANK)/final.odb,SPARE_BANK_ENV))
-$(eval $(call spare_stages,$(SPARE_TOP),$(ECO_TOP)/final.odb $(SPARE_BANK)/abstract/rpe_bank.lef,SPARE_TOP_ENV))
+$(eval $(call spare_stages,$(SPARE_BANK),$(SPARE_BANK_START)/final.odb,SPARE_BANK_ENV))
+$(eval $(call spare_stages,$(SPARE_TOP),$(SPARE_TOP_START)/final.odb $(SPARE_BANK)/abstract/rpe_bank.lef,SPARE_TOP_ENV))
 
 # parasitics, layout, views, report and picture, by the released bank's scripts
 $(SPARE_BANK)/%: export FLOW_COMMON = flow/common

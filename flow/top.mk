@@ -48,7 +48,7 @@ top-final: $(TOP_BUILD)/final.odb
 top-flow: top-gds top-report check-drop top-picture top-check
 
 # synthesis at the slow corner, the bank kept as a black box
-$(TOP_BUILD)/synth/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LEF) $(SYNTH_SCRIPT)
+$(TOP_BUILD)/synth/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LEF) $(SYNTH_SCRIPT) $(TOP_SYNTH_SETTINGS)
 	mkdir -p $(TOP_BUILD)/synth
 	$(call SYNTH_RUN,$(TOP_BUILD)/synth/synth) -top rpe_top -out $(TOP_BUILD)/synth \
 	    -sdc $(TOP_SDC) -sdc_dir $(SIGNOFF_SDC_DIR) -threads $(THREADS) \

@@ -1,4 +1,4 @@
-include = ["signoff/rpe_bank.limits.toml", "signoff/rpe_bank.common.toml"]
+include = ["signoff/rpe_bank.limits.toml", "signoff/rpe_bank.modes.toml", "signoff/rpe_bank.common.toml"]
 design = "designs/rpe_bank.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/rpe_bank.limits.toml", "signoff/rpe_bank.common.toml", "signoff/rpe_bank_eco.frozen.toml"]
+include = ["signoff/rpe_bank.limits.toml", "signoff/rpe_bank.modes.toml", "signoff/rpe_bank.common.toml", "signoff/rpe_bank_eco.frozen.toml"]
 design = "build/eco/src/rpe_bank.json"
 
 # the patched RTL synthesized alone, and the layout of the ECO on the 1.0 database

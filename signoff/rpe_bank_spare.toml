@@ -1,6 +1,6 @@
 # A run under another name, such as CI's, keeps the release run's folder.
 name = "rpe_bank_spare$run"
-include = ["signoff/rpe_bank.limits.toml", "signoff/rpe_bank.common.toml"]
+include = ["signoff/rpe_bank.limits.toml", "signoff/rpe_bank.modes.toml", "signoff/rpe_bank.common.toml"]
 design = "build/eco/src/rpe_bank.json"
 
 [vars]

@@ -1,0 +1,15 @@
+# one SDC, whose mode follows SIGNOFF_MODE, with the core clock at 800 ps
+[[mode]]
+name = "func"
+sdc = ["constraints/rpe_bank.sdc"]
+vars = { RPE_CORE_PERIOD = "800.0" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rpe_bank.sdc"]
+vars = { RPE_CORE_PERIOD = "800.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpe_bank.sdc"]
+vars = { RPE_CORE_PERIOD = "800.0" }
