@@ -22,17 +22,25 @@ SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 BANK_CONFIG := signoff/rpe_bank.toml
 
-.PHONY: all model bench function mutants ci signoff signoff-1.2 signoff-1.1 signoff-1.0 clean
+.PHONY: all model bench function mutants ci signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 clean
 
 # both levels to GDS, with the bank's LEF and Liberty views, netlists and parasitics
 all: bank bank-views top-gds
 
-# Release 1.3: the 1.0 layouts, the functional ECO of 1.1 on the bank, the
-# spare groups and decap of 1.2 on both levels, revision 2 made by metal on
-# both, the sign-off command on the 1.3 configurations, bank first, then the
+# Release 1.4: the 1.25 GHz grade of revision 2, built from synthesis,
+# the sign-off command on the grade's configurations, bank first, then the
 # project's own checks and the timing reports of the same layouts.
 # SIGNOFF_FLAGS=--release makes it the release run.
 signoff:
+	$(MAKE) grade-bank-signoff
+	$(MAKE) grade-top-signoff
+	$(MAKE) grade-checks
+	$(MAKE) grade-timing-reports
+
+# Release 1.3: the 1.0 layouts, the functional ECO of 1.1 on the bank, the
+# spare groups and decap of 1.2 on both levels, and revision 2 made by
+# metal on both, at 1.125 GHz
+signoff-1.3:
 	$(MAKE) rev2-bank-signoff
 	$(MAKE) rev2-top-signoff
 	$(MAKE) rev2-checks
@@ -75,9 +83,9 @@ function:
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants
 
 # what CI runs on every landing; the last line is printed only when every step passed
-CI_STEPS := function rev2-bench bank-ci top-early top-check
+CI_STEPS := function grade-bench grade-ci
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
-	rm -rf build/rpe_bank build/rpe_top build/eco build/spare build/rev2 build/signoff
+	rm -rf build/rpe_bank build/rpe_top build/eco build/spare build/rev2 build/grade build/signoff

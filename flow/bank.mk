@@ -188,13 +188,15 @@ bank-signoff: bank
 	$(SIGNOFF) run signoff/rpe_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # sign-off's early checks on the placed design
+BANK_EARLY_CONFIG ?= signoff/rpe_bank.toml
 bank-early: $(BANK)/5_gpl.odb
-	$(SIGNOFF) run signoff/rpe_bank.toml --early $(BANK)/5_gpl.def
+	$(SIGNOFF) run $(BANK_EARLY_CONFIG) --early $(BANK)/5_gpl.def
 
 # floorplan and scan targets of the placed design
+BANK_LIMITS ?= signoff/rpe_bank.limits.toml
 bank-check: $(BANK)/5_gpl.odb
 	python3 scripts/check_bank.py $(BANK)/5_gpl.def --lef $(CELL_LEFS) $(BANK_LEFS) \
-	    --limits signoff/rpe_bank.limits.toml --width $(BANK_WIDTH) --height $(BANK_HEIGHT) --layers $(BANK_LAYERS)
+	    --limits $(BANK_LIMITS) --width $(BANK_WIDTH) --height $(BANK_HEIGHT) --layers $(BANK_LAYERS)
 
 bank-clean:
 	rm -rf $(BANK)

@@ -33,14 +33,18 @@ HANDOFF_TOP  := $(call handoff_views,rpe_top) $(foreach corner,$(HANDOFF_CORNERS
                 $(call handoff_spares,rpe_top) $(call handoff_masks,rpe_top)
 HANDOFF_BANK := $(call handoff_views,rpe_bank) $(call handoff_spares,rpe_bank) $(call handoff_masks,rpe_bank)
 
-.PHONY: handoff handoff-1.2 handoff-1.1 handoff-1.0 handoff-release handoff-views handoff-check handoff-arcs handoff-clean
+.PHONY: handoff handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-release handoff-views handoff-check handoff-arcs handoff-clean
+
+# release 1.4, the 1.25 GHz grade (flow/grade.mk)
+handoff: grade-handoff
 
 # release 1.3, both levels with the spares that revision 2 used and the
 # mask layers that it changed
+HANDOFF_1.3 ?= build/handoff-1.3
 HANDOFF_REV2_ABSTRACT ?= $(REV2_TOP)/abstract
-handoff:
-	$(MAKE) --no-print-directory handoff-release HANDOFF_BANK_BUILD=$(REV2_BANK) HANDOFF_TOP_BUILD=$(REV2_TOP) \
-	    TOP_ABSTRACT=$(HANDOFF_REV2_ABSTRACT) HANDOFF_SPARES=1 HANDOFF_MASKS=1
+handoff-1.3:
+	$(MAKE) --no-print-directory handoff-release HANDOFF=$(HANDOFF_1.3) HANDOFF_BANK_BUILD=$(REV2_BANK) \
+	    HANDOFF_TOP_BUILD=$(REV2_TOP) TOP_ABSTRACT=$(HANDOFF_REV2_ABSTRACT) HANDOFF_SPARES=1 HANDOFF_MASKS=1
 
 # release 1.2, both levels with their spare cells
 HANDOFF_1.2 ?= build/handoff-1.2
@@ -237,5 +241,5 @@ handoff-arcs: $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(TO
 	cat $^
 
 handoff-clean:
-	rm -rf $(HANDOFF) $(HANDOFF_1.2) $(HANDOFF_1.1) $(HANDOFF_1.0) $(TOP_ABSTRACT) $(HANDOFF_ECO_ABSTRACT) \
+	rm -rf $(HANDOFF) $(HANDOFF_1.3) $(HANDOFF_1.2) $(HANDOFF_1.1) $(HANDOFF_1.0) $(TOP_ABSTRACT) $(HANDOFF_ECO_ABSTRACT) \
 	    $(HANDOFF_SPARE_ABSTRACT) $(HANDOFF_REV2_ABSTRACT)

@@ -123,8 +123,9 @@ top-signoff: top-gds
 	$(SIGNOFF) run signoff/rpe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # constraints, exceptions and taps of every mode on the placed top
+TOP_EARLY_CONFIG ?= signoff/rpe_top.toml
 top-early: $(TOP_BUILD)/5_place.odb
-	$(SIGNOFF) run signoff/rpe_top.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/5_place.def \
+	$(SIGNOFF) run $(TOP_EARLY_CONFIG) -j $(TOP_THREADS) --early $(TOP_BUILD)/5_place.def \
 	    -D bank_views=$(TOP_BANK_VIEWS)
 
 # outline, strips, gaps, taps, pin sides and the spine's contents

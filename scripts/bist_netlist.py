@@ -12,6 +12,9 @@ RUN = re.compile(r"^(\w+):(\w+=[\w.]+(?:,\w+=[\w.]+)*)$")
 KEY_LINES = re.compile(r"(ERROR|IDCODE|no fault|stuck-at|coupling|MBIST_STATUS|register files|cycles:|bist result:|bist netlist:)")
 
 
+CLOCK_TOGGLE = re.compile(r"^\s*always\s+#([0-9.]+)\s+clk\s*=\s*~clk\s*;", re.M)
+
+
 def parse_run(text):
     match = RUN.match(text)
     if not match:
@@ -59,6 +62,7 @@ def main():
     parser.add_argument("--bench-top", required=True)
     parser.add_argument("--run", nargs="+", required=True, help="NAME:KEY=VALUE,... given to the bench as plusargs")
     parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
+    parser.add_argument("--clock-period", type=float, help="ns; runs a copy of the bench with clk at this period")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a run")
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
@@ -82,6 +86,24 @@ def main():
     for path in files:
         if not os.path.isfile(path):
             return finish(False, f"missing file: {path}")
+
+    # A speed grade runs the bench with its own core clock. Exactly one
+    # bench line may toggle clk, or the copy would time something else.
+    if options.clock_period:
+        toggles = []
+        for index, path in enumerate(options.bench):
+            with open(path) as handle:
+                text = handle.read()
+            toggles += [(index, path, text, match) for match in CLOCK_TOGGLE.finditer(text)]
+        if len(toggles) != 1:
+            return finish(False, f"{len(toggles)} lines of the bench toggle clk, not one")
+        index, path, text, match = toggles[0]
+        copy = os.path.join(options.work, "clock", os.path.basename(path))
+        os.makedirs(os.path.dirname(copy), exist_ok=True)
+        with open(copy, "w") as handle:
+            handle.write(text[:match.start(1)] + f"{options.clock_period / 2:g}" + text[match.end(1):])
+        files[files.index(path)] = copy
+        report.append(f"clk: {options.clock_period:g} ns, from a copy of {path} whose clock line was #{match.group(1)}")
     runs = []
     for text in options.run:
         parsed = parse_run(text)

@@ -86,9 +86,7 @@ check-reset-top: $(CHECK_CELLS)
 check-flat-timing:
 	python3 scripts/flat_timing.py --top-netlist $(CHECK_TOP_FINAL) --block-netlist $(CHECK_BANK_FINAL) \
 	    --top-spef "$(CHECK_TOP_SPEF)" --block-spef "$(CHECK_BANK_SPEF)" \
-	    --sdc constraints/rpe_top.sdc --libs-slow $(LIBS_SS) build/rpe_bank/views/fakeregfile_128x64.lib \
-	    build/rpe_bank/views/fakeregfile_32x46.lib --libs-fast $(LIBS_FF) \
-	    build/rpe_bank/views/fakeregfile_128x64.lib build/rpe_bank/views/fakeregfile_32x46.lib \
+	    --sdc constraints/rpe_top.sdc --libs-slow $(LIBS_SS) $(BANK_VIEWS) --libs-fast $(LIBS_FF) $(BANK_VIEWS) \
 	    --jobs $(CHECK_FLAT_JOBS) --work $(CHECKS)/flat_timing --report $(CHECKS)/flat_timing.txt
 
 # SLVT share of each level's final netlist and of the whole engine
@@ -104,7 +102,7 @@ check-outline:
 	    --cell-lefs "$(CELL_LEFS)" --bumps $(TOP_BUILD)/3_bumps.csv --chains $(TOP_BUILD)/5_place.chains.csv \
 	    --aspect $(CHECK_ASPECT) --channel-max $(CHECK_CHANNEL_MAX) --gap $(CHECK_GAP) > $(CHECKS)/outline.txt \
 	    || { cat $(CHECKS)/outline.txt; exit 1; }
-	python3 scripts/check_bank.py $(CHECK_BANK_DEF) --lef $(CELL_LEFS) $(BANK_LEFS) --limits signoff/rpe_bank.limits.toml \
+	python3 scripts/check_bank.py $(CHECK_BANK_DEF) --lef $(CELL_LEFS) $(BANK_LEFS) --limits $(BANK_LIMITS) \
 	    --width $(BANK_WIDTH) --height $(BANK_HEIGHT) --layers $(BANK_LAYERS) --utilization $(CHECK_UTILIZATION) \
 	    --hold-buffers 0 >> $(CHECKS)/outline.txt || { cat $(CHECKS)/outline.txt; exit 1; }
 	cat $(CHECKS)/outline.txt
@@ -130,4 +128,8 @@ checks-selftest: $(CHECK_CELLS)
 	grep -q "^FAIL  utilization" $(CHECKS)/selftest/utilization/outline.txt
 	! $(MAKE) --no-print-directory check-flat-timing CHECKS=$(CHECKS)/selftest/flat CHECK_TOP_SPEF=tests/cases/none.spef > /dev/null
 	grep -q "^missing: tests/cases/none.spef" $(CHECKS)/selftest/flat/flat_timing.txt
+	! $(MAKE) --no-print-directory bist-netlist BIST_WORK=$(CHECKS)/selftest/bist_clock BIST_CLOCK_PERIOD=0.8 \
+	    BIST_TOP_NETLIST=tests/cases/scan_small.v BIST_BANK_NETLIST=tests/cases/scan_small.v \
+	    BIST_REPORT=$(CHECKS)/selftest/bist_clock.txt BIST_BENCH="$(BIST_BENCH) $(CHECK_TB)/rpe_bist_netlist_tb.sv" > /dev/null
+	grep -q "^2 lines of the bench toggle clk, not one" $(CHECKS)/selftest/bist_clock.txt
 	@echo "checks-selftest: every case as expected"

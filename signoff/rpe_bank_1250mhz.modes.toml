@@ -13,3 +13,7 @@ vars = { RPE_CORE_PERIOD = "800.0" }
 name = "shift"
 sdc = ["constraints/rpe_bank.sdc"]
 vars = { RPE_CORE_PERIOD = "800.0" }
+
+# the workload's activity at the grade's core clock
+[power]
+workload = "+test=workload +period_ns=0.8"

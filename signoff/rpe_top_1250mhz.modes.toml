@@ -38,3 +38,7 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func", "bist"]
 input_ns = [0.0, 0.16]
 output_ns = [0.0, 0.16]
+
+# the workload's activity at the grade's core clock
+[power]
+workload = "+test=workload +period_ns=0.8"
