@@ -1490,6 +1490,218 @@ level's 1.2 and 1.3 GDS layer by layer and lists the changed masks. It
 fails where a layer below V1 differs. The pads of the pin-access vias lie
 on the cells' own M1 pins, so the merged M1 mask is unchanged.
 
+1.25 GHz speed grade
+--------------------
+
+The 1.25 GHz grade is revision 2 of the engine with the core clock at
+800 ps in ``func`` and ``bist``. It is a drop-in part for the chip: the top's
+outline, ports and pin places, the bank's outline and the top floorplan are
+those of release 1.3. The grade is synthesized and laid out again from the
+revision 2 sources, by the same flow scripts with the period taken from
+``RPE_CORE_PERIOD`` (``make grade``, ``flow/grade.mk``). The 1.125 GHz
+releases keep their own builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.3 (1.125 GHz)
+     - Grade (1.25 GHz)
+   * - core clock, ``func`` and ``bist``
+     - 888.8 ps
+     - 800 ps
+   * - fabric clock, TCK, scan shift
+     - 2 ns, 20 ns, 10 ns
+     - unchanged
+   * - RTL
+     - revision 2, by metal on the 1.2 layouts
+     - revision 2, synthesized at 800 ps
+   * - outlines, top ports and pin places, floorplan, supply grid
+     - those of 1.0, kept through 1.3
+     - unchanged
+   * - spare groups
+     - 1.2 mix, pitch 20 um (bank) and 50 um (top)
+     - 1.2 mix, pitch 17 um and 19 um
+   * - register-file power for the drop
+     - 4.0 and 1.5 mW
+     - 4.444 and 1.667 mW
+   * - drop share at peak power, bank and top
+     - 0.8% and 1.6%
+     - 0.6% and 1.8%
+   * - scan ports in ``func`` and ``bist``
+     - 177.7 ps each way
+     - 160 ps each way (a fifth of the period)
+
+Timing of release 1.3 at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-plan-timing`` times the 1.3 sign-off netlists with their
+extracted parasitics at 800 ps, in every mode at SS and FF, for the bank
+alone, the top alone with the banks' timing views, and flat. It sorts every
+failing endpoint into a path class and reads the worst path of each class.
+The register files have a typical view alone, so paths through them are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 10 12 10 16
+
+   * - Class (bank, ``func`` and ``bist`` at SS)
+     - Endpoints
+     - Worst ps
+     - Cells
+     - Cell ps
+     - Wire ps
+     - Skew ps
+   * - forwarding and saturating add
+     - 33
+     - -49.0
+     - 21
+     - 764.1
+     - 8.4
+     - -0.4
+   * - table pipelines from the register files
+     - 8
+     - -49.4
+     - 17
+     - 733.9
+     - 9.1
+     - -35.3
+   * - bank port registers (epoch window)
+     - 47
+     - -26.3
+     - 20
+     - 735.5
+     - 9.7
+     - -0.8
+
+The bank misses by up to 49.4 ps at 88 endpoints, which is its 1.3 margin of
++39.4 ps less the 88.8 ps that the period loses. Flat timing fails at the
+same paths in each of the eight copies (704 endpoints) and nowhere else. The
+top alone, the score returns, the request spine, the ports at every edge,
+BIST, the clock gates and the crossings have no failing endpoint, and the
+top's worst path keeps +12.1 ps (``desc_data`` to the west input registers).
+Nothing fails in ``shift`` or at FF, and hold at FF is unchanged by the
+period (+5.5 ps in the bank, +6.0 ps flat).
+
+The causes, read from the worst paths:
+
+* The forwarding and saturating add (``u_level24.fetch_pick`` to
+  ``u_level24.g_way_choice.view_sum``) is logic depth. Its 21 cells take 764
+  ps and its wires 8 ps, with no skew, so neither placement nor the clock
+  tree can recover 49 ps.
+* The table pipelines start at a register file's read data (240 ps with
+  the 10% derate of the typical-only view) and run 17 cells to the age
+  registers. The register file's clock arrives 35 ps after the capturing
+  flop's, which the tree can shorten by a few ps only.
+* The epoch window (``u_request.epoch`` to the rotate and clear copies of
+  each window group) is 20 cells of compare and select, again logic depth.
+
+Fixes and their cost
+~~~~~~~~~~~~~~~~~~~~
+
+Every failing class is logic depth on gates that 1.3 built in LVT at the
+area that 888.8 ps needed, so the fix is synthesis at 800 ps, which
+restructures and sizes those cones and puts SLVT on them, and then the
+flow's own repair. The forwarding and saturating add is a loop of one
+cycle, so no pipeline stage or useful skew can serve it, and none is
+planned elsewhere. The fix holds when each class keeps setup slack at SS
+in ``func`` and ``bist`` on the routed grade, which ``make
+grade-path-classes`` reports with every setup endpoint under 40 ps. Where a
+class misses after three different attempts in the layout, the next step
+is a change of its RTL with the same cycle behaviour (for the add, the
+saturation compare beside the sum instead of after it).
+
+* Forwarding and add, epoch window: resynthesis at 800 ps with the 1.3
+  dont-use list (SLVT for logic gates only). The synthesis estimate then
+  misses 800 ps by 19 ps, as it missed 888.8 ps by 12 ps, on the path from
+  a BIST fail register to its port, where the layout adds the port buffer.
+* Table pipelines: the same. Their logic after the 240 ps read must lose
+  10%, more than the add's 6.4%, so synthesis is free to use SLVT there
+  too. The register files keep the 1.3 clock tree, which hangs each macro
+  on the leaf buffer nearest its clock pin, so they are clocked about 35 ps
+  after the flops that capture their data. Balancing them would cost hold
+  margin on their write inputs, which ask 50 ps at every corner, and is
+  held back for a second attempt.
+* SLVT share: 1.3 has 0.8% of cells in SLVT. Synthesis picks SLVT gates on
+  any path that needs them, mostly in the three update loops, the epoch
+  compare and the table pipelines, about 500 cells in each bank. The share
+  is planned below 5% at both levels against the 32% limit, and is measured
+  on the routed netlists (``make check-slvt``).
+* Area: the bank's synthesis grows by under 1% in cells. The outline keeps
+  95.58 um a side. The utilization of the function cells, with the buffers
+  and larger cells that sizing adds, is reported against 53%, and the
+  project's outline check fails outside 52% to 54%.
+* Ports: the bank keeps 60% of the period outside its port registers, 480
+  ps at 800 ps, and 800 - 27 - 480 = 293 ps inside, enough for the pin
+  buffer and a short wire where the port register sits at its pin. The
+  synthesis estimate's worst path, from a BIST fail register to its port,
+  counts a port buffer and wire of its own, and the routed bank's output
+  paths are timed by the sign-off ``slack`` check in ``bist`` at SS. At
+  the top, descriptors keep 800 - 27 - 400 = 373 ps from the west pin to
+  the input register, and verdicts 800 - 27 - 355 = 418 ps from the output
+  register to the east pin. The score returns run through the merge
+  registers in the spine as before.
+* Clock trees: the same targets as 1.3 (bank ``-max_skew`` 15 ps, slew 45
+  ps), since the port registers' skew limits are in ps and do not scale
+  with the period.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Power at 1.25 GHz scales the workload's dynamic power with the clock and
+adds the SLVT cells' leakage. The 1.3 bank takes 34.3 mW at 1.125 GHz in
+its sign-off power check, with its register files at the specification's
+25.5 mW and 0.9 mW of leakage. At 1.25 GHz the register files take 28.3 mW
+and the cells about 1.11 times their share, and the SLVT cells add at most
+about 0.3 mW of leakage, about 38.4 mW in all. The 1.3 top's 279.6 mW,
+its eight banks included, becomes about 311 mW.
+
+Two drop figures are kept apart. The sign-off ``ir`` check of each level
+takes every register file at the specification's power, so every bank at
+its peak at once, and holds each level to its share at that power: the
+bank's 0.26% of 1.3 becomes about 0.29% against 0.6%, the top's 1.49%
+about 1.66% against 1.8%. The per-copy check (``make check-drop``) runs the
+peak workload, which floods one bank, on the routed netlists, takes 1.25
+times that power, and adds the flooded copy's own drop to the top's drop at
+its place. With one bank at its peak, the top's grid carries less current
+than in its sign-off case, so the sum is below the sum of the shares: 1.45%
+on the worst rail in 1.3, about 1.61% at 1.25 GHz, against 3%. The grid of
+1.3 therefore stays. These figures are estimates, since the register files'
+power is the specification's and not a model's.
+
+Hold and spares
+~~~~~~~~~~~~~~~
+
+The flow repairs hold at FF with a margin of 6 ps after the clock tree,
+after global routing and in the routed ECO stage, as in 1.3. SLVT cells
+are faster on short paths too, and the repair sees them. Sign-off then
+needs hold slack of at least 0 at FF in every mode after the 8 ps
+uncertainty; 1.3 kept +6.0 ps in the bank and +4.5 ps at the top, and the
+grade is planned at no less. A hold buffer ahead of a register that ends a
+setup-critical path would slow that path too, so the record lists the
+worst setup slack of the routed grade against the hold buffers' endpoints.
+
+The spare groups keep the 1.2 mix. Their reach is derived again, as in
+"Reach and pitch", from the grade's own routed layouts before the spares
+go in (``make grade-spare-plan`` on ``build/grade/rpe_bank`` and
+``build/grade/rpe_top``). At 800 ps the slack that nine in ten cells keep
+is 80.6 ps in the bank and 95.6 ps at the top, which gives a reach of 19.4
+um and 26.3 um. The rule of pitch plus 7.5 um is a bound for a cell in a
+tile's corner with its group pushed away, and asks for 11.9 um and 18.8 um.
+The spare reach check measures instead, from every function cell to the
+nearest spare of each kind, as the router would run the wire (along x and
+then y), and fails above the reach. In the bank, groups stand within 4 um
+of the cell nearest their tile's middle and a corner cell is served by the
+group of the next tile as well, so 17 um gives a largest distance of 17.7
+um with 24 groups of 20 cells. 20 um gave 20.7 um and 18 um gave 18.4 um
+with 29 groups. At the top, 24 um and 20 um left cells at the south edge
+28.5 um and 26.5 um from a spare, and 19 um gives 65 groups of 21 cells
+and a largest distance of 25.7 um. The top's 1,365
+spare cells are then 8.6% of its function cells, against 3.4% for the spare
+and tie cells of 1.2, because the reach shrinks with the slack.
+
 Models
 ------
 

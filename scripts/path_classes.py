@@ -98,7 +98,7 @@ def number(text, source, line):
         raise ReportError(f"{source}:{line}: '{text}' is not a number")
 
 
-def read_endpoints(path, log_path):
+def read_endpoints(path, log_path, margin=0.0):
     if not os.path.isfile(path):
         raise ReportError(f"no endpoint list {path}")
     paths = []
@@ -109,8 +109,9 @@ def read_endpoints(path, log_path):
             if len(words) != FIELDS or words[0] not in counts:
                 raise ReportError(f"{path}:{index}: unparsed line: {line.rstrip()}")
             slack = number(words[1], path, index)
-            if slack is None or slack >= 0:
-                raise ReportError(f"{path}:{index}: slack {words[1]} is not negative")
+            limit = margin if words[0] == "setup" else 0.0
+            if slack is None or slack >= limit:
+                raise ReportError(f"{path}:{index}: slack {words[1]} is not below {limit} ps")
             if not words[6].isdigit():
                 raise ReportError(f"{path}:{index}: cell count '{words[6]}' is not a number")
             counts[words[0]] += 1
@@ -199,6 +200,7 @@ def job_environment(options, kind, mode, corner, libs):
     folder = os.path.abspath(os.path.join(options.out, kind, f"{mode}_{corner}"))
     environment.update({
         "RPE_CORE_PERIOD": options.period,
+        "CLASS_MARGIN": str(options.margin),
         "REPORT_FOLDER": folder,
         "CLASS_LOADER": LOADER,
         "CLASS_ENDPOINTS": os.path.join(folder, "endpoints.txt"),
@@ -273,12 +275,14 @@ def run(options):
         futures = [pool.submit(run_job, options, *job, libs) for job in jobs]
         results = {future.result()[:3]: future.result() for future in futures}
 
-    report = [f"failing endpoints by path class at a core clock of {options.period} ps", "",
+    below = "failing endpoints" if options.margin == 0 else \
+        f"failing endpoints and setup endpoints with less than {options.margin:g} ps of slack"
+    report = [f"{below} by path class at a core clock of {options.period} ps", "",
               "Times are in ps. Cells, their delay and the wires' delay are those of the worst path of",
               "each class. Skew is the capture clock's latency less the launch clock's, each midway",
-              "between early and late. Macro is the",
-              "register file's clock-to-output delay where it launches the worst path, margin its setup",
-              "or hold requirement with the uncertainty where it captures it.",
+              "between early and late. Macro is the register file's clock-to-output delay where it",
+              "launches the worst path, margin its setup or hold requirement with the uncertainty where",
+              "it captures it.",
               timing_reports.ESTIMATE, ""]
     failures = []
     for kind in RUNS:
@@ -290,7 +294,8 @@ def run(options):
                 title = f"{kind} {mode} {corner}"
                 try:
                     check_job(options, kind, mode, corner, code, log_path)
-                    paths = read_endpoints(os.path.join(os.path.dirname(log_path), "endpoints.txt"), log_path)
+                    paths = read_endpoints(os.path.join(os.path.dirname(log_path), "endpoints.txt"), log_path,
+                                           options.margin)
                 except ReportError as error:
                     failures.append(str(error))
                     report += [title, f"  no result: {error}", ""]
@@ -308,7 +313,7 @@ def run(options):
 
 def table(options):
     try:
-        paths = read_endpoints(options.endpoints, options.log)
+        paths = read_endpoints(options.endpoints, options.log, options.margin)
     except ReportError as error:
         print(f"path_classes: {error}")
         return 1
@@ -322,6 +327,7 @@ def main():
     runner = commands.add_parser("run")
     runner.add_argument("--root", default=".")
     runner.add_argument("--period", required=True)
+    runner.add_argument("--margin", type=float, default=0.0, help="ps; lists every endpoint below it")
     runner.add_argument("--bank-netlist", required=True)
     runner.add_argument("--top-netlist", required=True)
     runner.add_argument("--bank-spef", required=True, help="path with {corner}")
@@ -346,6 +352,7 @@ def main():
     reader.add_argument("--kind", choices=RUNS, required=True)
     reader.add_argument("--endpoints", required=True)
     reader.add_argument("--log", required=True, help="the timing log, whose counts the list must match")
+    reader.add_argument("--margin", type=float, default=0.0, help="ps; the margin of the run")
     options = parser.parse_args()
     return run(options) if options.command == "run" else table(options)
 

@@ -51,17 +51,20 @@ proc midpoint {pin} {
     return [format %.1f [expr {($early + $late) / 2}]]
 }
 
-# every failing endpoint, with the figures of its worst path
+# every failing endpoint, and every setup endpoint below the margin, with
+# the figures of its worst path
 # A query of a pin's arrival starts a new search, which frees the paths
 # found before it, so the clock pins are read after every path is listed.
+set slack_limit [setting CLASS_MARGIN]
 set listing [open [setting CLASS_ENDPOINTS] w]
 foreach {check side capture_side} {setup max min hold min max} {
+    set limit [expr {$check eq "setup" ? $slack_limit : 0.0}]
     set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
-                  -slack_max 0 -sort_by_slack]
+                  -slack_max $limit -sort_by_slack]
     set rows {}
     foreach end $ends {
         set slack [get_property $end slack]
-        if {$slack >= 0} continue
+        if {$slack >= $limit} continue
 
         # cells and wires along the path
         set points [get_property $end points]
