@@ -658,3 +658,122 @@ release 1.2.
        arc into all its loads. The slack through every rewired pin is
        reported on 1.2 and 1.3 (``make rev2-timing-reports``).
      - ``runs/rev2.rst``
+
+Review of the 1.25 GHz speed grade (release 1.4)
+------------------------------------------------
+
+This review read only the requirements, the grade's targets and the plan's
+section on the grade, and ran nothing. Among the cases that held: a
+descriptor keeps 800 - 27 - 400 = 373 ps from the west pin to its register
+and a verdict 418 ps from its register to the east pin; the bank's port
+split gives 480 ps outside and 293 ps inside, with the uncertainty counted
+once; the latency in cycles does not change, so a score return from the
+farthest bank keeps its stages; the drop shares add to 2.4% at peak and 3%
+at 1.25 times peak, and the register-file powers scale to 4.444 and 1.667
+mW; the SLVT share comes to about 3% against 32%; the class table's counts
+agree (88 endpoints a bank, 704 flat); and hold does not depend on the
+period. The rows below are the faults it showed, numbered on from the
+review of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 29 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 55
+     - The bank's spare pitch of 17 um breaks the plan's own bound of pitch
+       plus 7.5 um within the 19.4 um reach, which allows 11.9 um. A cell
+       in a tile's corner with its group 4 um away could be 25 um from a
+       spare.
+     - high
+     - The plan now gives the bound as a worst case and the reach check as
+       the criterion. The check sums the x and y distances from every
+       function cell to the nearest spare of each kind, and a corner cell
+       is also served by the next tile's group. The pitches tried are
+       listed with their measured reach.
+     - ``make grade-reach`` on the sign-off outputs (bank 18.7 um within
+       19.4 um, top 25.7 um within 26.3 um); the bank with group 0 alone
+       fails
+   * - 56
+     - No figure shows that synthesis at 800 ps fixes the forwarding and
+       saturating add, a loop of one cycle that must lose 49 ps of 764 ps
+       of logic. The synthesis estimate's only figure is a BIST port path.
+     - high
+     - The plan sets the pass condition (setup slack at SS in ``func`` and
+       ``bist`` on the routed grade for every class) and the next step
+       should a class still miss after three layout attempts (the
+       saturation compare beside the sum).
+     - ``make grade-path-classes``: every setup endpoint under 40 ps of
+       slack on the grade's sign-off netlists, by class
+       (``runs/grade.rst``)
+   * - 57
+     - The register-file pipelines, the worst class at -49.4 ps, were left
+       out of the SLVT cones, and their logic after the 240 ps read must
+       lose 10%. The register files' clock arrives 35 ps after the
+       capturing flops'.
+     - medium
+     - Synthesis is free to use SLVT on every path. Balancing the register
+       files' clock is held back for a second attempt, because it costs
+       hold on their write inputs.
+     - ``make grade-path-classes`` (class ``register file pipes``)
+   * - 58
+     - The worst copy's 1.45% at 1.25 times peak is below the top's own
+       sign-off drop of 1.49%, though the levels' drops add.
+     - medium
+     - The plan now keeps the two cases apart: the sign-off ``ir`` check
+       takes every register file at the specification's power, every bank
+       at its peak at once, and the per-copy check floods one bank, as the
+       peak workload does, at 1.25 times its power.
+     - sign-off ``ir`` at both levels; ``make check-drop`` on the grade
+   * - 59
+     - The bank's power terms add to 35.4 mW, not 34.3 mW, and the top's
+       311 mW leaves nothing for its own cells beside eight banks of 39 mW.
+     - low
+     - The plan starts from the specification's 25.5 mW of register files
+       (28.3 mW at 1.25 GHz) and gives about 38.4 mW a bank.
+     - sign-off ``power`` at both levels
+   * - 60
+     - Synthesis misses the bank's 293 ps inside budget by 19 ps on a BIST
+       fail output, which a port register at its pin would not.
+     - medium
+     - The synthesis estimate counts a port buffer and wire of its own. The
+       plan points to the routed bank's output paths, which the sign-off
+       ``slack`` check times in ``bist`` at SS.
+     - sign-off ``slack`` and ``sdc`` of ``rpe_bank_1250mhz``
+   * - 61
+     - The plan gave two hold margins, and a hold buffer ahead of a
+       register that ends a setup-critical path would slow it.
+     - medium
+     - One statement: the flow repairs with 6 ps at FF and sign-off needs
+       0 after the 8 ps uncertainty. The record gives the worst setup slack
+       of the routed grade, above which every hold-repaired endpoint lies.
+     - sign-off ``slack`` in ``func``, ``bist`` and ``shift`` at FF
+       (``runs/grade.rst``)
+   * - 62
+     - "53% with a tolerance of 1%" does not say 53.53% or 54%, nor whether
+       it is a limit.
+     - low
+     - The plan says that the check holds the 1.0 to 1.3 banks within 52%
+       to 54% of the core and reports the grade's figure against 53%,
+       since the grade keeps the 1.3 outline.
+     - ``make grade-checks`` (outline: 54.2%, reported)
+   * - 63
+     - The table said "as in 1.0" where the text said 1.3. (The loss of
+       88.9 ps and a fifth of 888.9 ps that the review also gave follow a
+       period of 888.9 ps; the constraints use 888.8 ps.)
+     - low
+     - The table now says that these items are those of 1.0, kept through
+       1.3.
+     - none
+   * - 64
+     - The top's +12.1 ps and the score returns' margin come from the 1.3
+       layouts, shift-mode hold is quoted for 1.3 only, and the SLVT share
+       is an estimate from synthesis.
+     - low
+     - Every figure of the grade is taken again from its own layouts.
+     - sign-off of both levels in every mode at SS and FF, ``make
+       check-flat-timing`` and ``make check-slvt`` on the grade

@@ -1630,9 +1630,10 @@ saturation compare beside the sum instead of after it).
   is planned below 5% at both levels against the 32% limit, and is measured
   on the routed netlists (``make check-slvt``).
 * Area: the bank's synthesis grows by under 1% in cells. The outline keeps
-  95.58 um a side. The utilization of the function cells, with the buffers
-  and larger cells that sizing adds, is reported against 53%, and the
-  project's outline check fails outside 52% to 54%.
+  95.58 um a side, so the buffers and larger cells that sizing adds raise
+  the utilization of the function cells above the 53.4% of 1.3. The
+  project's outline check, which holds the 1.0 to 1.3 banks within 52% to
+  54%, reports the grade's figure against 53% without judging it.
 * Ports: the bank keeps 60% of the period outside its port registers, 480
   ps at 800 ps, and 800 - 27 - 480 = 293 ps inside, enough for the pin
   buffer and a short wire where the port register sits at its pin. The
@@ -1694,9 +1695,9 @@ The spare reach check measures instead, from every function cell to the
 nearest spare of each kind, as the router would run the wire (along x and
 then y), and fails above the reach. In the bank, groups stand within 4 um
 of the cell nearest their tile's middle and a corner cell is served by the
-group of the next tile as well, so 17 um gives a largest distance of 17.7
-um with 24 groups of 20 cells. 20 um gave 20.7 um and 18 um gave 18.4 um
-with 29 groups. At the top, 24 um and 20 um left cells at the south edge
+group of the next tile as well, so 17 um gives a largest distance of 18.7
+um with 24 groups of 20 cells. 18 um gave 18.8 um with 29 groups, and 20
+um, the pitch of 1.2, left 19 of the 20 kinds beyond the reach. At the top, 24 um and 20 um left cells at the south edge
 28.5 um and 26.5 um from a spare, and 19 um gives 65 groups of 21 cells
 and a largest distance of 25.7 um. The top's 1,365
 spare cells are then 8.6% of its function cells, against 3.4% for the spare

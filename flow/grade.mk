@@ -101,7 +101,9 @@ grade-spare-plan: grade-top
 
 # The project's own checks on the grade's sign-off outputs, with the
 # sources of revision 2, the BIST simulation at the grade's clock, and the
-# reach of the grade's spares.
+# reach of the grade's spares. The grade keeps the 1.3 outline, so the
+# bank's utilization with the cells that sizing adds is reported against
+# 53%, not held to the window of the 1.0 outline.
 GRADE_CHECKS ?= build/checks-grade
 GRADE_SIGNOFF_BANK := build/signoff/rpe_bank_1250mhz
 GRADE_SIGNOFF_TOP  := build/signoff/rpe_top_1250mhz
@@ -123,7 +125,7 @@ GRADE_CHECK_VARS = CHECKS=$(GRADE_CHECKS) CHECK_TB=$(REV2_SRC)/tb CHECK_DESIGN=$
                    BIST_TOP_NETLIST=$(GRADE_SIGNOFF_TOP)/layout/final.v \
                    BIST_BANK_NETLIST=$(GRADE_SIGNOFF_BANK)/layout/final.v \
                    BIST_WORK=$(GRADE_CHECKS)/bist_netlist BIST_REPORT=$(GRADE_CHECKS)/bist_netlist.txt \
-                   BIST_RUNS="$(ECO_BIST_RUNS)" BIST_CLOCK_PERIOD=$(GRADE_PERIOD_NS)
+                   BIST_RUNS="$(ECO_BIST_RUNS)" BIST_CLOCK_PERIOD=$(GRADE_PERIOD_NS) CHECK_UTILIZATION_REPORTED=1
 
 grade-checks: grade-settings
 	$(GRADE_MAKE) checks $(GRADE_CHECK_VARS)

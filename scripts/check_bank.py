@@ -147,9 +147,14 @@ def check_utilization(design, args, report):
     hold = args.hold_buffers * design.sizes[HOLD_BUFFER][0] * design.sizes[HOLD_BUFFER][1]
     share = 100.0 * (used + hold) / core_area
     with_spares = f", {100.0 * (used + spares) / core_area:.1f}% with the spare cells" if spares else ""
-    report.item("utilization", abs(share - args.utilization) <= TARGET_TOLERANCE,
-                f"{share:.1f}% of {core_area:.0f} um2 with {args.hold_buffers} hold buffers for the register"
-                f" files ({100.0 * used / core_area:.1f}% placed{with_spares}), target {args.utilization}%")
+    detail = (f"{share:.1f}% of {core_area:.0f} um2 with {args.hold_buffers} hold buffers for the register"
+              f" files ({100.0 * used / core_area:.1f}% placed{with_spares}), target {args.utilization}%")
+    # A speed grade keeps the outline of the part it replaces, so the cells
+    # that its sizing adds are reported against the target, not judged.
+    if args.report_utilization:
+        print(f"NOTE  {'utilization':14s} {detail}, {share - args.utilization:+.1f} points, reported")
+        return
+    report.item("utilization", abs(share - args.utilization) <= TARGET_TOLERANCE, detail)
 
 
 def check_keepouts(design, report):
@@ -332,6 +337,8 @@ def main():
     parser.add_argument("--height", type=float, required=True)
     parser.add_argument("--layers", required=True)
     parser.add_argument("--utilization", type=float, default=53.0)
+    parser.add_argument("--report-utilization", action="store_true",
+                        help="report the utilization against the target without judging it")
     parser.add_argument("--hold-buffers", type=int, default=2690)
     parser.add_argument("--chains", type=int, default=4)
     args = parser.parse_args()

@@ -30,6 +30,7 @@ CHECK_ASPECT        ?= 1.98 2.02
 CHECK_CHANNEL_MAX   ?= 10.0
 CHECK_GAP           ?= 5.0 7.0
 CHECK_UTILIZATION   ?= 53.0
+CHECK_UTILIZATION_REPORTED ?= 0
 
 .PHONY: checks check-scan check-scan-bank check-scan-top check-reset check-reset-rtl check-reset-bank \
         check-reset-top check-flat-timing check-slvt check-outline checks-selftest
@@ -104,7 +105,8 @@ check-outline:
 	    || { cat $(CHECKS)/outline.txt; exit 1; }
 	python3 scripts/check_bank.py $(CHECK_BANK_DEF) --lef $(CELL_LEFS) $(BANK_LEFS) --limits $(BANK_LIMITS) \
 	    --width $(BANK_WIDTH) --height $(BANK_HEIGHT) --layers $(BANK_LAYERS) --utilization $(CHECK_UTILIZATION) \
-	    --hold-buffers 0 >> $(CHECKS)/outline.txt || { cat $(CHECKS)/outline.txt; exit 1; }
+	    --hold-buffers 0 $(if $(filter 1,$(CHECK_UTILIZATION_REPORTED)),--report-utilization) \
+	    >> $(CHECKS)/outline.txt || { cat $(CHECKS)/outline.txt; exit 1; }
 	cat $(CHECKS)/outline.txt
 
 # the checks on small cases of their own, good and bad

@@ -159,7 +159,7 @@ def text_table(head, rows):
     return lines
 
 
-def class_report(kind, title, paths):
+def class_report(kind, title, paths, margin=0.0):
     order = [name for name, _, _ in CLASSES["bank" if kind == "bank" else "top"]]
     if kind == "flat":
         order += ["bank/" + name for name, _, _ in CLASSES["bank"]] + ["bank/" + OTHER]
@@ -169,8 +169,9 @@ def class_report(kind, title, paths):
     head = ["class", "endpoints", "worst", "cells", "cell ps", "wire ps", "wire %", "skew", "macro", "margin"]
     for check in ("setup", "hold"):
         chosen = [path for path in paths if path["check"] == check]
+        listed = "failing endpoints" if check == "hold" or margin == 0 else f"endpoints under {margin:g} ps"
         if not chosen:
-            lines.append(f"  {check}: no failing endpoint")
+            lines.append(f"  {check}: no {listed[:-1]}")
             continue
         groups = {}
         for path in chosen:
@@ -185,7 +186,7 @@ def class_report(kind, title, paths):
             worst = min(members, key=lambda path: path["slack"])
             rows.append([name, str(len(members)), f"{worst['slack']:.1f}"] + cause(worst))
             worst_lines.append(f"    {name}: {worst['start']} -> {worst['end']}")
-        lines.append(f"  {check}: {len(chosen)} failing endpoints")
+        lines.append(f"  {check}: {len(chosen)} {listed}")
         lines += ["    " + line for line in text_table(head, rows)]
         lines.append("    worst path of each class:")
         lines += ["  " + line for line in worst_lines]
@@ -300,7 +301,7 @@ def run(options):
                     failures.append(str(error))
                     report += [title, f"  no result: {error}", ""]
                     continue
-                report += class_report(kind, title, paths) + [""]
+                report += class_report(kind, title, paths, options.margin) + [""]
     report += failures
     report.append(f"time: {time.time() - start:.0f} s")
     report.append(f"path classes: {'FAIL' if failures else 'PASS'}")
@@ -317,7 +318,7 @@ def table(options):
     except ReportError as error:
         print(f"path_classes: {error}")
         return 1
-    print("\n".join(class_report(options.kind, options.endpoints, paths)))
+    print("\n".join(class_report(options.kind, options.endpoints, paths, options.margin)))
     return 0
 
 
