@@ -154,7 +154,9 @@ grade-timing-reports:
 	    REPORT_TOP_SPEF='$(GRADE_SIGNOFF_TOP)/parasitics/{corner}.spef' \
 	    REPORT_REGISTER_FILES="$(GRADE_BANK)/views/fakeregfile_128x64.lib $(GRADE_BANK)/views/fakeregfile_32x46.lib"
 
-# hand-off views of the grade, both levels with their spare lists
+# hand-off views of the grade, both levels with their spare lists, in a
+# folder that holds nothing else
 grade-handoff: grade-settings
+	rm -rf build/handoff
 	$(GRADE_MAKE) handoff-release HANDOFF=build/handoff HANDOFF_BANK_BUILD=$(GRADE_SPARE)/rpe_bank \
 	    HANDOFF_TOP_BUILD=$(GRADE_SPARE)/rpe_top TOP_ABSTRACT=$(GRADE_SPARE)/rpe_top/abstract HANDOFF_SPARES=1

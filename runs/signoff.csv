@@ -15,6 +15,22 @@ rpe_bank,setup_slack_ns,0.039687
 rpe_bank,synth_cells,16129
 rpe_bank,timed_endpoints,24717
 rpe_bank,wire_length_um,141535
+rpe_bank_1250mhz,bench_flood_end_ns,4178
+rpe_bank_1250mhz,bench_flood_start_ns,626
+rpe_bank_1250mhz,bench_latency_cycles,14
+rpe_bank_1250mhz,bench_verdicts_per_cycle,1
+rpe_bank_1250mhz,cell_area_um2,3121.74
+rpe_bank_1250mhz,core_area_um2,5587.38
+rpe_bank_1250mhz,die_area_um2,9135.54
+rpe_bank_1250mhz,excepted_endpoints,0
+rpe_bank_1250mhz,exceptions,4
+rpe_bank_1250mhz,hold_slack_ns,0.006912
+rpe_bank_1250mhz,period_ns,0.8
+rpe_bank_1250mhz,power_mw,38.203
+rpe_bank_1250mhz,setup_slack_ns,0.028103
+rpe_bank_1250mhz,synth_cells,16489
+rpe_bank_1250mhz,timed_endpoints,24729
+rpe_bank_1250mhz,wire_length_um,142556
 rpe_bank_eco,bench_flood_end_ns,4178
 rpe_bank_eco,bench_flood_start_ns,626
 rpe_bank_eco,bench_latency_cycles,14
@@ -80,6 +96,23 @@ rpe_top,setup_slack_ns,0.097607
 rpe_top,synth_cells,7570
 rpe_top,timed_endpoints,15948
 rpe_top,wire_length_um,198229
+rpe_top_1250mhz,bench_flood_end_ns,4178
+rpe_top_1250mhz,bench_flood_start_ns,626
+rpe_top_1250mhz,bench_latency_cycles,14
+rpe_top_1250mhz,bench_verdicts_per_cycle,1
+rpe_top_1250mhz,cell_area_um2,2311.45
+rpe_top_1250mhz,core_area_um2,97069.9
+rpe_top_1250mhz,die_area_um2,97069.9
+rpe_top_1250mhz,excepted_endpoints,1873
+rpe_top_1250mhz,exceptions,20
+rpe_top_1250mhz,hold_slack_ns,0.008754
+rpe_top_1250mhz,max_delays_ns,15.8
+rpe_top_1250mhz,period_ns,0.8
+rpe_top_1250mhz,power_mw,311.11
+rpe_top_1250mhz,setup_slack_ns,0.007358
+rpe_top_1250mhz,synth_cells,7623
+rpe_top_1250mhz,timed_endpoints,15948
+rpe_top_1250mhz,wire_length_um,204859
 rpe_top_eco,bench_flood_end_ns,4178
 rpe_top_eco,bench_flood_start_ns,626
 rpe_top_eco,bench_latency_cycles,14
