@@ -4,7 +4,8 @@ Brookings-RPE integration notes
 ``rpe_top`` is the prefix reputation engine of one 400G pipeline. It accepts
 one 64-bit descriptor per core cycle on its west edge and returns one 32-bit
 verdict 14 cycles later on its east edge. It is built on ASAP7 for 1.125 GHz
-at SS, 0.63 V and 100 C, as a top with eight copies of the hardened bank
+(release 1.3) and 1.25 GHz (release 1.4, the speed grade) at SS, 0.63 V and
+100 C, as a top with eight copies of the hardened bank
 ``rpe_bank``, and is handed to the chip as one hardened block. The carrier
 ASIC places four copies of ``rpe_top``, one per pipeline, and each copy has
 separate clocks, resets, AHB-Lite port and TAP. The ports and registers are
@@ -15,13 +16,16 @@ Hand-off views
 --------------
 
 ``make handoff`` builds what is out of date and collects the views of
-release 1.3 in ``build/handoff/rpe_top/`` and ``build/handoff/rpe_bank/``.
-Release 1.3 is revision 2 of the engine, made by metal and via masks on the
-routed layouts of release 1.2. Its bank views come from
-``build/rev2/rpe_bank/`` and its top views from ``build/rev2/rpe_top/``, the
-top merged with the 1.3 bank in every copy. Each level also gets its
-spare-cell list (``LEVEL.spares.csv``), whose last column marks what
-revision 2 used, and the list of mask layers that changed against 1.2
+release 1.4, the 1.25 GHz grade, in ``build/handoff/rpe_top/`` and
+``build/handoff/rpe_bank/``, after emptying that folder. The grade's bank
+views come from ``build/grade/spare/rpe_bank/`` and its top views from
+``build/grade/spare/rpe_top/``, the top merged with the grade's bank in every
+copy, and each level gets its spare-cell list (``LEVEL.spares.csv``).
+``make handoff-1.3`` collects release 1.3, the 1.125 GHz part, in
+``build/handoff-1.3/``: revision 2 made by metal and via masks on the
+routed layouts of release 1.2, from ``build/rev2/rpe_bank/`` and
+``build/rev2/rpe_top/``, with spare lists whose last column marks what
+revision 2 used and the list of mask layers that changed against 1.2
 (``LEVEL.masks.txt``). ``make handoff-1.2`` collects release 1.2 (spare
 groups and decap on the 1.1 layouts) in ``build/handoff-1.2/``.
 ``make handoff-1.1`` collects release 1.1 (the bank's functional ECO in the
@@ -718,6 +722,52 @@ still free and marked not to be touched. With the OR2 of group 16 and the
 AND2 of group 14 taken, the farthest function cell at the top stands 66.6
 um from a free OR2 and 67.9 um from a free AND2, beyond the reach of 64.1
 um. Every other kind stays within the reach at both levels.
+
+1.25 GHz grade (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is revision 2 with the core clock at 800 ps in ``func`` and
+``bist``. It replaces the 1.125 GHz part without a change to the chip's
+floorplan or wiring: the top's outline, ports, pin places and pin layers,
+the bump pattern and the supply grid are those of 1.3, and the function and
+cycle behaviour are those of revision 2. The fabric clock, TCK and scan
+shift keep their periods. What a chip team sees differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.3, 1.125 GHz
+     - 1.4, 1.25 GHz
+   * - SDC of each mode (``LEVEL.MODE.sdc``)
+     - ``clk`` at 888.8 ps
+     - ``clk`` at 800 ps; scan ports at 160 ps in ``func`` and ``bist``
+   * - top's Liberty views
+     - 1.3's arcs
+     - the grade's own arcs, written the same way
+   * - ``clk`` arrival at the registers, flat at SS
+     - 374 to 429 ps
+     - 355 to 419 ps
+   * - power, workload at TT (sign-off)
+     - bank 34.3 mW, top 279.6 mW
+     - bank 38.2 mW, top 311.1 mW
+   * - static drop at 1.25 x peak, worst copy
+     - 1.45% VDD, 1.25% VSS
+     - 1.61% VDD, 1.34% VSS (estimates)
+   * - spare groups, pitch
+     - 20 in the bank (20 um), 22 at the top (50 um)
+     - 24 in the bank (17 um), 65 at the top (19 um)
+   * - masks
+     - metal and vias changed against 1.2
+     - every mask new
+
+The grade is a new layout, so its spare lists (``LEVEL.spares.csv``) name
+other cells and places, and nothing of them is used yet. The register
+files' power for the drop is the specification's at 1.125 GHz scaled with
+the clock (4.444 and 1.667 mW), since their energy per access does not
+change. The grade's thinnest setup margin is on the descriptor inputs
+(+7.4 ps at SS), which take their 400 ps of input delay as before.
 
 Test
 ----

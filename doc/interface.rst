@@ -910,8 +910,9 @@ First access after each reset
 Revision 2
 ----------
 
-Release 1.3 implements revision 2. Everything above holds for it but for
-the three items below.
+Release 1.3 implements revision 2 at 1.125 GHz, and release 1.4 the same
+revision at 1.25 GHz, with the same ports, registers and cycle behaviour.
+Everything above holds for both but for the three items below.
 
 .. list-table::
    :header-rows: 1

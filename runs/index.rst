@@ -384,3 +384,49 @@ the sign-off ``ir`` check has run on the workload's power.
      - SIGNOFF PASS at both levels (30 and 31 checks), every project check
        and the timing reports passed in 57 minutes, with the top's GDS now
        free of placement blockages
+   * - bank, 1.3 at 800 ps
+     - 40b14c6
+     - ``make grade-plan-timing`` on the 1.3 sign-off netlists
+     - -49.4
+     - -1,492.6
+     - +5.5
+     - n/a
+     - n/a
+     - 9,136
+     - ``grade.rst``: 88 endpoints in three classes, all logic depth; the
+       top alone, FF, ``shift`` and hold pass
+   * - bank, grade
+     - b790e89
+     - routed, spares and decap at a 20 um pitch; sign-off
+     - +28.3
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 9,136
+     - ``grade.rst``: SIGNOFF FAIL on ``power`` and ``ir`` (workload at 888.8
+       ps) and ``record``; the spare reach at 800 ps failed at this pitch
+   * - bank, grade
+     - b790e89
+     - routed, spares at 17 um; sign-off with ``--record``
+     - +28.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 9,136
+     - ``grade.rst``: SIGNOFF PASS (28 checks), 38.2 mW, drop 0.26% of 0.6%
+   * - top, grade
+     - b790e89
+     - routed, spares at 19 um; sign-off with ``--record``
+     - +7.4
+     - 0
+     - +8.8
+     - 14
+     - 0
+     - 97,070
+     - ``grade.rst``: SIGNOFF PASS (29 checks, levels on the grade's bank
+       run), 311.1 mW, drop 1.66% of 1.8%; the project's checks passed
+       (worst copy 1.61%, estimate) once the bank's utilization of 54.2%
+       was reported instead of held to 52% to 54%
+

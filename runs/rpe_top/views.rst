@@ -307,3 +307,20 @@ On the 1.3 layouts of commit 36ab610 (bank ``c1f518c0d276dcd3``, top
 passed with the figures of 1.2: setup -0.9, +0.7, +0.8 ps and hold +1.0,
 -0.7, -0.9 ps at SS, TT and FF, and clock to output late, read at 4 fF,
 -14.4 ps at SS (``hrdata[29]``), +1.9 ps read at the net's whole load.
+
+Release 1.4, the 1.25 GHz grade
+-------------------------------
+
+``make handoff`` now writes the grade: both levels' views from the grade's
+layouts in ``build/grade/spare/``, into an emptied ``build/handoff/``, with
+their spare lists and no mask list, since every mask of the grade is new.
+The SDCs of ``func`` and ``bist`` carry ``clk`` at 800 ps. ``make
+handoff-1.3`` writes release 1.3 into ``build/handoff-1.3/``.
+
+On the grade's layouts of commit b790e89 (bank ``b49a36df``, top
+``6b4d1eea``), ``make handoff`` took 2 min 41 s at 8 threads beside a
+sign-off run. Every view read back, and every port-arc comparison passed:
+at SS the setup arcs differ from flat timing by at most -0.6 ps and the
+hold arcs by 0.7 ps, and clock to output late, read at 4 fF, by -16.7 ps
+(``hrdata[6]``), +1.2 ps read at the net's whole load, as in 1.3 because
+the view's tables count the top's own output wire.

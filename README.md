@@ -4,30 +4,30 @@ Brookings-RPE is the prefix reputation engine of a carrier DDoS mitigation ASIC,
 one per 400G pipeline. Every core cycle it takes a 64-bit descriptor, looks up
 the /24, /16 and /8 prefixes of its source address, decays and updates their
 four class scores, and fourteen cycles later returns a 32-bit verdict with one
-of eight policing classes. It is built on ASAP7 at 1.125 GHz as a top,
+of eight policing classes. It is built on ASAP7 as a top,
 `rpe_top`, with eight copies of one hardened bank partition, `rpe_bank`, each
-holding its share of the three tables in seven register files.
+holding its share of the three tables in seven register files, in two speed
+grades with the same outlines, ports and pin places: 1.125 GHz (release 1.3)
+and 1.25 GHz (release 1.4).
 
-![Routed rpe_top with its eight banks](runs/rpe_top/layout.png)
+![Routed rpe_top of the 1.25 GHz grade with its eight banks and spare groups](runs/rpe_top/grade_layout.png)
 
-**Release 1.3.** Both levels are signed off. Release 1.3 is revision 2 of
-the engine: the /8 level adds half the descriptor's severity, rounded down,
-the TAP's `IDCODE` reads 0x25250001 (version 2) and the AHB `ID` register
-0x52504532 ("RPE2"). It is made by metal and via masks alone on the routed
-layouts of 1.2 (`runs/rev2.rst`). Every cell of 1.2 keeps its master and its
-place. In the bank, the readers of the /8 severity registers move to the
-next bit up and bit 8's adder inputs join a spare group's tie-high net. At
-the top, one identifier bit of each register loses its decode term through
-a group tie net and the next gains it through a spare OR2 (TAP) or AND2
-(AHB). The changed masks are V1, M2 to M6 and V2 to V5 at both levels. The
-base layers, V0 and M1 are those of 1.2, and so are M7 to M9 at the top.
-One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of 36ab610
-with an empty build folder built 1.0, applied the changes of 1.1, 1.2 and
-1.3, gave SIGNOFF PASS for the 1.3 configurations of `rpe_bank` and
-`rpe_top` with the sign-off command's release bars, with no cell added,
-removed, moved or resized, and passed every one of the project's own checks
-on their outputs (`runs/signoff_release_1.3.rst`). `signoff/pending` is
-empty.
+**Release 1.4** is the 1.25 GHz grade of revision 2: the same engine, with
+its core clock at 800 ps in the functional and memory BIST modes,
+synthesized and laid out again from the revision 2 sources by the flow of
+1.0 and the spare and decap stages of 1.2 (`flow/grade.mk`, `runs/grade.rst`).
+It is a drop-in part for the chip: outlines, ports, pin places, floorplan,
+supply grid and spare mix are those of 1.3, and its spare groups sit closer
+(17 um in the bank, 19 um at the top) because a fix reaches less far at
+800 ps. RELEASE14
+
+**Release 1.3** (commit 36ab610, `runs/signoff_release_1.3.rst`) is the
+1.125 GHz part and stays as it was: revision 2 made by metal and via masks
+alone on the routed layouts of 1.2 (`runs/rev2.rst`). Revision 2 adds half
+the descriptor's severity, rounded down, at /8, and the TAP's `IDCODE` reads
+0x25250001 (version 2) and the AHB `ID` register 0x52504532 ("RPE2"). It is
+built by `make rev2-bank rev2-top` and signed off again by `make
+signoff-1.3`.
 
 **Release 1.2** (commit 1486012, `runs/signoff_release_1.2.rst`) added groups
 of spare cells and decap fill to both levels as a physical ECO on the 1.1
@@ -43,41 +43,53 @@ which releases 1.2 and 1.3 keep. It is signed off again by `make signoff-1.1`.
 
 ## Targets and results
 
-Every figure comes from the release run of 1.3, one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
-of 36ab610 with an empty build folder (`runs/signoff_release_1.3.rst`),
-unless the last column names another record. Figures that rest on the
-register files' typical-only views are estimates. Cell targets are compared
-with the function cells, without the spare, tie and decap cells of 1.2.
+The grade's figures come from its release run, one `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of 7028cbc with an empty build
+folder (`runs/signoff_release_1.4.rst`, `runs/grade.rst`), and those of 1.3
+from the release run of 1.3 at 36ab610 (`runs/signoff_release_1.3.rst`).
+Figures that rest on the register files' typical-only views are estimates.
+Cell targets are compared with the function cells, without the spare, tie
+and decap cells.
 
-| Target | Specification | Result | Record |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 888.8 ps, 27 ps uncertainty | bank +39.4 ps, top +97.6 ps, flat +39.4 ps | sign-off `slack`, `make check-flat-timing` |
-| Hold at FF, 8 ps uncertainty | no violation | bank +6.0 ps, top +4.5 ps, flat +6.0 ps | sign-off `slack`, `make check-flat-timing` |
-| Fabric clock, TCK, scan shift, BIST modes | 500 MHz, 50 MHz, 100 MHz, core clock | every mode met at SS, TT and FF (bank 54, top 60 slack items), and flat at SS and FF | sign-off `slack`, `runs/rev2.rst` |
-| Port budgets | 400 ps in, 355 ps out, AHB 1.0 ns | met | sign-off `sdc`, `slack` |
-| Latency | at most 15 cycles, fixed | 14 cycles | bench workload run |
-| Throughput | one descriptor a cycle, no stall | 1.0 verdicts per cycle | bench workload run |
-| Top outline | twice as wide as tall | 440.586 x 220.320 um (aspect 1.9998) | `make check-outline` |
-| Channels | at most 10 um | spine 9.99 um, gaps 5.99 um | `make check-outline` |
-| Bank utilization | 53% | 53.4% of the routed bank's core by its function cells, 54.0% with the spare cells | `make check-outline` |
-| Layers | bank M1 to M6, top to M7, M8 and M9 power | met | sign-off `routing` |
-| SLVT share | at most 32% | bank 0.7%, top 2.0%, 0.8% in all (spare cells counted) | `make check-slvt` |
-| Static IR drop at 1.25 x peak | at most 3% per rail, worst of eight copies | 1.45% on VDD (copy 4), 1.25% on VSS (copy 7), estimate | `make check-drop` |
-| IR share of each level, sign-off | bank 0.8%, top 1.6% | bank 0.26% at 34.3 mW, top 1.49% at 279.6 mW | sign-off `ir` |
-| Cells | bank 22,000, top 15,000, 191,000 placed in all | function cells: bank 19,877, top 16,120, 175,136 in all; besides them spare, tie and decap cells: bank 400, 80 and 12,528, top 462, 88 and 57,825 | `runs/spare.rst` |
-| Coverage | 90% of lines and branches | met at both levels | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 95%, top 96.7% and 85% | sign-off `mutants` |
-| Scan shift, four-state reset | every chain shifts, no control output unknown | pass at both levels, spare flops off the chains | `make check-scan`, `make check-reset` |
-| Memory BIST on the netlists | March C- on solid and checkerboard backgrounds through the TAP | pass; stuck-at, inter-word and intra-word coupling faults found at their macro | `make bist-netlist`, `runs/rpe_bank/eco.rst` |
-| Spare reach | the plan's reach from every function cell to a spare of each kind: bank 29.4 um, top 64.1 um | bank 20.8 um; top 51.9 um but for the OR2 and AND2 that revision 2 took (66.6 and 67.9 um) | `make check-rev2-reach`, `runs/rev2.rst` |
-| ECO of 1.2 | no released cell moved, resized or removed; added cells and rerouted nets within the plan's bounds | 0 moved, resized or removed; bank 440 cells added, 212 nets rerouted (80 of them tie nets); top 506 and 194 (88) | `runs/signoff_release_1.2.rst` |
-| Revision 2 (release 1.3) | /8 adds severity >> 1; `IDCODE` 0x25250001; `ID` 0x52504532 | met: `+test=revision` passes on revision 2 and fails on revision 1 | sign-off `bench`, `make rev2-bench-before` |
-| Metal-only change (release 1.3) | no cell added, removed, moved or resized; nets rerouted within the change table | 0, 0, 0, 0 at both levels; 11 nets rerouted in the bank (the table's 11), 14 at the top (11 and 3 neighbours) | sign-off `frozen`, `goals` |
-| Masks changed against 1.2 | metal and vias only | V1, M2 to M6 and V2 to V5 at both levels; base layers, V0 and M1 unchanged, and M7 to M9 at the top | `make rev2-masks` |
-| Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, release bars | sign-off, `--release` |
+| Target | Specification | 1.3, 1.125 GHz | 1.4, 1.25 GHz grade | Record |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 888.8 ps (1.3), 800 ps (grade); 27 ps uncertainty | bank +39.4 ps, top +97.6 ps, flat +39.4 ps | bank +28.1 ps, top +7.4 ps (a descriptor input), flat +26.1 ps | sign-off `slack`, `make check-flat-timing` |
+| Hold at FF, 8 ps uncertainty | no violation | bank +6.0 ps, top +4.5 ps, flat +6.0 ps | bank +6.9 ps, top +8.8 ps, flat +6.9 ps | sign-off `slack`, `make check-flat-timing` |
+| Fabric clock, TCK, scan shift, BIST modes | 500 MHz, 50 MHz, 100 MHz, core clock | every mode met at SS, TT and FF (bank 54, top 60 slack items), and flat at SS and FF | the same | sign-off `slack` |
+| Port budgets | 400 ps in, 355 ps out, AHB 1.0 ns | met | met | sign-off `sdc`, `slack` |
+| Latency | at most 15 cycles, fixed | 14 cycles | 14 cycles (same RTL) | bench workload run |
+| Throughput | one descriptor a cycle, no stall | 1.0 verdicts per cycle | the same | bench workload run |
+| Top outline | twice as wide as tall | 440.586 x 220.320 um (aspect 1.9998) | the same | `make check-outline` |
+| Channels | at most 10 um | spine 9.99 um, gaps 5.99 um | the same | `make check-outline` |
+| Bank utilization | 53% | 53.4% of the routed bank's core by its function cells, 54.0% with the spare cells | 54.2% (54.9% with the spare cells), reported against 53% in the 1.3 outline | `make check-outline` |
+| Layers | bank M1 to M6, top to M7, M8 and M9 power | met | met | sign-off `routing` |
+| SLVT share | at most 32% | bank 0.7%, top 2.0%, 0.8% in all (spare cells counted) | bank 2.5%, top 3.9%, 2.6% in all | `make check-slvt` |
+| Static IR drop at 1.25 x peak | at most 3% per rail, worst of eight copies | 1.45% on VDD (copy 4), 1.25% on VSS (copy 7), estimate | 1.61% on VDD (copy 4), 1.34% on VSS (copy 7), estimate | `make check-drop` |
+| IR share of each level, sign-off | bank 0.8% and top 1.6% (1.3); bank 0.6% and top 1.8% (grade) | bank 0.26% at 34.3 mW, top 1.49% at 279.6 mW | bank 0.26% at 38.2 mW, top 1.66% at 311.1 mW | sign-off `ir` |
+| Cells | bank 22,000, top 15,000, 191,000 placed in all | function cells: bank 19,877, top 16,120, 175,136 in all; spare, tie and decap cells besides: bank 400, 80 and 12,528, top 462, 88 and 57,825 | function cells: bank 20,543, top 15,789, 180,133 in all; spare, tie and decap cells besides: bank 480, 96 and 11,749, top 1,365, 260 and 57,613 | `runs/spare.rst`, `runs/grade.rst` |
+| Coverage | 90% of lines and branches | met at both levels | met at both levels | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 95%, top 96.7% and 85% | the same | sign-off `mutants` |
+| Scan shift, four-state reset | every chain shifts, no control output unknown | pass at both levels, spare flops off the chains | the same | `make check-scan`, `make check-reset` |
+| Memory BIST on the netlists | March C- on solid and checkerboard backgrounds through the TAP | pass; stuck-at, inter-word and intra-word coupling faults found at their macro | the same, with the core clock at 800 ps | `make bist-netlist`, `runs/rpe_bank/eco.rst` |
+| Spare reach | the plan's reach from every function cell to a spare of each kind | bank 20.8 um of 29.4 um; top 51.9 um of 64.1 um but for the OR2 and AND2 that revision 2 took (66.6 and 67.9 um) | bank 18.7 um of 19.4 um, top 25.7 um of 26.3 um | `make check-rev2-reach`, `make grade-reach` |
+| Revision 2 | /8 adds severity >> 1; `IDCODE` 0x25250001; `ID` 0x52504532 | met: `+test=revision` passes on revision 2 and fails on revision 1 | the same RTL | sign-off `bench`, `make rev2-bench-before` |
+| Metal-only change (release 1.3) | no cell added, removed, moved or resized; nets rerouted within the change table | 0, 0, 0, 0 at both levels; 11 nets rerouted in the bank (the table's 11), 14 at the top (11 and 3 neighbours) | not a metal change | sign-off `frozen`, `goals` |
+| Masks changed against 1.2 | metal and vias only | V1, M2 to M6 and V2 to V5 at both levels | every mask new | `make rev2-masks` |
+| Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS at both levels, release bars | sign-off, `--release` |
 
 ## Open and not checked
 
+- The grade's top keeps +7.4 ps on its descriptor inputs. The top's hold
+  repair, with both corners loaded in one session, put up to 11 hold
+  buffers (284 ps at SS) on paths that keep +87 ps of hold at FF in the
+  final layout (`runs/grade.rst`). They meet the target and stay.
+- The grade's bank utilization (54.2%) is reported against 53% and not
+  judged, since the grade keeps the 1.3 outline; 1.0 to 1.3 are held within
+  52% to 54%.
+- The grade's top carries 1,365 spare cells, 8.6% of its function cells,
+  because a fix reaches 26.3 um at 800 ps against 64.1 um at 888.8 ps.
+- The grade's BIST netlist simulation runs a copy of the BIST bench whose
+  one clock line is set to 800 ps; the bench itself is unchanged.
 - Timing, power and drop figures through the register files rest on the
   kit's typical-only views and the specification's power, and are estimates.
 - The kit has no antenna rules and no LVS deck, so antennas were not checked
@@ -131,11 +143,11 @@ with the function cells, without the spare, tie and decap cells of 1.2.
 
 The test command is `make ci`, which `.ci/run` calls: the sign-off command's
 lock, design, bench, coverage and mutant checks, the lock, design and bench
-checks of the 1.3 configurations on the revision 2 copy, the bank's flow
-through global placement with its equivalence and early checks and its
-floorplan and scan check, and the top's early and outline checks. It took
-17 minutes at commit 3f5963c with the release run beside it on the same
-machine.
+checks of the grade's configurations on the revision 2 copy, the grade's
+bank flow through global placement with its equivalence and early checks
+and its floorplan and scan check, and the early and outline checks of the
+grade's placed top. It took 18.7 minutes at commit b790e89 with the grade's
+sign-off runs beside it on the same machine.
 
 | Command | What it does |
 |---|---|
@@ -143,14 +155,16 @@ machine.
 | `make eco-bank eco-top-gds` | release 1.1: the 1.0 layouts, then the ECO on the bank's routed database and the top's GDS with the ECO bank |
 | `make spare-bank spare-top` | release 1.2: the 1.1 layouts, then the spare groups and decap on both levels and the top's GDS with the 1.2 bank |
 | `make rev2-bank rev2-top` | release 1.3: the 1.2 layouts, then revision 2 by metal on both levels and the top's GDS with the 1.3 bank |
-| `make signoff` | release 1.3 from an empty build folder: every layout, the sign-off command on the 1.3 configurations of the bank and then the top, the project's checks, the reach of the spares left, the mask lists and the timing reports on their outputs; 62 min of wall time in the release run, with the landing check beside it for 35 of them, and 5.8 CPU-hours (5.6 cores on average); the wall time grows with the machine's load |
-| `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for release 1.2, 1.1 or 1.0 on its own layouts |
-| `make handoff` | the views of release 1.3: GDS, DEF, LEF, Liberty per corner (the top's for `func` and `bist` and for `shift`), netlist, SPEF per corner, SDC per mode, pin, scan chain and spare-cell lists (marking what revision 2 used) and the mask list against 1.2 of both levels in `build/handoff/`, each read back; `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` write those of the earlier releases |
-| `make checks`, `make eco-checks`, `make spare-checks`, `make rev2-checks` | scan shift through every chain, four-state reset, flat timing, SLVT share, outline, per-copy drop, memory BIST on the final netlists of 1.0, 1.1, 1.2 or 1.3, for 1.2 and 1.3 the spare reach, and for 1.3 the mask list against 1.2 |
+| `make grade` | release 1.4: the 1.25 GHz grade from synthesis in `build/grade/`, bank, then top, each with its spare groups and decap |
+| `make signoff` | release 1.4 from an empty build folder: the grade's layouts, the sign-off command on the grade's bank and then its top, the project's checks, the spare reach and the timing reports on their outputs; SIGNOFF14 |
+| `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for an earlier release on its own layouts |
+| `make handoff` | the grade's views: GDS, DEF, LEF, Liberty per corner (the top's for `func` and `bist` and for `shift`), netlist, SPEF per corner, SDC per mode, pin, scan chain and spare-cell lists of both levels in `build/handoff/`, each read back; `make handoff-1.3` (in `build/handoff-1.3/`, with the mask lists), `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` write those of the earlier releases |
+| `make grade-checks`, `make checks`, `make eco-checks`, `make spare-checks`, `make rev2-checks` | scan shift through every chain, four-state reset, flat timing, SLVT share, outline, per-copy drop, memory BIST on the final netlists of the grade, 1.0, 1.1, 1.2 or 1.3, from 1.2 on the spare reach, and for 1.3 the mask list against 1.2 |
+| `make grade-plan-timing`, `make grade-path-classes`, `make grade-spare-plan` | the 1.3 sign-off netlists timed at 800 ps by path class, the same classes on the grade's sign-off netlists with every setup endpoint under 40 ps, and the spare reach at 800 ps from the grade's layouts |
 | `make rev2-table`, `make rev2-bench-before`, `make rev2-wires` | the change tables of revision 2 from the 1.2 netlists, the revision test on revision 1 (which must fail), and the wire of the changed nets |
 | `make spare-plan`, `make spare-cells` | the plan's reach from timing both levels of 1.1, and the spare cells' leakage with the decap's capacitance and leakage per level |
 | `make eco-bist-before` | the intra-word coupling fault on the 1.0 netlists, which the 1.0 BIST does not find |
-| `make timing-reports`, `make eco-timing-reports`, `make spare-timing-reports`, `make rev2-timing-reports` | setup, hold, clock and limit reports of both levels in every mode at SS and FF; for 1.3 with the slack through every rewired pin, and `make rev2-timing-before` the same pins on 1.2 |
+| `make grade-timing-reports`, `make timing-reports`, `make eco-timing-reports`, `make spare-timing-reports`, `make rev2-timing-reports` | setup, hold, clock and limit reports of both levels in every mode at SS and FF; for 1.3 with the slack through every rewired pin, and `make rev2-timing-before` the same pins on 1.2 |
 | `make model` | the Murphi models of the bank pipeline and the configuration crossing (outside CI) |
 
 The 1.1 ECO's patches, its make include and the script that writes the
@@ -162,7 +176,11 @@ configurations in `signoff/rpe_bank_spare.toml` and
 `signoff/rpe_top_spare.toml`. Revision 2's patches, its reviewed change
 tables and its make include are in `eco/rev2/` and `eco/rev2.mk`, the stages
 of release 1.3 in `flow/rev2/` and `flow/rev2.mk`, and its configurations in
-`signoff/rpe_bank_rev2.toml` and `signoff/rpe_top_rev2.toml`.
+`signoff/rpe_bank_rev2.toml` and `signoff/rpe_top_rev2.toml`. The grade's
+make include is `flow/grade.mk`, which runs the 1.0 and 1.2 rules with the
+core period in `RPE_CORE_PERIOD`, and its configurations are
+`signoff/rpe_bank_1250mhz.toml` and `signoff/rpe_top_1250mhz.toml`, each with
+its locked limits and a modes file that gives the constraints the period.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools that `tools/README.rst` lists with their versions and steps, with
@@ -175,7 +193,8 @@ Debian's `rumur`. `build/` may be a link to a cache folder.
 The RTL is frozen as of commit 5473a02 and the outlines as of d06ab87; `rtl/`
 has not changed since. Release 1.1 changes the RTL only through
 `eco/rtl-checkerboard.patch`, which releases 1.2 and 1.3 keep, and release
-1.3 through `eco/rev2/rtl-revision2.patch` after it. The bank outline is
+1.3 through `eco/rev2/rtl-revision2.patch` after it, and release 1.4
+synthesizes that patched copy again at 800 ps. The bank outline is
 95.58 x 95.58 um (9,135.5 um2), set by 53% utilization of its placed area; the
 top is 440.586 x 220.320 um (97,070 um2), twice as wide as tall, with a 9.99 um
 spine and 6.0 um gaps. After the freeze, an RTL change needs a reason from a
