@@ -1004,7 +1004,43 @@ through a register file are estimates. Release 1.0 gave +39.7 ps and +5.4 ps
 Sign-off status
 ---------------
 
-Both levels of release 1.3 are signed off. Its release run
+Both levels of release 1.4, the 1.25 GHz grade, are signed off. Its
+release run (``runs/signoff_release_1.4.rst``), one ``make signoff`` with
+``--release`` from a fresh clone of commit 7028cbc with an empty build
+folder, built the grade and gave SIGNOFF PASS for ``rpe_bank_1250mhz`` and
+``rpe_top_1250mhz``, and every project check passed, the spare reach and the
+BIST simulation at 800 ps included.
+
+.. list-table:: Release run of 1.4
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``rpe_bank``
+     - ``rpe_top``
+   * - setup, SS, every mode
+     - +28.1 ps
+     - +7.4 ps
+   * - hold, FF, every mode
+     - +6.9 ps
+     - +8.8 ps
+   * - ``clk`` skew at the registers
+     - 45.4 ps
+     - 43.1 ps
+   * - power, workload at TT
+     - 38.20 mW
+     - 311.11 mW
+   * - static drop at peak, sign-off's sources
+     - 0.26% (limit 0.6%)
+     - 1.66% (limit 1.8%)
+   * - function cells
+     - 20,543
+     - 15,789
+   * - spare, tie and decap cells
+     - 480, 96 and 11,749
+     - 1,365, 260 and 57,613
+
+Both levels of release 1.3 are signed off too. Its release run
 (``runs/signoff_release_1.3.rst``), one ``make signoff`` with ``--release``
 from a fresh clone of commit 36ab610 with an empty build folder, gave SIGNOFF
 PASS for the 1.3 configurations of ``rpe_bank`` and ``rpe_top`` with no cell

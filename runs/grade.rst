@@ -7,8 +7,9 @@ at 800 ps (``make grade``, ``flow/grade.mk``). Each level's flow runs the
 ``build/grade/spare/``, and takes about two minutes at 8 threads for the
 bank and its spares and one more for the top and its spares. The figures
 below come from the layouts built at b790e89 (final DEFs: bank
-``b49a36df``, top ``6b4d1eea``, the same in two builds) and from the
-sign-off runs of those layouts, unless a row names another run.
+``b49a36df``, top ``6b4d1eea``, the same in two builds and in the release run) and from
+the sign-off runs of those layouts, whose figures the release run of 1.4
+repeated (``signoff_release_1.4.rst``), unless a row names another run.
 
 .. image:: rpe_bank/grade_layout.png
    :width: 300

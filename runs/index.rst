@@ -429,4 +429,16 @@ the sign-off ``ir`` check has run on the workload's power.
        run), 311.1 mW, drop 1.66% of 1.8%; the project's checks passed
        (worst copy 1.61%, estimate) once the bank's utilization of 54.2%
        was reported instead of held to 52% to 54%
+   * - both, grade
+     - 7028cbc
+     - release run of 1.4, ``make signoff`` from a fresh clone
+     - +28.1, +7.4
+     - 0
+     - +6.9, +8.8
+     - 0, 14
+     - 0
+     - 9,136, 97,070
+     - ``signoff_release_1.4.rst``: SIGNOFF PASS with ``--release`` at both
+       levels (29 and 30 checks); every project check passes; worst copy
+       drop 1.61%, estimate; 62 minutes
 

@@ -324,3 +324,9 @@ at SS the setup arcs differ from flat timing by at most -0.6 ps and the
 hold arcs by 0.7 ps, and clock to output late, read at 4 fF, by -16.7 ps
 (``hrdata[6]``), +1.2 ps read at the net's whole load, as in 1.3 because
 the view's tables count the top's own output wire.
+
+``make handoff-1.3`` at commit 7d9aab4, on the 1.3 layouts (bank
+``c1f518c0``, top ``20485b75``), took 5 min 39 s beside the release run of
+1.4 and wrote ``build/handoff-1.3/``: the SDCs carry ``clk`` at 888.8 ps,
+the mask lists are in place, every view read back and every port-arc
+comparison passed.

@@ -19,7 +19,12 @@ synthesized and laid out again from the revision 2 sources by the flow of
 It is a drop-in part for the chip: outlines, ports, pin places, floorplan,
 supply grid and spare mix are those of 1.3, and its spare groups sit closer
 (17 um in the bank, 19 um at the top) because a fix reaches less far at
-800 ps. RELEASE14
+800 ps. One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
+7028cbc with an empty build folder built the grade and gave SIGNOFF PASS for
+`rpe_bank_1250mhz` and `rpe_top_1250mhz` with the sign-off command's release
+bars, and every one of the project's own checks passed on their outputs
+(`runs/signoff_release_1.4.rst`). `signoff/pending` is empty. The 1.3
+layouts still rebuild unchanged from a fresh clone.
 
 **Release 1.3** (commit 36ab610, `runs/signoff_release_1.3.rst`) is the
 1.125 GHz part and stays as it was: revision 2 made by metal and via masks
@@ -146,8 +151,8 @@ lock, design, bench, coverage and mutant checks, the lock, design and bench
 checks of the grade's configurations on the revision 2 copy, the grade's
 bank flow through global placement with its equivalence and early checks
 and its floorplan and scan check, and the early and outline checks of the
-grade's placed top. It took 18.7 minutes at commit b790e89 with the grade's
-sign-off runs beside it on the same machine.
+grade's placed top. It took 17.5 minutes at commit 7028cbc with the release
+run beside it on the same machine.
 
 | Command | What it does |
 |---|---|
@@ -156,7 +161,7 @@ sign-off runs beside it on the same machine.
 | `make spare-bank spare-top` | release 1.2: the 1.1 layouts, then the spare groups and decap on both levels and the top's GDS with the 1.2 bank |
 | `make rev2-bank rev2-top` | release 1.3: the 1.2 layouts, then revision 2 by metal on both levels and the top's GDS with the 1.3 bank |
 | `make grade` | release 1.4: the 1.25 GHz grade from synthesis in `build/grade/`, bank, then top, each with its spare groups and decap |
-| `make signoff` | release 1.4 from an empty build folder: the grade's layouts, the sign-off command on the grade's bank and then its top, the project's checks, the spare reach and the timing reports on their outputs; SIGNOFF14 |
+| `make signoff` | release 1.4 from an empty build folder: the grade's layouts, the sign-off command on the grade's bank and then its top, the project's checks, the spare reach and the timing reports on their outputs; 62 min of wall time in the release run, with the landing check beside it for 18 of them, and 5.8 CPU-hours |
 | `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for an earlier release on its own layouts |
 | `make handoff` | the grade's views: GDS, DEF, LEF, Liberty per corner (the top's for `func` and `bist` and for `shift`), netlist, SPEF per corner, SDC per mode, pin, scan chain and spare-cell lists of both levels in `build/handoff/`, each read back; `make handoff-1.3` (in `build/handoff-1.3/`, with the mask lists), `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` write those of the earlier releases |
 | `make grade-checks`, `make checks`, `make eco-checks`, `make spare-checks`, `make rev2-checks` | scan shift through every chain, four-state reset, flat timing, SLVT share, outline, per-copy drop, memory BIST on the final netlists of the grade, 1.0, 1.1, 1.2 or 1.3, from 1.2 on the spare reach, and for 1.3 the mask list against 1.2 |
