@@ -109,6 +109,10 @@ Every project check passed on the grade's sign-off outputs
        0 alone fails
    * - timing reports
      - both levels in every mode at SS and FF (``runs/grade/timing/``)
+   * - clock-path slew
+     - not run: the constraints set no clock-path slew limit, and the
+       sign-off ``clocks`` check held the clock pins' slew at typical to
+       60 ps
 
 Time
 ----

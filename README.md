@@ -94,7 +94,10 @@ and decap cells.
 - The grade's top carries 1,365 spare cells, 8.6% of its function cells,
   because a fix reaches 26.3 um at 800 ps against 64.1 um at 888.8 ps.
 - The grade's BIST netlist simulation runs a copy of the BIST bench whose
-  one clock line is set to 800 ps; the bench itself is unchanged.
+  one clock line is set to 800 ps; the bench itself is unchanged. The
+  testbench's other runs keep its own 888.8 ps clock, since they are
+  simulated without delays, and the workload that gives the grade's power
+  runs at 800 ps (`+period_ns=0.8`).
 - Timing, power and drop figures through the register files rest on the
   kit's typical-only views and the specification's power, and are estimates.
 - The kit has no antenna rules and no LVS deck, so antennas were not checked
