@@ -1052,7 +1052,11 @@ the same way at commit 1486012 (``runs/signoff_release_1.2.rst``), release
 ``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0``. After
 the changes of 1.3, which leave their layouts alone but drop the placement
 blockages from the top's GDS, ``make signoff-1.2`` was run again at commit
-f5872ce and passed whole; the other two were not run again.
+f5872ce and passed whole; the other two were not run again. With 1.4 the
+constraints read the core period from ``RPE_CORE_PERIOD`` (888.8 ps when
+unset) and the configurations take their modes from files of their own.
+The 1.3 layouts rebuild unchanged from a fresh clone, and ``make
+signoff-1.3`` was run again at commit 84a0068 and passed whole.
 
 .. list-table:: Release run of 1.3
    :header-rows: 1

@@ -441,4 +441,17 @@ the sign-off ``ir`` check has run on the workload's power.
      - ``signoff_release_1.4.rst``: SIGNOFF PASS with ``--release`` at both
        levels (29 and 30 checks); every project check passes; worst copy
        drop 1.61%, estimate; 62 minutes
+   * - both, 1.3
+     - 84a0068
+     - ``make signoff-1.3`` again, on the 1.3 layouts with the scripts of 1.4
+     - +39.4, +97.6
+     - 0
+     - +6.0, +4.5
+     - 0
+     - 0
+     - 9,136, 97,070
+     - SIGNOFF PASS at both levels (30 and 31 checks) with the modes read
+       from their own files and the period from ``RPE_CORE_PERIOD``'s
+       default; every project check, the reach, the masks and the timing
+       reports passed in 57 minutes; the 1.3 DEFs rebuilt unchanged
 

@@ -32,7 +32,7 @@ alone on the routed layouts of 1.2 (`runs/rev2.rst`). Revision 2 adds half
 the descriptor's severity, rounded down, at /8, and the TAP's `IDCODE` reads
 0x25250001 (version 2) and the AHB `ID` register 0x52504532 ("RPE2"). It is
 built by `make rev2-bank rev2-top` and signed off again by `make
-signoff-1.3`.
+signoff-1.3`, which passed whole at commit 84a0068 with the scripts of 1.4.
 
 **Release 1.2** (commit 1486012, `runs/signoff_release_1.2.rst`) added groups
 of spare cells and decap fill to both levels as a physical ECO on the 1.1
