@@ -155,7 +155,7 @@ checks of the grade's configurations on the revision 2 copy, the grade's
 bank flow through global placement with its equivalence and early checks
 and its floorplan and scan check, and the early and outline checks of the
 grade's placed top. It took 17.5 minutes at commit 7028cbc with the release
-run beside it on the same machine.
+run beside it on the same machine, and 14.8 minutes alone at 8256eff.
 
 | Command | What it does |
 |---|---|
