@@ -15,6 +15,7 @@ include flow/spare.mk
 include eco/rev2.mk
 include flow/rev2.mk
 include flow/grade.mk
+include flow/recovery.mk
 include scripts/plan_timing.mk
 include flow/handoff.mk
 

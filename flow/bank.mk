@@ -6,6 +6,9 @@ BANK_RTL      := $(shell python3 -c 'import json; print(*json.load(open("designs
 BANK_SDC      := constraints/rpe_bank.sdc
 BANK_VIEWS    := $(BANK)/views/fakeregfile_128x64.lib $(BANK)/views/fakeregfile_32x46.lib
 BANK_LEFS     := $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_32x46.lef
+# the netlist that the layout starts from: the bank's own synthesis, or
+# another build's where a release starts from that
+BANK_NETLIST  ?= $(BANK)/synth/synth.v
 
 # outline and placement, fixed at RTL freeze
 BANK_WIDTH    ?= 95.58
@@ -25,10 +28,18 @@ BANK_COMMON   := flow/common/views.tcl flow/common/checks.tcl flow/common/scan.t
 # the update loop's registers, for the timing report
 BANK_LOOP_PINS ?= u_level*.update_*/D
 
+# Layout settings that release 1.5 changes (flow/recovery.mk): how many
+# levels of the tree above the leaves the register files hang, the hook
+# file under tools/ for the router's own settings, and constraints read
+# again on estimated wires. Empty or 0, the stages run as before.
+BANK_FILE_CLOCK_LEVELS ?= 0
+LAYOUT_HOOKS ?=
+LAYOUT_SDC_ON_WIRES ?=
+
 # settings that the layout scripts read
 $(BANK)/%: export FLOW_COMMON = flow/common
 $(BANK)/%: export FLOW_BUILD = $(BANK)
-$(BANK)/%: export FLOW_NETLIST = $(BANK)/synth/synth.v
+$(BANK)/%: export FLOW_NETLIST = $(BANK_NETLIST)
 $(BANK)/%: export FLOW_TECH_LEF = $(TECH_LEF)
 $(BANK)/%: export FLOW_CELL_LEFS = $(CELL_LEFS)
 $(BANK)/%: export FLOW_MACRO_LEFS = $(BANK_LEFS)
@@ -48,6 +59,9 @@ $(BANK)/%: export BANK_MACROS16 := $(BANK_MACROS16)
 $(BANK)/%: export BANK_LOOP_PINS := $(BANK_LOOP_PINS)
 $(BANK)/%: export FLOW_LAYERS := $(BANK_LAYERS)
 $(BANK)/%: export FLOW_CLOCK_LAYERS := $(BANK_CLOCK_LAYERS)
+$(BANK)/%: export FLOW_FILE_CLOCK_LEVELS := $(BANK_FILE_CLOCK_LEVELS)
+$(BANK)/%: export FLOW_HOOKS := $(LAYOUT_HOOKS)
+$(BANK)/%: export FLOW_SDC_ON_WIRES := $(LAYOUT_SDC_ON_WIRES)
 
 .PHONY: bank bank-reports bank-views bank-signoff bank-inputs bank-sram-views bank-cts bank-grt bank-route bank-eco bank-final bank-abstract bank-picture bank-ir bank-synth bank-floorplan bank-gpl bank-place bank-report bank-equiv bank-early \
         bank-check bank-ci bank-clean
@@ -96,8 +110,14 @@ $(BANK)/floorplan.settings: bank-inputs
 	echo "$(BANK_WIDTH) $(BANK_HEIGHT) $(BANK_DENSITY) $(BANK_LAYERS) $(BANK_MACROS24) $(BANK_MACROS16)" > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The layout settings likewise, for the stages from placement on.
+$(BANK)/layout.settings: bank-inputs
+	mkdir -p $(@D)
+	echo "$(BANK_FILE_CLOCK_LEVELS) $(LAYOUT_HOOKS) $(LAYOUT_SDC_ON_WIRES)" > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # layout stages, each from the one before
-$(BANK)/2_floorplan.odb: $(BANK)/synth/synth.v $(BANK)/floorplan.settings flow/bank/floorplan.tcl $(BANK_COMMON)
+$(BANK)/2_floorplan.odb: $(BANK_NETLIST) $(BANK_VIEWS) $(BANK)/floorplan.settings flow/bank/floorplan.tcl $(BANK_COMMON)
 	$(call PNR_RUN,$(BANK)/2_floorplan) flow/bank/floorplan.tcl
 $(BANK)/3_pdn.odb: $(BANK)/2_floorplan.odb flow/bank/pdn.tcl
 	$(call PNR_RUN,$(BANK)/3_pdn) flow/bank/pdn.tcl
@@ -105,11 +125,11 @@ $(BANK)/4_scan.odb: $(BANK)/3_pdn.odb flow/bank/scan_swap.tcl
 	$(call PNR_RUN,$(BANK)/4_scan) flow/bank/scan_swap.tcl
 $(BANK)/5_gpl.odb: $(BANK)/4_scan.odb flow/bank/global_place.tcl
 	$(call PNR_RUN,$(BANK)/5_gpl) flow/bank/global_place.tcl
-$(BANK)/6_place.odb: $(BANK)/5_gpl.odb flow/bank/place.tcl
+$(BANK)/6_place.odb: $(BANK)/5_gpl.odb flow/bank/place.tcl $(BANK)/layout.settings $(LAYOUT_HOOKS)
 	$(call PNR_RUN,$(BANK)/6_place) flow/bank/place.tcl
-$(BANK)/7_cts.odb: $(BANK)/6_place.odb flow/bank/cts.tcl
+$(BANK)/7_cts.odb: $(BANK)/6_place.odb flow/bank/cts.tcl $(BANK)/layout.settings $(LAYOUT_HOOKS)
 	$(call PNR_RUN,$(BANK)/7_cts) flow/bank/cts.tcl
-$(BANK)/8_grt.odb: $(BANK)/7_cts.odb flow/bank/global_route.tcl
+$(BANK)/8_grt.odb: $(BANK)/7_cts.odb flow/bank/global_route.tcl $(BANK)/layout.settings $(LAYOUT_HOOKS)
 	$(call PNR_RUN,$(BANK)/8_grt) flow/bank/global_route.tcl
 $(BANK)/9_route.odb: $(BANK)/8_grt.odb flow/bank/route.tcl
 	$(call PNR_RUN,$(BANK)/9_route) flow/bank/route.tcl
@@ -179,7 +199,7 @@ bank-equiv: $(BANK)/5_gpl.odb $(BANK_VIEWS)
 	$(call SYNTH_REF,$(LIBS_SS) $(BANK_VIEWS)) --top rpe_bank -o $(BANK)/equiv/in/ref.v \
 	    --findings $(BANK)/equiv/findings.txt $(BANK_RTL)
 	tclsh tools/drop_outputs.tcl $(BANK)/5_gpl.v $(BANK)/equiv/in/net.v scan_out
-	cp -r $(BANK)/synth/stages $(BANK)/equiv/in/stages
+	cp -r $(dir $(BANK_NETLIST))stages $(BANK)/equiv/in/stages
 	tclsh tools/equiv_job.tcl $(BANK)/equiv/job.yaml rpe_bank "$(LIBS_SS) $(realpath $(BANK_VIEWS))" clk scan_en
 	cd $(BANK_EQUIV) && $(EQUIV) --config job.yaml
 

@@ -16,6 +16,10 @@ TOP_BANK_LIB_SLOW = $(TOP_BANK_VIEWS)/rpe_bank_slow.lib
 TOP_BANK_LIB_FAST = $(TOP_BANK_VIEWS)/rpe_bank_fast.lib
 TOP_BANK_LIB_TYPICAL = $(TOP_BANK_VIEWS)/rpe_bank_typical.lib
 
+# layout settings of release 1.5 (flow/bank.mk); empty, the stages run as before
+LAYOUT_HOOKS ?=
+LAYOUT_SDC_ON_WIRES ?=
+
 $(TOP_BUILD)/%: private THREADS = $(TOP_THREADS)
 
 # The TAP controller is cleared by trst_n alone, so the top keeps the
@@ -31,7 +35,7 @@ TOP_ENV = FLOW_COMMON=flow/common FLOW_TOP=flow/top FLOW_BUILD=$(TOP_BUILD) \
           FLOW_DONT_USE="$(TOP_LAYOUT_DONT_USE)" TOP_NETLIST=$(TOP_NETLIST) \
           TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) \
           TOP_BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) TOP_BANK_LIB_TYPICAL=$(TOP_BANK_LIB_TYPICAL) \
-          SIGNOFF_MODE=func
+          FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_SDC_ON_WIRES=$(LAYOUT_SDC_ON_WIRES) SIGNOFF_MODE=func
 
 .PHONY: top-synth top-floorplan top-grid top-scan top-place top-cts top-groute top-route top-eco top-final top-report top-gds top-picture top-early top-check top-flow top-signoff
 
@@ -74,12 +78,18 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/top/ch
                             flow/top/timing.tcl
 	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/5_place) flow/top/place.tcl
 
+# The layout settings follow a copy that is rewritten only when they change.
+$(TOP_BUILD)/layout.settings: FORCE
+	mkdir -p $(@D)
+	echo "$(LAYOUT_HOOKS) $(LAYOUT_SDC_ON_WIRES)" > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # clock trees, and repair behind them at both corners
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/timing.tcl
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/timing.tcl $(TOP_BUILD)/layout.settings $(LAYOUT_HOOKS)
 	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/6_cts) flow/top/cts.tcl
 
 # global route, with repair on its wires
-$(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/6_cts.odb flow/top/groute.tcl flow/top/timing.tcl
+$(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/6_cts.odb flow/top/groute.tcl flow/top/timing.tcl $(TOP_BUILD)/layout.settings $(LAYOUT_HOOKS)
 	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/7_groute) flow/top/groute.tcl
 
 # detailed route

@@ -2,6 +2,7 @@ source $::env(FLOW_COMMON)/views.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 read_views
 read_db $::env(FLOW_BUILD)/6_place.odb
+stage_settings
 read_constraints
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $::env(FLOW_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
@@ -70,6 +71,16 @@ foreach macro [lsort -unique [lmap iterm $file_clock_pins { [$iterm getInst] get
         }
     }
     set feed [[$nearest findITerm A] getNet]
+    # FLOW_FILE_CLOCK_LEVELS > 0 hangs the file that many levels of the
+    # tree further up, so that it is clocked ahead of the registers that
+    # write it (release 1.5); 0 keeps it at the leaves' time.
+    for {set up 0} {$up < $::env(FLOW_FILE_CLOCK_LEVELS)} {incr up} {
+        set driver [$feed getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            error "cts: the tree above [$feed getName] has no buffer to hang $macro on"
+        }
+        set feed [[[$driver getInst] findITerm A] getNet]
+    }
     set name [string map {\\ {} [ _ ] _ . _} $macro]
     foreach iterm $pins {
         set pin [[$iterm getMTerm] getName]
@@ -98,7 +109,7 @@ report_clock_skew -hold
 # top reads hold inside the bank up to that much worse.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 6
+repair_hold 6
 detailed_placement
 check_placement
 check_supplies

@@ -2,6 +2,7 @@ source $::env(FLOW_COMMON)/views.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 read_views
 read_db $::env(FLOW_BUILD)/5_gpl.odb
+stage_settings
 read_constraints
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $::env(FLOW_LAYERS) -clock $::env(FLOW_LAYERS)
@@ -40,7 +41,7 @@ detailed_placement
 # clock tree's skew come after the tree, and the outline leaves room.
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 0
+repair_hold 0
 detailed_placement
 check_placement
 check_constrained

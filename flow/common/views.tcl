@@ -35,3 +35,37 @@ proc save_stage {name} {
     write_db $::env(FLOW_BUILD)/$name.odb
     write_def $::env(FLOW_BUILD)/$name.def
 }
+
+# Settings of release 1.5 that only the router's own commands can give
+# live in a hook file under tools/, named by FLOW_HOOKS. It defines
+# hook_stage_settings and hook_repair_hold. Without it every stage runs
+# as in the releases before.
+proc flow_hooks_on {} {
+    if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} { return 0 }
+    if {[info commands hook_repair_hold] eq ""} { source $::env(FLOW_HOOKS) }
+    return 1
+}
+
+# stage settings of the hook, kept in the database
+proc stage_settings {} {
+    if {[flow_hooks_on]} { hook_stage_settings }
+}
+
+# Hold repair to a margin. The hook pads only the ends that miss the
+# margin; without it the repair also keeps slack in hand at ends that
+# meet it.
+proc repair_hold {margin} {
+    if {[flow_hooks_on]} {
+        hook_repair_hold $margin
+    } else {
+        repair_timing -hold -hold_margin $margin
+    }
+}
+
+# With FLOW_SDC_ON_WIRES set, a stage reads the constraints again once the
+# parasitics are estimated, so that the port delays take their reference
+# register from the clock's arrival on wires, as sign-off does. Without
+# it the reference stays the one picked when the stage read them.
+proc sdc_on_wires {} {
+    expr {[info exists ::env(FLOW_SDC_ON_WIRES)] && $::env(FLOW_SDC_ON_WIRES) ne ""}
+}

@@ -2,6 +2,7 @@ source $::env(FLOW_TOP)/common.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 read_top_views
 read_db $::env(FLOW_BUILD)/5_place.odb
+stage_settings
 read_constraints
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -42,7 +43,7 @@ set_max_transition 60 -clock_path [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 global_connect
 check_placement

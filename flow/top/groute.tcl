@@ -1,6 +1,7 @@
 source $::env(FLOW_TOP)/common.tcl
 read_top_views
 read_db $::env(FLOW_BUILD)/6_cts.odb
+stage_settings
 set ::clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports scan_en]
@@ -18,10 +19,15 @@ global_route -congestion_iterations 100 -congestion_report_file $report -verbose
 
 # repair on the routed wires at both corners, the routes following
 estimate_parasitics -global_routing
+if {[sdc_on_wires]} {
+    read_constraints
+    unset_case_analysis [get_ports scan_en]
+    set_max_transition 60 -clock_path [all_clocks]
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 global_connect
 check_placement

@@ -1,0 +1,39 @@
+# A run under another name, such as CI's, keeps the release run's folder.
+name = "rpe_top_1250mhz_recovery$run"
+include = ["signoff/rpe_top_1250mhz.limits.toml", "signoff/rpe_top_1250mhz.modes.toml", "signoff/rpe_top.common.toml"]
+design = "build/rev2/src/design.json"
+
+[vars]
+run = ""
+bank_views = "build/recovery/spare/rpe_bank/abstract"
+
+# release 1.5: the grade's synthesis laid out again with the hold
+# padding and repair cells taken out at their cause
+[files]
+synth = "build/grade/rpe_top/synth/synth.v"
+def = "build/recovery/spare/rpe_top/final.def"
+gds = "build/recovery/spare/rpe_top/final.gds"
+
+# power at TT with the workload at 800 ps, from the plan's sum by group
+[[goal]]
+figure = "power_mw"
+max = 311.1
+
+# the bank of 1.5, eight copies, timed by the views of its own layout
+[[macro]]
+name = "rpe_bank"
+lef = "$bank_views/rpe_bank.lef"
+gds = "build/recovery/spare/rpe_bank/final.gds"
+lib = { slow = "$bank_views/rpe_bank_slow.lib", typical = "$bank_views/rpe_bank_typical.lib", fast = "$bank_views/rpe_bank_fast.lib" }
+report = "build/signoff/rpe_bank_1250mhz_recovery/report.json"
+
+# the register files inside every bank, with the bank's run-time views
+[[macro]]
+name = "fakeregfile_128x64"
+lib = { slow = "build/recovery/rpe_bank/views/fakeregfile_128x64.lib", typical = "build/recovery/rpe_bank/views/fakeregfile_128x64.lib", fast = "build/recovery/rpe_bank/views/fakeregfile_128x64.lib" }
+model = ["build/rev2/src/tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lib = { slow = "build/recovery/rpe_bank/views/fakeregfile_32x46.lib", typical = "build/recovery/rpe_bank/views/fakeregfile_32x46.lib", fast = "build/recovery/rpe_bank/views/fakeregfile_32x46.lib" }
+model = ["build/rev2/src/tb/models/fakeregfile_32x46.sv"]
