@@ -24,16 +24,23 @@ SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 BANK_CONFIG := signoff/rpe_bank.toml
 
-.PHONY: all model bench function mutants ci signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 clean
+.PHONY: all model bench function mutants ci signoff signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 clean
 
 # both levels to GDS, with the bank's LEF and Liberty views, netlists and parasitics
 all: bank bank-views top-gds
 
-# Release 1.4: the 1.25 GHz grade of revision 2, built from synthesis,
-# the sign-off command on the grade's configurations, bank first, then the
-# project's own checks and the timing reports of the same layouts.
-# SIGNOFF_FLAGS=--release makes it the release run.
+# Release 1.5: the grade laid out again with its hold padding and repair
+# cells removed, the sign-off command on its configurations, bank first,
+# then the project's own checks and the timing reports of the same
+# layouts. SIGNOFF_FLAGS=--release makes it the release run.
 signoff:
+	$(MAKE) recovery-bank-signoff
+	$(MAKE) recovery-top-signoff
+	$(MAKE) recovery-checks
+	$(MAKE) recovery-timing-reports
+
+# Release 1.4: the 1.25 GHz grade of revision 2, built from synthesis
+signoff-1.4:
 	$(MAKE) grade-bank-signoff
 	$(MAKE) grade-top-signoff
 	$(MAKE) grade-checks
@@ -85,7 +92,7 @@ function:
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants
 
 # what CI runs on every landing; the last line is printed only when every step passed
-CI_STEPS := function grade-bench grade-ci
+CI_STEPS := function recovery-bench recovery-ci
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

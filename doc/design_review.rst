@@ -777,3 +777,155 @@ review of release 1.3.
      - Every figure of the grade is taken again from its own layouts.
      - sign-off of both levels in every mode at SS and FF, ``make
        check-flat-timing`` and ``make check-slvt`` on the grade
+
+Review of the area and power recovery (release 1.5)
+---------------------------------------------------
+
+This review read only the requirements, the grade's targets and the plan's
+section "1.25 GHz grade, area and power recovery", and ran nothing. Among
+the cases that held: a write input gains the lag and the lead, about 38 ps
+at FF, which clears the 50 ps that a file asks with the bank's 6 ps margin;
+a descriptor input needs 33 ps of delay before derates and margin; trimming
+seven of eleven buffers gives back about 181 ps at SS; the scan shift check
+does not depend on the 10 ns period; the worst copy's drop scales to about
+1.59% against 3%; the power goals lie below 1.4's at both levels; and the
+SLVT shares are far from 32%. The rows below are the faults it showed, each
+with the change to the plan and the run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 29 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 65
+     - At the lead window's floor of 5 ps at FF, a write input of a file
+       that lagged 14 ps in 1.4 keeps -18 + 14 + 5 - 1.9 = -0.9 ps and
+       needs hold cells again.
+     - medium
+     - The FF floor is 10 ps, derived from the least lag of 1.4 and 2 ps
+       of added derate, and the check also fails where a path at the
+       files' pins misses.
+     - ``make recovery-file-clock`` (lead and the four path groups in
+       every mode at SS and FF)
+   * - 66
+     - The window's ceilings did not protect the planned slacks: a lead of
+       100 ps at SS left the write setup at +86.5 ps, a lead of 45 ps at
+       FF the read hold at +126.9 ps. The gain on the write hold was given
+       as 28 to 58 ps and the lead at SS as 25 to 65 ps without a
+       derivation.
+     - medium
+     - The SS ceiling is 85 ps for a write setup above +100 ps, the read
+       hold is planned above +120 ps, and the changes are given as lag
+       plus lead at each corner.
+     - ``make recovery-file-clock``
+   * - 67
+     - The read setup of "above +60 ps" depended on the files' access time
+       and derate, which the section did not give.
+     - medium
+     - The 1.4 figures are the worst paths on the sign-off parasitics with
+       the 10% derate of the typical-only views applied, early at FF and
+       late at SS, and marked as estimates.
+     - ``make recovery-file-clock``
+   * - 68
+     - The forwarding and saturating add was lowered from +28.1 ps to
+       "above +15 ps" without a reason.
+     - medium
+     - The plan says that no fix acts on this register-to-register class
+       and that a new placement and tree move it by a few ps, so it is
+       planned above +20 ps.
+     - sign-off ``slack`` of the bank; timing reports of 1.5
+   * - 69
+     - The descriptor padding left out the 5% derates, which add about 5
+       to 7 ps, and did not name the input behind +7.4 ps or its cells.
+     - medium
+     - The plan adds the derates (44 ps, four or five buffers) and names
+       ``desc_data[24]`` with 11 hold cells.
+     - sign-off ``slack`` of the top at SS and FF; ``runs/recovery.rst``
+   * - 70
+     - Shift hold near the register files was not quantified; the tree
+       near the files changes where their buffers leave the leaves'
+       parents.
+     - medium
+     - The plan states that the chains are unchanged and judged by
+       sign-off in ``shift`` at FF.
+     - sign-off ``slack`` in ``shift`` at FF at both levels
+   * - 71
+     - BIST writes launch from the BIST controller's registers, not from
+       the pipeline behind +219.5 ps, and no BIST figure was given.
+     - high
+     - The file check times the four groups in ``bist`` as well as in
+       ``func`` and ``shift``. On 1.4 the worst write setup at SS in
+       ``bist`` is the same +219.5 ps.
+     - ``make recovery-file-clock`` (``bist`` rows)
+   * - 72
+     - The drop figures seemed to disagree: the top's 1.66% exceeds the
+       worst copy's 1.61%, and the power used for scaling was TT.
+     - low
+     - The plan keeps the two cases apart (every bank at peak against one
+       bank flooded at 1.25 times peak) and notes that both are dominated
+       by the unchanged register files.
+     - sign-off ``ir`` of both levels; ``make check-drop`` with the maps
+       of the eight copies
+   * - 73
+     - Hold at FF was planned at +3 ps below the repair margins with no
+       figure for the gap between the last repair and sign-off.
+     - high
+     - The plan gives 1.4's gap (within 1 ps in the bank) and plans +2
+       ps. The first top of 1.5 read +1.2 ps at sign-off where the router
+       read +3.6 ps on ``scan_in[1]``, so its routed ECO stage now repairs
+       hold below the top's 5 ps margin.
+     - sign-off ``slack`` at FF at both levels; ``make
+       check-flat-timing``
+   * - 74
+     - The rule of half the hold cells of 1.4 was not stated, the class
+       estimates could exceed it, and the counts of one repair call were
+       mixed with a stage's.
+     - high
+     - The plan states the rule (1,232 and 837), gives the counts of both
+       levels taken through global routing before the layout (1,023 and
+       670), and says which counts are a stage's.
+     - ``make recovery-accounting`` (fails where a level keeps more than
+       half)
+   * - 75
+     - The bank's power margin of 0.04 mW was not derived, and a small
+       rise in the rebuilt tree would take it.
+     - medium
+     - The goals carry 1% of the cells' own power for a new placement
+       and tree: 38.07 mW and 308.9 mW.
+     - sign-off ``goals`` of both levels
+   * - 76
+     - Removing the crosstalk buffers was not shown harmless for the long
+       nets over the banks, the score returns and the verdicts, and the
+       resets lose their noise buffering.
+     - medium
+     - The plan states that sign-off checks slew, load and timing on
+       these nets and not noise, and lists the resets' noise as unchecked.
+     - sign-off ``slack`` and ``electrical`` of the top; timing reports
+       of 1.5
+   * - 77
+     - The SLVT rule, its count and the top's 4.3% against 3.9% were
+       unclear, and the bank's "under 4%" had no reason.
+     - low
+     - The share is that of ``make check-slvt`` over the standard cells,
+       and the router's own count is named as such.
+     - ``make check-slvt``
+   * - 78
+     - Hold at SS and setup at FF at the files, and the port registers'
+       clock after the tree change, were not planned.
+     - low
+     - The file check reports all four groups at both corners, and the
+       port registers' arrival is held by sign-off's ``clocks`` check.
+     - ``make recovery-file-clock``; sign-off ``clocks``
+   * - 79
+     - Wording: "nothing else" though the layout changes, "three
+       settings", "14 for the register files", and the spare reach tied
+       to 1.4's figures.
+     - low
+     - The section says that the layout changes inside the same
+       footprint, names two settings and a hook file, one buffer for each
+       of the files' 14 clock pins, and points to "Reach and pitch".
+     - none

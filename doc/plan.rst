@@ -1703,6 +1703,326 @@ and a largest distance of 25.7 um. The top's 1,365
 spare cells are then 8.6% of its function cells, against 3.4% for the spare
 and tie cells of 1.2, because the reach shrinks with the slack.
 
+1.25 GHz grade, area and power recovery
+----------------------------------------
+
+Release 1.5 is the 1.25 GHz grade laid out again from the grade's own
+syntheses, with the cells that no function needs taken out at their cause.
+The RTL, the syntheses, outlines, ports, pin places, floorplan, supply grid,
+scan chains and spare mix are those of 1.4. A chip team gets a new layout
+inside the same footprint, with new timing and power views. The build runs
+the 1.0 flow scripts and the 1.2 spare stages in ``build/recovery`` with two
+layout settings and a hook file of the router's own settings (``make
+recovery``, ``flow/recovery.mk``). With these unset the scripts rebuild the
+1.4 DEFs unchanged.
+
+Each level of 1.5 keeps at most half of the hold cells of 1.4 (1,232 in the
+bank, 837 at the top), the bank's function cells fill 52% to 54% of its
+core, and the power at TT with the workload at 800 ps is below 1.4's at
+both levels. Every target of the grade's locked limits holds unchanged.
+
+Cells that the flow adds in 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/cell_accounting.py`` compares each saved stage of a level with
+the one before and sorts the new cells by the names that the router gives
+them and by their masters. Function cells are all but tap, fill, decap and
+spare cells, the macros included. A stage's figure counts every cell that
+it added, also those that a repair call added while it repaired setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - 1.4, cells added
+     - Placement
+     - Clock tree
+     - Global route
+     - Final
+     - Purpose
+   * - bank hold cells
+     - 145
+     - 1,979
+     - 341
+     - 2,465
+     - hold at FF
+   * - bank repeaters and rebuilt logic
+     - 900
+     - 93
+     - 0
+     - 881
+     - slew, load, setup
+   * - bank clock buffers
+     - 0
+     - 422
+     - 0
+     - 422
+     - tree, one for each of the files' 14 clock pins
+   * - top hold cells
+     - 0
+     - 540
+     - 1,134
+     - 1,674
+     - hold at FF
+   * - top repeaters
+     - 1,920
+     - 48
+     - 4,136
+     - 5,813
+     - 4,135 against crosstalk
+   * - top clock buffers
+     - 0
+     - 168
+     - 0
+     - 168
+     - trees of ``clk``, ``hclk``, ``tck``
+
+The bank ends with 20,543 function cells, 54.2% of its core, and the top
+with 15,789. The sign-off power run of 1.4 splits as follows
+(``scripts/power_groups.py``, TT, the workload at 800 ps). The register
+files count with the specification's power, and each bank at the top with
+the 38.20 mW of its own run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Group, mW
+     - Bank
+     - Top, its own cells
+   * - register files (stated) or banks
+     - 28.33
+     - 305.62
+   * - clock tree
+     - 2.56
+     - 1.27
+   * - registers
+     - 3.95
+     - 2.11
+   * - hold cells
+     - 0.40
+     - 0.27
+   * - repeaters
+     - 0.20
+     - 1.48
+   * - other logic and register-file leakage
+     - 2.76
+     - 0.34
+   * - total
+     - 38.20
+     - 311.11
+
+Causes
+~~~~~~
+
+The hold cells' chains were traced from each chain's head to the endpoint of
+its worst early path on the 1.4 bank, and the repair logs and the paths of
+both levels were read at each stage.
+
+* Register-file inputs (1,009 of the bank's 2,465 hold cells, 341 chains).
+  Every input of a register file needs 50 ps of hold. The 1.4 tree gives
+  each file clock pin a buffer of its own beside the leaf buffer nearest
+  the pin, and that buffer with the pin's load is slower than a leaf. On
+  the sign-off layout the files are clocked 21 to 33 ps after the mean
+  arrival at the registers at SS and 14 to 24 ps after it at FF (``make
+  recovery-file-clock`` on 1.4). After the tree, before any repair, the
+  worst write input missed hold by 18 ps at FF.
+* Padding of ends that already meet the margin. The router's hold repair
+  keeps slack in hand at ends that meet its margin narrowly. At the 1.4
+  bank's global route one call found 5 ends under the margin and added 325
+  cells; after the tree one call found 543 and added 1,269.
+* Scan shift paths (971 of the bank's hold cells, 845 chains). A chain
+  joins neighbouring flops, ``QN`` straight to ``SI``, and the clock
+  arrives up to 20 ps apart across the leaves at FF. The chains are those
+  of 1.4 and stay, so this class shrinks only by the padding.
+* Crosstalk buffers at the top (4,135 ``load_slew`` cells). The repair
+  after global routing buffers every net into or over a bank, resets and
+  block inputs against crosstalk. Sign-off times without coupling and
+  holds slew and load to the Liberty and SDC limits, which the ordinary
+  repair keeps. The same repair resized 1,535 cells, and the router's SLVT
+  count rose from 30 to 676.
+* Descriptor inputs at the top. The west input registers are clocked
+  about 38 ps after the mean arrival at FF, so a descriptor input with
+  ``-min 0`` needs 38 + 8 (uncertainty) + 7 (library hold) - 20 (pin, wire
+  and input buffer) = 33 ps of delay, about 6 ps more with the 5% derates
+  on the data path and the capture clock's own branch, and the 5 ps
+  margin: 44 ps, four or five buffers of 9 to 14 ps at FF. 1.4 has 11 on
+  each of its worst inputs (``desc_data[24]``, +7.4 ps at SS, +81 ps of
+  hold at FF): 3 after the tree and 7 or 8 after global routing, where the
+  global routes moved the capture clock later by about 38 ps and the
+  repair saw -24.9 ps at ``u_west.input_tag[6]``. The repair also read the
+  reference register of ``at_mean_arrival`` in a session without
+  parasitics, which moved that slack by another 6 ps. With both corners
+  loaded the slack differed from a session with the fast corner alone by
+  under 0.5 ps, so the mixed corners are not the cause.
+
+Fixes and their cost
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Fix
+     - Effect
+     - Cost
+   * - each file clock pin's buffer hung two tree levels above the leaf
+       buffer nearest the pin (``BANK_FILE_CLOCK_LEVELS = 2``)
+     - files clocked about two buffer stages earlier, about 38 ps at FF and
+       60 ps at SS, so ahead of the registers that write them
+     - write inputs lose setup, read paths gain it, see below
+   * - hold repair of missed ends only (hook file
+       ``tools/recovery_hooks.tcl``)
+     - no padding of ends that meet the margin, at both levels
+     - hold at sign-off closer to the margin
+   * - no crosstalk buffers (same hook file)
+     - the top's repair after global routing adds no ``load_slew`` cells
+     - no figure that sign-off checks; noise on the resets and on the nets
+       over the banks is left unchecked
+   * - constraints read again on the estimated wires
+       (``LAYOUT_SDC_ON_WIRES``)
+     - the repair after global routing takes the port reference register
+       as sign-off picks it
+     - none
+
+Placing the writing registers nearer the file pins was judged unneeded
+once the lead mends the hold, and so was planning repeaters on the top's
+long nets before global routing, since with the crosstalk buffers off the
+repair after global routing adds hold cells only.
+
+The lead of the register files moves four path groups in the bank by the
+lag of 1.4 plus the lead of 1.5, in every mode, since ``func``, ``bist``
+and ``shift`` share the tree. BIST writes and reads the files through the
+same pins, and its paths are timed in ``bist``. The 1.4 figures below are
+the worst paths at the files' pins on the sign-off parasitics in ``func``
+and ``bist`` alike (``make recovery-file-clock`` on 1.4), with the 10%
+derate of the files' typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 26 24
+
+   * - Paths at the register files
+     - 1.4
+     - Change with the lead
+     - 1.5 planned
+   * - write inputs, setup at SS
+     - +219.5 ps
+     - loses 21 + 20 to 33 + 85 ps
+     - above +100 ps
+   * - write inputs, hold at FF
+     - +22.9 ps, padded
+     - gains 14 + 10 to 24 + 45 ps
+     - met without padding
+   * - read data, setup at SS
+     - +40.1 ps
+     - gains 41 to 118 ps
+     - above +80 ps
+   * - read data, hold at FF
+     - +195.9 ps
+     - loses 24 to 69 ps
+     - above +120 ps
+
+``make recovery-file-clock`` measures the lead on the sign-off parasitics
+of 1.5 in every mode and fails outside 20 to 85 ps at SS and 10 to 45 ps
+at FF, or where a path at the files' pins misses. The FF floor keeps the
+worst write input of 1.4 (-18 ps with the least lag, 14 ps) at +4 ps
+without cells after 2 ps of added derate; the SS floor is the FF floor
+scaled by the tree's SS to FF delay ratio of about 1.6 and rounded up. The
+SS ceiling keeps the write setup above +100 ps, and the FF ceiling keeps
+the read hold above +120 ps.
+
+Hold margins stay those of the grade: 6 ps in the bank's repair, 5 ps at
+the top's. The last repair is the one after global routing, and on 1.4 the
+routed, extracted layout read hold at FF within 1 ps of that margin at the
+bank (+6.9 ps) and above it at the top (+8.8 ps). Without padding, sign-off
+is planned at +2 ps or more at FF at each level, and flat timing at the
+bank's figure, as 1.4 read the same +6.9 ps at both. The top's routed ECO
+stage, which in 1.4 repairs only what fails, repairs hold below the 5 ps
+margin on the extracted wires, since sign-off reads the top's port paths a
+few ps below the router.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+Both levels were taken through global routing with these settings before
+the layout was finished: the bank kept 1,023 hold cells and the top 670.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Figure
+     - Bank 1.4
+     - Bank 1.5
+     - Top 1.4
+     - Top 1.5
+   * - hold cells (at most half of 1.4)
+     - 2,465
+     - about 1,000
+     - 1,674
+     - about 650
+   * - function cells
+     - 20,543
+     - about 19,100
+     - 15,789
+     - about 10,600
+   * - bank utilization (52% to 54%)
+     - 54.2%
+     - about 53%
+     - 
+     - 
+   * - SLVT share of the standard cells (at most 32%)
+     - 2.5%
+     - under 4%
+     - 3.9%
+     - under 1%
+   * - setup at SS, worst
+     - +28.1 ps
+     - above +20 ps
+     - +7.4 ps
+     - above +40 ps
+   * - hold at FF
+     - +6.9 ps
+     - +2 ps or more
+     - +8.8 ps
+     - +2 ps or more
+   * - power at TT
+     - 38.20 mW
+     - 38.07 mW or less
+     - 311.11 mW
+     - 308.9 mW or less
+
+The bank's worst setup class, the forwarding and saturating add, runs from
+register to register, and no fix acts on it. A new placement and tree move
+it by a few ps either way, so it is planned above +20 ps. The top's worst
+setup is planned above +40 ps on every path, the descriptor inputs
+included, since each keeps four or five buffers (about 110 to 130 ps at
+SS) instead of 11 (284 ps). The SLVT share is counted by ``make
+check-slvt`` over the standard cells of the routed netlists.
+
+Power follows by group. The bank's hold cells fall to about 40%, from 0.40
+to 0.16 mW, and its register files, registers and clock tree are
+unchanged. A new placement and tree can move the cells' own 9.87 mW by
+about 1%, so the goal is 38.20 - 0.24 + 0.10 = 38.07 mW. At the top the
+eight banks give 8 x 38.07 = 304.6 mW at most, the crosstalk buffers take
+1.05 mW of the repeaters' 1.48 mW with them, and the hold cells fall from
+0.27 to 0.08 mW, which leaves 4.24 mW of the top's own cells, 4.29 mW with
+1%, and a goal of 308.9 mW. The configurations of 1.5 hold both as
+``[[goal]]`` on ``power_mw``.
+
+Two drop figures are kept apart, as for the grade. The sign-off ``ir``
+check takes every register file at the specification's power, every bank
+at its peak at once, and the per-copy check floods one bank at 1.25 times
+its peak and adds its own drop to the top's at its place. Both are
+dominated by the register files, whose power is unchanged, so 1.5's drop
+is planned at or below 1.4's: 0.26% of 0.6% in the bank, 1.66% of 1.8% at
+the top, and 1.61% on the worst copy's worst rail against 3%. The spare
+reach is derived again from the layouts of 1.5 before the spares go in
+(``make recovery-spare-plan``), as in "Reach and pitch", and the groups at
+17 um and 19 um are kept while it stays at or above the grade's 19.4 um and
+26.3 um.
+
 Models
 ------
 

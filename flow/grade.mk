@@ -156,7 +156,8 @@ grade-timing-reports:
 
 # hand-off views of the grade, both levels with their spare lists, in a
 # folder that holds nothing else
+GRADE_HANDOFF ?= build/handoff-1.4
 grade-handoff: grade-settings
-	rm -rf build/handoff
-	$(GRADE_MAKE) handoff-release HANDOFF=build/handoff HANDOFF_BANK_BUILD=$(GRADE_SPARE)/rpe_bank \
+	rm -rf $(GRADE_HANDOFF)
+	$(GRADE_MAKE) handoff-release HANDOFF=$(GRADE_HANDOFF) HANDOFF_BANK_BUILD=$(GRADE_SPARE)/rpe_bank \
 	    HANDOFF_TOP_BUILD=$(GRADE_SPARE)/rpe_top TOP_ABSTRACT=$(GRADE_SPARE)/rpe_top/abstract HANDOFF_SPARES=1

@@ -33,10 +33,13 @@ HANDOFF_TOP  := $(call handoff_views,rpe_top) $(foreach corner,$(HANDOFF_CORNERS
                 $(call handoff_spares,rpe_top) $(call handoff_masks,rpe_top)
 HANDOFF_BANK := $(call handoff_views,rpe_bank) $(call handoff_spares,rpe_bank) $(call handoff_masks,rpe_bank)
 
-.PHONY: handoff handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-release handoff-views handoff-check handoff-arcs handoff-clean
+.PHONY: handoff handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-release handoff-views handoff-check handoff-arcs handoff-clean
 
-# release 1.4, the 1.25 GHz grade (flow/grade.mk)
-handoff: grade-handoff
+# release 1.5, the grade's area and power recovery (flow/recovery.mk)
+handoff: recovery-handoff
+
+# release 1.4, the 1.25 GHz grade (flow/grade.mk), in build/handoff-1.4
+handoff-1.4: grade-handoff
 
 # release 1.3, both levels with the spares that revision 2 used and the
 # mask layers that it changed

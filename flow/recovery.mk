@@ -23,17 +23,24 @@ REC_FILE_CLOCK_LEVELS := 2
 REC_HOOKS             := tools/recovery_hooks.tcl
 REC_SDC_ON_WIRES      := 1
 
+# The routed top's ECO stage repairs hold below 8 ps on the extracted
+# wires, with the constraints read again on them. On the first layout of
+# 1.5 sign-off read +1.2 ps on scan_in[1], whose input delay counts from a
+# reference register: sign-off took a lockup latch 5 ps later than the
+# router's reference, which takes edge-triggered registers only.
+REC_TOP_ECO_HOLD := 8
+
 # The window of the register files' clock lead over the mean arrival at
 # the registers, in ps, at SS and at FF (make recovery-file-clock).
-REC_LEAD_SS := 10 100
-REC_LEAD_FF := 5 45
+REC_LEAD_SS := 20 85
+REC_LEAD_FF := 10 45
 
 # Every stage runs in a make of its own, with the rules of 1.0, 1.2 and
 # 1.4 pointed at the folders of 1.5 and at the grade's syntheses.
 REC_VARS = $(GRADE_VARS) \
            BANK=$(REC_BANK) BANK_NETLIST=$(GRADE_BANK)/synth/synth.v \
            BANK_FILE_CLOCK_LEVELS=$(REC_FILE_CLOCK_LEVELS) \
-           LAYOUT_HOOKS=$(REC_HOOKS) LAYOUT_SDC_ON_WIRES=$(REC_SDC_ON_WIRES) \
+           LAYOUT_HOOKS=$(REC_HOOKS) LAYOUT_SDC_ON_WIRES=$(REC_SDC_ON_WIRES) TOP_ECO_HOLD=$(REC_TOP_ECO_HOLD) \
            TOP_BUILD=$(REC_TOP) TOP_NETLIST=$(GRADE_TOP)/synth/synth.v \
            TOP_BANK_VIEWS=$(REC_SPARE)/rpe_bank/abstract TOP_BANK_GDS=$(REC_SPARE)/rpe_bank/final.gds \
            SPARE_BUILD=$(REC_SPARE) SPARE_BANK_START=$(REC_BANK) SPARE_TOP_START=$(REC_TOP) \
@@ -144,26 +151,22 @@ recovery-reach:
 	    || { cat $(REC_CHECKS)/reach/rpe_top.txt; exit 1; }
 	cat $(REC_CHECKS)/reach/rpe_bank.txt $(REC_CHECKS)/reach/rpe_top.txt
 
-# the register files' clock lead on the bank of 1.5 as sign-off extracted it,
-# and once on the bank of 1.4, which lies outside the window and must fail
+# the register files' clock lead on the bank of 1.5 as sign-off extracted
+# it, in every mode at SS and FF, and once against a window that no lead of
+# 1.5 meets, which must fail
+REC_FILE_CLOCK = RPE_CORE_PERIOD=$(GRADE_PERIOD) python3 scripts/file_clock.py \
+    --netlist $(REC_SIGNOFF_BANK)/layout/final.v --spef '$(REC_SIGNOFF_BANK)/parasitics/{corner}.spef' \
+    --sdc $(BANK_SDC) --libs-ss $(LIBS_SS) --libs-ff $(LIBS_FF) \
+    --register-files $(REC_BANK)/views/fakeregfile_128x64.lib $(REC_BANK)/views/fakeregfile_32x46.lib
 recovery-file-clock:
-	mkdir -p $(REC_CHECKS)
-	RPE_CORE_PERIOD=$(GRADE_PERIOD) python3 scripts/file_clock.py --netlist $(REC_SIGNOFF_BANK)/layout/final.v \
-	    --spef '$(REC_SIGNOFF_BANK)/parasitics/{corner}.spef' --sdc $(BANK_SDC) --libs-ss $(LIBS_SS) --libs-ff $(LIBS_FF) \
-	    --register-files $(REC_BANK)/views/fakeregfile_128x64.lib $(REC_BANK)/views/fakeregfile_32x46.lib \
-	    --window-ss $(REC_LEAD_SS) --window-ff $(REC_LEAD_FF) --out $(REC_CHECKS)/file_clock \
-	    > $(REC_CHECKS)/file_clock.txt || { cat $(REC_CHECKS)/file_clock.txt; exit 1; }
-	cat $(REC_CHECKS)/file_clock.txt
-
-recovery-file-clock-selftest:
 	mkdir -p $(REC_CHECKS)/selftest
-	! RPE_CORE_PERIOD=$(GRADE_PERIOD) python3 scripts/file_clock.py --netlist $(GRADE_SIGNOFF_BANK)/layout/final.v \
-	    --spef '$(GRADE_SIGNOFF_BANK)/parasitics/{corner}.spef' --sdc $(BANK_SDC) --libs-ss $(LIBS_SS) --libs-ff $(LIBS_FF) \
-	    --register-files $(GRADE_BANK)/views/fakeregfile_128x64.lib $(GRADE_BANK)/views/fakeregfile_32x46.lib \
-	    --window-ss $(REC_LEAD_SS) --window-ff $(REC_LEAD_FF) --out $(REC_CHECKS)/selftest/file_clock \
+	$(REC_FILE_CLOCK) --window-ss $(REC_LEAD_SS) --window-ff $(REC_LEAD_FF) --out $(REC_CHECKS)/file_clock \
+	    > $(REC_CHECKS)/file_clock.txt || { cat $(REC_CHECKS)/file_clock.txt; exit 1; }
+	! $(REC_FILE_CLOCK) --window-ss -5 0 --window-ff -5 0 --modes func --out $(REC_CHECKS)/selftest/file_clock \
 	    > $(REC_CHECKS)/selftest/file_clock.txt
-	grep -q "^file clock FAIL: 28 register-file clock pins outside the window" $(REC_CHECKS)/selftest/file_clock.txt
-	@echo "recovery-file-clock-selftest: the bank of 1.4 fails as it must"
+	grep -q "^file clock FAIL: 28 register-file clock pins outside the window or paths missed" \
+	    $(REC_CHECKS)/selftest/file_clock.txt
+	cat $(REC_CHECKS)/file_clock.txt
 
 # the cells that the flow adds, by stage and purpose, at both levels of
 # 1.4 and 1.5, and the hold cells of 1.5 against half of 1.4's

@@ -16,9 +16,12 @@ TOP_BANK_LIB_SLOW = $(TOP_BANK_VIEWS)/rpe_bank_slow.lib
 TOP_BANK_LIB_FAST = $(TOP_BANK_VIEWS)/rpe_bank_fast.lib
 TOP_BANK_LIB_TYPICAL = $(TOP_BANK_VIEWS)/rpe_bank_typical.lib
 
-# layout settings of release 1.5 (flow/bank.mk); empty, the stages run as before
+# layout settings of release 1.5 (flow/bank.mk), and the hold slack in ps
+# below which the routed ECO stage repairs hold; empty, the stages run as
+# before
 LAYOUT_HOOKS ?=
 LAYOUT_SDC_ON_WIRES ?=
+TOP_ECO_HOLD ?=
 
 $(TOP_BUILD)/%: private THREADS = $(TOP_THREADS)
 
@@ -35,7 +38,8 @@ TOP_ENV = FLOW_COMMON=flow/common FLOW_TOP=flow/top FLOW_BUILD=$(TOP_BUILD) \
           FLOW_DONT_USE="$(TOP_LAYOUT_DONT_USE)" TOP_NETLIST=$(TOP_NETLIST) \
           TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) \
           TOP_BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) TOP_BANK_LIB_TYPICAL=$(TOP_BANK_LIB_TYPICAL) \
-          FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_SDC_ON_WIRES=$(LAYOUT_SDC_ON_WIRES) SIGNOFF_MODE=func
+          FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_SDC_ON_WIRES=$(LAYOUT_SDC_ON_WIRES) FLOW_ECO_HOLD=$(TOP_ECO_HOLD) \
+          SIGNOFF_MODE=func
 
 .PHONY: top-synth top-floorplan top-grid top-scan top-place top-cts top-groute top-route top-eco top-final top-report top-gds top-picture top-early top-check top-flow top-signoff
 
@@ -81,7 +85,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/top/ch
 # The layout settings follow a copy that is rewritten only when they change.
 $(TOP_BUILD)/layout.settings: FORCE
 	mkdir -p $(@D)
-	echo "$(LAYOUT_HOOKS) $(LAYOUT_SDC_ON_WIRES)" > $@.new
+	echo "$(LAYOUT_HOOKS) $(LAYOUT_SDC_ON_WIRES) $(TOP_ECO_HOLD)" > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # clock trees, and repair behind them at both corners
@@ -97,7 +101,7 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_groute.odb flow/top/route.tcl
 	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/8_route) flow/top/route.tcl
 
 # last violations on the extracted wires
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl $(TOP_BUILD)/layout.settings
 	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/9_eco) flow/top/eco.tcl
 
 # fill, and the final database, DEF and netlist

@@ -31,6 +31,22 @@ rpe_bank_1250mhz,setup_slack_ns,0.028103
 rpe_bank_1250mhz,synth_cells,16489
 rpe_bank_1250mhz,timed_endpoints,24729
 rpe_bank_1250mhz,wire_length_um,142556
+rpe_bank_1250mhz_recovery,bench_flood_end_ns,4178
+rpe_bank_1250mhz_recovery,bench_flood_start_ns,626
+rpe_bank_1250mhz_recovery,bench_latency_cycles,14
+rpe_bank_1250mhz_recovery,bench_verdicts_per_cycle,1
+rpe_bank_1250mhz_recovery,cell_area_um2,3002.21
+rpe_bank_1250mhz_recovery,core_area_um2,5587.38
+rpe_bank_1250mhz_recovery,die_area_um2,9135.54
+rpe_bank_1250mhz_recovery,excepted_endpoints,0
+rpe_bank_1250mhz_recovery,exceptions,4
+rpe_bank_1250mhz_recovery,hold_slack_ns,0.004168
+rpe_bank_1250mhz_recovery,period_ns,0.8
+rpe_bank_1250mhz_recovery,power_mw,38.0114
+rpe_bank_1250mhz_recovery,setup_slack_ns,0.026492
+rpe_bank_1250mhz_recovery,synth_cells,16489
+rpe_bank_1250mhz_recovery,timed_endpoints,24729
+rpe_bank_1250mhz_recovery,wire_length_um,141610
 rpe_bank_eco,bench_flood_end_ns,4178
 rpe_bank_eco,bench_flood_start_ns,626
 rpe_bank_eco,bench_latency_cycles,14

@@ -8,6 +8,11 @@ set_max_transition 60 -clock_path [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 read_spef -corner slow $::env(FLOW_BUILD)/8_route.spef
 read_spef -corner fast $::env(FLOW_BUILD)/8_route.spef
+if {[sdc_on_wires]} {
+    read_constraints
+    unset_case_analysis [get_ports scan_en]
+    set_max_transition 60 -clock_path [all_clocks]
+}
 
 proc misses {} {
     list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
@@ -29,6 +34,15 @@ if {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0} {
     repair_design
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin 0
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $::env(FLOW_BUILD)/9_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+} elseif {$::env(FLOW_ECO_HOLD) ne "" && [sta::time_sta_ui $hold] < $::env(FLOW_ECO_HOLD)} {
+    # Release 1.5 keeps hold at FF above its repair margin on the extracted
+    # wires too, since sign-off reads a few ps less than the router here.
+    global_route -start_incremental
+    repair_hold $::env(FLOW_ECO_HOLD)
     detailed_placement
     global_connect
     global_route -end_incremental
