@@ -9,6 +9,13 @@ proc hook_stage_settings {} {
     set_signoff_parts -noise_cures 0
 }
 
+# laypnr's repair_design leaves the nets of ports under set_case_analysis
+# with all their loads (RSZ-9702); sign-off holds them to their slew
+# limits in every mode. -case_ports buffers them too.
+proc hook_repair_limits {} {
+    repair_design -case_ports
+}
+
 # laypnr's hold repair by default also pads ends that meet the margin
 # narrowly; -hold_missed_only pads only the ends that miss it.
 proc hook_repair_hold {margin} {
