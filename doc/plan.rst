@@ -2017,11 +2017,20 @@ at its peak at once, and the per-copy check floods one bank at 1.25 times
 its peak and adds its own drop to the top's at its place. Both are
 dominated by the register files, whose power is unchanged, so 1.5's drop
 is planned at or below 1.4's: 0.26% of 0.6% in the bank, 1.66% of 1.8% at
-the top, and 1.61% on the worst copy's worst rail against 3%. The spare
-reach is derived again from the layouts of 1.5 before the spares go in
-(``make recovery-spare-plan``), as in "Reach and pitch", and the groups at
-17 um and 19 um are kept while it stays at or above the grade's 19.4 um and
-26.3 um.
+the top, and 1.61% on the worst copy's worst rail against 3%. 
+The spare groups keep the 1.2 mix, and their reach is derived again, as in
+"Reach and pitch", from the routed layouts of 1.5 before the spares go in
+(``make recovery-spare-plan``). The slack that nine in ten cells keep is
+75.2 ps in the bank and 152.1 ps at the top, which gives a reach of 16.9 um
+and 50.2 um, against the grade's 19.4 um and 26.3 um: the bank lost the
+padding that lengthened its short paths, and the top lost the crosstalk
+buffers and most hold cells. The pitches follow from the reach check on
+the placed groups. In the bank 17 um, the grade's pitch, left the farthest
+cell 18.6 um from a spare, 16 um and 15 um still left one kind (XNOR2) 17.7
+and 17.2 um from a cell at the west edge, and 14 um gives 35 groups and at
+most 15.4 um. At the top 40 um gives 37 groups and 38.5 um, and 50 um, the
+pitch of 1.2 and 1.3, gives 21 groups and 43.0 um, so the top carries 609
+spare cells instead of 1,525.
 
 Models
 ------

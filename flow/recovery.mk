@@ -30,6 +30,13 @@ REC_SDC_ON_WIRES      := 1
 # router's reference, which takes edge-triggered registers only.
 REC_TOP_ECO_HOLD := 8
 
+# Spare groups keep the 1.2 mix, with the pitch that the reach of 1.5's
+# own timing asks (make recovery-spare-plan).
+REC_SPARE_REACH_BANK := 16.9
+REC_SPARE_REACH_TOP  := 50.2
+REC_SPARE_PITCH_BANK := 14
+REC_SPARE_PITCH_TOP  := 50
+
 # The window of the register files' clock lead over the mean arrival at
 # the registers, in ps, at SS and at FF (make recovery-file-clock).
 REC_LEAD_SS := 20 85
@@ -44,6 +51,8 @@ REC_VARS = $(GRADE_VARS) \
            TOP_BUILD=$(REC_TOP) TOP_NETLIST=$(GRADE_TOP)/synth/synth.v \
            TOP_BANK_VIEWS=$(REC_SPARE)/rpe_bank/abstract TOP_BANK_GDS=$(REC_SPARE)/rpe_bank/final.gds \
            SPARE_BUILD=$(REC_SPARE) SPARE_BANK_START=$(REC_BANK) SPARE_TOP_START=$(REC_TOP) \
+           SPARE_BANK_PITCH=$(REC_SPARE_PITCH_BANK) SPARE_TOP_PITCH=$(REC_SPARE_PITCH_TOP) \
+           SPARE_REACH_BANK=$(REC_SPARE_REACH_BANK) SPARE_REACH_TOP=$(REC_SPARE_REACH_TOP) \
            BANK_EARLY_CONFIG=signoff/rpe_bank_1250mhz_recovery.toml \
            TOP_EARLY_CONFIG=signoff/rpe_top_1250mhz_recovery.toml
 REC_MAKE = $(MAKE) --no-print-directory $(REC_VARS)
@@ -99,6 +108,7 @@ recovery-ci: grade-settings
 
 # the reach of a spare fix at 800 ps, from the layouts of 1.5 before the spares
 recovery-spare-plan: recovery-top
+	$(REC_MAKE) bank-final top-report
 	mkdir -p $(RECOVERY_BUILD)/plan
 	RPE_CORE_PERIOD=$(GRADE_PERIOD) python3 scripts/spare_plan.py --libs-ss $(LIBS_SS) --rc $(KIT_RC) \
 	    --bank-netlist $(REC_BANK)/final.v --bank-spef $(REC_BANK)/final.spef \
@@ -139,8 +149,6 @@ recovery-checks: grade-settings
 	$(MAKE) --no-print-directory recovery-reach recovery-file-clock recovery-accounting
 
 # spare reach of 1.5, with the bounds re-derived from its own timing
-REC_SPARE_REACH_BANK := $(GRADE_SPARE_REACH_BANK)
-REC_SPARE_REACH_TOP  := $(GRADE_SPARE_REACH_TOP)
 recovery-reach:
 	mkdir -p $(REC_CHECKS)/reach
 	$(SPARE_REACH_RUN) --def $(REC_SIGNOFF_BANK)/layout/final.def --bound $(REC_SPARE_REACH_BANK) \

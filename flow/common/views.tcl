@@ -51,6 +51,20 @@ proc stage_settings {} {
     if {[flow_hooks_on]} { hook_stage_settings }
 }
 
+# Repair of slew, load and fanout. Sign-off holds the nets of ports that
+# the constraints hold constant to their limits too, but the timer gives a
+# constant net no slew. With the hook, test_mode is let go for the repair
+# and held at its functional value of 0 again after it.
+proc repair_limits {} {
+    if {![flow_hooks_on]} {
+        repair_design
+        return
+    }
+    unset_case_analysis [get_ports test_mode]
+    hook_repair_limits
+    set_case_analysis 0 [get_ports test_mode]
+}
+
 # Hold repair to a margin. The hook pads only the ends that miss the
 # margin; without it the repair also keeps slack in hand at ends that
 # meet it.

@@ -41,7 +41,7 @@ set_max_transition 60 -clock_path [all_clocks]
 # repair_design gives it a buffer tree and repair_timing sizes its paths
 # against the propagated clocks.
 estimate_parasitics -placement
-repair_design
+repair_limits
 repair_timing -setup -repair_tns 100
 repair_hold 5
 detailed_placement

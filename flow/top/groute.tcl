@@ -25,7 +25,7 @@ if {[sdc_on_wires]} {
     set_max_transition 60 -clock_path [all_clocks]
 }
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -repair_tns 100
 repair_hold 5
 detailed_placement
