@@ -1878,7 +1878,9 @@ Fixes and their cost
    * - no crosstalk buffers (same hook file)
      - the top's repair after global routing adds no ``load_slew`` cells
      - no figure that sign-off checks; noise on the resets and on the nets
-       over the banks is left unchecked
+       over the banks is left unchecked. ``test_mode``, which those buffers
+       covered, is repaired for slew with its case analysis lifted, since
+       the timer gives a constant net no slew
    * - constraints read again on the estimated wires
        (``LAYOUT_SDC_ON_WIRES``)
      - the repair after global routing takes the port reference register
@@ -2029,8 +2031,8 @@ the placed groups. In the bank 17 um, the grade's pitch, left the farthest
 cell 18.6 um from a spare, 16 um and 15 um still left one kind (XNOR2) 17.7
 and 17.2 um from a cell at the west edge, and 14 um gives 35 groups and at
 most 15.4 um. At the top 40 um gives 37 groups and 38.5 um, and 50 um, the
-pitch of 1.2 and 1.3, gives 21 groups and 43.0 um, so the top carries 609
-spare cells instead of 1,525.
+pitch of 1.2 and 1.3, gives 21 groups and 43.0 um, so the top carries 441
+spare cells and 84 ties instead of 1,365 and 260.
 
 Models
 ------

@@ -178,7 +178,8 @@ recovery-file-clock:
 
 # the cells that the flow adds, by stage and purpose, at both levels of
 # 1.4 and 1.5, and the hold cells of 1.5 against half of 1.4's
-recovery-accounting:
+recovery-accounting: grade-settings
+	$(MAKE) --no-print-directory grade recovery
 	mkdir -p $(REC_CHECKS)/accounting
 	for release in grade recovery; do \
 	    build=$(GRADE_BUILD); [ $$release = recovery ] && build=$(RECOVERY_BUILD); \

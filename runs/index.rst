@@ -455,3 +455,41 @@ the sign-off ``ir`` check has run on the workload's power.
        default; every project check, the reach, the masks and the timing
        reports passed in 57 minutes; the 1.3 DEFs rebuilt unchanged
 
+   * - bank, 1.5
+     - dd82e90
+     - routed, files two tree levels up, spares at 17 um; sign-off with
+       ``--record``
+     - +26.5
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 9,136
+     - ``recovery.rst``: SIGNOFF PASS (28 checks), 38.011 mW, 984 hold
+       cells; the spares left a cell 18.6 um from a spare against 1.5's
+       reach of 16.9 um, so the bank was laid out again
+   * - top, 1.5
+     - a95ea8a to 6f1404f
+     - routed; sign-off ``slack`` and ``electrical`` between layouts
+     - +90.8
+     - 0
+     - +1.2 to +7.1
+     - 3
+     - 0
+     - 97,070
+     - ``recovery.rst``: hold +1.2 ps on ``scan_in[1]`` until the ECO read
+       the constraints on the extracted wires (+7.1 ps); with the spares at
+       50 um the ``test_mode`` net failed its slew limit at a bank pin
+       (328 ps against 264 ps) until the repair of limits let it go
+       (+90.8 ps, +5.7 ps)
+   * - bank, 1.5
+     - 6f1404f
+     - routed, spares at 14 um; sign-off with ``--record``
+     - +27.2
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 9,136
+     - ``recovery.rst``: SIGNOFF PASS (28 checks), 38.014 mW against the
+       goal of 38.07 mW, 984 hold cells, 35 spare groups
