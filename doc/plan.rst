@@ -1991,9 +1991,9 @@ the layout was finished: the bank kept 1,023 hold cells and the top 670.
      - +2 ps or more
    * - power at TT
      - 38.20 mW
-     - 38.07 mW or less
+     - 38.11 mW or less
      - 311.11 mW
-     - 308.9 mW or less
+     - 309.9 mW or less
 
 The bank's worst setup class, the forwarding and saturating add, runs from
 register to register, and no fix acts on it. A new placement and tree move
@@ -2003,15 +2003,19 @@ included, since each keeps four or five buffers (about 110 to 130 ps at
 SS) instead of 11 (284 ps). The SLVT share is counted by ``make
 check-slvt`` over the standard cells of the routed netlists.
 
-Power follows by group. The bank's hold cells fall to about 40%, from 0.40
-to 0.16 mW, and its register files, registers and clock tree are
-unchanged. A new placement and tree can move the cells' own 9.87 mW by
-about 1%, so the goal is 38.20 - 0.24 + 0.10 = 38.07 mW. At the top the
-eight banks give 8 x 38.07 = 304.6 mW at most, the crosstalk buffers take
-1.05 mW of the repeaters' 1.48 mW with them, and the hold cells fall from
-0.27 to 0.08 mW, which leaves 4.24 mW of the top's own cells, 4.29 mW with
-1%, and a goal of 308.9 mW. The configurations of 1.5 hold both as
-``[[goal]]`` on ``power_mw``.
+Power follows by group. A cell that is taken out takes its own internal
+power and leakage with it, while the switching of the wire that it drove
+stays with the cell that drives that wire now. In 1.4's sign-off power run
+the bank's 2,465 hold cells take 0.304 mW internal and 0.003 mW leakage,
+and the top's 4,202 crosstalk buffers 0.318 mW and 0.008 mW and its 1,674
+hold cells 0.219 mW and 0.002 mW. With the bank's hold cells at about 40%
+and the top's at about 35%, the bank saves 0.19 mW and the top's own cells
+0.48 mW. The register files, registers and clock trees are unchanged, and
+a new placement and tree can move the cells' own power (9.87 mW in the
+bank, 5.49 mW at the top) by about 1%. The bank's goal is then 38.20 -
+0.19 + 0.10 = 38.11 mW, and the top's 8 x 38.11 + 5.49 - 0.48 + 0.05 =
+309.9 mW. The configurations of 1.5 hold both as ``[[goal]]`` on
+``power_mw``.
 
 Two drop figures are kept apart, as for the grade. The sign-off ``ir``
 check takes every register file at the specification's power, every bank

@@ -35,18 +35,18 @@ rpe_bank_1250mhz_recovery,bench_flood_end_ns,4178
 rpe_bank_1250mhz_recovery,bench_flood_start_ns,626
 rpe_bank_1250mhz_recovery,bench_latency_cycles,14
 rpe_bank_1250mhz_recovery,bench_verdicts_per_cycle,1
-rpe_bank_1250mhz_recovery,cell_area_um2,3002.21
+rpe_bank_1250mhz_recovery,cell_area_um2,3032.2
 rpe_bank_1250mhz_recovery,core_area_um2,5587.38
 rpe_bank_1250mhz_recovery,die_area_um2,9135.54
 rpe_bank_1250mhz_recovery,excepted_endpoints,0
 rpe_bank_1250mhz_recovery,exceptions,4
-rpe_bank_1250mhz_recovery,hold_slack_ns,0.004168
+rpe_bank_1250mhz_recovery,hold_slack_ns,0.004059
 rpe_bank_1250mhz_recovery,period_ns,0.8
-rpe_bank_1250mhz_recovery,power_mw,38.0114
-rpe_bank_1250mhz_recovery,setup_slack_ns,0.026492
+rpe_bank_1250mhz_recovery,power_mw,38.0137
+rpe_bank_1250mhz_recovery,setup_slack_ns,0.027177
 rpe_bank_1250mhz_recovery,synth_cells,16489
 rpe_bank_1250mhz_recovery,timed_endpoints,24729
-rpe_bank_1250mhz_recovery,wire_length_um,141610
+rpe_bank_1250mhz_recovery,wire_length_um,141931
 rpe_bank_eco,bench_flood_end_ns,4178
 rpe_bank_eco,bench_flood_start_ns,626
 rpe_bank_eco,bench_latency_cycles,14
@@ -129,6 +129,23 @@ rpe_top_1250mhz,setup_slack_ns,0.007358
 rpe_top_1250mhz,synth_cells,7623
 rpe_top_1250mhz,timed_endpoints,15948
 rpe_top_1250mhz,wire_length_um,204859
+rpe_top_1250mhz_recovery,bench_flood_end_ns,4178
+rpe_top_1250mhz_recovery,bench_flood_start_ns,626
+rpe_top_1250mhz_recovery,bench_latency_cycles,14
+rpe_top_1250mhz_recovery,bench_verdicts_per_cycle,1
+rpe_top_1250mhz_recovery,cell_area_um2,1675.18
+rpe_top_1250mhz_recovery,core_area_um2,97069.9
+rpe_top_1250mhz_recovery,die_area_um2,97069.9
+rpe_top_1250mhz_recovery,excepted_endpoints,1873
+rpe_top_1250mhz_recovery,exceptions,20
+rpe_top_1250mhz_recovery,hold_slack_ns,0.005673
+rpe_top_1250mhz_recovery,max_delays_ns,15.8
+rpe_top_1250mhz_recovery,period_ns,0.8
+rpe_top_1250mhz_recovery,power_mw,309.063
+rpe_top_1250mhz_recovery,setup_slack_ns,0.090836
+rpe_top_1250mhz_recovery,synth_cells,7623
+rpe_top_1250mhz_recovery,timed_endpoints,15948
+rpe_top_1250mhz_recovery,wire_length_um,196858
 rpe_top_eco,bench_flood_end_ns,4178
 rpe_top_eco,bench_flood_start_ns,626
 rpe_top_eco,bench_latency_cycles,14

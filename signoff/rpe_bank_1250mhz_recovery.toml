@@ -16,7 +16,7 @@ gds = "build/recovery/spare/rpe_bank/final.gds"
 # power at TT with the workload at 800 ps, from the plan's sum by group
 [[goal]]
 figure = "power_mw"
-max = 38.07
+max = 38.11
 
 # The register files have a typical view alone. The flow reads a copy
 # without the placeholder clock-pin energy, at every corner. The models

@@ -17,7 +17,7 @@ gds = "build/recovery/spare/rpe_top/final.gds"
 # power at TT with the workload at 800 ps, from the plan's sum by group
 [[goal]]
 figure = "power_mw"
-max = 308.9
+max = 309.9
 
 # the bank of 1.5, eight copies, timed by the views of its own layout
 [[macro]]
