@@ -4,8 +4,8 @@ Brookings-RPE integration notes
 ``rpe_top`` is the prefix reputation engine of one 400G pipeline. It accepts
 one 64-bit descriptor per core cycle on its west edge and returns one 32-bit
 verdict 14 cycles later on its east edge. It is built on ASAP7 for 1.125 GHz
-(release 1.3) and 1.25 GHz (release 1.4, the speed grade) at SS, 0.63 V and
-100 C, as a top with eight copies of the hardened bank
+(release 1.3) and 1.25 GHz (the speed grade, releases 1.4 and 1.5) at SS,
+0.63 V and 100 C, as a top with eight copies of the hardened bank
 ``rpe_bank``, and is handed to the chip as one hardened block. The carrier
 ASIC places four copies of ``rpe_top``, one per pipeline, and each copy has
 separate clocks, resets, AHB-Lite port and TAP. The ports and registers are
@@ -16,11 +16,14 @@ Hand-off views
 --------------
 
 ``make handoff`` builds what is out of date and collects the views of
-release 1.4, the 1.25 GHz grade, in ``build/handoff/rpe_top/`` and
-``build/handoff/rpe_bank/``, after emptying that folder. The grade's bank
-views come from ``build/grade/spare/rpe_bank/`` and its top views from
-``build/grade/spare/rpe_top/``, the top merged with the grade's bank in every
-copy, and each level gets its spare-cell list (``LEVEL.spares.csv``).
+release 1.5, the 1.25 GHz grade with its area and power recovered, in
+``build/handoff/rpe_top/`` and ``build/handoff/rpe_bank/``, after emptying
+that folder. Its bank views come from ``build/recovery/spare/rpe_bank/`` and
+its top views from ``build/recovery/spare/rpe_top/``, the top merged with
+1.5's bank in every copy, and each level gets its spare-cell list
+(``LEVEL.spares.csv``). ``make handoff-1.4`` collects release 1.4, the
+first layout of the grade, from ``build/grade/spare/`` in
+``build/handoff-1.4/``.
 ``make handoff-1.3`` collects release 1.3, the 1.125 GHz part, in
 ``build/handoff-1.3/``: revision 2 made by metal and via masks on the
 routed layouts of release 1.2, from ``build/rev2/rpe_bank/`` and
@@ -768,6 +771,50 @@ files' power for the drop is the specification's at 1.125 GHz scaled with
 the clock (4.444 and 1.667 mW), since their energy per access does not
 change. The grade's thinnest setup margin is on the descriptor inputs
 (+7.4 ps at SS), which take their 400 ps of input delay as before.
+
+Area and power recovery (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is the grade laid out again from the same syntheses with the
+hold padding and repair cells that no function needs taken out. It
+replaces 1.4 without a change to the chip: the outlines, ports, pin places
+and pin layers, the bump pattern, the supply grid, the scan chains and the
+function are those of 1.4. What a chip team sees differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.4
+     - 1.5
+   * - top's Liberty views, SPEF, netlist, DEF and GDS
+     - 1.4's layout
+     - a new layout in the same footprint, written the same way
+   * - setup at SS, hold at FF (sign-off)
+     - bank +28.1 / +6.9 ps, top +7.4 / +8.8 ps
+     - bank +27.2 / +4.1 ps, top +90.8 / +5.7 ps
+   * - descriptor inputs, setup at SS
+     - +7.4 ps, 11 hold cells
+     - +178.0 ps, 2 to 5 hold cells
+   * - power, workload at TT (sign-off)
+     - bank 38.20 mW, top 311.11 mW
+     - bank 38.01 mW, top 309.06 mW
+   * - static drop at peak, sign-off
+     - bank 0.26%, top 1.66%
+     - bank 0.25%, top 1.65%
+   * - function cells
+     - bank 20,543, top 15,789
+     - bank 19,124, top 10,678
+   * - spare groups, pitch
+     - 24 in the bank (17 um), 65 at the top (19 um)
+     - 35 in the bank (14 um), 21 at the top (50 um)
+
+Inside the bank the register files are clocked 11.5 to 33.5 ps ahead of
+the mean arrival at the registers at FF (24.8 to 62.7 ps at SS), which the
+bank's own timing views include; nothing of it shows at the bank's ports.
+The spare lists name new cells and places, since the reach of a fix was
+derived again from 1.5's timing (16.9 um in the bank, 50.2 um at the top).
 
 Test
 ----

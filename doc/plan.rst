@@ -1883,9 +1883,14 @@ Fixes and their cost
        the timer gives a constant net no slew
    * - constraints read again on the estimated wires
        (``LAYOUT_SDC_ON_WIRES``)
-     - the repair after global routing takes the port reference register
-       as sign-off picks it
+     - the repairs take the port reference register as sign-off picks it
      - none
+   * - the top's hold repaired on the extracted wires alone, in the
+       routed ECO stage, to 8 ps (``TOP_EARLY_HOLD = 0``,
+       ``TOP_ECO_HOLD = 8``)
+     - no hold cells from the estimates after the tree and on the global
+       routes, which read the west edge's capture clocks late
+     - a larger ECO on the routed top
 
 Placing the writing registers nearer the file pins was judged unneeded
 once the lead mends the hold, and so was planning repeaters on the top's
@@ -1939,10 +1944,11 @@ the top's. The last repair is the one after global routing, and on 1.4 the
 routed, extracted layout read hold at FF within 1 ps of that margin at the
 bank (+6.9 ps) and above it at the top (+8.8 ps). Without padding, sign-off
 is planned at +2 ps or more at FF at each level, and flat timing at the
-bank's figure, as 1.4 read the same +6.9 ps at both. The top's routed ECO
-stage, which in 1.4 repairs only what fails, repairs hold below the 5 ps
-margin on the extracted wires, since sign-off reads the top's port paths a
-few ps below the router.
+bank's figure, as 1.4 read the same +6.9 ps at both. At the top, hold is
+repaired once, in the routed ECO stage on the extracted wires, to 8 ps:
+sign-off reads the top's port paths a few ps below the router, since it
+may take a lockup latch as the reference of ``at_mean_arrival`` where the
+router takes edge-triggered registers only.
 
 Expected figures
 ~~~~~~~~~~~~~~~~

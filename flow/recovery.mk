@@ -30,6 +30,11 @@ REC_SDC_ON_WIRES      := 1
 # router's reference, which takes edge-triggered registers only.
 REC_TOP_ECO_HOLD := 8
 
+# The top's hold is repaired on the extracted wires alone, not after the
+# tree or on the global routes, whose estimates read the west edge's
+# clocks late.
+REC_TOP_EARLY_HOLD := 0
+
 # Spare groups keep the 1.2 mix, with the pitch that the reach of 1.5's
 # own timing asks (make recovery-spare-plan).
 REC_SPARE_REACH_BANK := 16.9
@@ -48,6 +53,7 @@ REC_VARS = $(GRADE_VARS) \
            BANK=$(REC_BANK) BANK_NETLIST=$(GRADE_BANK)/synth/synth.v \
            BANK_FILE_CLOCK_LEVELS=$(REC_FILE_CLOCK_LEVELS) \
            LAYOUT_HOOKS=$(REC_HOOKS) LAYOUT_SDC_ON_WIRES=$(REC_SDC_ON_WIRES) TOP_ECO_HOLD=$(REC_TOP_ECO_HOLD) \
+           TOP_EARLY_HOLD=$(REC_TOP_EARLY_HOLD) \
            TOP_BUILD=$(REC_TOP) TOP_NETLIST=$(GRADE_TOP)/synth/synth.v \
            TOP_BANK_VIEWS=$(REC_SPARE)/rpe_bank/abstract TOP_BANK_GDS=$(REC_SPARE)/rpe_bank/final.gds \
            SPARE_BUILD=$(REC_SPARE) SPARE_BANK_START=$(REC_BANK) SPARE_TOP_START=$(REC_TOP) \

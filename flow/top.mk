@@ -22,6 +22,7 @@ TOP_BANK_LIB_TYPICAL = $(TOP_BANK_VIEWS)/rpe_bank_typical.lib
 LAYOUT_HOOKS ?=
 LAYOUT_SDC_ON_WIRES ?=
 TOP_ECO_HOLD ?=
+TOP_EARLY_HOLD ?= 1
 
 $(TOP_BUILD)/%: private THREADS = $(TOP_THREADS)
 
@@ -38,7 +39,7 @@ TOP_ENV = FLOW_COMMON=flow/common FLOW_TOP=flow/top FLOW_BUILD=$(TOP_BUILD) \
           FLOW_DONT_USE="$(TOP_LAYOUT_DONT_USE)" TOP_NETLIST=$(TOP_NETLIST) \
           TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) \
           TOP_BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) TOP_BANK_LIB_TYPICAL=$(TOP_BANK_LIB_TYPICAL) \
-          FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_SDC_ON_WIRES=$(LAYOUT_SDC_ON_WIRES) FLOW_ECO_HOLD=$(TOP_ECO_HOLD) \
+          FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_SDC_ON_WIRES=$(LAYOUT_SDC_ON_WIRES) FLOW_ECO_HOLD=$(TOP_ECO_HOLD) FLOW_EARLY_HOLD=$(TOP_EARLY_HOLD) \
           SIGNOFF_MODE=func
 
 .PHONY: top-synth top-floorplan top-grid top-scan top-place top-cts top-groute top-route top-eco top-final top-report top-gds top-picture top-early top-check top-flow top-signoff
@@ -85,7 +86,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/top/ch
 # The layout settings follow a copy that is rewritten only when they change.
 $(TOP_BUILD)/layout.settings: FORCE
 	mkdir -p $(@D)
-	echo "$(LAYOUT_HOOKS) $(LAYOUT_SDC_ON_WIRES) $(TOP_ECO_HOLD)" > $@.new
+	echo "$(LAYOUT_HOOKS) $(LAYOUT_SDC_ON_WIRES) $(TOP_ECO_HOLD) $(TOP_EARLY_HOLD)" > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # clock trees, and repair behind them at both corners

@@ -41,9 +41,16 @@ set_max_transition 60 -clock_path [all_clocks]
 # repair_design gives it a buffer tree and repair_timing sizes its paths
 # against the propagated clocks.
 estimate_parasitics -placement
+if {[sdc_on_wires]} {
+    read_constraints
+    unset_case_analysis [get_ports scan_en]
+    set_max_transition 60 -clock_path [all_clocks]
+}
 repair_limits
 repair_timing -setup -repair_tns 100
-repair_hold 5
+if {$::env(FLOW_EARLY_HOLD)} {
+    repair_hold 5
+}
 detailed_placement
 global_connect
 check_placement

@@ -29,7 +29,8 @@ proc report_misses {when} {
 # Where nothing fails nothing is touched, and the routes stay as they are.
 report_misses before
 lassign [misses] setup hold slew capacitance fanout
-if {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0} {
+set hold_target $::env(FLOW_ECO_HOLD)
+if {$setup < 0 || ($hold < 0 && $hold_target eq "") || $slew + $capacitance + $fanout > 0} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -repair_tns 100
@@ -38,11 +39,12 @@ if {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0} {
     global_connect
     global_route -end_incremental
     detailed_route -output_drc $::env(FLOW_BUILD)/9_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-} elseif {$::env(FLOW_ECO_HOLD) ne "" && [sta::time_sta_ui $hold] < $::env(FLOW_ECO_HOLD)} {
-    # Release 1.5 keeps hold at FF above its repair margin on the extracted
-    # wires too, since sign-off reads a few ps less than the router here.
+} elseif {$hold_target ne "" && [sta::time_sta_ui $hold] < $hold_target} {
+    # Release 1.5 repairs the top's hold here alone, on the extracted wires,
+    # to a margin above the one before, since sign-off reads port paths a
+    # few ps below the router.
     global_route -start_incremental
-    repair_hold $::env(FLOW_ECO_HOLD)
+    repair_hold $hold_target
     detailed_placement
     global_connect
     global_route -end_incremental

@@ -27,7 +27,13 @@ if {[sdc_on_wires]} {
 global_route -start_incremental
 repair_limits
 repair_timing -setup -repair_tns 100
-repair_hold 5
+# Release 1.5 leaves hold to the routed ECO stage, whose extracted wires
+# read the capture clocks at the west edge as sign-off does; estimated
+# wires read them up to 38 ps later, and the descriptor inputs got up to
+# seven hold cells more than they need.
+if {$::env(FLOW_EARLY_HOLD)} {
+    repair_hold 5
+}
 detailed_placement
 global_connect
 check_placement
