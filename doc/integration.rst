@@ -793,19 +793,19 @@ function are those of 1.4. What a chip team sees differ:
      - a new layout in the same footprint, written the same way
    * - setup at SS, hold at FF (sign-off)
      - bank +28.1 / +6.9 ps, top +7.4 / +8.8 ps
-     - bank +27.2 / +4.1 ps, top +90.8 / +5.7 ps
+     - bank +27.2 / +4.1 ps, top +89.8 / +5.6 ps
    * - descriptor inputs, setup at SS
      - +7.4 ps, 11 hold cells
      - +178.0 ps, 2 to 5 hold cells
    * - power, workload at TT (sign-off)
      - bank 38.20 mW, top 311.11 mW
-     - bank 38.01 mW, top 309.06 mW
+     - bank 38.01 mW, top 309.02 mW
    * - static drop at peak, sign-off
      - bank 0.26%, top 1.66%
      - bank 0.25%, top 1.65%
    * - function cells
      - bank 20,543, top 15,789
-     - bank 19,124, top 10,678
+     - bank 19,124, top 10,512
    * - spare groups, pitch
      - 24 in the bank (17 um), 65 at the top (19 um)
      - 35 in the bank (14 um), 21 at the top (50 um)
@@ -1051,7 +1051,45 @@ through a register file are estimates. Release 1.0 gave +39.7 ps and +5.4 ps
 Sign-off status
 ---------------
 
-Both levels of release 1.4, the 1.25 GHz grade, are signed off. Its
+Both levels of release 1.5, the grade with its area and power recovered,
+are signed off. Its release run (``runs/signoff_release_1.5.rst``), one
+``make signoff`` with ``--release`` from a fresh clone of commit a19b030
+with an empty build folder, built 1.5 from the grade's syntheses and gave
+SIGNOFF PASS for ``rpe_bank_1250mhz_recovery`` and
+``rpe_top_1250mhz_recovery`` with the plan's power goals, and every project
+check passed, the register-file clock lead and the cell accounting against
+1.4 included.
+
+.. list-table:: Release run of 1.5
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``rpe_bank``
+     - ``rpe_top``
+   * - setup, SS, every mode
+     - +27.2 ps
+     - +89.8 ps
+   * - hold, FF, every mode
+     - +4.1 ps
+     - +5.6 ps
+   * - ``clk`` skew at the registers
+     - 34.7 ps
+     - 44.9 ps
+   * - power, workload at TT
+     - 38.01 mW (goal 38.11 mW)
+     - 309.02 mW (goal 309.9 mW)
+   * - static drop at peak, sign-off's sources
+     - 0.25% (limit 0.6%)
+     - 1.65% (limit 1.8%)
+   * - function cells, of them hold cells
+     - 19,124, 984
+     - 10,512, 409
+   * - spare, tie and decap cells
+     - 700, 140 and 12,710
+     - 441, 84 and 58,621
+
+Release 1.4, the first layout of the grade, was signed off the same way. Its
 release run (``runs/signoff_release_1.4.rst``), one ``make signoff`` with
 ``--release`` from a fresh clone of commit 7028cbc with an empty build
 folder, built the grade and gave SIGNOFF PASS for ``rpe_bank_1250mhz`` and

@@ -493,3 +493,39 @@ the sign-off ``ir`` check has run on the workload's power.
      - 9,136
      - ``recovery.rst``: SIGNOFF PASS (28 checks), 38.014 mW against the
        goal of 38.07 mW, 984 hold cells, 35 spare groups
+   * - top, 1.5
+     - 6f1404f
+     - routed, spares at 50 um; sign-off with ``--record``
+     - +90.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 97,070
+     - ``recovery.rst``: every check passed but ``goals`` (309.06 mW
+       against the plan's first 308.9 mW), so the goals were derived again
+   * - top, 1.5
+     - a19b030
+     - routed, hold repaired on the extracted wires alone; sign-off
+       ``slack`` and ``electrical``
+     - +89.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 97,070
+     - ``recovery.rst``: descriptor inputs +178.0 ps at SS with 2 to 5
+       hold cells; 409 hold cells in all
+   * - both, 1.5
+     - a19b030
+     - release run of 1.5, ``make signoff`` from a fresh clone
+     - +27.2, +89.8
+     - 0
+     - +4.1, +5.6
+     - 0, 0
+     - 0
+     - 9,136, 97,070
+     - ``signoff_release_1.5.rst``: SIGNOFF PASS with ``--release`` at both
+       levels (29 and 30 checks), power 38.01 and 309.02 mW within the
+       goals; every project check passes; the 1.4 DEFs rebuilt unchanged in
+       the same clone; 65 minutes

@@ -330,3 +330,22 @@ the view's tables count the top's own output wire.
 1.4 and wrote ``build/handoff-1.3/``: the SDCs carry ``clk`` at 888.8 ps,
 the mask lists are in place, every view read back and every port-arc
 comparison passed.
+
+Release 1.5, the grade's area and power recovery
+------------------------------------------------
+
+``make handoff`` now writes 1.5: both levels' views from its layouts in
+``build/recovery/spare/``, into an emptied ``build/handoff/``, with their
+spare lists. ``make handoff-1.4`` writes the grade's first layout into
+``build/handoff-1.4/``.
+
+On the layouts of commit a19b030 (bank ``6a12e681``, top ``03d05308``),
+``make handoff`` took 1 min 25 s. Every view read back, and every port-arc
+comparison passed: at SS the setup arcs differ from flat timing by at most
+-0.8 ps and the hold arcs by 0.9 ps (``desc_data[17]``), and clock to
+output late, read at 4 fF, by -50.8 ps (``verdict_data[4]``), +1.3 ps read
+at the net's whole load. The verdict outputs no longer have the crosstalk
+buffers of 1.4 on their wires, so more of each output's delay lies in the
+top's own wire, which the view's tables count. ``make handoff-1.4`` at
+commit 6f1404f wrote ``build/handoff-1.4/`` in 1 min 23 s, and every view
+read back.

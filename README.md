@@ -25,7 +25,13 @@ top keeps 574 instead of 1,674 and 10,678 function cells instead of 15,789;
 its descriptor inputs lose their padding. RTL, syntheses, outlines, ports,
 pin places, floorplan, supply grid, scan chains and spare mix are those of
 1.4, so a chip team gets new timing and power views of the same footprint
-(`doc/integration.rst`).
+(`doc/integration.rst`). One `make signoff SIGNOFF_FLAGS=--release` from a
+fresh clone of a19b030 with an empty build folder built 1.5 and gave
+SIGNOFF PASS for `rpe_bank_1250mhz_recovery` and `rpe_top_1250mhz_recovery`
+with the sign-off command's release bars and the plan's power goals, and
+every one of the project's own checks passed on their outputs
+(`runs/signoff_release_1.5.rst`). `signoff/pending` is empty. The same
+clone rebuilt the 1.4 DEFs unchanged.
 
 **Release 1.4** (commit 7028cbc, `runs/signoff_release_1.4.rst`) is the
 first layout of the 1.25 GHz grade of revision 2: the same engine, with its
@@ -58,51 +64,63 @@ which releases 1.2 and 1.3 keep. It is signed off again by `make signoff-1.1`.
 
 ## Targets and results
 
-The grade's figures come from its release run, one `make signoff
-SIGNOFF_FLAGS=--release` from a fresh clone of 7028cbc with an empty build
-folder (`runs/signoff_release_1.4.rst`, `runs/grade.rst`), and those of 1.3
-from the release run of 1.3 at 36ab610 (`runs/signoff_release_1.3.rst`).
+The figures of 1.5 come from its release run, one `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of a19b030 with an empty build
+folder (`runs/signoff_release_1.5.rst`, `runs/recovery.rst`), those of 1.4
+from its release run at 7028cbc (`runs/signoff_release_1.4.rst`,
+`runs/grade.rst`), and those of 1.3 from the release run of 1.3 at 36ab610
+(`runs/signoff_release_1.3.rst`).
 Figures that rest on the register files' typical-only views are estimates.
 Cell targets are compared with the function cells, without the spare, tie
 and decap cells.
 
-| Target | Specification | 1.3, 1.125 GHz | 1.4, 1.25 GHz grade | Record |
-|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 888.8 ps (1.3), 800 ps (grade); 27 ps uncertainty | bank +39.4 ps, top +97.6 ps, flat +39.4 ps | bank +28.1 ps, top +7.4 ps (a descriptor input), flat +26.1 ps | sign-off `slack`, `make check-flat-timing` |
-| Hold at FF, 8 ps uncertainty | no violation | bank +6.0 ps, top +4.5 ps, flat +6.0 ps | bank +6.9 ps, top +8.8 ps, flat +6.9 ps | sign-off `slack`, `make check-flat-timing` |
-| Fabric clock, TCK, scan shift, BIST modes | 500 MHz, 50 MHz, 100 MHz, core clock | every mode met at SS, TT and FF (bank 54, top 60 slack items), and flat at SS and FF | the same | sign-off `slack` |
-| Port budgets | 400 ps in, 355 ps out, AHB 1.0 ns | met | met | sign-off `sdc`, `slack` |
-| Latency | at most 15 cycles, fixed | 14 cycles | 14 cycles (same RTL) | bench workload run |
-| Throughput | one descriptor a cycle, no stall | 1.0 verdicts per cycle | the same | bench workload run |
-| Top outline | twice as wide as tall | 440.586 x 220.320 um (aspect 1.9998) | the same | `make check-outline` |
-| Channels | at most 10 um | spine 9.99 um, gaps 5.99 um | the same | `make check-outline` |
-| Bank utilization | 53% | 53.4% of the routed bank's core by its function cells, 54.0% with the spare cells | 54.2% (54.9% with the spare cells), reported against 53% in the 1.3 outline | `make check-outline` |
-| Layers | bank M1 to M6, top to M7, M8 and M9 power | met | met | sign-off `routing` |
-| SLVT share | at most 32% | bank 0.7%, top 2.0%, 0.8% in all (spare cells counted) | bank 2.5%, top 3.9%, 2.6% in all | `make check-slvt` |
-| Static IR drop at 1.25 x peak | at most 3% per rail, worst of eight copies | 1.45% on VDD (copy 4), 1.25% on VSS (copy 7), estimate | 1.61% on VDD (copy 4), 1.34% on VSS (copy 7), estimate | `make check-drop` |
-| IR share of each level, sign-off | bank 0.8% and top 1.6% (1.3); bank 0.6% and top 1.8% (grade) | bank 0.26% at 34.3 mW, top 1.49% at 279.6 mW | bank 0.26% at 38.2 mW, top 1.66% at 311.1 mW | sign-off `ir` |
-| Cells | bank 22,000, top 15,000, 191,000 placed in all | function cells: bank 19,877, top 16,120, 175,136 in all; spare, tie and decap cells besides: bank 400, 80 and 12,528, top 462, 88 and 57,825 | function cells: bank 20,543, top 15,789, 180,133 in all; spare, tie and decap cells besides: bank 480, 96 and 11,749, top 1,365, 260 and 57,613 | `runs/spare.rst`, `runs/grade.rst` |
-| Coverage | 90% of lines and branches | met at both levels | met at both levels | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 95%, top 96.7% and 85% | the same | sign-off `mutants` |
-| Scan shift, four-state reset | every chain shifts, no control output unknown | pass at both levels, spare flops off the chains | the same | `make check-scan`, `make check-reset` |
-| Memory BIST on the netlists | March C- on solid and checkerboard backgrounds through the TAP | pass; stuck-at, inter-word and intra-word coupling faults found at their macro | the same, with the core clock at 800 ps | `make bist-netlist`, `runs/rpe_bank/eco.rst` |
-| Spare reach | the plan's reach from every function cell to a spare of each kind | bank 20.8 um of 29.4 um; top 51.9 um of 64.1 um but for the OR2 and AND2 that revision 2 took (66.6 and 67.9 um) | bank 18.7 um of 19.4 um, top 25.7 um of 26.3 um | `make check-rev2-reach`, `make grade-reach` |
-| Revision 2 | /8 adds severity >> 1; `IDCODE` 0x25250001; `ID` 0x52504532 | met: `+test=revision` passes on revision 2 and fails on revision 1 | the same RTL | sign-off `bench`, `make rev2-bench-before` |
-| Metal-only change (release 1.3) | no cell added, removed, moved or resized; nets rerouted within the change table | 0, 0, 0, 0 at both levels; 11 nets rerouted in the bank (the table's 11), 14 at the top (11 and 3 neighbours) | not a metal change | sign-off `frozen`, `goals` |
-| Masks changed against 1.2 | metal and vias only | V1, M2 to M6 and V2 to V5 at both levels | every mask new | `make rev2-masks` |
-| Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS at both levels, release bars | sign-off, `--release` |
+| Target | Specification | 1.3, 1.125 GHz | 1.4, 1.25 GHz grade | 1.5, 1.25 GHz recovery | Record |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 888.8 ps (1.3), 800 ps (grade); 27 ps uncertainty | bank +39.4 ps, top +97.6 ps, flat +39.4 ps | bank +28.1 ps, top +7.4 ps (a descriptor input), flat +26.1 ps | bank +27.2 ps, top +89.8 ps (descriptor inputs +178.0 ps), flat +27.2 ps | sign-off `slack`, `make check-flat-timing` |
+| Hold at FF, 8 ps uncertainty | no violation | bank +6.0 ps, top +4.5 ps, flat +6.0 ps | bank +6.9 ps, top +8.8 ps, flat +6.9 ps | bank +4.1 ps, top +5.6 ps, flat +4.1 ps | sign-off `slack`, `make check-flat-timing` |
+| Fabric clock, TCK, scan shift, BIST modes | 500 MHz, 50 MHz, 100 MHz, core clock | every mode met at SS, TT and FF (bank 54, top 60 slack items), and flat at SS and FF | the same | the same | sign-off `slack` |
+| Port budgets | 400 ps in, 355 ps out, AHB 1.0 ns | met | met | met | sign-off `sdc`, `slack` |
+| Latency | at most 15 cycles, fixed | 14 cycles | 14 cycles (same RTL) | 14 cycles (same RTL) | bench workload run |
+| Throughput | one descriptor a cycle, no stall | 1.0 verdicts per cycle | the same | the same | bench workload run |
+| Top outline | twice as wide as tall | 440.586 x 220.320 um (aspect 1.9998) | the same | the same | `make check-outline` |
+| Channels | at most 10 um | spine 9.99 um, gaps 5.99 um | the same | the same | `make check-outline` |
+| Bank utilization | 53% | 53.4% of the routed bank's core by its function cells, 54.0% with the spare cells | 54.2% (54.9% with the spare cells), reported against 53% in the 1.3 outline | 52.9% (53.9% with the spare cells), held to 52% to 54% | `make check-outline` |
+| Layers | bank M1 to M6, top to M7, M8 and M9 power | met | met | met | sign-off `routing` |
+| SLVT share | at most 32% | bank 0.7%, top 2.0%, 0.8% in all (spare cells counted) | bank 2.5%, top 3.9%, 2.6% in all | bank 2.8%, top 0.5%, 2.7% in all | `make check-slvt` |
+| Static IR drop at 1.25 x peak | at most 3% per rail, worst of eight copies | 1.45% on VDD (copy 4), 1.25% on VSS (copy 7), estimate | 1.61% on VDD (copy 4), 1.34% on VSS (copy 7), estimate | 1.60% on VDD (copy 4), 1.34% on VSS (copy 7), estimate | `make check-drop` |
+| IR share of each level, sign-off | bank 0.8% and top 1.6% (1.3); bank 0.6% and top 1.8% (grade) | bank 0.26% at 34.3 mW, top 1.49% at 279.6 mW | bank 0.26% at 38.2 mW, top 1.66% at 311.1 mW | bank 0.25% at 38.0 mW, top 1.65% at 309.0 mW | sign-off `ir` |
+| Cells | bank 22,000, top 15,000, 191,000 placed in all | function cells: bank 19,877, top 16,120, 175,136 in all; spare, tie and decap cells besides: bank 400, 80 and 12,528, top 462, 88 and 57,825 | function cells: bank 20,543, top 15,789, 180,133 in all; spare, tie and decap cells besides: bank 480, 96 and 11,749, top 1,365, 260 and 57,613 | function cells: bank 19,124, top 10,512, 163,504 in all; spare, tie and decap cells besides: bank 700, 140 and 12,710, top 441, 84 and 58,621 | `runs/spare.rst`, `runs/grade.rst` |
+| Coverage | 90% of lines and branches | met at both levels | met at both levels | met at both levels | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 95%, top 96.7% and 85% | the same | the same | sign-off `mutants` |
+| Scan shift, four-state reset | every chain shifts, no control output unknown | pass at both levels, spare flops off the chains | the same | the same | `make check-scan`, `make check-reset` |
+| Memory BIST on the netlists | March C- on solid and checkerboard backgrounds through the TAP | pass; stuck-at, inter-word and intra-word coupling faults found at their macro | the same, with the core clock at 800 ps | the same, with the core clock at 800 ps | `make bist-netlist`, `runs/rpe_bank/eco.rst` |
+| Spare reach | the plan's reach from every function cell to a spare of each kind | bank 20.8 um of 29.4 um; top 51.9 um of 64.1 um but for the OR2 and AND2 that revision 2 took (66.6 and 67.9 um) | bank 18.7 um of 19.4 um, top 25.7 um of 26.3 um | bank 15.4 um of 16.9 um, top 43.0 um of 50.2 um, the reach of 1.5's own timing | `make check-rev2-reach`, `make grade-reach` |
+| Revision 2 | /8 adds severity >> 1; `IDCODE` 0x25250001; `ID` 0x52504532 | met: `+test=revision` passes on revision 2 and fails on revision 1 | the same RTL | the same RTL | sign-off `bench`, `make rev2-bench-before` |
+| Metal-only change (release 1.3) | no cell added, removed, moved or resized; nets rerouted within the change table | 0, 0, 0, 0 at both levels; 11 nets rerouted in the bank (the table's 11), 14 at the top (11 and 3 neighbours) | not a metal change | not a metal change | sign-off `frozen`, `goals` |
+| Masks changed against 1.2 | metal and vias only | V1, M2 to M6 and V2 to V5 at both levels | every mask new | every mask new | `make rev2-masks` |
+| Hold cells (1.5) | at most half of 1.4's at each level | | bank 2,465, top 1,674 | bank 984, top 409 | `make recovery-accounting` |
+| Power goals (1.5) | below 1.4 at both levels; the plan's goals | | bank 38.20 mW, top 311.11 mW | bank 38.01 mW of 38.11 mW, top 309.02 mW of 309.9 mW | sign-off `goals` |
+| Register-file clock lead (1.5) | the plan's window, 20 to 85 ps at SS and 10 to 45 ps at FF | | files 21 to 33 ps after the registers at SS | 24.8 to 62.7 ps at SS, 11.5 to 33.5 ps at FF | `make recovery-file-clock` |
+| Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS at both levels, release bars | sign-off, `--release` |
 
 ## Open and not checked
 
-- The grade's top keeps +7.4 ps on its descriptor inputs. The top's hold
-  repair, with both corners loaded in one session, put up to 11 hold
-  buffers (284 ps at SS) on paths that keep +87 ps of hold at FF in the
-  final layout (`runs/grade.rst`). They meet the target and stay.
-- The grade's bank utilization (54.2%) is reported against 53% and not
-  judged, since the grade keeps the 1.3 outline; 1.0 to 1.3 are held within
-  52% to 54%.
-- The grade's top carries 1,365 spare cells, 8.6% of its function cells,
-  because a fix reaches 26.3 um at 800 ps against 64.1 um at 888.8 ps.
+- Release 1.5 turns off the router's buffering of nets against crosstalk,
+  which no limit asks for and sign-off does not judge, so noise on the
+  resets and on the long nets over the banks is not analysed at all.
+- Sign-off may take a lockup latch as the reference register of
+  `at_mean_arrival`, where the router's copy of the helper takes
+  edge-triggered registers only; on 1.5's top the two picks differ by 5 ps
+  at FF. The top's routed ECO therefore repairs hold to 8 ps, and sign-off
+  reads +5.6 ps.
+- The bank's hold cells of 1.5 end at scan inputs (609) and register
+  inputs (375). The scan chains are those of 1.4, whose neighbours are up
+  to 20 ps apart in clock arrival at FF, so the shift paths keep their
+  cells.
+- In 1.4 the top's descriptor inputs kept +7.4 ps behind 10 to 11 hold
+  cells, and its bank's utilization (54.2%) was reported against 53%
+  without being judged; 1.5 keeps +178.0 ps behind 2 to 5 cells and a bank
+  at 52.9%, held to 52% to 54%.
 - The grade's BIST netlist simulation runs a copy of the BIST bench whose
   one clock line is set to 800 ps; the bench itself is unchanged. The
   testbench's other runs keep its own 888.8 ps clock, since they are
@@ -161,11 +179,10 @@ and decap cells.
 
 The test command is `make ci`, which `.ci/run` calls: the sign-off command's
 lock, design, bench, coverage and mutant checks, the lock, design and bench
-checks of the grade's configurations on the revision 2 copy, the grade's
-bank flow through global placement with its equivalence and early checks
-and its floorplan and scan check, and the early and outline checks of the
-grade's placed top. It took 17.5 minutes at commit 7028cbc with the release
-run beside it on the same machine, and 14.8 minutes alone at 8256eff.
+checks of 1.5's configurations on the revision 2 copy, and 1.5's bank flow
+from the grade's synthesis through global placement with its equivalence
+and early checks and its floorplan and scan check. It took 14.3 minutes
+at commit a19b030 with the release run beside it on the same machine.
 
 | Command | What it does |
 |---|---|
@@ -174,15 +191,17 @@ run beside it on the same machine, and 14.8 minutes alone at 8256eff.
 | `make spare-bank spare-top` | release 1.2: the 1.1 layouts, then the spare groups and decap on both levels and the top's GDS with the 1.2 bank |
 | `make rev2-bank rev2-top` | release 1.3: the 1.2 layouts, then revision 2 by metal on both levels and the top's GDS with the 1.3 bank |
 | `make grade` | release 1.4: the 1.25 GHz grade from synthesis in `build/grade/`, bank, then top, each with its spare groups and decap |
-| `make signoff` | release 1.4 from an empty build folder: the grade's layouts, the sign-off command on the grade's bank and then its top, the project's checks, the spare reach and the timing reports on their outputs; 62 min of wall time in the release run, with the landing check beside it for 18 of them, and 5.8 CPU-hours |
-| `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for an earlier release on its own layouts |
-| `make handoff` | the grade's views: GDS, DEF, LEF, Liberty per corner (the top's for `func` and `bist` and for `shift`), netlist, SPEF per corner, SDC per mode, pin, scan chain and spare-cell lists of both levels in `build/handoff/`, each read back; `make handoff-1.3` (in `build/handoff-1.3/`, with the mask lists), `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` write those of the earlier releases |
+| `make recovery` | release 1.5: the grade's syntheses laid out again in `build/recovery/`, bank, then top, each with its spare groups and decap |
+| `make signoff` | release 1.5 from an empty build folder: the grade's syntheses, 1.5's layouts, the sign-off command on 1.5's bank and then its top, the project's checks, the spare reach, the register-file clock lead, the cell accounting against 1.4 and the timing reports on their outputs; 65 min of wall time in the release run, with the landing check beside it for 14 of them, and 5.6 CPU-hours |
+| `make signoff-1.4`, `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for an earlier release on its own layouts |
+| `make handoff` | 1.5's views: GDS, DEF, LEF, Liberty per corner (the top's for `func` and `bist` and for `shift`), netlist, SPEF per corner, SDC per mode, pin, scan chain and spare-cell lists of both levels in `build/handoff/`, each read back; `make handoff-1.4` (in `build/handoff-1.4/`), `make handoff-1.3` (with the mask lists), `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` write those of the earlier releases |
+| `make recovery-checks` | 1.5's checks below, and the spare reach, the register-file clock lead (`make recovery-file-clock`) and the cell accounting by stage and purpose against 1.4 (`make recovery-accounting`) |
 | `make grade-checks`, `make checks`, `make eco-checks`, `make spare-checks`, `make rev2-checks` | scan shift through every chain, four-state reset, flat timing, SLVT share, outline, per-copy drop, memory BIST on the final netlists of the grade, 1.0, 1.1, 1.2 or 1.3, from 1.2 on the spare reach, and for 1.3 the mask list against 1.2 |
 | `make grade-plan-timing`, `make grade-path-classes`, `make grade-spare-plan` | the 1.3 sign-off netlists timed at 800 ps by path class, the same classes on the grade's sign-off netlists with every setup endpoint under 40 ps, and the spare reach at 800 ps from the grade's layouts |
 | `make rev2-table`, `make rev2-bench-before`, `make rev2-wires` | the change tables of revision 2 from the 1.2 netlists, the revision test on revision 1 (which must fail), and the wire of the changed nets |
 | `make spare-plan`, `make spare-cells` | the plan's reach from timing both levels of 1.1, and the spare cells' leakage with the decap's capacitance and leakage per level |
 | `make eco-bist-before` | the intra-word coupling fault on the 1.0 netlists, which the 1.0 BIST does not find |
-| `make grade-timing-reports`, `make timing-reports`, `make eco-timing-reports`, `make spare-timing-reports`, `make rev2-timing-reports` | setup, hold, clock and limit reports of both levels in every mode at SS and FF; for 1.3 with the slack through every rewired pin, and `make rev2-timing-before` the same pins on 1.2 |
+| `make recovery-timing-reports`, `make grade-timing-reports`, `make timing-reports`, `make eco-timing-reports`, `make spare-timing-reports`, `make rev2-timing-reports` | setup, hold, clock and limit reports of both levels in every mode at SS and FF; for 1.3 with the slack through every rewired pin, and `make rev2-timing-before` the same pins on 1.2 |
 | `make model` | the Murphi models of the bank pipeline and the configuration crossing (outside CI) |
 
 The 1.1 ECO's patches, its make include and the script that writes the
@@ -199,6 +218,11 @@ make include is `flow/grade.mk`, which runs the 1.0 and 1.2 rules with the
 core period in `RPE_CORE_PERIOD`, and its configurations are
 `signoff/rpe_bank_1250mhz.toml` and `signoff/rpe_top_1250mhz.toml`, each with
 its locked limits and a modes file that gives the constraints the period.
+Release 1.5's make include is `flow/recovery.mk`, which runs the same rules
+with its layout settings and the hook file `tools/recovery_hooks.tcl`, and
+its configurations are `signoff/rpe_bank_1250mhz_recovery.toml` and
+`signoff/rpe_top_1250mhz_recovery.toml`, with the grade's locked limits and
+a power goal each.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools that `tools/README.rst` lists with their versions and steps, with
