@@ -876,8 +876,9 @@ with the change to the plan and the run that settles it.
      - high
      - The plan gives 1.4's gap (within 1 ps in the bank) and plans +2
        ps. The first top of 1.5 read +1.2 ps at sign-off where the router
-       read +3.6 ps on ``scan_in[1]``, so its routed ECO stage now repairs
-       hold below the top's 5 ps margin.
+       read +3.6 ps on ``scan_in[1]``, so the top now repairs hold in its
+       routed ECO stage on the extracted wires, to 8 ps, with the
+       constraints read again there (+5.6 ps at sign-off).
      - sign-off ``slack`` at FF at both levels; ``make
        check-flat-timing``
    * - 74

@@ -910,8 +910,8 @@ First access after each reset
 Revision 2
 ----------
 
-Release 1.3 implements revision 2 at 1.125 GHz, and release 1.4 the same
-revision at 1.25 GHz, with the same ports, registers and cycle behaviour.
+Release 1.3 implements revision 2 at 1.125 GHz, and releases 1.4 and 1.5
+the same revision at 1.25 GHz, with the same ports, registers and cycle behaviour.
 Everything above holds for both but for the three items below.
 
 .. list-table::

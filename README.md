@@ -236,7 +236,8 @@ The RTL is frozen as of commit 5473a02 and the outlines as of d06ab87; `rtl/`
 has not changed since. Release 1.1 changes the RTL only through
 `eco/rtl-checkerboard.patch`, which releases 1.2 and 1.3 keep, and release
 1.3 through `eco/rev2/rtl-revision2.patch` after it, and release 1.4
-synthesizes that patched copy again at 800 ps. The bank outline is
+synthesizes that patched copy again at 800 ps, whose netlists release 1.5
+lays out again. The bank outline is
 95.58 x 95.58 um (9,135.5 um2), set by 53% utilization of its placed area; the
 top is 440.586 x 220.320 um (97,070 um2), twice as wide as tall, with a 9.99 um
 spine and 6.0 um gaps. After the freeze, an RTL change needs a reason from a
