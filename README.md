@@ -197,6 +197,7 @@ at commit a19b030 with the release run beside it on the same machine.
 | `make handoff` | 1.5's views: GDS, DEF, LEF, Liberty per corner (the top's for `func` and `bist` and for `shift`), netlist, SPEF per corner, SDC per mode, pin, scan chain and spare-cell lists of both levels in `build/handoff/`, each read back; `make handoff-1.4` (in `build/handoff-1.4/`), `make handoff-1.3` (with the mask lists), `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` write those of the earlier releases |
 | `make recovery-checks` | 1.5's checks below, and the spare reach, the register-file clock lead (`make recovery-file-clock`) and the cell accounting by stage and purpose against 1.4 (`make recovery-accounting`) |
 | `make grade-checks`, `make checks`, `make eco-checks`, `make spare-checks`, `make rev2-checks` | scan shift through every chain, four-state reset, flat timing, SLVT share, outline, per-copy drop, memory BIST on the final netlists of the grade, 1.0, 1.1, 1.2 or 1.3, from 1.2 on the spare reach, and for 1.3 the mask list against 1.2 |
+| `make recovery-spare-plan` | the spare reach at 800 ps from 1.5's routed layouts before the spares go in, from which 1.5's spare pitches follow |
 | `make grade-plan-timing`, `make grade-path-classes`, `make grade-spare-plan` | the 1.3 sign-off netlists timed at 800 ps by path class, the same classes on the grade's sign-off netlists with every setup endpoint under 40 ps, and the spare reach at 800 ps from the grade's layouts |
 | `make rev2-table`, `make rev2-bench-before`, `make rev2-wires` | the change tables of revision 2 from the 1.2 netlists, the revision test on revision 1 (which must fail), and the wire of the changed nets |
 | `make spare-plan`, `make spare-cells` | the plan's reach from timing both levels of 1.1, and the spare cells' leakage with the decap's capacitance and leakage per level |
