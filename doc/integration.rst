@@ -1089,7 +1089,9 @@ check passed, the register-file clock lead and the cell accounting against
      - 700, 140 and 12,710
      - 441, 84 and 58,621
 
-Release 1.4, the first layout of the grade, was signed off the same way. Its
+Release 1.4, the first layout of the grade, was signed off the same way,
+and ``make signoff-1.4`` passed whole again at commit 326e4ed with the
+scripts of 1.5. Its
 release run (``runs/signoff_release_1.4.rst``), one ``make signoff`` with
 ``--release`` from a fresh clone of commit 7028cbc with an empty build
 folder, built the grade and gave SIGNOFF PASS for ``rpe_bank_1250mhz`` and

@@ -529,3 +529,15 @@ the sign-off ``ir`` check has run on the workload's power.
        levels (29 and 30 checks), power 38.01 and 309.02 mW within the
        goals; every project check passes; the 1.4 DEFs rebuilt unchanged in
        the same clone; 65 minutes
+   * - both, 1.4
+     - 326e4ed
+     - ``make signoff-1.4`` again, on the 1.4 layouts with the scripts of 1.5
+     - +28.1, +7.4
+     - 0
+     - +6.9, +8.8
+     - 0, 14
+     - 0
+     - 9,136, 97,070
+     - SIGNOFF PASS at both levels (29 and 30 checks); every project check
+       and the timing reports passed in 63 minutes; the 1.4 DEFs rebuilt
+       unchanged

@@ -40,7 +40,7 @@ and laid out again from the revision 2 sources by the flow of 1.0 and the
 spare and decap stages of 1.2 (`flow/grade.mk`, `runs/grade.rst`). It is
 built by `make grade` (final DEFs bank `b49a36df`, top `6b4d1eea`, rebuilt
 unchanged with the scripts of 1.5) and signed off again by `make
-signoff-1.4`.
+signoff-1.4`, which passed whole at commit 326e4ed (63 min).
 
 **Release 1.3** (commit 36ab610, `runs/signoff_release_1.3.rst`) is the
 1.125 GHz part and stays as it was: revision 2 made by metal and via masks
@@ -182,7 +182,8 @@ lock, design, bench, coverage and mutant checks, the lock, design and bench
 checks of 1.5's configurations on the revision 2 copy, and 1.5's bank flow
 from the grade's synthesis through global placement with its equivalence
 and early checks and its floorplan and scan check. It took 14.3 minutes
-at commit a19b030 with the release run beside it on the same machine.
+at commit a19b030 with the release run beside it on the same machine, and
+15.4 minutes at c2f112c beside `make signoff-1.4`.
 
 | Command | What it does |
 |---|---|
