@@ -933,3 +933,204 @@ with the change to the plan and the run that settles it.
        footprint, names two settings and a hook file, one buffer for each
        of the files' 14 clock pins, and points to "Reach and pitch".
      - none
+
+Review of the three-way derivative (release 2.0)
+------------------------------------------------
+
+The derivative's plan and limits were first reviewed against the
+requirements and the budgets. Its rows are 80 to 84 below, each with the
+run that settles it. The specification's section "Three-way derivative"
+was then read by a reader who got only the requirements and that section,
+and who worked nine cases through it by hand and ran nothing else. Among
+the cases that held: every tie in a full set is decided by the rule, and
+the lowest (sum, way) of the written way and the lesser of the other two
+equals the sequential choice for every written way (checked exhaustively on
+small sums); a parity drop in any one way makes the next miss write that
+way; the 82-bit ``MBIST_STATUS`` puts the new files of bank b at bits
+6 + 10b, 7 + 10b and 10 + 10b; the top of 4 x 120 + 18 + 40 = 538 um by
+2 x 100.8 + 9.99 + 57.3 = 269 um is twice as wide as tall; a third spine
+stage would give 172 um a stage and a latency of 15 cycles; and the files
+draw 37.5 mW a bank, about 48 mW with the logic, 390 mW in all. Rows 85 to
+99 are the faults it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 29 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 80
+     - Scaling the two-way part's drop budgets by the early power density
+       gave the bank 0.85% and the top 1.72%, so the locked split of 0.6%
+       and 1.8% seemed to starve the bank, and the plan's reason for the
+       split did not match its own figures.
+     - high
+     - The split stands, scaled from release 1.3's measured drops (0.26%
+       and 1.49%) rather than from its budgets: the derivative needs about
+       0.3% in the bank and 1.6% to 1.7% at the top. The drop near the file
+       row is checked on an early grid before the grid is fixed.
+     - The router's drop on the first placed bank (0.49% VDD, 0.49% VSS at
+       53.4 mW); sign-off ``ir`` of both levels; ``make 3way-checks``
+       (per-copy drop of eight copies)
+   * - 81
+     - A miss right after a write to the same set compared the written sum
+       with both other ways and combined the results, about 25 to 35 ps
+       more in the loop in LVT at SS.
+     - high
+     - The lesser sum of the other two ways and its number are formed for
+       each way from the view-stage registers, the descriptor ahead's
+       registered choice selects one, and the loop keeps one compare.
+     - ``make model`` (three-way pipeline model); the testbench's
+       three-way cases; the placed loop in ``runs/3way.rst``
+   * - 82
+     - The cell ceiling of twice the estimate lets a bank whose files were
+       synthesized as flops pass the size check.
+     - medium
+     - The ceiling stays twice the estimate, as for every level. Such a
+       bank holds fewer than ten files, which the floorplan check fails,
+       and breaks the utilization window.
+     - ``make 3way-floorplan-selftest`` (the floorplan check fails on a
+       row of files other than the expected one); outline check
+   * - 83
+     - The derivative's limits carry no outline, so a bank drawn far
+       below 53% utilization passes every locked check.
+     - medium
+     - Both outlines are written in the plan at freeze and join the
+       derivative's limits then, as die-area goals.
+     - Section "Freeze" of the plan; the outline check of
+       ``make 3way-checks``
+   * - 84
+     - Ten files with five pin channels need about 111 um of edge against
+       a side of about 106 um, and a bank that is not square breaks the
+       top's 2:1 with the base's strips.
+     - medium
+     - The files stand in one row in a rectangular bank, and the floorplan
+       stage derives the south strip so that the top stays twice as wide
+       as tall with every channel under 10 um.
+     - The floorplan check (files, channels) on the first placement; the
+       outline check (aspect, gaps, strips, spine)
+   * - 85
+     - The spine's fallback of a third stage was planned for requests only.
+       Returns run 189 to 250 um a stage from the west banks to the east
+       strip, and a stage on each side would give a latency of 16 cycles,
+       over the bound of 15.
+     - high
+     - The plan gives the return lengths too, allows at most one added
+       stage, on the side that misses, and states the latency. The first
+       layout met both sides with over 90 ps at SS, so no stage is added
+       and the latency stays 14.
+     - Setup of the top's first layout (+90.6 ps worst); sign-off
+       ``slack`` and the latency goal of the top
+   * - 86
+     - Rivals registered at edge 6 would put a compare behind the decay and
+       sum of a way forwarded from two descriptors ahead, in the view
+       stage, a path that was neither named nor timed.
+     - medium
+     - The rivals are formed after edge 6 from its registers, in parallel
+       with the loop, so the view stage keeps its base logic. The rival
+       paths are timed with the loop.
+     - ``make 3way-loop``: loop +143.5 / +155.1 ps, rivals +61.8 /
+       +63.9 ps on the placed bank
+   * - 87
+     - The rule for the descriptor behind a write was not stated: which
+       tag, validity, parity and sum the written way takes, that a hit
+       ahead selects by its hit way, and what a poisoned write leaves.
+     - medium
+     - The plan says that the written way is taken whole from the write
+       ahead, that the select is keyed on the way written (hit or miss),
+       that a poisoned write leaves the way invalid, and that a descriptor
+       in another set takes the least of three.
+     - Three-way pipeline model; the testbench's three-way cases
+       (poisoned write ahead, hit ahead, miss after write at every
+       spacing)
+   * - 88
+     - "Forwarding unchanged" did not say how three ways are forwarded at
+       once, with a poison bit each, nor whether a replaced stored word is
+       checked for parity.
+     - medium
+     - The plan says that each way is taken from the newest of four
+       sources, that three ways can come from three descriptors, that the
+       way number is two bits, and that a replaced stored word is not
+       checked.
+     - Three-way pipeline model; the spacing run and the three-way cases
+   * - 89
+     - The channel track count was wrong (42 M3 tracks in 6 um, where M3
+       has a 36 nm pitch), and the M5 straps over the files were not set
+       against the nets that leave over them.
+     - medium
+     - The plan gives about 180 M3 and 135 M5 tracks in a 6.5 um channel
+       and the M5 strap pitch of 1.8 um over the files.
+     - Global route of the first bank without overflow, and routing with
+       no violation
+   * - 90
+     - The outlines were not given, and the targets that differ from the
+       requirements (80 files, the cell estimate, the outlines) were not
+       listed.
+     - medium
+     - The plan lists what differs from the two-way part and gives both
+       outlines and die areas at freeze.
+     - Section "Freeze"; outline check
+   * - 91
+     - The drop figures of release 1.3 did not add up (0.26% + 1.49% at
+       peak is 2.19% at 1.25 times, against a worst copy of 1.45%).
+     - medium
+     - The plan states what each figure holds: the level checks count
+       every bank at peak, while the per-copy check floods one copy at a
+       time with the workload and adds each point's bank and top drops.
+     - Sign-off ``ir`` at both levels; per-copy drop of ``make
+       3way-checks``
+   * - 92
+     - The formula for the south strip counted the side strips twice.
+     - low
+     - T = 2W + 8.99 + S - 2H - 9.99.
+     - Outline check
+   * - 93
+     - The row sum was ambiguous about the track alignment and the core
+       margin, and the square bank's row was given as 114 um.
+     - low
+     - The sum is written term by term on the bank's core.
+     - The floorplan stage's channel width (3.30 um a share, 6.59 um a
+       channel)
+   * - 94
+     - The loop's need for a restructure rested on 1.3's bank slack, not on
+       the loop's own.
+     - low
+     - The plan gives the trial netlist's loop before and after the
+       restructure, at 888.8 and 700 ps.
+     - ``runs/3way.rst``
+   * - 95
+     - The early file clock's skew and which flops share it were not
+       stated, nor the write setup at SS that the lead costs.
+     - low
+     - Only the files' clock pins hang on the early branch, and the file
+       clock check measures the lead and the four path groups.
+     - ``make 3way-file-clock``; sign-off ``slack`` in ``shift`` at FF
+   * - 96
+     - The TAP instruction and the validity and clearing of the fail bits
+       were not restated for the derivative.
+     - low
+     - The plan restates them.
+     - BIST netlist simulation with faults in files 4, 5 and 8
+   * - 97
+     - The base IDCODE was not shown beside the new one, and manufacturer
+       0 is not a JEDEC code.
+     - low
+     - Both values are given; the integrator sets bits 11 to 1 as for the
+       base.
+     - ``tap`` and ``revision`` runs
+   * - 98
+     - The /16 file of way w was file w in one place and file 6+w in
+       another.
+     - low
+     - Files are numbered m = 0 to 9 in both documents.
+     - none
+   * - 99
+     - The drop report for each way, and for a way that is forwarded, was
+       not stated.
+     - low
+     - The plan says that a drop is reported per level, whatever the way,
+       and that a replaced stored word is not checked.
+     - The ``parity`` run and the three-way parity cases

@@ -931,3 +931,37 @@ Everything above holds for both but for the three items below.
 The descriptor 0xC0A80101_59612345 (classes 0 and 2, severity 300) sent
 four times at one epoch to empty tables gives /8 class 0 scores of 150,
 300, 450 and 600, and /24 and /16 class 0 scores of 300, 600, 900 and 1023.
+
+Three-way derivative
+--------------------
+
+The three-way derivative is revision 2 with a third way in the /24 and /16
+tables, at 1.125 GHz. Its top has the same ports, registers, timing and
+cycle behaviour, and everything above holds for it but for the items below.
+Its tables hold 768 /24, 384 /16 and 32 /8 entries per bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Three-way derivative
+   * - way written on a miss
+     - the lowest-numbered invalid way, else the way with the lowest sum of
+       its four decayed scores, the lowest-numbered on a tie
+   * - ``rpe_bank`` ``bist_fail``
+     - 10 bits, bit m for file m: [5:0] the /24 files (way w in files
+       2w and 2w+1), [8:6] the /16 files (way w in file 6+w), [9] the /8
+       file
+   * - ``MBIST_STATUS``
+     - 82 bits: [0] done, [1] busy, [2+10b+m] sticky fail of file m of
+       bank b, with the same instruction, timing and clearing as above
+   * - ``IDCODE`` Capture-DR
+     - 0x15253001 (version 1, part 0x5253, manufacturer 0, bit 0 set),
+       against 0x25250001 for revision 2
+   * - ``ID`` (0x00)
+     - 0x52504533 ("RPE3"), against 0x52504532 for revision 2
+
+Software tells the parts apart by ``ID`` and a tester by IDCODE. A BIST run
+takes the same time as on the two-way part, since the files of a bank are
+tested in parallel.

@@ -2044,6 +2044,251 @@ most 15.4 um. At the top 40 um gives 37 groups and 38.5 um, and 50 um, the
 pitch of 1.2 and 1.3, gives 21 groups and 43.0 um, so the top carries 441
 spare cells and 84 ties instead of 1,365 and 260.
 
+Three-way derivative
+--------------------
+
+The derivative is revision 2 with a third way in the /24 and /16 tables, for
+pipelines that see more active sources. It runs at 1.125 GHz, keeps every
+port name, clock, mode and target of the two-way part, and will be release
+2.0. Its sources are revision 2's with the patches of ``eco/3way/`` applied
+(``make 3way-src``), and it is laid out in ``build/3way`` by the flow
+scripts of the two-way releases with the settings of ``flow/3way.mk``. Its
+sign-off configurations are ``signoff/rpe_bank_3way.toml`` and
+``signoff/rpe_top_3way.toml``.
+
+What differs from the two-way part is the capacity, the way choice of a
+miss among three ways, ten register files a bank (80 in all), the BIST
+status, the identifiers, the outlines and the cell estimate. The RTL and
+both outlines are frozen (see Freeze below).
+
+Capacity and way choice
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The set counts stay those of the two-way part, so the hash, the bank, set and
+tag fields and the word layouts are unchanged, and capacity grows with the
+ways. Files are numbered m = 0 to 9 within a bank, in the order of
+``bist_fail``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 18 18
+
+   * - Table
+     - Register files per bank
+     - Sets per bank
+     - Entries per bank
+     - Entries in all
+   * - /24
+     - six 128x64, way w in files m = 2w (sets 0-127) and 2w+1 (sets
+       128-255)
+     - 256
+     - 768
+     - 6,144
+   * - /16
+     - three 128x64, way w in file m = 6+w
+     - 128
+     - 384
+     - 3,072
+   * - /8
+     - one 32x46, file m = 9
+     - 32
+     - 32
+     - 256
+
+A descriptor that hits writes back the way it hit. A miss writes the
+lowest-numbered way that is invalid (never written, failing its parity, out
+of the live window, or written by a poisoned descriptor), else the way with
+the lowest sum of its four decayed scores, the lowest-numbered one on a
+tie. With two ways this is the rule of the base. Forwarding works per way
+as in the base (see Forwarding): each of the three ways of a fetched set is
+taken from the newest of the four sources that wrote it, so at spacings 1 to
+3 all three ways can come from three different descriptors, each with its own
+poison bit, and the way number carried with each source is two bits wide. A
+parity drop is reported per level in ``rsp_drop`` and counted as before;
+the way is not visible outside the bank, and a stored word that a forwarded
+entry replaces is not checked. Parity, decay, the window vectors, the clear
+and the fixed latency of 14 cycles are unchanged.
+
+Identifiers and BIST
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries identifiers of its own, so that software and test can
+tell its capacity. The ``ID`` register reads 0x52504533 ("RPE3") against
+0x52504532, and the TAP's IDCODE is 0x15253001 (version 1, part 0x5253)
+against 0x25250001 (version 2, part 0x5250). Both keep manufacturer 0 in
+bits 11 to 1, which the integrator replaces with the vendor's JEDEC code as
+for the base. Memory BIST runs all ten files of a bank at once, each with its
+own comparator, in the same 1,700 cycles as before. ``bist_fail`` of a bank
+is ten bits, one for each file m, and the TAP's ``MBIST_STATUS`` register
+(instruction 0101, as in the base) grows to 82 bits, with the fail bit of
+file m of bank b at 2 + 10b + m. As in the base, the fail bits are sticky,
+cleared when the next run starts, cross to ``tck`` behind the synchronized
+done bit, and are meaningful when ``done`` reads 1 and ``busy`` reads 0.
+
+Update loop
+~~~~~~~~~~~
+
+The way choice is the derivative's hardest new path. When the descriptor
+ahead wrote the same set, the sum of the way it wrote comes out of the update
+loop (its new scores, decayed by the slot step and added up), and with three
+ways it has to be compared with both other ways. A second compare level and
+the one-hot select after it cost about 25 to 35 ps in LVT at SS, which the
+base's bank slack of +39.4 ps at sign-off (release 1.3) could not carry with
+a margin.
+
+The choice is therefore built so that the loop keeps one compare. From the
+registers of edge 6 (each way's sum and validity), the update stage forms
+for each way w the lesser sum of the other two ways, its way number and
+whether w wins a tie against it, and the least sum of all three for a
+descriptor in another set. These depend on edge-6 registers alone and are
+ready while the loop decays and adds up the written entry. The descriptor
+ahead's registered way (the way it wrote, hit or miss) selects the rival of
+that way, and the loop compares only the just-written sum against it: the
+written way wins where its sum is lower, or equal with a lower way number.
+A hit, and a way that is invalid, are single bits and keep priority over the
+compare. The rivals are formed after edge 6 rather than registered at it,
+since a compare added to the view stage, which already decays and sums every
+way, would make that stage the bank's worst path.
+
+On the trial netlist this took the loop from +123.7 to +196.2 ps (/24) in
+the synthesis timer at 888.8 ps without wires, and at 700 ps from +81.8 to
++103.1 ps. On the first placed bank the loop keeps +143.5 ps (/24) and
++155.1 ps (/16) at SS with scan flops, clock gates, the 5% derate and 27 ps
+of uncertainty, and the rival paths +61.8 and +63.9 ps (``make 3way-loop``).
+The pipeline model checks the choice against the sequential rule (Models).
+
+Register-file read path
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each way still reads one file of its level in edge 5, so a read data bit
+fans out to the parity tree, the age and one fetch register, as in the base.
+The third way adds its own parity and age logic and a third input to the
+per-way pick, not a deeper mux. The budget of about 500 ps from the file
+clock to the fetch registers stands. The files' clock pins alone hang two
+tree levels above the leaves, as in release 1.5, so that they are clocked
+ahead of the registers that write them and their inputs need few hold cells.
+No flop shares that branch, so shift paths between flops keep the leaf
+skew. The lead and the four path groups at the files (read and write, setup
+at SS and hold at FF) are measured on the sign-off parasitics
+(``make 3way-file-clock``).
+
+Bank outline
+~~~~~~~~~~~~
+
+The ten files take 9 x 8.36 + 6.08 = 81.32 um of edge and 33.6 um of depth.
+They stand in one row along the south edge, the /24 files in three mirrored
+pairs, the first two /16 files in a fourth, and the third /16 file and the
+/8 file in a fifth pair. Each pair faces one pin channel of about 290 nets.
+M1 to M4 are blocked over the files. A channel of 6.5 um holds about 180 M3
+and 135 M5 tracks, less the M5 straps over the files' edges, so the pins'
+escapes and the few hold cells fit, and wires leave over the files on M5 and
+M6.
+
+The row sets the width. In a bank 119.988 um wide the core is 119.772 um,
+and the files (81.32 um), four 1 um gaps between pairs (4 um) and up to
+0.144 um a file to put its pins on the kit's tracks (1.44 um in all) leave
+32.97 um, 6.59 um for each of the five channels. A square bank of the same
+area, about 110 um on a side, cannot hold the row (about 117 um with 6 um
+channels). It would need a second group of files along a side edge, with the
+/16 files stacked 100 um deep and their pins far from the pin edge. The bank
+is therefore a rectangle, and its height follows from 53% utilization
+counted as for release 1.5 (every placed cell but the spare, tap, filler
+and decap cells, with the files, over the core).
+
+The logic lies in a band about 67 um deep between the files and the north
+edge. The bank's pins stand on M5 along the north edge, which faces the
+spine: the /24 fields over the first two /24 pairs, the shared request
+fields, clock, reset, BIST and scan over the third, the /16 fields over the
+/16 pair and the /8 fields over the last pair.
+
+Top outline, strips and spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps the base's arrangement: two rows of four banks, the upper row
+mirrored, a spine channel of 37 rows (9.99 um), gaps of 111 sites
+(5.994 um), west and east strips of at least 20 um, and a south strip along
+the bottom edge. The upper row's pin-less edge is the die's north edge. With
+a bank of width W and height H, the top is 4W + 3 x 5.994 + 2S wide and
+T + 2H + 9.99 tall, for side strips S and a south strip T, so twice as
+wide as tall gives T = 2W + 8.99 + S - 2H - 9.99. The base's square bank
+needed T of about 19 um. The derivative's wider bank gives a south strip of
+about 52 um with S at its minimum (the floorplan stage derives both on the
+placement grid, ``flow/top/floorplan.tcl``), and the top is about 16% larger
+than it would be with a square bank of the same area. The south strip keeps
+the control block, and its free rows take decap.
+
+The spine is about 500 um long. Requests run from the west strip's input
+register to the middle of the spine at edge 2 (about 266 um of wire) and on
+to the farthest bank's pins at edge 3 (about 250 um). Returns run from the
+farthest bank to the merge registers in the middle at edge 9 (about 250 um)
+and on to the east strip at edge 10 (about 266 um). Both exceed the base's
+budget of about 200 um a stage. The placed top decides: if a spine stage
+missed, one stage would be added on the side that misses, for a latency of
+15 cycles, the bound, and the other side would have to close without one.
+The first layout met both sides with over 90 ps of setup slack at SS, so no
+stage is added and the latency stays at 14 cycles.
+
+Supply, drop and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grids are those of the two-way part at both levels: M5 and M6 straps in
+the bank with M5 straps at 1.8 um over each file, and the M7 to M9 mesh at
+the top with bumps on a 50 um lattice over the whole block, VDD and VSS
+alternating. Release 1.3's workload power was 34.3 mW a bank, 25.5 mW of it
+in the files, and 279.6 mW in all. The derivative's files draw up to
+9 x 4 + 1.5 = 37.5 mW a bank, a read and a write in every file each cycle,
+which only BIST comes near. With the logic up by the third way (about 20%),
+a bank takes about 48 mW and the engine about 390 mW at peak.
+
+The drop limits are 0.6% for the bank and 1.8% for the top at peak power,
+2.4% together, which is 3% at 1.25 times peak. Release 1.3's sign-off read
+0.26% in the bank (34.3 mW, the bank's worst point from its own straps) and
+1.49% at the top (279.6 mW, every bank at peak, from the bumps to the banks'
+straps), and its per-copy check read 1.45% at 1.25 times peak for the worst
+copy (VDD), with each copy in turn flooded by the workload and the others at
+their workload power, and each point's bank and top drops added. Scaled by
+power density, the derivative needs about 0.3% in the bank and 1.6% to 1.7%
+at the top. The drop near the file row rises with the files' current per um
+of edge (37.5 mW over 120 um against 25.5 mW over 96 um, 17% more), so the
+first placed bank's grid was analysed before the grid was fixed: 0.49% on
+VDD and 0.49% on VSS at 53.4 mW in the router's analysis, which read 0.45%
+for the two-way bank that sign-off put at 0.26%. Each of the eight copies is
+checked at 1.25 times peak power on its own bumps against 3% per rail
+(``make 3way-checks``).
+
+Cells and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's estimates for the derivative were 24,000 cells a bank
+and 15,000 at the top, about 207,000 in all. The trial netlist's bank has
+21,623 cells, 4,811 of them flops, against 16,368 for revision 2, and the
+first routed bank 24,889 placed cells (spare, tap, fill and decap cells and
+the files not counted). The bank's estimate is therefore 24,900 cells, and
+nothing was added or cut to move it. SLVT is allowed for logic gates only,
+as in the base, and the first layouts use under 1% at both levels, against
+the limit of 32% at each.
+
+Freeze
+~~~~~~
+
+The derivative's RTL and both outlines are frozen. A later change to the RTL
+needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Outline
+     - Die area
+   * - ``rpe_bank``
+     - 119.988 x 103.68 um (2,222 sites by 384 rows)
+     - 12,440.4 um2
+   * - ``rpe_top``
+     - 538.434 x 269.190 um, strips 20.250 um west and east, 51.840 um
+       south
+     - 144,941.0 um2
+
 Models
 ------
 
