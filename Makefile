@@ -13,6 +13,7 @@ include scripts/bist.mk
 include eco/eco.mk
 include flow/spare.mk
 include eco/rev2.mk
+include eco/3way.mk
 include flow/rev2.mk
 include flow/grade.mk
 include flow/recovery.mk
