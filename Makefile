@@ -17,6 +17,7 @@ include eco/3way.mk
 include flow/rev2.mk
 include flow/grade.mk
 include flow/recovery.mk
+include flow/3way.mk
 include scripts/plan_timing.mk
 include flow/handoff.mk
 

@@ -19,6 +19,12 @@ BANK_LAYERS   := M2-M6
 # clock trunks on the upper layers of the bank; leaves as signals
 BANK_CLOCK_LAYERS := M4-M6
 
+# Ways of the /24 and /16 tables, which set the row of register files that
+# the floorplan check expects, and the cells that the stages after global
+# placement are expected to add, counted as hold buffers by that check.
+BANK_WAYS ?= 2
+BANK_HOLD_RESERVE ?= 2690
+
 # the register files of each table, by instance name
 BANK_MACROS24 ?= ^g_sram24
 BANK_MACROS16 ?= ^g_sram16
@@ -162,6 +168,16 @@ $(BANK)/%.rpt: $(BANK)/%.odb flow/bank/report.tcl
 	    $(call PNR_RUN,$(BANK)/$*_report) flow/bank/report.tcl > $@.tmp
 	mv $@.tmp $@
 
+# the way choice's loop and rival paths of a design with ways, placed and routed
+$(BANK)/6_place.loop.txt: private REPORT_WIRES = placement
+$(BANK)/6_place.loop.txt: private REPORT_TREE = 0
+$(BANK)/final.loop.txt: private REPORT_WIRES = routed
+$(BANK)/final.loop.txt: private REPORT_TREE = 1
+$(BANK)/%.loop.txt: $(BANK)/%.odb scripts/loop_paths.tcl
+	FLOW_STAGE=$* FLOW_TREE=$(REPORT_TREE) FLOW_WIRES=$(REPORT_WIRES) \
+	    $(call PNR_RUN,$(BANK)/$*_loop) scripts/loop_paths.tcl > $@.tmp
+	grep "slack" $@.tmp > $@ && rm $@.tmp
+
 # static drop on the grid at a uniform activity, an estimate: on the
 # placed bank and the routed one
 BANK_MACRO_POWER := fakeregfile_128x64 0.004 fakeregfile_32x46 0.0015
@@ -216,7 +232,8 @@ bank-early: $(BANK)/5_gpl.odb
 BANK_LIMITS ?= signoff/rpe_bank.limits.toml
 bank-check: $(BANK)/5_gpl.odb
 	python3 scripts/check_bank.py $(BANK)/5_gpl.def --lef $(CELL_LEFS) $(BANK_LEFS) \
-	    --limits $(BANK_LIMITS) --width $(BANK_WIDTH) --height $(BANK_HEIGHT) --layers $(BANK_LAYERS)
+	    --limits $(BANK_LIMITS) --width $(BANK_WIDTH) --height $(BANK_HEIGHT) --layers $(BANK_LAYERS) \
+	    --ways $(BANK_WAYS) --hold-buffers $(BANK_HOLD_RESERVE)
 
 bank-clean:
 	rm -rf $(BANK)

@@ -202,21 +202,34 @@ def check_pins(design, report):
                 + (f"; {len(wrong)} wrong, such as {wrong[0]}" if wrong else ""))
 
 
-def check_macros(design, report):
+# the row of register files west to east, by the number of ways: the /8
+# file and two /24 and one /16 pairs, or three /24 pairs, a /16 pair and
+# the third /16 file paired with the /8 file
+ROWS_OF_FILES = {
+    2: {"files": ["fakeregfile_128x64"] * 6 + ["fakeregfile_32x46"],
+        "orientations": ["FN", "FN", "N", "FN", "N", "FN", "N"], "pairs": 3},
+    3: {"files": ["fakeregfile_128x64"] * 9 + ["fakeregfile_32x46"],
+        "orientations": ["FN", "N"] * 5, "pairs": 5},
+}
+
+
+def check_macros(design, args, report):
     names = design.macros()
     core = design.core()
     boxes = [design.box(n) for n in names]
+    row = ROWS_OF_FILES[args.ways]
     faults = []
-    if sorted(design.components[n][0] for n in names) != ["fakeregfile_128x64"] * 6 + ["fakeregfile_32x46"]:
-        faults.append("not six 128x64 and one 32x46 register files")
-    # west to east: the /8 file, then three pairs that face their channels
+    found = sorted(design.components[n][0] for n in names)
+    if found != row["files"]:
+        faults.append(f"{found.count('fakeregfile_128x64')} 128x64 and {found.count('fakeregfile_32x46')} 32x46 "
+                      f"register files, not {len(row['files']) - 1} and 1")
+    # Pins are on the west edge unmirrored (N) and on the east edge mirrored (FN).
     order = [design.components[n][3] for n in names]
-    if order != ["FN", "FN", "N", "FN", "N", "FN", "N"]:
-        faults.append(f"orientations {' '.join(order)} west to east, not FN FN N FN N FN N")
+    if order != row["orientations"]:
+        faults.append(f"orientations {' '.join(order)} west to east, not {' '.join(row['orientations'])}")
     for name, box in zip(names, boxes):
         if box[1] - core[1] > design.row_height:
             faults.append(f"{name} is not at the south edge")
-    # Pins are on the west edge unmirrored (N) and on the east edge mirrored (FN).
     shared = 0
     for index, name in enumerate(names):
         east = design.components[name][3] == "FN"
@@ -227,10 +240,10 @@ def check_macros(design, report):
         if gap < NARROWEST_CHANNEL_UM:
             faults.append(f"{name} faces a channel of {gap:.2f} um")
         if east and index + 1 < len(names) and design.components[names[index + 1]][3] == "N" \
-                and design.components[name][0] == design.components[names[index + 1]][0] == "fakeregfile_128x64":
+                and design.components[name][0] == "fakeregfile_128x64":
             shared += 1
-    if shared != 3:
-        faults.append(f"{shared} channels shared by a pair, not 3")
+    if shared != row["pairs"]:
+        faults.append(f"{shared} channels shared by a pair, not {row['pairs']}")
     report.item("macros", not faults, f"{len(names)} register files along the south edge, "
                 f"{shared} pairs facing one channel" + (f"; {faults[0]}" if faults else ""))
 
@@ -341,6 +354,8 @@ def main():
                         help="report the utilization against the target without judging it")
     parser.add_argument("--hold-buffers", type=int, default=2690)
     parser.add_argument("--chains", type=int, default=4)
+    parser.add_argument("--ways", type=int, choices=sorted(ROWS_OF_FILES), default=2,
+                        help="ways of the /24 and /16 tables, which set the row of register files")
     args = parser.parse_args()
 
     design = Design(args.def_file, read_sizes(args.lef))
@@ -349,7 +364,7 @@ def main():
     check_utilization(design, args, report)
     check_keepouts(design, report)
     check_pins(design, report)
-    check_macros(design, report)
+    check_macros(design, args, report)
     check_chains(design, args, report)
     check_layers(design, args, report)
     check_threshold_share(design, report)

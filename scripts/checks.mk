@@ -14,6 +14,8 @@ CHECK_BANK_DESIGN ?= designs/rpe_bank.json
 CHECK_SRAMS    = $(CHECK_TB)/models/fakeregfile_128x64.sv $(CHECK_TB)/models/fakeregfile_32x46.sv
 CHECK_ICG      = $(CHECK_TB)/models/ICGx1_ASAP7_75t_R.sv
 CHECK_SLVT    ?= 0.32
+# register files of a bank, the width of its bist_fail
+CHECK_BANK_FILES ?= 7
 
 # Every check reads the final netlists, parasitics and layouts of the
 # sign-off runs, and fails on a missing file.
@@ -31,6 +33,8 @@ CHECK_CHANNEL_MAX   ?= 10.0
 CHECK_GAP           ?= 5.0 7.0
 CHECK_UTILIZATION   ?= 53.0
 CHECK_UTILIZATION_REPORTED ?= 0
+# the top's sign-off configuration, whose supply sources the bumps must equal
+CHECK_TOP_CONFIG ?= signoff/rpe_top.toml
 
 .PHONY: checks check-scan check-scan-bank check-scan-top check-reset check-reset-rtl check-reset-bank \
         check-reset-top check-flat-timing check-slvt check-outline checks-selftest
@@ -67,12 +71,13 @@ check-reset-rtl:
 	    --work $(CHECKS)/reset_rpe_top_rtl --report $(CHECKS)/reset_rpe_top_rtl.txt
 	python3 scripts/reset_check.py --name rpe_bank-rtl --bench scripts/reset_bank_bench.sv \
 	    --bench-top reset_bank_bench --design $(CHECK_BANK_DESIGN) --models $(CHECK_ICG) $(CHECK_SRAMS) \
+	    --define RPE_BANK_FILES=$(CHECK_BANK_FILES) \
 	    --require $(RESET_BANK_NEEDS) --simulator "$(SIM_CHECK)" \
 	    --work $(CHECKS)/reset_rpe_bank_rtl --report $(CHECKS)/reset_rpe_bank_rtl.txt
 
 check-reset-bank: $(CHECK_CELLS)
 	python3 scripts/reset_check.py --name rpe_bank-netlist --bench scripts/reset_bank_bench.sv \
-	    --bench-top reset_bank_bench --netlist $(CHECK_BANK_FINAL) \
+	    --bench-top reset_bank_bench --netlist $(CHECK_BANK_FINAL) --define RPE_BANK_FILES=$(CHECK_BANK_FILES) \
 	    --cells $(CHECK_CELLS) --models $(CHECK_SRAMS) --require $(RESET_BANK_NEEDS) \
 	    --simulator "$(SIM_CHECK)" --work $(CHECKS)/reset_rpe_bank --report $(CHECKS)/reset_rpe_bank.txt
 
@@ -99,12 +104,13 @@ check-slvt:
 # bank's utilization without the estimate of hold buffers
 check-outline:
 	mkdir -p $(CHECKS)
-	python3 scripts/top_outline.py --final --def $(CHECK_TOP_DEF) --bank-lef $(TOP_BANK_LEF) \
+	python3 scripts/top_outline.py --final --def $(CHECK_TOP_DEF) --bank-lef $(TOP_BANK_LEF) --config $(CHECK_TOP_CONFIG) \
 	    --cell-lefs "$(CELL_LEFS)" --bumps $(TOP_BUILD)/3_bumps.csv --chains $(TOP_BUILD)/5_place.chains.csv \
 	    --aspect $(CHECK_ASPECT) --channel-max $(CHECK_CHANNEL_MAX) --gap $(CHECK_GAP) > $(CHECKS)/outline.txt \
 	    || { cat $(CHECKS)/outline.txt; exit 1; }
 	python3 scripts/check_bank.py $(CHECK_BANK_DEF) --lef $(CELL_LEFS) $(BANK_LEFS) --limits $(BANK_LIMITS) \
 	    --width $(BANK_WIDTH) --height $(BANK_HEIGHT) --layers $(BANK_LAYERS) --utilization $(CHECK_UTILIZATION) \
+	    --ways $(BANK_WAYS) \
 	    --hold-buffers 0 $(if $(filter 1,$(CHECK_UTILIZATION_REPORTED)),--report-utilization) \
 	    >> $(CHECKS)/outline.txt || { cat $(CHECKS)/outline.txt; exit 1; }
 	cat $(CHECKS)/outline.txt

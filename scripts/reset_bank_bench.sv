@@ -1,3 +1,7 @@
+`ifndef RPE_BANK_FILES
+`define RPE_BANK_FILES 7
+`endif
+
 `timescale 1ns/1ps
 
 module reset_bank_bench;
@@ -30,7 +34,7 @@ module reset_bank_bench;
   logic        bist_start;
   wire         bist_busy;
   wire         bist_done;
-  wire  [6:0]  bist_fail;
+  wire  [`RPE_BANK_FILES-1:0] bist_fail;
   logic        test_mode = 0;
   logic        scan_en = 0;
   logic [3:0]  scan_in = 0;

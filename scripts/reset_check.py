@@ -21,6 +21,7 @@ def main():
     source.add_argument("--netlist", nargs="+", help="the level's netlist, then those of its blocks")
     parser.add_argument("--cells", help="cell models made by sim_cells.py, for netlists")
     parser.add_argument("--models", nargs="*", default=[])
+    parser.add_argument("--define", nargs="*", default=[], help="NAME=VALUE macros for the bench")
     parser.add_argument("--require", nargs="*", default=[], help="COUNT=MINIMUM of the bench's summary")
     parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
@@ -74,6 +75,7 @@ def main():
     os.makedirs(options.work, exist_ok=True)
     files_path = os.path.abspath(os.path.join(options.work, "files.f"))
     with open(files_path, "w") as handle:
+        handle.write("".join(f"+define+{define}\n" for define in options.define))
         handle.write("\n".join(os.path.abspath(path) for path in files) + "\n")
     command = shlex.split(options.simulator.format(files=files_path, top=options.bench_top))
     log_path = os.path.join(options.work, "reset.log")

@@ -21,7 +21,10 @@ set file_clock_pins {}
 foreach iterm [$clock_net getITerms] {
     if {[[$iterm getInst] isBlock]} { lappend file_clock_pins $iterm }
 }
-if {[llength $file_clock_pins] != 14} { error "cts: [llength $file_clock_pins] register-file clock pins on clk, not 14" }
+set files [llength [lmap inst [$block getInsts] { if {[$inst isBlock]} { set inst } else continue }]]
+if {[llength $file_clock_pins] != 2 * $files} {
+    error "cts: [llength $file_clock_pins] register-file clock pins on clk, not two for each of $files files"
+}
 foreach iterm $file_clock_pins { $iterm disconnect }
 
 # tree

@@ -53,14 +53,26 @@ proc macros_of {master pattern} {
 set table8 [macros_of fakeregfile_32x46 .]
 set table24 [macros_of fakeregfile_128x64 $::env(BANK_MACROS24)]
 set table16 [macros_of fakeregfile_128x64 $::env(BANK_MACROS16)]
-if {[llength $table8] != 1 || [llength $table24] != 4 || [llength $table16] != 2} {
-    error "floorplan: expected 1 /8, 4 /24 and 2 /16 register files, found [llength $table8], [llength $table24], [llength $table16]"
+set found [list [llength $table24] [llength $table16] [llength $table8]]
+if {$found eq {4 2 1}} {
+    set row_of_macros [list \
+        [lindex $table8 0] MY channel 1 \
+        [lindex $table24 0] MY channel 2 [lindex $table24 1] R0 back {} \
+        [lindex $table24 2] MY channel 2 [lindex $table24 3] R0 back {} \
+        [lindex $table16 0] MY channel 2 [lindex $table16 1] R0]
+} elseif {$found eq {6 3 1}} {
+    # Three ways: the /24 pairs, then the first two /16 ways as a pair,
+    # then the third /16 way sharing a channel with the /8 file at the
+    # east end.
+    set row_of_macros [list \
+        [lindex $table24 0] MY channel 2 [lindex $table24 1] R0 back {} \
+        [lindex $table24 2] MY channel 2 [lindex $table24 3] R0 back {} \
+        [lindex $table24 4] MY channel 2 [lindex $table24 5] R0 back {} \
+        [lindex $table16 0] MY channel 2 [lindex $table16 1] R0 back {} \
+        [lindex $table16 2] MY channel 2 [lindex $table8 0] R0]
+} else {
+    error "floorplan: expected 4 or 6 /24, 2 or 3 /16 and 1 /8 register files, found [join $found {, }]"
 }
-set row_of_macros [list \
-    [lindex $table8 0] MY channel 1 \
-    [lindex $table24 0] MY channel 2 [lindex $table24 1] R0 back {} \
-    [lindex $table24 2] MY channel 2 [lindex $table24 3] R0 back {} \
-    [lindex $table16 0] MY channel 2 [lindex $table16 1] R0]
 
 # The width left over goes to the channels: a half share to the /8 file's
 # channel, whose pin edge is half as long, and a full share to each pair's.
@@ -137,18 +149,32 @@ proc ports_of {patterns} {
 # span reaches to the first /24 macro, the last span to the core's end.
 proc west_of {inst} { um [[$inst getBBox] xMin] }
 proc east_of {inst} { um [[$inst getBBox] xMax] }
-set cut1 [expr {([east_of [lindex $table24 1]] + [west_of [lindex $table24 2]]) / 2}]
-set cut2 [expr {([east_of [lindex $table24 3]] + [west_of [lindex $table16 0]]) / 2}]
-set pin_groups [list \
-    [list $core_west [west_of [lindex $table24 0]]] \
-        {req_key8* req_poison[2] rsp_valid[2] rsp_drop[2] rsp_score8*} \
-    [list [west_of [lindex $table24 0]] $cut1] \
-        {req_key24* req_poison[0] rsp_valid[0] rsp_drop[0] rsp_score24*} \
-    [list $cut1 $cut2] \
-        {cfg_bank_id* req_valid req_flags* req_severity* req_epoch* rst_n clk
-         bist_start bist_busy bist_done bist_fail* test_mode scan_en scan_in* scan_out*} \
-    [list $cut2 $core_east] \
-        {req_key16* req_poison[1] rsp_valid[1] rsp_drop[1] rsp_score16*}]
+proc between {west_inst east_inst} { expr {([east_of $west_inst] + [west_of $east_inst]) / 2} }
+set shared_pins {cfg_bank_id* req_valid req_flags* req_severity* req_epoch* rst_n clk
+                 bist_start bist_busy bist_done bist_fail* test_mode scan_en scan_in* scan_out*}
+set pins8 {req_key8* req_poison[2] rsp_valid[2] rsp_drop[2] rsp_score8*}
+set pins24 {req_key24* req_poison[0] rsp_valid[0] rsp_drop[0] rsp_score24*}
+set pins16 {req_key16* req_poison[1] rsp_valid[1] rsp_drop[1] rsp_score16*}
+if {[llength $table24] == 4} {
+    set cut1 [between [lindex $table24 1] [lindex $table24 2]]
+    set cut2 [between [lindex $table24 3] [lindex $table16 0]]
+    set pin_groups [list \
+        [list $core_west [west_of [lindex $table24 0]]] $pins8 \
+        [list [west_of [lindex $table24 0]] $cut1] $pins24 \
+        [list $cut1 $cut2] $shared_pins \
+        [list $cut2 $core_east] $pins16]
+} else {
+    # With three ways the /24 span covers two pairs, the shared fields
+    # stand over the third, and the /8 span over its own pair.
+    set cut1 [between [lindex $table24 3] [lindex $table24 4]]
+    set cut2 [between [lindex $table24 5] [lindex $table16 0]]
+    set cut3 [between [lindex $table16 1] [lindex $table16 2]]
+    set pin_groups [list \
+        [list $core_west $cut1] $pins24 \
+        [list $cut1 $cut2] $shared_pins \
+        [list $cut2 $cut3] $pins16 \
+        [list $cut3 $core_east] $pins8]
+}
 set placed_pins 0
 foreach {span patterns} $pin_groups {
     lassign $span west east
