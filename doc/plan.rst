@@ -2320,6 +2320,23 @@ the counter acknowledge or the snapshot, drop the settle count, shorten the core
 reset to 8 edges, or stop ``hclk`` during a core reset each give a
 counterexample.
 
+The three-way derivative's pipeline is checked by a model of its own
+(``model/rpe_pipeline3.m``): one three-way level with two sets, four tags,
+idle slots, one parity inversion a run and scores up to 2, so that every
+order between two sums occurs. Besides the sequential result it checks each
+miss against the way rule (an invalid way first, the lowest-numbered one,
+then the lowest sum, the lowest-numbered way on a tie), with the rivals
+formed from the view-stage registers and the written way selecting its
+rival as in the RTL. It reaches 3.5 million states in about two minutes.
+Turning off the forward from the loop, the update register, the
+write-back register or either history register gives a counterexample at
+spacing 1, 2, 3, 4 or 5, and moving the file write one edge later gives one
+at spacing 6. Taking a way's rival from all three ways, or turning any of
+the three tie orders (the rival, the written way, the least of three)
+toward the higher-numbered way, gives a miss that breaks a tie the wrong
+way. The model leaves out decay and epochs, the other levels, three of the
+four classes, the clear and BIST, and it was written from the RTL by hand.
+
 Verification
 ------------
 

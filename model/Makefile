@@ -97,11 +97,24 @@ $(1): tools
 endef
 
 $(eval $(call passing,rpe_pipeline))
+$(eval $(call passing,rpe_pipeline3))
 $(eval $(call config_passing,config_transfer,COUNTER_CROSSING))
 $(eval $(call config_passing,config_counters,TRANSFER_CROSSING))
 
 $(eval $(call failing,pipeline_no_history1,rpe_pipeline,FORWARD_HISTORY1,hit differs from sequential processing))
 $(eval $(call failing,pipeline_no_history2,rpe_pipeline,FORWARD_HISTORY2,undefined read data in the set view))
+
+# one per spacing from one to six, then the way choice
+$(eval $(call failing,pipeline3_no_loop_forward,rpe_pipeline3,FORWARD_LOOP,hit differs from sequential processing))
+$(eval $(call failing,pipeline3_no_update_forward,rpe_pipeline3,FORWARD_UPDATE,hit differs from sequential processing))
+$(eval $(call failing,pipeline3_no_write_back_forward,rpe_pipeline3,FORWARD_WRITE_BACK,hit differs from sequential processing))
+$(eval $(call failing,pipeline3_no_history1,rpe_pipeline3,FORWARD_HISTORY1,hit differs from sequential processing))
+$(eval $(call failing,pipeline3_no_history2,rpe_pipeline3,FORWARD_HISTORY2,undefined read data in the set view))
+$(eval $(call failing,pipeline3_late_write,rpe_pipeline3,WRITE_AT_EDGE_9,undefined read data in the set view))
+$(eval $(call failing,pipeline3_rival_of_three,rpe_pipeline3,PAIR_PER_WRITTEN_WAY,a miss breaks a tie toward the higher-numbered way))
+$(eval $(call failing,pipeline3_pair_tie,rpe_pipeline3,PAIR_TIE_TO_LOWER,a miss breaks a tie toward the higher-numbered way))
+$(eval $(call failing,pipeline3_least_tie,rpe_pipeline3,LEAST_TIE_TO_LOWER,a miss breaks a tie toward the higher-numbered way))
+$(eval $(call failing,pipeline3_written_tie,rpe_pipeline3,WRITTEN_TIE_TO_LOWER,a miss breaks a tie toward the higher-numbered way))
 
 # longest first, so that the parallel variants end together
 $(eval $(call config_failing,config_no_withdrawn,COUNTER_CROSSING WITHDRAWN_RULE,an idle crossing leaves the core with the last committed set))
