@@ -2228,6 +2228,28 @@ missed, one stage would be added on the side that misses, for a latency of
 The first layout met both sides with over 90 ps of setup slack at SS, so no
 stage is added and the latency stays at 14 cycles.
 
+Layout settings
+~~~~~~~~~~~~~~~
+
+The derivative takes the settings of release 1.5, whose causes hold for it
+too: the files hang two tree levels above the leaves, hold repair pads only
+the ends that miss its margin, the repair after global routing and the
+routed stages read the constraints again on the wires, and the top repairs
+hold once, on the extracted wires of its routed ECO stage, to 8 ps. The top
+does not buffer its long nets and resets against crosstalk. No limit asks
+for it, sign-off does not judge noise, and in release 1.4 it took 4,135
+buffers at the top. The derivative's spine nets are longer (about 266 um
+against 217 um), so their coupling is larger, and noise on the resets and
+on the nets over the banks stays unanalysed, as the README lists.
+
+One setting is new. The files' clock buffers load the tree above the
+leaves, and on the derivative's first bank they left a BUFx4 there with
+41 fF and 144 ps of slew at SS. Its branch came 46 ps after the mean
+arrival at nine port registers, over sign-off's port skew of 44.4 ps (5% of
+the period). The tree step now sizes up every tree buffer whose slew at SS
+passes the tree's aim of 45 ps (one buffer on the first bank), which took
+the port registers to within 11.6 ps of the mean.
+
 Supply, drop and power
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2261,12 +2283,14 @@ Cells and threshold voltage
 
 The specification's estimates for the derivative were 24,000 cells a bank
 and 15,000 at the top, about 207,000 in all. The trial netlist's bank has
-21,623 cells, 4,811 of them flops, against 16,368 for revision 2, and the
-first routed bank 24,889 placed cells (spare, tap, fill and decap cells and
-the files not counted). The bank's estimate is therefore 24,900 cells, and
-nothing was added or cut to move it. SLVT is allowed for logic gates only,
-as in the base, and the first layouts use under 1% at both levels, against
-the limit of 32% at each.
+21,623 cells, 4,811 of them flops, against 16,368 for revision 2. The
+routed bank of the first full pass has 24,613 function cells besides its
+ten files (every cell but the tap, fill, decap and spare cells, as
+``scripts/cell_accounting.py`` counts them), 917 of them hold cells and 509
+clock buffers, and the top 10,707, so the engine places 207,611. The bank's
+estimate is therefore 24,613 cells, and nothing was added or cut to move
+it. SLVT is allowed for logic gates only, as in the base, and the first
+layouts use under 1% at both levels, against the limit of 32% at each.
 
 Freeze
 ~~~~~~

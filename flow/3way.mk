@@ -32,6 +32,11 @@ THREEWAY_SDC_ON_WIRES      := 1
 THREEWAY_TOP_ECO_HOLD      := 8
 THREEWAY_TOP_EARLY_HOLD    := 0
 
+# The bank's tree buffers are sized up where their slew at SS passes the
+# tree's aim of 45 ps: the first tree left a BUFx4 above the leaves with
+# 144 ps, and nine port registers behind it 46 ps after the mean arrival,
+# over sign-off's port skew of 44.4 ps.
+
 # spare groups of the 1.2 mix, the pitch from the derivative's own reach
 THREEWAY_SPARE_REACH_BANK := 31.9
 THREEWAY_SPARE_REACH_TOP  := 57.4
@@ -42,7 +47,7 @@ THREEWAY_VARS = BANK=$(THREEWAY_BANK) BANK_RTL="$(THREEWAY_BANK_FILES)" \
                 BANK_WIDTH=$(THREEWAY_BANK_WIDTH) BANK_HEIGHT=$(THREEWAY_BANK_HEIGHT) \
                 BANK_WAYS=3 BANK_HOLD_RESERVE=$(THREEWAY_HOLD_RESERVE) CHECK_BANK_FILES=10 \
                 CHECK_TOP_CONFIG=signoff/rpe_top_3way.toml \
-                BANK_FILE_CLOCK_LEVELS=$(THREEWAY_FILE_CLOCK_LEVELS) \
+                BANK_FILE_CLOCK_LEVELS=$(THREEWAY_FILE_CLOCK_LEVELS) BANK_CLOCK_SLEW_SIZING=1 \
                 LAYOUT_HOOKS=$(THREEWAY_HOOKS) LAYOUT_SDC_ON_WIRES=$(THREEWAY_SDC_ON_WIRES) \
                 TOP_ECO_HOLD=$(THREEWAY_TOP_ECO_HOLD) TOP_EARLY_HOLD=$(THREEWAY_TOP_EARLY_HOLD) \
                 TOP_BUILD=$(THREEWAY_TOP) TOP_RTL="$$(echo $(THREEWAY_TOP_RTL))" \

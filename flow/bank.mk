@@ -37,8 +37,11 @@ BANK_LOOP_PINS ?= u_level*.update_*/D
 # Layout settings that release 1.5 changes (flow/recovery.mk): how many
 # levels of the tree above the leaves the register files hang, the hook
 # file under tools/ for the router's own settings, and constraints read
-# again on estimated wires. Empty or 0, the stages run as before.
+# again on estimated wires, and, for the three-way derivative, tree
+# buffers sized up where their slew passes the tree's aim. Empty or 0,
+# the stages run as before.
 BANK_FILE_CLOCK_LEVELS ?= 0
+BANK_CLOCK_SLEW_SIZING ?= 0
 LAYOUT_HOOKS ?=
 LAYOUT_SDC_ON_WIRES ?=
 
@@ -66,6 +69,7 @@ $(BANK)/%: export BANK_LOOP_PINS := $(BANK_LOOP_PINS)
 $(BANK)/%: export FLOW_LAYERS := $(BANK_LAYERS)
 $(BANK)/%: export FLOW_CLOCK_LAYERS := $(BANK_CLOCK_LAYERS)
 $(BANK)/%: export FLOW_FILE_CLOCK_LEVELS := $(BANK_FILE_CLOCK_LEVELS)
+$(BANK)/%: export FLOW_CLOCK_SLEW_SIZING := $(BANK_CLOCK_SLEW_SIZING)
 $(BANK)/%: export FLOW_HOOKS := $(LAYOUT_HOOKS)
 $(BANK)/%: export FLOW_SDC_ON_WIRES := $(LAYOUT_SDC_ON_WIRES)
 
@@ -119,7 +123,7 @@ $(BANK)/floorplan.settings: bank-inputs
 # The layout settings likewise, for the stages from placement on.
 $(BANK)/layout.settings: bank-inputs
 	mkdir -p $(@D)
-	echo "$(BANK_FILE_CLOCK_LEVELS) $(LAYOUT_HOOKS) $(LAYOUT_SDC_ON_WIRES)" > $@.new
+	echo "$(BANK_FILE_CLOCK_LEVELS) $(LAYOUT_HOOKS) $(LAYOUT_SDC_ON_WIRES)$(if $(filter-out 0,$(BANK_CLOCK_SLEW_SIZING)), $(BANK_CLOCK_SLEW_SIZING))" > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # layout stages, each from the one before

@@ -95,6 +95,26 @@ foreach macro [lsort -unique [lmap iterm $file_clock_pins { [$iterm getInst] get
     }
     puts "cts: $macro hangs on [$feed getName], beside the leaf buffer [$nearest getName]"
 }
+
+# The files' buffers load the tree above the leaves, and on the three-way
+# bank's first tree they left a BUFx4 there with 41 fF and 144 ps of slew
+# at SS, which made its whole branch late. With FLOW_CLOCK_SLEW_SIZING set,
+# every tree buffer whose slew at SS passes the tree's aim is sized up to
+# the trunk's buffer.
+if {$::env(FLOW_CLOCK_SLEW_SIZING)} {
+    estimate_parasitics -placement
+    set trunk [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set sized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] || [string match clkbuf_file_* $name] || [$inst getMaster] eq $trunk} continue
+        if {[get_property [get_pins $name/Y] slew_max] > 45.0} {
+            $inst swapMaster $trunk
+            incr sized
+        }
+    }
+    puts "cts: $sized tree buffers sized up for slew"
+}
 detailed_placement
 
 # With the tree built the constraints are read again: the port delays now
