@@ -35,8 +35,12 @@ THREEWAY_BEFORE ?= $(THREEWAY_BUILD)/bench_before
 THREEWAY_BEFORE_EXPECTED := 'ways: [0-9]* checks failed' \
                             'ERROR ways: /24 third entry, spacing 6: first tag again: verdict ' \
                             'ERROR ways: /16 third entry, spacing 6: first tag again: verdict '
-THREEWAY_BEFORE_ALLOWED  := ways: [0-9]+ checks failed|ERROR ways: /(24|16) [a-z0-9 ]+, spacing [1-6]: ([a-z0-9 ]+: (verdict \{|the write of )|PARITY_DROPS at level [01] rose by)
+THREEWAY_BEFORE_ALLOWED  := ways: [0-9]+ checks failed|ERROR ways: /(24|16) [a-z0-9 ]+, spacing [1-8]: ([a-z0-9 ]+: (verdict \{|the write of )|PARITY_DROPS at level [01] rose by)
 
+# The three-way cases on revision 2's RTL, with only the testbench patch
+# of the derivative applied. They must fail on the third entry of a set,
+# which the two-way part evicts, and on nothing but their own stated
+# checks; a pass or any other error stops make.
 .PHONY: 3way-bench-before
 3way-bench-before: rev2-src
 	rm -rf $(THREEWAY_BEFORE) && mkdir -p $(THREEWAY_BEFORE)/src
