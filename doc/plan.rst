@@ -2278,6 +2278,14 @@ for the two-way bank that sign-off put at 0.26%. Each of the eight copies is
 checked at 1.25 times peak power on its own bumps against 3% per rail
 (``make 3way-checks``).
 
+The bump lattice is centred on the two rows of banks rather than on the die
+(ten columns and five lines at 50 um, the lines at 60.5 to 260.5 um). The
+south strip of 52 um draws little current, and with the lattice centred on
+the die the upper row's north edge stood 35 um from the nearest bumps: the
+first top's sign-off read 1.8024% on VDD at bank 4, against 1.8%. Centred
+on the banks, the same layout reads 1.661% on VDD and 1.606% on VSS
+(sign-off ``power`` and ``ir`` at 387.6 mW).
+
 Cells and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2291,6 +2299,26 @@ clock buffers, and the top 10,707, so the engine places 207,611. The bank's
 estimate is therefore 24,613 cells, and nothing was added or cut to move
 it. SLVT is allowed for logic gates only, as in the base, and the first
 layouts use under 1% at both levels, against the limit of 32% at each.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench's reference model follows ``WAYS`` with the set counts fixed,
+and every run of revision 2 passes on the derivative with the derivative's
+identifiers, 82 status bits and a stuck bit in each of the ten files of a
+bank. The sign-off command takes at most 12 runs, so the three-way cases
+run inside the ``revision`` run (and alone with ``+test=ways``), at /24
+and /16, each verdict against a stated score and each write against a
+stated word in the named file: a hit on the third entry of a set at
+spacings 6 and 1; each way as victim, every two-way and three-way tie, sums
+one apart, and a miss right after a hit or a write to the same set, back to
+back in all eight banks and at spacings 2 to 8 in one; all ways invalid in
+an empty set and after an epoch step of 512; and a parity drop in each way
+at every spacing from 1 to 6. ``make 3way-bench-before`` runs the cases on
+revision 2's RTL, where they must fail on the third entry and on nothing
+but their own checks. The gate-level BIST bench plants faults in files 4,
+5 and 8, the third way's, besides those of release 1.1 (``make
+3way-checks``).
 
 Freeze
 ~~~~~~

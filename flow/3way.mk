@@ -37,6 +37,10 @@ THREEWAY_TOP_EARLY_HOLD    := 0
 # 144 ps, and nine port registers behind it 46 ps after the mean arrival,
 # over sign-off's port skew of 44.4 ps.
 
+# The top's bump lattice is centred on the rows of banks: centred on the
+# die, the first top read 1.8024% of drop on VDD at the upper row's north
+# edge, against 1.8%, with its wide south strip drawing little current.
+
 # spare groups of the 1.2 mix, the pitch from the derivative's own reach
 THREEWAY_SPARE_REACH_BANK := 31.9
 THREEWAY_SPARE_REACH_TOP  := 57.4
@@ -50,6 +54,7 @@ THREEWAY_VARS = BANK=$(THREEWAY_BANK) BANK_RTL="$(THREEWAY_BANK_FILES)" \
                 BANK_FILE_CLOCK_LEVELS=$(THREEWAY_FILE_CLOCK_LEVELS) BANK_CLOCK_SLEW_SIZING=1 \
                 LAYOUT_HOOKS=$(THREEWAY_HOOKS) LAYOUT_SDC_ON_WIRES=$(THREEWAY_SDC_ON_WIRES) \
                 TOP_ECO_HOLD=$(THREEWAY_TOP_ECO_HOLD) TOP_EARLY_HOLD=$(THREEWAY_TOP_EARLY_HOLD) \
+                TOP_BUMP_CENTRE=banks \
                 TOP_BUILD=$(THREEWAY_TOP) TOP_RTL="$$(echo $(THREEWAY_TOP_RTL))" \
                 TOP_BANK_VIEWS=$(THREEWAY_SPARE)/rpe_bank/abstract TOP_BANK_GDS=$(THREEWAY_SPARE)/rpe_bank/final.gds \
                 SPARE_BUILD=$(THREEWAY_SPARE) SPARE_BANK_START=$(THREEWAY_BANK) SPARE_TOP_START=$(THREEWAY_TOP) \
@@ -95,11 +100,11 @@ THREEWAY_MAKE = $(MAKE) --no-print-directory $(THREEWAY_VARS)
 3way-top-signoff: 3way-spare-top
 	$(SIGNOFF) run signoff/rpe_top_3way.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# lock, design and testbench of the derivative's configurations, under
-# names of their own
+# lock, design and testbench of the derivative's configurations, with the
+# coverage and mutants of its RTL, under names of their own
 3way-bench: 3way-src
 	$(SIGNOFF) run signoff/rpe_bank_3way.toml -D run=-bench --only lock,design
-	$(SIGNOFF) run signoff/rpe_top_3way.toml -D run=-bench --only lock,design,bench
+	$(SIGNOFF) run signoff/rpe_top_3way.toml -D run=-bench --only lock,design,bench,coverage,mutants
 
 # Lock and design of the bank's configuration, and the bank's flow through
 # global placement with its equivalence, early and floorplan checks, as CI
@@ -134,11 +139,16 @@ THREEWAY_MAKE = $(MAKE) --no-print-directory $(THREEWAY_VARS)
 	cat $(THREEWAY_BUILD)/plan/plan.txt
 
 # The project's own checks on the derivative's sign-off outputs. The BIST
-# netlist runs add a fault in each of the three files of the third way.
+# netlist runs are those of 1.1 with the /8 file's number of three ways
+# (9), and a fault in each of the three files of the third way.
 THREEWAY_CHECKS ?= build/checks-3way
 THREEWAY_SIGNOFF_BANK := build/signoff/rpe_bank_3way
 THREEWAY_SIGNOFF_TOP  := build/signoff/rpe_top_3way
-THREEWAY_BIST_RUNS = $(ECO_BIST_RUNS) \
+THREEWAY_BIST_RUNS = clean:fault=none \
+                     stuck:fault=stuck,bank=5,macro=2,bit=37,value=0 \
+                     coupling:fault=coupling,bank=2,macro=9,bit=21,aggressor=0,victim=3 \
+                     intraword:fault=intraword,bank=6,macro=1,address=77,aggressor_bit=12,victim_bit=13 \
+                     intraword_narrow:fault=intraword,bank=3,macro=9,address=21,aggressor_bit=30,victim_bit=29 \
                      third24a:fault=stuck,bank=1,macro=4,bit=12,value=1 \
                      third24b:fault=stuck,bank=6,macro=5,bit=50,value=0 \
                      third16:fault=stuck,bank=3,macro=8,bit=33,value=1
@@ -185,7 +195,7 @@ THREEWAY_LEAD_SS := 20 85
 THREEWAY_LEAD_FF := 10 45
 THREEWAY_FILE_CLOCK = python3 scripts/file_clock.py \
     --netlist $(THREEWAY_SIGNOFF_BANK)/layout/final.v --spef '$(THREEWAY_SIGNOFF_BANK)/parasitics/{corner}.spef' \
-    --sdc $(BANK_SDC) --libs-ss $(LIBS_SS) --libs-ff $(LIBS_FF) \
+    --sdc $(BANK_SDC) --libs-ss $(LIBS_SS) --libs-ff $(LIBS_FF) --files 10 \
     --register-files $(THREEWAY_BANK)/views/fakeregfile_128x64.lib $(THREEWAY_BANK)/views/fakeregfile_32x46.lib
 3way-file-clock:
 	mkdir -p $(THREEWAY_CHECKS)/selftest

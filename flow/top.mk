@@ -24,6 +24,10 @@ LAYOUT_SDC_ON_WIRES ?=
 TOP_ECO_HOLD ?=
 TOP_EARLY_HOLD ?= 1
 
+# The bump lattice is centred on the die, or on the rows of banks, where
+# the current is (the three-way derivative, whose south strip is wide).
+TOP_BUMP_CENTRE ?= die
+
 $(TOP_BUILD)/%: private THREADS = $(TOP_THREADS)
 
 # The TAP controller is cleared by trst_n alone, so the top keeps the
@@ -40,6 +44,7 @@ TOP_ENV = FLOW_COMMON=flow/common FLOW_TOP=flow/top FLOW_BUILD=$(TOP_BUILD) \
           TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) \
           TOP_BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) TOP_BANK_LIB_TYPICAL=$(TOP_BANK_LIB_TYPICAL) \
           FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_SDC_ON_WIRES=$(LAYOUT_SDC_ON_WIRES) FLOW_ECO_HOLD=$(TOP_ECO_HOLD) FLOW_EARLY_HOLD=$(TOP_EARLY_HOLD) \
+          FLOW_BUMP_CENTRE=$(TOP_BUMP_CENTRE) \
           SIGNOFF_MODE=func
 
 .PHONY: top-synth top-floorplan top-grid top-scan top-place top-cts top-groute top-route top-eco top-final top-report top-gds top-picture top-early top-check top-flow top-signoff
@@ -71,8 +76,14 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) flow/top/floorplan.tcl flow/top/com
 	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/2_floorplan) flow/top/floorplan.tcl
 
 # power grid and bumps
-$(TOP_BUILD)/3_grid.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/grid.tcl flow/top/common.tcl
+$(TOP_BUILD)/3_grid.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/grid.tcl flow/top/common.tcl $(TOP_BUILD)/grid.settings
 	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/3_grid) flow/top/grid.tcl
+
+# what the bump lattice is centred on, in a copy rewritten only when it changes
+$(TOP_BUILD)/grid.settings: FORCE
+	mkdir -p $(@D)
+	echo "$(TOP_BUMP_CENTRE)" > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # scan flops in place of the plain ones
 $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_grid.odb flow/top/scan_swap.tcl flow/common/scan.tcl

@@ -9,7 +9,8 @@ BIST_REPORT       ?= $(CHECKS)/bist_netlist.txt
 BIST_CLOCK_PERIOD ?=
 
 # Each run is one simulation. A planted fault is expected to raise fail bit
-# 2 + 7 x bank + macro of MBIST_STATUS alone, unless the run gives expect=HEX.
+# 2 + 7 x bank + macro of MBIST_STATUS alone (2 + 10 x bank + macro with
+# three ways), unless the run gives expect=HEX.
 BIST_RUNS ?= clean:fault=none \
              stuck:fault=stuck,bank=5,macro=2,bit=37,value=0 \
              coupling:fault=coupling,bank=2,macro=6,bit=21,aggressor=0,victim=3

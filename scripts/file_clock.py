@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from flat_timing import mended_libs  # noqa: E402
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "file_clock.tcl")
+# two clock pins a file, seven files a two-way bank
 FILE_CLOCK_PINS = 14
 
 
@@ -45,8 +46,9 @@ def measure(options, mode, corner, libs):
             paths[words[1]] = (float(words[2]), words[3])
         elif words != ["done"]:
             sys.exit(f"file clock FAIL: unread line {' '.join(words)} in {log_path}")
-    if mean is None or len(pins) != FILE_CLOCK_PINS or len(paths) != 4:
-        sys.exit(f"file clock FAIL: {mode} {corner} gave {len(pins)} file clock pins (expected {FILE_CLOCK_PINS}), "
+    expected = 2 * options.files
+    if mean is None or len(pins) != expected or len(paths) != 4:
+        sys.exit(f"file clock FAIL: {mode} {corner} gave {len(pins)} file clock pins (expected {expected}), "
                  f"{len(paths)} of 4 paths, mean {'missing' if mean is None else 'read'}")
     return mean, pins, paths
 
@@ -62,6 +64,7 @@ def main():
     parser.add_argument("--window-ss", nargs=2, type=float, required=True, metavar=("LOW", "HIGH"))
     parser.add_argument("--window-ff", nargs=2, type=float, required=True, metavar=("LOW", "HIGH"))
     parser.add_argument("--modes", nargs="+", default=["func", "bist", "shift"])
+    parser.add_argument("--files", type=int, default=FILE_CLOCK_PINS // 2, help="register files in the bank")
     parser.add_argument("--timer", default="sta -no_init -no_splash -threads 1 -exit")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()

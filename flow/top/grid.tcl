@@ -61,6 +61,19 @@ set lines [expr {int(floor($die_height / $bump_pitch))}]
 set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set y0 [expr {($die_height - ($lines - 1) * $bump_pitch) / 2}]
 
+# With FLOW_BUMP_CENTRE = banks the lattice is centred on the two rows of
+# banks instead. The three-way top has a south strip of 52 um that draws
+# little current, and the lattice centred on the die left the upper row's
+# north edge 35 um from the nearest bumps.
+if {$::env(FLOW_BUMP_CENTRE) eq "banks"} {
+    set boxes [lmap bank [banks] { $bank getBBox }]
+    set south [um [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]]
+    set north [um [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]]
+    set y0 [expr {($south + $north - ($lines - 1) * $bump_pitch) / 2}]
+} elseif {$::env(FLOW_BUMP_CENTRE) ne "die"} {
+    error "grid: FLOW_BUMP_CENTRE is $::env(FLOW_BUMP_CENTRE), not die or banks"
+}
+
 proc straps_under {net x y half} {
     set found {}
     foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
