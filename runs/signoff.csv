@@ -47,6 +47,22 @@ rpe_bank_1250mhz_recovery,setup_slack_ns,0.027177
 rpe_bank_1250mhz_recovery,synth_cells,16489
 rpe_bank_1250mhz_recovery,timed_endpoints,24729
 rpe_bank_1250mhz_recovery,wire_length_um,141931
+rpe_bank_3way,bench_flood_end_ns,4178
+rpe_bank_3way,bench_flood_start_ns,626
+rpe_bank_3way,bench_latency_cycles,14
+rpe_bank_3way,bench_verdicts_per_cycle,1
+rpe_bank_3way,cell_area_um2,3884.94
+rpe_bank_3way,core_area_um2,7987.59
+rpe_bank_3way,die_area_um2,12440.4
+rpe_bank_3way,excepted_endpoints,0
+rpe_bank_3way,exceptions,4
+rpe_bank_3way,hold_slack_ns,0.003794
+rpe_bank_3way,period_ns,0.8888
+rpe_bank_3way,power_mw,47.8853
+rpe_bank_3way,setup_slack_ns,0.041799
+rpe_bank_3way,synth_cells,21613
+rpe_bank_3way,timed_endpoints,31776
+rpe_bank_3way,wire_length_um,208462
 rpe_bank_eco,bench_flood_end_ns,4178
 rpe_bank_eco,bench_flood_start_ns,626
 rpe_bank_eco,bench_latency_cycles,14
@@ -146,6 +162,23 @@ rpe_top_1250mhz_recovery,setup_slack_ns,0.090836
 rpe_top_1250mhz_recovery,synth_cells,7623
 rpe_top_1250mhz_recovery,timed_endpoints,15948
 rpe_top_1250mhz_recovery,wire_length_um,196858
+rpe_top_3way,bench_flood_end_ns,4178
+rpe_top_3way,bench_flood_start_ns,626
+rpe_top_3way,bench_latency_cycles,14
+rpe_top_3way,bench_verdicts_per_cycle,1
+rpe_top_3way,cell_area_um2,1748.78
+rpe_top_3way,core_area_um2,144941
+rpe_top_3way,die_area_um2,144941
+rpe_top_3way,excepted_endpoints,1993
+rpe_top_3way,exceptions,20
+rpe_top_3way,hold_slack_ns,0.005486
+rpe_top_3way,max_delays_ns,15.8888
+rpe_top_3way,period_ns,0.8888
+rpe_top_3way,power_mw,387.636
+rpe_top_3way,setup_slack_ns,0.140519
+rpe_top_3way,synth_cells,7720
+rpe_top_3way,timed_endpoints,16020
+rpe_top_3way,wire_length_um,233483
 rpe_top_eco,bench_flood_end_ns,4178
 rpe_top_eco,bench_flood_start_ns,626
 rpe_top_eco,bench_latency_cycles,14
