@@ -298,7 +298,16 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
            send(second, 4'h8, 9'(sums[k][1]));
            gap(spacing - 1);
            send(third, 4'h8, 9'd20);
-@@ -1347,9 +1349,9 @@
+@@ -1341,15 +1343,18 @@
+     window_sweep(1, 16'h54FF, 1, 0);
+     window_sweep(2, 16'h600F, 0, 1);
+     window_sweep(2, 16'h604F, 1, 0);
++
++    // /8 entries read at an age that wraps to 0 after two rotations
++    rotation_age_case();
+     check_counters("epoch");
+   endtask
+ 
    // Every way of every set of every bank is written from a cleared start at the last epoch of a
    // window, while the step into the next window lands, so that the writes in the slots before it
    // land in the previous vector. The order takes one half of each 32-entry group first, and each
@@ -311,18 +320,68 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
    task automatic window_sweep(int level, bit [15:0] epoch, int first_half, bit clear_after);
      bit [31:0] entries [$];
      int ways = (level == 2) ? 1 : WAYS;
-@@ -1392,9 +1394,7 @@
+@@ -1392,9 +1397,58 @@
  
      commit_epoch(epoch + 16'd1 + clear_step);
      land_idle("window sweep clear");
 -    foreach (entries[i]) begin
 -      if ((i / 8 / groups) % 8 == 3) send(entries[i], 4'h8, 9'd30);
--    end
 +    foreach (entries[i]) send(entries[i], 4'h8, 9'd30);
++    drain();
++  endtask
++
++  // A continuous stream of /8 descriptors while a step into the next window lands, with the
++  // probe read every fourth slot so that the verdicts show where it lands.
++  task automatic rotation_stream(bit [31:0] entries [$], bit [31:0] probe, bit [8:0] severity, bit [15:0] epoch);
++    fork
++      foreach (entries[i]) begin
++        send(entries[i], 4'h8, severity);
++        if (i % 3 == 2) send(probe, 4'h8, 9'd200);
++      end
++      begin
++        wait_slots(60);
++        commit_epoch(epoch);
++      end
++    join
++    drain();
++    wait_landed($sformatf("rotation to 0x%04h", epoch));
++  endtask
++
++  // The /8 stamp is 5 bits, so an entry read exactly 32 epochs after its write has an age of 0 and
++  // shows its full score if its vector bit is still live. The early entries are written at 0x7000
++  // and read once each while the step from 0x7011 to 0x7020 lands, so the read in the rotating slot
++  // must not see the previous bits that its own event drops. The late entries are written while
++  // the step from 0x700F to 0x7010 lands, and those from the three slots before it go into the
++  // previous vector, so they must be gone when they are read at 0x702F.
++  task automatic rotation_age_case();
++    bit [31:0] early [$];
++    bit [31:0] late [$];
++    bit [31:0] early_probe = level_address(2, 0, 15, 0);
++    bit [31:0] late_probe = level_address(2, 0, 31, 0);
++    note("/8 entries read 32 epochs after their write, across two rotations");
++    for (int set = 0; set < 15; set++) begin
++      for (int bank = 0; bank < 8; bank++) begin
++        early.push_back(level_address(2, bank, set, 0));
++        late.push_back(level_address(2, bank, set + 16, 0));
++      end
+     end
++    configure(level_config(2, 16'h7000));
++    land_idle("rotation age setup");
++    foreach (early[i]) send(early[i], 4'h8, 9'd400);
++    drain();
++    commit_epoch(16'h700F);
++    land_idle("0x700F");
++    rotation_stream(late, early_probe, 9'd400, 16'h7010);
++    commit_epoch(16'h7011);
++    land_idle("0x7011");
++    rotation_stream(early, late_probe, 9'd100, 16'h7020);
++    commit_epoch(16'h702F);
++    land_idle("0x702F");
++    foreach (late[i]) send(late[i], 4'h8, 9'd100);
      drain();
    endtask
  
-@@ -2024,9 +2024,12 @@
+@@ -2024,9 +2078,12 @@
  
    // TAP
    task automatic test_tap();
@@ -337,7 +396,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
      bit [3:0] others [$] = '{4'b0000, 4'b0010, 4'b0011, 4'b0110, 4'b0111, 4'b1000, 4'b1001, 4'b1010, 4'b1011,
                               4'b1100, 4'b1101, 4'b1110};
      startup();
-@@ -2057,6 +2060,21 @@
+@@ -2057,6 +2114,21 @@
              $sformatf("IR %b: expected BYPASS, shifted 0x%04h for 0x%04h", others[i], out[15:0], pattern));
      end
  
@@ -359,7 +418,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
      // Test-Logic-Reset by TMS selects IDCODE
      tap.load_ir(IR_BYPASS);
      tap.reset_by_tms();
-@@ -2080,14 +2098,19 @@
+@@ -2080,14 +2152,19 @@
      tap_reset_pulse(0);
      idcode_from_reset("first edge after trst_n with tck running");
  
@@ -382,7 +441,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
    function automatic bit [63:0] word24(entry_t e);
      bit [62:0] data = {1'b1, 13'(e.tag), e.scores, 9'(e.stamp)};
      return {data, ~^data};
-@@ -2128,14 +2151,14 @@
+@@ -2128,14 +2205,14 @@
      path = "";
      for (int attempt = 0; attempt < 8 && path.len() == 0; attempt++) begin
        rpe_ref_model model;
@@ -403,7 +462,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
          foreach (tags[t]) send(level_address(level, bank, set, tags[t]), 4'(random32()), 9'(random32()));
          drain();
          model = tracker.live[0].model;
-@@ -2183,8 +2206,8 @@
+@@ -2183,8 +2260,8 @@
      note($sformatf("%0d register files mapped", macro_bank.size()));
    endtask
  
@@ -414,7 +473,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
      expected = 0;
      rpe_fault_128x64_pkg::path.delete();
      rpe_fault_128x64_pkg::bit_index.delete();
-@@ -2192,13 +2215,13 @@
+@@ -2192,22 +2269,27 @@
      rpe_fault_32x46_pkg::path.delete();
      rpe_fault_32x46_pkg::bit_index.delete();
      rpe_fault_32x46_pkg::value.delete();
@@ -428,10 +487,18 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
        note($sformatf("stuck bit in macro %0d of bank %0d: %s", m, bank, path));
 -      if (m < 6) begin
 +      if (m < WIDE_MACROS) begin
++        int position = random_range(63);
++        bit value = random_range(1);
++
++        // the first /16 file keeps a bit that the clear cannot reset, so its cleared words fail parity
++        if (m == MACROS24) value = (position != 0);
          rpe_fault_128x64_pkg::path.push_back(path);
-         rpe_fault_128x64_pkg::bit_index.push_back(random_range(63));
-         rpe_fault_128x64_pkg::value.push_back(random_range(1));
-@@ -2207,7 +2230,7 @@
+-        rpe_fault_128x64_pkg::bit_index.push_back(random_range(63));
+-        rpe_fault_128x64_pkg::value.push_back(random_range(1));
++        rpe_fault_128x64_pkg::bit_index.push_back(position);
++        rpe_fault_128x64_pkg::value.push_back(value);
+       end else begin
+         rpe_fault_32x46_pkg::path.push_back(path);
          rpe_fault_32x46_pkg::bit_index.push_back(random_range(45));
          rpe_fault_32x46_pkg::value.push_back(random_range(1));
        end
@@ -440,7 +507,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
      end
      rpe_fault_128x64_pkg::hit_count = 0;
      rpe_fault_32x46_pkg::hit_count = 0;
-@@ -2220,12 +2243,12 @@
+@@ -2220,12 +2302,12 @@
    int intra_bank [2];
    int intra_macro [2];
  
@@ -456,7 +523,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
      foreach (intra_bank[i]) begin
        int width;
        int aggressor;
-@@ -2255,7 +2278,7 @@
+@@ -2255,7 +2337,7 @@
          rpe_fault_32x46_pkg::intra_aggressor = aggressor;
          rpe_fault_32x46_pkg::intra_victim = victim;
        end
@@ -465,7 +532,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
      end
    endtask
  
-@@ -2282,11 +2305,11 @@
+@@ -2282,11 +2364,11 @@
    endtask
  
    // memory BIST under traffic
@@ -480,7 +547,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
      end
    endtask
  
-@@ -2437,8 +2460,8 @@
+@@ -2437,8 +2519,8 @@
    endfunction
  
    // from a rising edge of the run bit to the end of the run
@@ -491,7 +558,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
      bit busy_seen;
      int polls;
      longint fall_slot;
-@@ -2495,8 +2518,8 @@
+@@ -2495,8 +2577,8 @@
      end while ((status[0] !== 1'b1 || status[1] !== 1'b0) && polls < 20);
      check(status[0] == 1'b1 && status[1] == 1'b0, $sformatf("BIST run %0d: not done after %0d status reads", run, polls));
      check(busy_seen, $sformatf("BIST run %0d: busy never seen", run));
@@ -502,9 +569,57 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
      wait_ready("after BIST");
      check_write_log($sformatf("BIST run %0d", run));
      check_march(run, fall_slot, ready_rise_slot);
-@@ -2518,9 +2541,11 @@
+@@ -2517,10 +2599,59 @@
+     end
    endtask
  
++  // Way 0 of /16 sets 0 to 31 in the bank whose first /16 file gets the stuck bit is written before
++  // the run, and each set is read once after it with the fault still there. The clear leaves
++  // those words failing, but the run also cleared their vector bits, so no drop may be counted.
++  // The reads use distinct /24 and /8 entries, because a second read of a word written after the
++  // run could meet a stuck bit in another file.
++  bit [31:0] stale_sources [$];
++
++  task automatic stale_rows_write();
++    int bank = MACROS24 % BANKS;
++    bit used24 [int];
++    bit used8 [int];
++    stale_sources.delete();
++    for (int set = 0; set < 32; set++) begin
++      bit [31:0] address;
++      int key24;
++      int key8;
++      do begin
++        address = address16(bank, set, random_range(tag_limit(1) - 1), 16'(random32()));
++        key24 = place24(address).bank * SETS24 + place24(address).set;
++        key8 = place8(address).bank * SETS8 + place8(address).set;
++      end while (used24.exists(key24) || used8.exists(key8));
++      used24[key24] = 1;
++      used8[key8] = 1;
++      stale_sources.push_back(address);
++      send(address, 4'hF, 9'd60);
++    end
++    drain();
++  endtask
++
++  task automatic stale_rows_read();
++    int unsigned earlier [5];
++    int unsigned later [5];
++    realtime capture_time;
++    drain();
++    #60;
++    read_counters(earlier, capture_time);
++    foreach (stale_sources[i]) send(stale_sources[i], 4'hF, 9'd60);
++    drain();
++    #60;
++    read_counters(later, capture_time);
++    for (int level = 0; level < 3; level++) begin
++      check(later[2 + level] == earlier[2 + level],
++            $sformatf("BIST run 1: PARITY_DROPS at level %0d rose by %0d on words that the clear left failing",
++                      level, later[2 + level] - earlier[2 + level]));
++    end
++  endtask
++
    task automatic test_bist();
 -    bit [57:0] status;
 -    bit [55:0] expected_fail;
@@ -516,7 +631,23 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
      configure(random_config(16'd77));
      land_idle("bist setup");
      map_macros();
-@@ -2588,10 +2613,10 @@
+@@ -2540,6 +2671,7 @@
+         drain();
+       end
+       if (run == 1) begin
++        stale_rows_write();
+         place_faults(expected_fail);
+         fault = "stuck";
+       end
+@@ -2557,6 +2689,7 @@
+       end
+       bist_run_once(run, expected_fail, fault);
+       if (run == 1) begin
++        stale_rows_read();
+         clear_faults();
+         configure(random_config(16'd90));
+       end
+@@ -2588,10 +2721,10 @@
      check_write_log("core reset during BIST");
      check_clear_only("core reset during BIST");
      read_bist_status(status, "after a core reset during BIST");
@@ -529,7 +660,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
      tap.bist_run(0);
  
      // a rising edge of the run bit during a core reset is lost
-@@ -2608,7 +2633,7 @@
+@@ -2608,7 +2741,7 @@
      check_clear_only("BIST request during a core reset");
      wait_slots(1500);
      read_bist_status(status, "BIST request during a core reset");
@@ -538,7 +669,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
      tap.bist_run(0);
      wait_slots(200);
      check_counters("bist");
-@@ -2888,7 +2913,7 @@
+@@ -2888,7 +3021,7 @@
    endtask
  
  
@@ -547,7 +678,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
    typedef struct {
      int level;
      bit [3:0] flags;
-@@ -2962,7 +2987,7 @@
+@@ -2962,7 +3095,7 @@
      int level_scores [4] = '{300, 600, 900, 1023};
      config_t c;
      bit [31:0] data;
@@ -556,7 +687,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
      bit [31:0] code;
      startup();
  
-@@ -3029,7 +3054,390 @@
+@@ -3029,7 +3162,390 @@
  
      check_counters("revision");
      if (revision_failures > 0) begin
@@ -948,7 +1079,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
      end
    endtask
  
-@@ -3044,7 +3452,8 @@
+@@ -3044,7 +3560,8 @@
      case (test_name)
        "workload": watchdog_us = 40;
        "random": watchdog_us = 80;
@@ -958,7 +1089,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
        default: watchdog_us = 200;
      endcase
      #(watchdog_us * 1000.0);
-@@ -3058,7 +3467,7 @@
+@@ -3058,7 +3575,7 @@
                     seed, clk_period, hclk_period, hclk_phase, tck_period, tck_phase));
      case (test_name)
        "workload", "random", "spacing", "epoch", "config", "parity", "ahb", "tap", "bist", "reset", "traces",
@@ -967,7 +1098,7 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -3155,6 +3564,16 @@
+@@ -3155,6 +3672,16 @@
        finish_run();
      end
    end
