@@ -173,9 +173,12 @@ THREEWAY_CHECK_VARS = CHECKS=$(THREEWAY_CHECKS) CHECK_TB=$(THREEWAY_SRC)/tb CHEC
                       BIST_RUNS="$(THREEWAY_BIST_RUNS)" BIST_CLOCK_PERIOD=0.8888
 
 .PHONY: 3way-checks 3way-reach 3way-file-clock 3way-accounting 3way-timing-reports 3way-sources signoff-3way
+# Every check runs, and the target fails at the end if any of them failed.
 3way-checks: 3way-src
-	$(THREEWAY_MAKE) checks $(THREEWAY_CHECK_VARS)
-	$(MAKE) --no-print-directory 3way-reach 3way-file-clock 3way-accounting
+	status=0; \
+	$(THREEWAY_MAKE) -k checks $(THREEWAY_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k 3way-reach 3way-file-clock 3way-accounting || status=1; \
+	exit $$status
 
 # spare reach of the derivative, with the bounds derived from its own timing
 3way-reach:
@@ -243,5 +246,4 @@ THREEWAY_FILE_CLOCK = python3 scripts/file_clock.py \
 signoff-3way:
 	$(MAKE) 3way-bank-signoff
 	$(MAKE) 3way-top-signoff
-	$(MAKE) 3way-checks
-	$(MAKE) 3way-timing-reports
+	status=0; $(MAKE) 3way-checks || status=1; $(MAKE) 3way-timing-reports || status=1; exit $$status

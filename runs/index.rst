@@ -541,3 +541,29 @@ the sign-off ``ir`` check has run on the workload's power.
      - SIGNOFF PASS at both levels (29 and 30 checks); every project check
        and the timing reports passed in 63 minutes; the 1.4 DEFs rebuilt
        unchanged
+   * - bank, 2.0
+     - 7ab860a
+     - three-way derivative, sign-off run 3 (runs 1 and 2 at 9eb6a21 and
+       cb1327d)
+     - +41.8
+     - 0
+     - +3.8
+     - 4
+     - 0
+     - 12,440
+     - SIGNOFF PASS (28 checks), drop 0.256%, 47.89 mW; run 1 failed on
+       port skew (45.9 of 44.4 ps) before the tree buffers were sized
+       (``3way.rst``)
+   * - top, 2.0
+     - 7ab860a
+     - three-way derivative, sign-off run 2 (run 1 at cb1327d)
+     - +140.5
+     - 0
+     - +5.5
+     - a few cells in the spine
+     - 0
+     - 144,941
+     - SIGNOFF PASS (30 checks), levels on bank run 3, drop 1.661%,
+       387.64 mW; run 1 failed on the drop (1.8024%) with the bumps
+       centred on the die; project checks: flat hold -3.8 ps and 8 merge
+       registers 1.0 um out, both pending (``3way.rst``)

@@ -8,7 +8,8 @@ of eight policing classes. It is built on ASAP7 as a top,
 `rpe_top`, with eight copies of one hardened bank partition, `rpe_bank`, each
 holding its share of the three tables in seven register files, in two speed
 grades with the same outlines, ports and pin places: 1.125 GHz (release 1.3)
-and 1.25 GHz (releases 1.4 and 1.5).
+and 1.25 GHz (releases 1.4 and 1.5). A three-way derivative with ten
+register files a bank is in work for release 2.0 (see below).
 
 ![Routed rpe_top of release 1.5 with its eight banks and spare groups](runs/rpe_top/recovery_layout.png)
 
@@ -62,6 +63,17 @@ which releases 1.2 and 1.3 keep. It is signed off again by `make signoff-1.1`.
 **Release 1.0** (commit af8e157, `runs/signoff_clean.rst`) is still built by
 `make` and signed off by `make signoff-1.0`.
 
+**Three-way derivative (release 2.0, in work).** Revision 2 with a third
+way in the /24 and /16 tables, at 1.125 GHz: 768 /24, 384 /16 and 32 /8
+entries a bank in ten register files, 80 in all, its own `ID` (0x52504533)
+and IDCODE (0x15253001), and a bank outline of 119.988 x 103.68 um in a top
+of 538.434 x 269.190 um (`doc/plan.rst` "Three-way derivative",
+`runs/3way.rst`). Its RTL and testbench are patches on revision 2
+(`eco/3way/`), its flow settings `flow/3way.mk`, its configurations
+`signoff/rpe_bank_3way.toml` and `signoff/rpe_top_3way.toml`. The RTL and
+both outlines are frozen; closure and release follow. `make signoff` stays
+release 1.5.
+
 ## Targets and results
 
 The figures of 1.5 come from its release run, one `make signoff
@@ -103,8 +115,48 @@ and decap cells.
 | Register-file clock lead (1.5) | the plan's window, 20 to 85 ps at SS and 10 to 45 ps at FF | | files 21 to 33 ps after the registers at SS | 24.8 to 62.7 ps at SS, 11.5 to 33.5 ps at FF | `make recovery-file-clock` |
 | Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS at both levels, release bars | sign-off, `--release` |
 
+### Three-way derivative, first full pass
+
+The derivative's first full pass ran on the frozen RTL and outlines at
+commit 7ab860a, and again with the testbench of ee009dc (`runs/3way.rst`).
+Both levels went through the sign-off command whole and every project
+check ran on their outputs. Two project checks miss and stand in
+`signoff/pending` with their figures and causes; closure and the release
+run follow.
+
+| Target | Specification | Derivative, first full pass | Record |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 888.8 ps, 27 ps uncertainty | bank +41.8 ps (the way choice's rivals), top +140.5 ps, flat +41.8 ps | sign-off `slack`, `make check-flat-timing` |
+| Hold at FF, 8 ps uncertainty | no violation | bank +3.8 ps, top +5.5 ps; flat -3.8 ps on a descriptor input (pending) | sign-off `slack`, `make check-flat-timing` |
+| Update loop | one 12-bit compare | loop +113.2 ps (/24), +124.9 ps (/16) on the routed bank, rivals +28.0 and +34.6 ps | `make 3way-loop` |
+| Latency, throughput | at most 15 cycles, one descriptor a cycle | 14 cycles, 1.0 verdicts per cycle | bench workload run, sign-off `goals` |
+| Capacity, way choice | 768 /24, 384 /16, 32 /8 entries a bank; lowest invalid way, else lowest sum, lowest way on a tie | met; the three-way cases pass and fail on revision 2 | bench `revision` run, `make 3way-bench-before`, `make model` |
+| Identifiers | the derivative's own | `ID` 0x52504533, IDCODE 0x15253001 | bench `revision` and `tap` runs |
+| Memory BIST | ten files a bank, fault reported at its file | pass on the netlists, faults in files 1, 2, 4, 5, 8 and 9 | `make 3way-checks` (BIST netlist) |
+| Outlines | top twice as wide as tall, channels at most 10 um, bank at 53% | bank 119.988 x 103.68 um at 52.8% (53.4% with spares); top 538.434 x 269.190 um (2.0002), spine 9.99 um, gaps 5.96 to 6.01 um; 8 return merge registers 11.0 um from the spine's end (pending) | `make 3way-checks` (outline) |
+| SLVT share | at most 32% | bank 0.4%, top 1.6%, 0.4% in all | `make check-slvt` |
+| Static IR drop at 1.25 x peak | at most 3% per rail, worst of eight copies | 1.14% on VDD (copy 7), 0.90% on VSS (copy 4), estimate | `make 3way-checks` (per-copy drop) |
+| IR share of each level | bank 0.6%, top 1.8% at peak | bank 0.256% at 47.9 mW, top 1.661% at 387.6 mW | sign-off `ir` |
+| Cells | estimate 24,000 a bank, 15,000 at the top | bank 24,613 and 10 files, top 10,707, 207,611 in all | `make 3way-accounting` |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% and 100% at both levels; bank 96.7% and 90%, top 100% and 80% | sign-off `coverage`, `mutants` |
+| Spare reach | the derivative's own reach | bank 21.6 um of 31.9 um, top 56.2 um of 57.4 um | `make 3way-checks` (reach) |
+| Register-file clock lead | 20 to 85 ps at SS, 10 to 45 ps at FF | 43.8 to 58.1 ps at SS, 10.3 to 26.3 ps at FF | `make 3way-file-clock` |
+| Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | sign-off |
+
 ## Open and not checked
 
+- The three-way derivative is not released. Its flat timing misses hold by
+  3.8 ps at FF on a descriptor input, which the top alone times from its
+  own mean clock arrival, and 8 of its return merge registers stand 1.0 um
+  outside their window at the spine's east end (`signoff/pending`). The
+  derivative, like 1.5, does not buffer nets against crosstalk, and its
+  spine nets are longer (about 266 um a stage), so noise on its resets and
+  long nets is not analysed either. Its sign-off equivalence rests 4 of
+  15,991 compare points of the bank on random simulation, its bank's
+  mutant 19 survives (a reset that only a reset shorter than specified
+  would show), and the top's four control survivors change nothing at the
+  ports. Its figures through the register files are estimates, and its
+  die-area goals join the limits at its closure.
 - Release 1.5 turns off the router's buffering of nets against crosstalk,
   which no limit asks for and sign-off does not judge, so noise on the
   resets and on the long nets over the banks is not analysed at all.
@@ -177,13 +229,15 @@ and decap cells.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: the sign-off command's
-lock, design, bench, coverage and mutant checks, the lock, design and bench
-checks of 1.5's configurations on the revision 2 copy, and 1.5's bank flow
-from the grade's synthesis through global placement with its equivalence
-and early checks and its floorplan and scan check. It took 14.3 minutes
-at commit a19b030 with the release run beside it on the same machine, and
-15.4 minutes at c2f112c beside `make signoff-1.4`.
+The test command is `make ci`, which `.ci/run` calls: the sign-off
+command's lock, design and bench checks of the released configuration, the
+three-way derivative's lock, design and bench checks with its coverage and
+mutants, and the flows of the derivative's bank and of 1.5's bank through
+global placement with their equivalence, early and floorplan checks (the
+derivative's floorplan check also seen to fail on a two-way row). It took
+19.0 minutes at commit 6512f79 with a sign-off run of the derivative's bank
+beside it. The released RTL's coverage and mutants, which the lock holds
+unchanged, run with `make function` and in every sign-off.
 
 | Command | What it does |
 |---|---|
@@ -204,7 +258,11 @@ at commit a19b030 with the release run beside it on the same machine, and
 | `make spare-plan`, `make spare-cells` | the plan's reach from timing both levels of 1.1, and the spare cells' leakage with the decap's capacitance and leakage per level |
 | `make eco-bist-before` | the intra-word coupling fault on the 1.0 netlists, which the 1.0 BIST does not find |
 | `make recovery-timing-reports`, `make grade-timing-reports`, `make timing-reports`, `make eco-timing-reports`, `make spare-timing-reports`, `make rev2-timing-reports` | setup, hold, clock and limit reports of both levels in every mode at SS and FF; for 1.3 with the slack through every rewired pin, and `make rev2-timing-before` the same pins on 1.2 |
-| `make model` | the Murphi models of the bank pipeline and the configuration crossing (outside CI) |
+| `make model` | the Murphi models of the bank pipeline, the three-way pipeline and the configuration crossing (outside CI) |
+| `make 3way` | the three-way derivative in `build/3way/`: its sources (`make 3way-src`), bank, then top, each with its spare groups and decap |
+| `make signoff-3way` | the derivative from an empty build folder: its layouts, the sign-off command on its bank and then its top, its checks and timing reports |
+| `make 3way-checks` | the derivative's checks: scan shift, four-state reset, flat timing, SLVT share, outline, per-copy drop, BIST netlist with faults in the third way's files, spare reach, register-file clock lead and the cell accounting |
+| `make 3way-bench-before`, `make 3way-loop`, `make 3way-spare-plan`, `make 3way-sources`, `make 3way-timing-reports` | the three-way cases on revision 2 (which must fail), the way choice's loop and rival paths on the placed and routed bank, the spare reach from the derivative's layouts, the top's supply sources from its bumps, and its timing reports |
 
 The 1.1 ECO's patches, its make include and the script that writes the
 design descriptions of the patched copy are in `eco/`, its layout stages in
@@ -244,6 +302,12 @@ lays out again. The bank outline is
 top is 440.586 x 220.320 um (97,070 um2), twice as wide as tall, with a 9.99 um
 spine and 6.0 um gaps. After the freeze, an RTL change needs a reason from a
 report, a review or a failing test.
+
+The three-way derivative's RTL is frozen as the patch `eco/3way/rtl-3way.patch`
+on revision 2, as of commit 7bd4726, and its outlines as of 9eb6a21: the
+bank 119.988 x 103.68 um (12,440.4 um2), the top 538.434 x 269.190 um
+(144,941.0 um2), with 20.250 um west and east strips and a 51.840 um south
+strip (`doc/plan.rst` "Three-way derivative").
 
 ## Documents
 
