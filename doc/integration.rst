@@ -1051,6 +1051,15 @@ through a register file are estimates. Release 1.0 gave +39.7 ps and +5.4 ps
 Sign-off status
 ---------------
 
+The three-way derivative (``doc/plan.rst``, "Three-way derivative") is
+not released and must not be integrated yet. Its RTL and outlines are
+frozen (bank 119.988 x 103.68 um, top 538.434 x 269.190 um), and its first
+full pass gives SIGNOFF PASS at both levels, but its flat timing misses
+hold at FF on a descriptor input and its return merge registers stand
+outside their window (``signoff/pending``). Its ports are those of the
+two-way top; its ``ID``, IDCODE and ``MBIST_STATUS`` length differ
+(``doc/interface.rst``), and its top is 49% larger.
+
 Both levels of release 1.5, the grade with its area and power recovered,
 are signed off. Its release run (``runs/signoff_release_1.5.rst``), one
 ``make signoff`` with ``--release`` from a fresh clone of commit a19b030

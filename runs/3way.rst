@@ -261,9 +261,10 @@ without a violation at both levels.
 Sign-off runs
 -------------
 
-Each level went through the sign-off command whole. Runs 1 to 3 of the
-bank and 1 and 2 of the top were made on the layouts of the commits named;
-the last pair ran on the testbench that kills two more mutants.
+Each level went through the sign-off command whole, on the layouts and
+sources of the commits named. The last pair ran on the same layouts with
+the testbench that kills two more mutants; their final netlists and DEFs
+are the same files as those of the pair before.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +299,18 @@ the last pair ran on the testbench that kills two more mutants.
      - 7ab860a
      - SIGNOFF PASS (30 passed, levels on bank run 3, record compared),
        with the lattice centred on the banks
+   * - bank
+     - 4
+     - ee009dc
+     - SIGNOFF PASS (28 passed), 19 min 7 s; mutants 96.7% and 100% in
+       control, survivors 93 and 106 now caught
+   * - top
+     - 3
+     - ee009dc
+     - SIGNOFF PASS (30 passed, levels on bank run 4), 40 min 9 s
 
-Figures of bank run 3 and top run 2:
+Figures of bank run 4 and top run 3, the same as those of the pair before
+but for the bank's mutants:
 
 .. list-table::
    :header-rows: 1
@@ -327,14 +338,14 @@ Figures of bank run 3 and top run 2:
      - 100%, 100%
      - 100%, 100%
    * - mutants, all and control
-     - 96.7%, 90% (19, 93 and 106 survive)
+     - 96.7%, 100% (19 survives; 93 and 106 survived run 3)
      - 100%, 80% (92, 93, 101 and 110 survive)
    * - latency, throughput
      - 14 cycles, 1 verdict a cycle
      - 14 cycles, 1 verdict a cycle
 
-The bank's survivors 93 (the /16 window of way 0 not cleared) and 106 (the
-/8 rotation held at 0) now have tests in the ``bist`` and ``epoch`` runs,
+The bank's survivors of run 3, 93 (the /16 window of way 0 not cleared)
+and 106 (the /8 rotation held at 0), now have tests in the ``bist`` and ``epoch`` runs,
 each shown to fail on a copy with the mutant and to pass without it.
 Survivor 19 (the /8 update register's reset) differs only in the first
 cycle of a bank reset, which a reset of the specified 16 edges hides at
@@ -347,9 +358,11 @@ overrides.
 Project checks
 --------------
 
-``make 3way-checks`` ran on the outputs of bank run 3 and top run 2 (the
-final netlists, DEFs and parasitics of the final runs are the same files,
-byte for byte). Two checks miss and stand in ``signoff/pending``.
+``make 3way-checks`` ran on the outputs of bank run 3 and top run 2. The
+final runs wrote the same netlists and DEFs; their parasitics were
+extracted again, and flat timing, the file clock lead and the timing
+reports were run again on them with the same figures. Two checks miss and
+stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -428,3 +441,24 @@ Failed and stopped runs
 - The first file clock check stopped on 20 clock pins for the same reason;
   it now takes the number of files.
 - Bank run 1 failed on port skew and top run 1 on the drop, as above.
+
+Sign-off excerpts
+-----------------
+
+From the logs of bank run 4 and top run 3, and the items of the top's
+``ir`` check in its ``report.json``::
+
+    PASS  slack        54 of 54 items passed, 197 s
+    PASS  ir           2 of 2 items passed, 1069 s
+    PASS  mutants      2 of 2 items passed, 1128 s
+            note: survivor 19 (all): ../../var/cache/rpe-build/3way/src/rtl/rpe_bank_direct.sv:141: reset stuck at 0 as the condition of 'if (reset) begin', in the logic of u_level8.update_valid
+    SIGNOFF PASS rpe_bank_3way: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+    PASS  slack        60 of 60 items passed, 77 s
+    PASS  ir           2 of 2 items passed, 1236 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS rpe_top_3way: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    drop/VDD  1.6613 % (at most 1.8), 11.6 mV at g_bank[4].u_bank (80.25, 219.423)
+    drop/VSS  1.6056 % (at most 1.8), 11.2 mV at g_bank[7].u_bank (458.202, 219.807)

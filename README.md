@@ -138,7 +138,7 @@ run follow.
 | Static IR drop at 1.25 x peak | at most 3% per rail, worst of eight copies | 1.14% on VDD (copy 7), 0.90% on VSS (copy 4), estimate | `make 3way-checks` (per-copy drop) |
 | IR share of each level | bank 0.6%, top 1.8% at peak | bank 0.256% at 47.9 mW, top 1.661% at 387.6 mW | sign-off `ir` |
 | Cells | estimate 24,000 a bank, 15,000 at the top | bank 24,613 and 10 files, top 10,707, 207,611 in all | `make 3way-accounting` |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% and 100% at both levels; bank 96.7% and 90%, top 100% and 80% | sign-off `coverage`, `mutants` |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% and 100% at both levels; bank 96.7% and 100%, top 100% and 80% | sign-off `coverage`, `mutants` |
 | Spare reach | the derivative's own reach | bank 21.6 um of 31.9 um, top 56.2 um of 57.4 um | `make 3way-checks` (reach) |
 | Register-file clock lead | 20 to 85 ps at SS, 10 to 45 ps at FF | 43.8 to 58.1 ps at SS, 10.3 to 26.3 ps at FF | `make 3way-file-clock` |
 | Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | sign-off |
@@ -236,7 +236,7 @@ mutants, and the flows of the derivative's bank and of 1.5's bank through
 global placement with their equivalence, early and floorplan checks (the
 derivative's floorplan check also seen to fail on a two-way row). It took
 19.0 minutes at commit 6512f79 with a sign-off run of the derivative's bank
-beside it. The released RTL's coverage and mutants, which the lock holds
+beside it, and 18.9 minutes at 1e0b6c0 beside one of its top. The released RTL's coverage and mutants, which the lock holds
 unchanged, run with `make function` and in every sign-off.
 
 | Command | What it does |
