@@ -412,6 +412,11 @@ stand in ``signoff/pending``.
    * - cell accounting
      - pass
      - the table above; the self-test case fails as expected
+   * - timing reports
+     - written
+     - every mode at SS and FF on the outputs of the final runs, excerpts
+       in ``3way/timing`` (bank setup +41.8 ps at SS, hold +1.1 ps at FF
+       in the reports' own constraints)
 
 The flat miss comes from the reference of the port delays. The top alone
 takes the descriptor inputs from the mean arrival of its own registers and
