@@ -8,11 +8,11 @@ level takes about a minute at its pinned thread count (bank 8, top 4), with
 its spare groups and decap. The figures below come from the layouts of the
 frozen outlines and from the sign-off runs named in each section.
 
-.. image:: ../rpe_bank/3way_layout.png
+.. image:: rpe_bank/3way_layout.png
    :width: 300
    :alt: The derivative's bank with M6 hidden, its ten files in one row and its spare groups ringed
 
-.. image:: ../rpe_top/3way_layout.png
+.. image:: rpe_top/3way_layout.png
    :width: 600
    :alt: The derivative's top with M7 to M9 hidden, eight banks and its spare groups ringed
 
@@ -451,12 +451,14 @@ Sign-off excerpts
 -----------------
 
 From the logs of bank run 4 and top run 3, and the items of the top's
-``ir`` check in its ``report.json``::
+``ir`` check in its ``report.json``. The logs name the folder that the
+``build`` link resolves to; the excerpts give the path from the root of
+the checkout instead::
 
     PASS  slack        54 of 54 items passed, 197 s
     PASS  ir           2 of 2 items passed, 1069 s
     PASS  mutants      2 of 2 items passed, 1128 s
-            note: survivor 19 (all): ../../var/cache/rpe-build/3way/src/rtl/rpe_bank_direct.sv:141: reset stuck at 0 as the condition of 'if (reset) begin', in the logic of u_level8.update_valid
+            note: survivor 19 (all): build/3way/src/rtl/rpe_bank_direct.sv:141: reset stuck at 0 as the condition of 'if (reset) begin', in the logic of u_level8.update_valid
     SIGNOFF PASS rpe_bank_3way: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
     PASS  slack        60 of 60 items passed, 77 s
