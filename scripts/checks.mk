@@ -26,6 +26,7 @@ CHECK_TOP_DEF       ?= build/signoff/rpe_top/layout/final.def
 CHECK_BANK_SPEF     ?= build/signoff/rpe_bank/parasitics/{corner}.spef
 CHECK_TOP_SPEF      ?= build/signoff/rpe_top/parasitics/{corner}.spef
 CHECK_FLAT_JOBS     ?= 4
+CHECK_FLAT_FLAGS    ?=
 
 # outline targets, fixed at RTL freeze
 CHECK_ASPECT        ?= 1.98 2.02
@@ -93,7 +94,7 @@ check-flat-timing:
 	python3 scripts/flat_timing.py --top-netlist $(CHECK_TOP_FINAL) --block-netlist $(CHECK_BANK_FINAL) \
 	    --top-spef "$(CHECK_TOP_SPEF)" --block-spef "$(CHECK_BANK_SPEF)" \
 	    --sdc constraints/rpe_top.sdc --libs-slow $(LIBS_SS) $(BANK_VIEWS) --libs-fast $(LIBS_FF) $(BANK_VIEWS) \
-	    --jobs $(CHECK_FLAT_JOBS) --work $(CHECKS)/flat_timing --report $(CHECKS)/flat_timing.txt
+	    --jobs $(CHECK_FLAT_JOBS) $(CHECK_FLAT_FLAGS) --work $(CHECKS)/flat_timing --report $(CHECKS)/flat_timing.txt
 
 # SLVT share of each level's final netlist and of the whole engine
 check-slvt:

@@ -62,6 +62,7 @@ def run_job(options, mode, corner, setup):
         "FLAT_TOP_SPEF": os.path.abspath(setup["top_spef"][corner]) if setup["parasitics"] else "",
         "FLAT_BLOCK_SPEF": os.path.abspath(setup["block_spef"][corner]) if setup["parasitics"] else "",
         "FLAT_REPORT": os.path.join(os.path.abspath(work), "paths.txt"),
+        "FLAT_SDC_ON_WIRES": "1" if options.sdc_on_wires else "0",
     })
     log_path = os.path.join(work, "sta.log")
     command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", SCRIPT]
@@ -138,6 +139,8 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--libs-slow", nargs="+", required=True)
     parser.add_argument("--libs-fast", nargs="+", required=True)
+    parser.add_argument("--sdc-on-wires", action="store_true",
+                        help="read the constraints after the parasitics, as sign-off does")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--work", required=True)
@@ -181,6 +184,7 @@ def main():
     }
     report.append(f"netlists: {' '.join(netlists)}")
     report.append("clocks: " + ("propagated" if setup["propagated"] else "ideal, a netlist has no clock tree"))
+    report.append("constraints: " + ("read after the parasitics" if options.sdc_on_wires else "read before the parasitics"))
     report.append("parasitics: " + " ".join(list(top_spef.values()) + list(block_spef.values())))
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:

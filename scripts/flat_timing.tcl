@@ -19,9 +19,15 @@ if {[llength $banks] != [env_list FLAT_COPIES]} {
     error "flat_timing: [llength $banks] copies of [env_list FLAT_BLOCK], expected [env_list FLAT_COPIES]"
 }
 
-# constraints of the mode; clocks are ideal only in a netlist without trees
+# Constraints of the mode; clocks are ideal only in a netlist without
+# trees. With FLAT_SDC_ON_WIRES set they are read after the parasitics, as
+# sign-off reads them, so that the port delays take the register nearest
+# the mean clock arrival on the extracted wires as their reference.
 set ::clock_tree_built [env_list FLAT_PROPAGATED]
-read_sdc [env_list FLAT_SDC]
+set sdc_on_wires [expr {[info exists ::env(FLAT_SDC_ON_WIRES)] && $::env(FLAT_SDC_ON_WIRES) eq "1"}]
+if {!$sdc_on_wires} {
+    read_sdc [env_list FLAT_SDC]
+}
 # The register files have a typical view alone, so their own delays get
 # 10% as in the bank's constraints, which the flat run does not read.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_*]
@@ -82,6 +88,11 @@ if {$top_spef ne ""} {
     foreach name [lrange $missing 0 9] { puts "flat: no parasitics at $name" }
 } else {
     puts "flat: no parasitics read"
+}
+if {$sdc_on_wires} {
+    read_sdc [env_list FLAT_SDC]
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_*]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]
 }
 
 # slack and the worst paths

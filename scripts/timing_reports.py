@@ -42,6 +42,7 @@ def job_setup(options, level, mode, corner, libs):
         "REPORT_LIBS": " ".join(os.path.abspath(path) for path in libs[corner]),
         "REPORT_PATHS": str(options.paths),
         "REPORT_LISTED": str(options.listed),
+        "REPORT_SDC_ON_WIRES": "1" if options.sdc_on_wires else "0",
         "REPORT_FOLDER": os.path.abspath(os.path.join(options.out, level, f"{mode}_{corner}")),
     })
     pins = options.through_bank if level == "rpe_bank" else options.through_top
@@ -177,6 +178,7 @@ def run(options):
     options.through_bank = pin_list(options.through_bank)
     options.through_top = pin_list(options.through_top)
     report = ["timing reports of every level, mode and corner, written by make timing-reports"]
+    report.append("constraints: " + ("read after the parasitics" if options.sdc_on_wires else "read before the parasitics"))
     inputs = [options.bank_netlist] + [options.bank_spef.format(corner=corner) for corner in CORNERS]
     if "rpe_bank" in options.levels:
         inputs.append(options.bank_sdc)
@@ -336,6 +338,8 @@ def main():
     runner.add_argument("--paths", type=int, default=3)
     runner.add_argument("--listed", type=int, default=10)
     runner.add_argument("--timer", required=True)
+    runner.add_argument("--sdc-on-wires", action="store_true",
+                        help="read the constraints after the parasitics, as sign-off does")
     runner.add_argument("--jobs", type=int, default=3)
     runner.add_argument("--timeout", type=int, default=900)
     runner.add_argument("--through-bank", help="file of pins whose worst slack is reported, one a line")

@@ -26,14 +26,23 @@ if {[setting REPORT_BLOCK] ne ""} {
     }
 }
 
-# constraints of the mode in SIGNOFF_MODE, clocks propagated
+# Constraints of the mode in SIGNOFF_MODE, clocks propagated. With
+# REPORT_SDC_ON_WIRES set they are read after the parasitics, as sign-off
+# reads them, so that the port delays take the register nearest the mean
+# clock arrival on the extracted wires as their reference.
 set ::clock_tree_built 1
-read_sdc [setting REPORT_SDC]
+set sdc_on_wires [expr {[info exists ::env(REPORT_SDC_ON_WIRES)] && $::env(REPORT_SDC_ON_WIRES) eq "1"}]
 
 # The register files have a typical view alone, so their own delays get 10%
 # at every corner, as in the bank's constraints, which the top does not read.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_*]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]
+proc read_constraints {} {
+    read_sdc [setting REPORT_SDC]
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_*]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]
+}
+if {!$sdc_on_wires} {
+    read_constraints
+}
 
 # parasitics
 # An extraction may name its divider '|' where a slash is part of a cell
@@ -54,6 +63,9 @@ proc read_parasitics {path args} {
 read_parasitics [setting REPORT_SPEF]
 foreach bank $banks {
     read_parasitics [setting REPORT_BLOCK_SPEF] -path [get_full_name $bank]
+}
+if {$sdc_on_wires} {
+    read_constraints
 }
 
 # annotation
