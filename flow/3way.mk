@@ -41,6 +41,17 @@ THREEWAY_TOP_EARLY_HOLD    := 0
 # die, the first top read 1.8024% of drop on VDD at the upper row's north
 # edge, against 1.8%, with its wide south strip drawing little current.
 
+# The return merge registers are legalised in a region of the spine's
+# last 10 um: in the first top, cells that global placement left in those
+# rows pushed 8 of the 126 registers to 11.0 um from the end.
+THREEWAY_MERGE_REGION := 10.0
+
+# The ECO stage holds the core clock's inputs to flat timing's reference,
+# the mean clock arrival over the banks' registers as well as the top's,
+# from the bank's own clock figures at FF (doc/plan.rst, "Three-way
+# derivative", "Flat timing").
+THREEWAY_FLAT_REFERENCE := $(THREEWAY_SPARE)/rpe_bank/clock_mean.tcl
+
 # spare groups of the 1.2 mix, the pitch from the derivative's own reach
 THREEWAY_SPARE_REACH_BANK := 31.9
 THREEWAY_SPARE_REACH_TOP  := 57.4
@@ -54,7 +65,8 @@ THREEWAY_VARS = BANK=$(THREEWAY_BANK) BANK_RTL="$(THREEWAY_BANK_FILES)" \
                 BANK_FILE_CLOCK_LEVELS=$(THREEWAY_FILE_CLOCK_LEVELS) BANK_CLOCK_SLEW_SIZING=1 \
                 LAYOUT_HOOKS=$(THREEWAY_HOOKS) LAYOUT_SDC_ON_WIRES=$(THREEWAY_SDC_ON_WIRES) \
                 TOP_ECO_HOLD=$(THREEWAY_TOP_ECO_HOLD) TOP_EARLY_HOLD=$(THREEWAY_TOP_EARLY_HOLD) \
-                TOP_BUMP_CENTRE=banks \
+                TOP_BUMP_CENTRE=banks TOP_MERGE_REGION=$(THREEWAY_MERGE_REGION) \
+                TOP_FLAT_REFERENCE=$(THREEWAY_FLAT_REFERENCE) \
                 TOP_BUILD=$(THREEWAY_TOP) TOP_RTL="$$(echo $(THREEWAY_TOP_RTL))" \
                 TOP_BANK_VIEWS=$(THREEWAY_SPARE)/rpe_bank/abstract TOP_BANK_GDS=$(THREEWAY_SPARE)/rpe_bank/final.gds \
                 SPARE_BUILD=$(THREEWAY_SPARE) SPARE_BANK_START=$(THREEWAY_BANK) SPARE_TOP_START=$(THREEWAY_TOP) \
@@ -153,6 +165,7 @@ THREEWAY_BIST_RUNS = clean:fault=none \
                      third24b:fault=stuck,bank=6,macro=5,bit=50,value=0 \
                      third16:fault=stuck,bank=3,macro=8,bit=33,value=1
 THREEWAY_CHECK_VARS = CHECKS=$(THREEWAY_CHECKS) CHECK_TB=$(THREEWAY_SRC)/tb CHECK_DESIGN=$(THREEWAY_SRC)/design.json \
+                      CHECK_FLAT_FLAGS=--sdc-on-wires \
                       CHECK_BANK_DESIGN=$(THREEWAY_SRC)/rpe_bank.json \
                       CHECK_BANK_FINAL=$(THREEWAY_SIGNOFF_BANK)/layout/final.v \
                       CHECK_TOP_FINAL=$(THREEWAY_SIGNOFF_TOP)/layout/final.v \
@@ -226,7 +239,7 @@ THREEWAY_FILE_CLOCK = python3 scripts/file_clock.py \
 
 # timing reports of the derivative in every mode at SS and FF
 3way-timing-reports:
-	$(MAKE) --no-print-directory timing-reports REPORTS=build/reports-3way \
+	$(MAKE) --no-print-directory timing-reports REPORTS=build/reports-3way REPORT_EXTRA=--sdc-on-wires \
 	    REPORT_BANK_NETLIST=$(THREEWAY_SIGNOFF_BANK)/layout/final.v REPORT_TOP_NETLIST=$(THREEWAY_SIGNOFF_TOP)/layout/final.v \
 	    REPORT_BANK_SPEF='$(THREEWAY_SIGNOFF_BANK)/parasitics/{corner}.spef' \
 	    REPORT_TOP_SPEF='$(THREEWAY_SIGNOFF_TOP)/parasitics/{corner}.spef' \

@@ -24,6 +24,13 @@ LAYOUT_SDC_ON_WIRES ?=
 TOP_ECO_HOLD ?=
 TOP_EARLY_HOLD ?= 1
 
+# The three-way derivative: the return merge registers legalised in a
+# region of this width at the spine's east end, and the core clock's
+# inputs held in the ECO stage to flat timing's reference, from the
+# bank's clock figures in the named file. Empty, neither is done.
+TOP_MERGE_REGION ?=
+TOP_FLAT_REFERENCE ?=
+
 # The bump lattice is centred on the die, or on the rows of banks, where
 # the current is (the three-way derivative, whose south strip is wide).
 TOP_BUMP_CENTRE ?= die
@@ -44,10 +51,10 @@ TOP_ENV = FLOW_COMMON=flow/common FLOW_TOP=flow/top FLOW_BUILD=$(TOP_BUILD) \
           TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) \
           TOP_BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) TOP_BANK_LIB_TYPICAL=$(TOP_BANK_LIB_TYPICAL) \
           FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_SDC_ON_WIRES=$(LAYOUT_SDC_ON_WIRES) FLOW_ECO_HOLD=$(TOP_ECO_HOLD) FLOW_EARLY_HOLD=$(TOP_EARLY_HOLD) \
-          FLOW_BUMP_CENTRE=$(TOP_BUMP_CENTRE) \
+          FLOW_BUMP_CENTRE=$(TOP_BUMP_CENTRE) FLOW_MERGE_REGION=$(TOP_MERGE_REGION) FLOW_FLAT_REFERENCE=$(TOP_FLAT_REFERENCE) \
           SIGNOFF_MODE=func
 
-.PHONY: top-synth top-floorplan top-grid top-scan top-place top-cts top-groute top-route top-eco top-final top-report top-gds top-picture top-early top-check top-flow top-signoff
+.PHONY: top-returns top-synth top-floorplan top-grid top-scan top-place top-cts top-groute top-route top-eco top-final top-report top-gds top-picture top-early top-check top-flow top-signoff
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -91,13 +98,19 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_grid.odb flow/top/scan_swap.tcl flow/com
 
 # timing-driven placement at the slow corner, the scan chains, and the report
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/top/chains.tcl flow/top/merge.tcl \
-                            flow/top/timing.tcl
+                            flow/top/timing.tcl $(TOP_BUILD)/place.settings
 	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/5_place) flow/top/place.tcl
+
+# the merge region's width, in a copy rewritten only when it changes
+$(TOP_BUILD)/place.settings: FORCE
+	mkdir -p $(@D)
+	echo "$(TOP_MERGE_REGION)" > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The layout settings follow a copy that is rewritten only when they change.
 $(TOP_BUILD)/layout.settings: FORCE
 	mkdir -p $(@D)
-	echo "$(LAYOUT_HOOKS) $(LAYOUT_SDC_ON_WIRES) $(TOP_ECO_HOLD) $(TOP_EARLY_HOLD)" > $@.new
+	echo "$(LAYOUT_HOOKS) $(LAYOUT_SDC_ON_WIRES) $(TOP_ECO_HOLD) $(TOP_EARLY_HOLD)$(if $(TOP_FLAT_REFERENCE), $(TOP_FLAT_REFERENCE))" > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # clock trees, and repair behind them at both corners
@@ -113,7 +126,8 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_groute.odb flow/top/route.tcl
 	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/8_route) flow/top/route.tcl
 
 # last violations on the extracted wires
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl $(TOP_BUILD)/layout.settings
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl flow/top/flat_reference.tcl $(TOP_BUILD)/layout.settings \
+                        $(TOP_FLAT_REFERENCE)
 	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/9_eco) flow/top/eco.tcl
 
 # fill, and the final database, DEF and netlist
@@ -128,6 +142,13 @@ $(TOP_BUILD)/$(TOP_REPORT_STAGE).%.rpt: $(TOP_BUILD)/$(TOP_REPORT_STAGE).odb flo
 	env $(TOP_ENV) FLOW_STAGE=$(TOP_REPORT_STAGE) FLOW_VIEW_CORNER=$* \
 	    FLOW_ROUTED=$(if $(filter 8_route 9_eco final,$(TOP_REPORT_STAGE)),1,0) \
 	    $(call PNR_RUN,$(TOP_BUILD)/$(TOP_REPORT_STAGE).$*) flow/top/report.tcl
+
+# setup and hold of the score returns at the merge registers, at SS and FF
+top-returns: $(foreach corner,slow fast,$(TOP_BUILD)/$(TOP_REPORT_STAGE).$(corner).returns.txt)
+$(TOP_BUILD)/$(TOP_REPORT_STAGE).%.returns.txt: $(TOP_BUILD)/$(TOP_REPORT_STAGE).%.rpt flow/top/returns.tcl
+	env $(TOP_ENV) FLOW_STAGE=$(TOP_REPORT_STAGE) FLOW_VIEW_CORNER=$* \
+	    $(call PNR_RUN,$(TOP_BUILD)/$(TOP_REPORT_STAGE).$*.returns) flow/top/returns.tcl | grep '^returns ' > $@.tmp
+	mv $@.tmp $@
 
 # the routed top with the bank's routed layout in each copy
 TOP_BANK_GDS ?= build/rpe_bank/final.gds

@@ -65,6 +65,23 @@ join_fences
 # meet the grid, so the legaliser may move the packed registers to the
 # nearest free sites before they are fixed again.
 foreach inst [concat $broadcast $merge] { $inst setPlacementStatus PLACED }
+
+# The return merge registers are legalised in a region of their own, the
+# last 10 um of the spine. Cells that global placement left among them
+# would otherwise push some of them further west.
+if {[info exists ::env(FLOW_MERGE_REGION)] && $::env(FLOW_MERGE_REGION) ne ""} {
+    set block [ord::get_db_block]
+    set row [lindex [$block getRows] 0]
+    set site [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    set east_end [dbu $spine_east]
+    set west_end [expr {$origin + int(ceil(($east_end - [dbu $::env(FLOW_MERGE_REGION)] - $origin) / double($site))) * $site}]
+    set region [odb::dbRegion_create $block merge]
+    odb::dbBox_create $region $west_end [dbu $spine_south] $east_end [dbu $spine_north]
+    set group [odb::dbGroup_create $region merge]
+    foreach inst $merge { $group addInst $inst }
+    puts "merge: region [um $west_end] to [um $east_end] um for [llength $merge] registers"
+}
 detailed_placement
 foreach inst [concat $broadcast $merge] { $inst setPlacementStatus FIRM }
 optimize_mirroring
