@@ -11,11 +11,13 @@ HANDOFF_LIBS_fast    = $(LIBS_FF)
 # Sources of the views, release 1.0 unless the release targets below set
 # them. The bank's views are read from their own variable, because the
 # top's layout rules depend on TOP_BANK_VIEWS and a newer bank would send
-# them back to floorplanning.
+# them back to floorplanning. The top's parasitics at each corner sit
+# beside its layout unless a release extracts them elsewhere.
 HANDOFF_BANK_BUILD ?= $(BANK)
 HANDOFF_BANK_VIEWS ?= $(HANDOFF_BANK_BUILD)/abstract
 HANDOFF_TOP_BUILD  ?= $(TOP_BUILD)
 HANDOFF_TOP_GDS    ?= $(HANDOFF_TOP_BUILD)/final.gds
+HANDOFF_TOP_PARASITICS ?= $(HANDOFF_TOP_BUILD)
 TOP_ABSTRACT       ?= $(TOP_BUILD)/abstract
 
 # what each level hands on, in $(HANDOFF)/LEVEL/
@@ -33,10 +35,19 @@ HANDOFF_TOP  := $(call handoff_views,rpe_top) $(foreach corner,$(HANDOFF_CORNERS
                 $(call handoff_spares,rpe_top) $(call handoff_masks,rpe_top)
 HANDOFF_BANK := $(call handoff_views,rpe_bank) $(call handoff_spares,rpe_bank) $(call handoff_masks,rpe_bank)
 
-.PHONY: handoff handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-release handoff-views handoff-check handoff-arcs handoff-clean
+.PHONY: handoff handoff-1.5 handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-release handoff-views \
+        handoff-check handoff-arcs handoff-clean
 
-# release 1.5, the grade's area and power recovery (flow/recovery.mk)
-handoff: recovery-handoff
+# release 2.0, the three-way derivative (flow/handoff_3way.mk)
+handoff: 3way-handoff
+
+# release 1.5, the grade's area and power recovery (flow/recovery.mk), in
+# a folder that holds nothing else
+HANDOFF_1.5 ?= build/handoff-1.5
+handoff-1.5: grade-settings
+	rm -rf $(HANDOFF_1.5)
+	$(REC_MAKE) handoff-release HANDOFF=$(HANDOFF_1.5) HANDOFF_BANK_BUILD=$(REC_SPARE)/rpe_bank \
+	    HANDOFF_TOP_BUILD=$(REC_SPARE)/rpe_top TOP_ABSTRACT=$(REC_SPARE)/rpe_top/abstract HANDOFF_SPARES=1
 
 # release 1.4, the 1.25 GHz grade (flow/grade.mk), in build/handoff-1.4
 handoff-1.4: grade-handoff
@@ -111,7 +122,7 @@ $(eval $(call copy_view,$(HANDOFF)/rpe_bank/rpe_bank.def,$(HANDOFF_BANK_BUILD)/f
 $(eval $(call copy_view,$(HANDOFF)/rpe_bank/rpe_bank.v,$(HANDOFF_BANK_BUILD)/final.v,$(HANDOFF_BANK_BUILD)/final.odb))
 $(eval $(call copy_view,$(HANDOFF)/rpe_bank/rpe_bank.lef,$(HANDOFF_BANK_VIEWS)/rpe_bank.lef))
 $(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top.$(corner).spef,$(HANDOFF_TOP_BUILD)/final.$(corner).spef)) \
+    $(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top.$(corner).spef,$(HANDOFF_TOP_PARASITICS)/final.$(corner).spef)) \
     $(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top_$(corner).lib,$(TOP_ABSTRACT)/func/rpe_top_$(corner).lib)) \
     $(eval $(call copy_view,$(HANDOFF)/rpe_top/rpe_top_shift_$(corner).lib,$(TOP_ABSTRACT)/shift/rpe_top_shift_$(corner).lib)) \
     $(eval $(call copy_view,$(HANDOFF)/rpe_bank/rpe_bank.$(corner).spef,$(HANDOFF_BANK_BUILD)/final.spef)) \
@@ -138,7 +149,7 @@ $(HANDOFF)/rpe_bank/rpe_bank.pins.csv: $(HANDOFF_BANK_BUILD)/final.odb flow/comm
 # Constraints per mode, written from the loaded level so that they read
 # without the sign-off command's helper file. The top is loaded with the
 # bank's timing views, as the sign-off command times it.
-SDC_ENV_rpe_top  = FLOW_DESIGN=rpe_top FLOW_NETLIST=$(HANDOFF_TOP_BUILD)/final.v FLOW_SPEF=$(HANDOFF_TOP_BUILD)/final.slow.spef \
+SDC_ENV_rpe_top  = FLOW_DESIGN=rpe_top FLOW_NETLIST=$(HANDOFF_TOP_BUILD)/final.v FLOW_SPEF=$(HANDOFF_TOP_PARASITICS)/final.slow.spef \
                    FLOW_SDC=$(TOP_SDC) FLOW_SDC_LIBS_SLOW="$(LIBS_SS) $(HANDOFF_BANK_VIEWS)/rpe_bank_slow.lib" \
                    FLOW_SDC_LIBS_FAST="$(LIBS_FF) $(HANDOFF_BANK_VIEWS)/rpe_bank_fast.lib"
 SDC_ENV_rpe_bank = FLOW_DESIGN=rpe_bank FLOW_NETLIST=$(HANDOFF_BANK_BUILD)/final.v \
@@ -146,7 +157,7 @@ SDC_ENV_rpe_bank = FLOW_DESIGN=rpe_bank FLOW_NETLIST=$(HANDOFF_BANK_BUILD)/final
                    FLOW_SDC=$(BANK_SDC) FLOW_SDC_LIBS_SLOW="$(LIBS_SS) $(BANK_VIEWS)" \
                    FLOW_SDC_LIBS_FAST="$(LIBS_FF) $(BANK_VIEWS)"
 SDC_INPUTS = flow/common/write_sdc.tcl /opt/signoff/sdc.tcl
-SDC_TOP_INPUTS = $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.slow.spef $(HANDOFF_BANK_VIEWS)/rpe_bank.lef \
+SDC_TOP_INPUTS = $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_PARASITICS)/final.slow.spef $(HANDOFF_BANK_VIEWS)/rpe_bank.lef \
                  $(TOP_SDC) $(SDC_INPUTS)
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/rpe_top/rpe_top.$(mode).sdc): $(SDC_TOP_INPUTS)
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/rpe_bank/rpe_bank.$(mode).sdc): \
@@ -184,8 +195,8 @@ $(TOP_ABSTRACT)/$(1)/views.sdc: $(SDC_TOP_INPUTS)
 	    $$(call PNR_RUN,$$(@D)/views_sdc) flow/common/write_sdc.tcl > /dev/null
 
 $(TOP_ABSTRACT)/$(1)/$(2)_%.lib: $(TOP_ABSTRACT)/$(1)/views.sdc $(TOP_ABSTRACT)/liberty/%.list \
-                                 $(HANDOFF_TOP_BUILD)/final.%.spef $(TOP_FLAT_INPUTS) flow/top/abstract.tcl
-	env $$(TOP_FLAT_ENV) TOP_SPEF=$(HANDOFF_TOP_BUILD)/final.$$*.spef FLOW_SDC=$$< \
+                                 $(HANDOFF_TOP_PARASITICS)/final.%.spef $(TOP_FLAT_INPUTS) flow/top/abstract.tcl
+	env $$(TOP_FLAT_ENV) TOP_SPEF=$(HANDOFF_TOP_PARASITICS)/final.$$*.spef FLOW_SDC=$$< \
 	    FLOW_VIEW_LIBS="$$$$(cat $(TOP_ABSTRACT)/liberty/$$*.list) $(BANK_VIEWS)" \
 	    FLOW_VIEW_LIBRARY=$(2)_$$* FLOW_VIEW_OUT=$$@.tmp \
 	    $$(call PNR_RUN,$$(@D)/abstract_$$*) flow/top/abstract.tcl > /dev/null
@@ -193,7 +204,7 @@ $(TOP_ABSTRACT)/$(1)/$(2)_%.lib: $(TOP_ABSTRACT)/$(1)/views.sdc $(TOP_ABSTRACT)/
 
 $(TOP_ABSTRACT)/$(1)/port_arcs.%.txt: $(TOP_ABSTRACT)/$(1)/$(2)_%.lib $(HANDOFF)/rpe_top/rpe_top.$(1).sdc \
                                       flow/top/port_arcs.tcl scripts/port_arcs.py
-	env $$(TOP_FLAT_ENV) TOP_SPEF=$(HANDOFF_TOP_BUILD)/final.$$*.spef FLOW_SDC=$(HANDOFF)/rpe_top/rpe_top.$(1).sdc \
+	env $$(TOP_FLAT_ENV) TOP_SPEF=$(HANDOFF_TOP_PARASITICS)/final.$$*.spef FLOW_SDC=$(HANDOFF)/rpe_top/rpe_top.$(1).sdc \
 	    FLOW_VIEW_LIBS="$$$$(cat $(TOP_ABSTRACT)/liberty/$$*.list) $(BANK_VIEWS)" \
 	    FLOW_ARCS_OUT=$$(@D)/port_paths.$$*.txt \
 	    $$(call PNR_RUN,$$(@D)/port_arcs_$$*) flow/top/port_arcs.tcl > /dev/null
@@ -211,6 +222,15 @@ CHECK_SDC_LIBS_rpe_top  = $(LIBS_SS) $(HANDOFF)/rpe_bank/rpe_bank_slow.lib
 CHECK_SDC_LIBS_rpe_bank = $(LIBS_SS) $(BANK_VIEWS)
 CHECK_VIEWS_rpe_top     = $(filter %.lib,$(HANDOFF_TOP))
 CHECK_VIEWS_rpe_bank    = $(filter %.lib,$(HANDOFF_BANK))
+
+# A timing view written with several corners loaded can carry the slow
+# corner's figures, which hide hold misses at the carrier. Every
+# clock-to-output arc and minimum period of a faster view must therefore
+# be at least 1% below the slower one's. The check is also run once with
+# the slow view in the place of the fast one (the second argument), where
+# it must fail.
+corner_views = --slow $(1)_slow.lib --typical $(1)_typical.lib --fast $(1)_$(2).lib
+
 handoff-check:
 	mkdir -p $(HANDOFF)/logs
 	for view in $(HANDOFF_TOP) $(HANDOFF_BANK); do \
@@ -237,12 +257,22 @@ handoff-check:
 	            $(call PNR_RUN,$(HANDOFF)/logs/$${level}_check_$$mode) flow/common/check_views.tcl | grep "^check_views" || exit 1; \
 	    done; \
 	done
-	@echo "handoff-check: every view of both levels reads back"
+	for view in rpe_top/rpe_top rpe_top/rpe_top_shift rpe_bank/rpe_bank; do \
+	    show=; [ $$view = rpe_top/rpe_top ] && show="--show ^verdict_ --sdc $(HANDOFF)/rpe_top/rpe_top.func.sdc"; \
+	    python3 scripts/view_corners.py $(call corner_views,$(HANDOFF)/$${view},fast) $$show \
+	        > $(HANDOFF)/logs/$$(basename $$view)_corners.txt || { cat $(HANDOFF)/logs/$$(basename $$view)_corners.txt; exit 1; }; \
+	done
+	grep -A2 "^range" $(HANDOFF)/logs/rpe_top_corners.txt
+	! python3 scripts/view_corners.py $(call corner_views,$(HANDOFF)/rpe_top/rpe_top,slow) > $(HANDOFF)/logs/selftest_corners.txt
+	grep -q "fast [0-9.]* ps, not below slow" $(HANDOFF)/logs/selftest_corners.txt
+	@echo "handoff-check: every view of both levels reads back, fast views lead the slow ones, and the slow view fails as a fast one"
 
 # the top's timing views against flat timing of its ports
 handoff-arcs: $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(TOP_ABSTRACT)/$(mode)/port_arcs.$(corner).txt))
 	cat $^
 
 handoff-clean:
-	rm -rf $(HANDOFF) $(HANDOFF_1.3) $(HANDOFF_1.2) $(HANDOFF_1.1) $(HANDOFF_1.0) $(TOP_ABSTRACT) $(HANDOFF_ECO_ABSTRACT) \
+	rm -rf $(HANDOFF) $(HANDOFF_1.5) $(HANDOFF_1.3) $(HANDOFF_1.2) $(HANDOFF_1.1) $(HANDOFF_1.0) $(TOP_ABSTRACT) $(HANDOFF_ECO_ABSTRACT) \
 	    $(HANDOFF_SPARE_ABSTRACT) $(HANDOFF_REV2_ABSTRACT)
+
+include flow/handoff_3way.mk

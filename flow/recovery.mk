@@ -211,9 +211,5 @@ recovery-timing-reports:
 	    REPORT_TOP_SPEF='$(REC_SIGNOFF_TOP)/parasitics/{corner}.spef' \
 	    REPORT_REGISTER_FILES="$(REC_BANK)/views/fakeregfile_128x64.lib $(REC_BANK)/views/fakeregfile_32x46.lib"
 
-# hand-off views of 1.5, both levels with their spare lists, in a folder
-# that holds nothing else
-recovery-handoff: grade-settings
-	rm -rf build/handoff
-	$(REC_MAKE) handoff-release HANDOFF=build/handoff HANDOFF_BANK_BUILD=$(REC_SPARE)/rpe_bank \
-	    HANDOFF_TOP_BUILD=$(REC_SPARE)/rpe_top TOP_ABSTRACT=$(REC_SPARE)/rpe_top/abstract HANDOFF_SPARES=1
+# hand-off views of 1.5 (flow/handoff.mk)
+recovery-handoff: handoff-1.5
