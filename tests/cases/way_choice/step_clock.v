@@ -1,0 +1,11 @@
+module step_clock (
+  output reg clk
+);
+
+  initial clk = 1'b0;
+
+  always @($global_clock) begin
+    clk <= !clk;
+  end
+
+endmodule
