@@ -46,12 +46,6 @@ THREEWAY_TOP_EARLY_HOLD    := 0
 # rows pushed 8 of the 126 registers to 11.0 um from the end.
 THREEWAY_MERGE_REGION := 10.0
 
-# The ECO stage holds the core clock's inputs to flat timing's reference,
-# the mean clock arrival over the banks' registers as well as the top's,
-# from the bank's own clock figures at FF (doc/plan.rst, "Three-way
-# derivative", "Flat timing").
-THREEWAY_FLAT_REFERENCE := $(THREEWAY_SPARE)/rpe_bank/clock_mean.tcl
-
 # spare groups of the 1.2 mix, the pitch from the derivative's own reach
 THREEWAY_SPARE_REACH_BANK := 31.9
 THREEWAY_SPARE_REACH_TOP  := 57.4
@@ -66,7 +60,6 @@ THREEWAY_VARS = BANK=$(THREEWAY_BANK) BANK_RTL="$(THREEWAY_BANK_FILES)" \
                 LAYOUT_HOOKS=$(THREEWAY_HOOKS) LAYOUT_SDC_ON_WIRES=$(THREEWAY_SDC_ON_WIRES) \
                 TOP_ECO_HOLD=$(THREEWAY_TOP_ECO_HOLD) TOP_EARLY_HOLD=$(THREEWAY_TOP_EARLY_HOLD) \
                 TOP_BUMP_CENTRE=banks TOP_MERGE_REGION=$(THREEWAY_MERGE_REGION) \
-                TOP_FLAT_REFERENCE=$(THREEWAY_FLAT_REFERENCE) \
                 TOP_BUILD=$(THREEWAY_TOP) TOP_RTL="$$(echo $(THREEWAY_TOP_RTL))" \
                 TOP_BANK_VIEWS=$(THREEWAY_SPARE)/rpe_bank/abstract TOP_BANK_GDS=$(THREEWAY_SPARE)/rpe_bank/final.gds \
                 SPARE_BUILD=$(THREEWAY_SPARE) SPARE_BANK_START=$(THREEWAY_BANK) SPARE_TOP_START=$(THREEWAY_TOP) \
@@ -259,4 +252,15 @@ THREEWAY_FILE_CLOCK = python3 scripts/file_clock.py \
 signoff-3way:
 	$(MAKE) 3way-bank-signoff
 	$(MAKE) 3way-top-signoff
-	status=0; $(MAKE) 3way-checks || status=1; $(MAKE) 3way-timing-reports || status=1; exit $$status
+	status=0; \
+	for target in 3way-checks 3way-timing-reports 3way-returns 3way-port-timing 3way-coupling \
+	              3way-port-timing-selftest 3way-bank-equiv-final 3way-bank-equiv-final-selftest 3way-choice-equiv \
+	              3way-survivors; do \
+	    $(MAKE) $$target || status=1; \
+	done; exit $$status
+
+# setup and hold of the score returns at the merge registers, at SS and FF
+.PHONY: 3way-returns
+3way-returns: 3way-top
+	$(THREEWAY_MAKE) top-returns
+	cat $(THREEWAY_TOP)/final.slow.returns.txt $(THREEWAY_TOP)/final.fast.returns.txt

@@ -106,11 +106,6 @@ $(SPARE_BANK)/abstract/rpe_bank.lef: $(SPARE_BANK)/final.odb $(SPARE_BANK)/final
 	FLOW_STAGE=final FLOW_VIEW_CORNER=slow FLOW_VIEW_LIBS="$(LIBS_SS)" \
 	    $(call PNR_RUN,$(SPARE_BANK)/abstract_slow) flow/bank/abstract.tcl
 
-# the mean clock arrival at the bank's registers at FF, for the top's
-# ECO stage where it repairs inputs against flat timing's reference
-$(SPARE_BANK)/clock_mean.tcl: $(SPARE_BANK)/final.odb $(SPARE_BANK)/final.spef flow/bank/clock_mean.tcl $(BANK_SDC)
-	$(call PNR_RUN,$(SPARE_BANK)/clock_mean) flow/bank/clock_mean.tcl
-
 # pictures with the spare groups marked
 $(SPARE_BANK)/final.png: $(SPARE_BANK)/final.odb flow/spare/picture.tcl
 	FLOW_HIDDEN_LAYERS=M6 FLOW_PICTURE_WIDTH=400 FLOW_PICTURE=$@ \

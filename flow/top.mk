@@ -24,12 +24,9 @@ LAYOUT_SDC_ON_WIRES ?=
 TOP_ECO_HOLD ?=
 TOP_EARLY_HOLD ?= 1
 
-# The three-way derivative: the return merge registers legalised in a
-# region of this width at the spine's east end, and the core clock's
-# inputs held in the ECO stage to flat timing's reference, from the
-# bank's clock figures in the named file. Empty, neither is done.
+# The three-way derivative's return merge registers are legalised in a
+# region of this width at the spine's east end; empty, in no region.
 TOP_MERGE_REGION ?=
-TOP_FLAT_REFERENCE ?=
 
 # The bump lattice is centred on the die, or on the rows of banks, where
 # the current is (the three-way derivative, whose south strip is wide).
@@ -51,7 +48,7 @@ TOP_ENV = FLOW_COMMON=flow/common FLOW_TOP=flow/top FLOW_BUILD=$(TOP_BUILD) \
           TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) \
           TOP_BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) TOP_BANK_LIB_TYPICAL=$(TOP_BANK_LIB_TYPICAL) \
           FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_SDC_ON_WIRES=$(LAYOUT_SDC_ON_WIRES) FLOW_ECO_HOLD=$(TOP_ECO_HOLD) FLOW_EARLY_HOLD=$(TOP_EARLY_HOLD) \
-          FLOW_BUMP_CENTRE=$(TOP_BUMP_CENTRE) FLOW_MERGE_REGION=$(TOP_MERGE_REGION) FLOW_FLAT_REFERENCE=$(TOP_FLAT_REFERENCE) \
+          FLOW_BUMP_CENTRE=$(TOP_BUMP_CENTRE) FLOW_MERGE_REGION=$(TOP_MERGE_REGION) \
           SIGNOFF_MODE=func
 
 .PHONY: top-returns top-synth top-floorplan top-grid top-scan top-place top-cts top-groute top-route top-eco top-final top-report top-gds top-picture top-early top-check top-flow top-signoff
@@ -110,7 +107,7 @@ $(TOP_BUILD)/place.settings: FORCE
 # The layout settings follow a copy that is rewritten only when they change.
 $(TOP_BUILD)/layout.settings: FORCE
 	mkdir -p $(@D)
-	echo "$(LAYOUT_HOOKS) $(LAYOUT_SDC_ON_WIRES) $(TOP_ECO_HOLD) $(TOP_EARLY_HOLD)$(if $(TOP_FLAT_REFERENCE), $(TOP_FLAT_REFERENCE))" > $@.new
+	echo "$(LAYOUT_HOOKS) $(LAYOUT_SDC_ON_WIRES) $(TOP_ECO_HOLD) $(TOP_EARLY_HOLD)" > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # clock trees, and repair behind them at both corners
@@ -126,8 +123,7 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_groute.odb flow/top/route.tcl
 	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/8_route) flow/top/route.tcl
 
 # last violations on the extracted wires
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl flow/top/flat_reference.tcl $(TOP_BUILD)/layout.settings \
-                        $(TOP_FLAT_REFERENCE)
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl $(TOP_BUILD)/layout.settings
 	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/9_eco) flow/top/eco.tcl
 
 # fill, and the final database, DEF and netlist

@@ -1,5 +1,4 @@
 source $::env(FLOW_TOP)/common.tcl
-source $::env(FLOW_TOP)/flat_reference.tcl
 read_top_views
 read_db $::env(FLOW_BUILD)/8_route.odb
 set ::clock_tree_built 1
@@ -13,9 +12,6 @@ if {[sdc_on_wires]} {
     read_constraints
     unset_case_analysis [get_ports scan_en]
     set_max_transition 60 -clock_path [all_clocks]
-}
-if {[flat_reference_on]} {
-    hold_to_flat_reference
 }
 
 proc misses {} {
