@@ -20,22 +20,32 @@ include flow/recovery.mk
 include flow/3way.mk
 include scripts/plan_timing.mk
 include flow/handoff.mk
+include scripts/survivors.mk
+include scripts/choice_equiv.mk
+include tools/final_equiv.mk
+include scripts/coupling.mk
+include scripts/port_timing.mk
 
 TOP_CONFIG  := signoff/rpe_top.toml
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 BANK_CONFIG := signoff/rpe_bank.toml
 
-.PHONY: all model bench function mutants ci signoff signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 clean
+.PHONY: all model bench function mutants ci signoff signoff-1.5 signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 clean
 
 # both levels to GDS, with the bank's LEF and Liberty views, netlists and parasitics
 all: bank bank-views top-gds
 
+# Release 2.0: the three-way derivative, the sign-off command on its
+# configurations, bank first, then the project's own checks and reports
+# on the same layouts. SIGNOFF_FLAGS=--release makes it the release run.
+signoff: signoff-3way
+
 # Release 1.5: the grade laid out again with its hold padding and repair
 # cells removed, the sign-off command on its configurations, bank first,
 # then the project's own checks and the timing reports of the same
-# layouts. SIGNOFF_FLAGS=--release makes it the release run.
-signoff:
+# layouts.
+signoff-1.5:
 	$(MAKE) recovery-bank-signoff
 	$(MAKE) recovery-top-signoff
 	$(MAKE) recovery-checks
@@ -95,9 +105,10 @@ function:
 
 # What CI runs on every landing; the last line is printed only when every
 # step passed. The coverage and mutants are those of the three-way
-# derivative, whose RTL is in work; those of the released RTL, which the
-# lock holds unchanged, run with make function and in every sign-off.
-CI_STEPS := bench 3way-bench 3way-ci recovery-ci
+# derivative, with its way choice and survivor proofs; those of the
+# released RTL, which the lock holds unchanged, run with make function and
+# in every sign-off.
+CI_STEPS := bench 3way-bench 3way-ci 3way-choice-equiv 3way-survivors recovery-ci
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
