@@ -1134,3 +1134,119 @@ draw 37.5 mW a bank, about 48 mW with the logic, 390 mW in all. Rows 85 to
      - The plan says that a drop is reported per level, whatever the way,
        and that a replaced stored word is not checked.
      - The ``parity`` run and the three-way parity cases
+
+Review of the derivative's first full pass (release 2.0)
+--------------------------------------------------------
+
+This review read what had landed of the derivative's first full pass: its
+records, its project checks and their outputs, and the sign-off runs. The
+rows below are the faults it showed, numbered on from row 99, each with its
+failing case, its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 29 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 100
+     - The derivative's run record linked its two layout pictures as
+       ``../rpe_bank/`` and ``../rpe_top/``, which point outside ``runs/``,
+       and its sign-off excerpt named the folder that the build link
+       resolves to where the other records name ``build/``.
+     - low
+     - The links count from ``runs/``, and the excerpts give paths from
+       the root of the checkout, as the record says.
+     - none (documents)
+   * - 101
+     - Flat timing read -3.8 ps of hold at FF on ``desc_data[58]`` and the
+       record blamed the west strip's clock. The check had read the
+       constraints before the parasitics, so its reference register (bank
+       2's ``u_level24.write_generation``) was picked from arrivals without
+       wire delay. On the wires it is clocked at 230.0 ps (early), 12.2 ps
+       before the register that the mean on the wires picks.
+     - medium
+     - The derivative's flat timing reads the constraints after the
+       parasitics, as sign-off does. The west strip's registers then stand
+       at the engine's mean (260.2 against 259.1 ps at FF), and the input
+       reads +8.4 ps on the same outputs; nothing in the layout changes.
+     - ``make 3way-checks`` (flat timing); ``make 3way-port-timing``
+   * - 102
+     - The bank's timing report read +1.1 ps of hold at FF where sign-off
+       read +3.8 ps on the same layout and parasitics. Its reference
+       register, ``u_level24.history1_scores[30]`` at 114.8 ps, was picked
+       before the parasitics were read; sign-off's is at 118.0 ps.
+     - low
+     - The derivative's timing reports read the constraints after the
+       parasitics and give +3.8 ps.
+     - ``make 3way-timing-reports``
+   * - 103
+     - 8 of the 126 return merge registers stood 11.0 um from the spine's
+       east end against the plan's 10 um. Cells that global placement left
+       in their rows pushed them west when they were legalised.
+     - medium
+     - The registers are legalised in a region of their own, the spine's
+       last 10 um; all 126 stand within 9.95 um. Returns keep +124.3 ps of
+       setup at SS and +8.2 ps of hold at FF.
+     - ``make 3way-checks`` (outline, on the routed top); ``make 3way-returns``
+   * - 104
+     - The port timing of the top's views against flat timing was not
+       given for the derivative, though an integrator of 1.5 had it
+       (-50.8 ps of clock-to-output on the verdicts at 4 fF).
+     - low
+     - Port timing per group, at SS and FF in every mode, top alone and
+       flat, with the reference and mean arrival behind each difference;
+       the hand-off check gives the views against flat.
+     - ``make 3way-port-timing``; ``make handoff``
+   * - 105
+     - Mutant survivors bank 19 and top 92, 93, 101 and 110 were said to
+       change nothing at the ports on reasoning alone.
+     - medium
+     - Each is proved equal to the design, with no depth bound, on the
+       unit that holds it under the specification's input rules, and each
+       proof has a companion that fails (a killed mutant, or the proof with
+       one input rule dropped). What carries the proofs from the units to
+       the ports is listed in ``runs/3way.rst``.
+     - ``make 3way-survivors``
+   * - 106
+     - The way choice's equivalence with the two-compare form was proved
+       once outside make.
+     - low
+     - A proof in make with a hand-written two-compare reference; a tie
+       turned the wrong way fails at sums 2, 2, 2 with way 2 written ahead,
+       and a reversed tie bit in the RTL at sums 1093, 68, 68.
+     - ``make 3way-choice-equiv``
+   * - 107
+     - Sign-off's equivalence of the routed bank rested 4 of its 15,991
+       compare points on random cycles: the parities of the /24 read words
+       (``u_level24.fetch_failed[0]`` and ``[2]``) and of the written words
+       (``u_level24.write_word[0]``, ``u_level8.write_word[0]``), which
+       synthesis builds from full-adder sums and AND-OR gates so that no
+       inner node matches the RTL's XOR trees.
+     - medium
+     - The equivalence checker proves the routed bank equal to the RTL
+       whole, in 5 s, and finds a difference when one XOR in a parity tree
+       is made an XNOR.
+     - ``make 3way-bank-equiv-final`` and its self-test
+   * - 108
+     - The derivative's spine stages are about 266 um and its nets are not
+       buffered against crosstalk, but no coupling figure was given.
+     - medium
+     - The coupling share, driver slew and a first-order noise estimate of
+       377 nets of the routed top are reported, and the nets over a share
+       of 0.45 are listed in the integration notes. Noise itself is not
+       analysed.
+     - ``make 3way-coupling``
+   * - 109
+     - Nothing checked that a fast timing view was written with the fast
+       corner alone; with several corners loaded, a view takes the slow
+       delays and hides hold misses at the level above.
+     - medium
+     - The hand-off check holds every clock-to-output arc and minimum
+       period of a fast view below the typical and slow ones; a slow view
+       given as the fast one fails, and so does a fast view written with
+       both corners loaded.
+     - ``make handoff``

@@ -2239,8 +2239,8 @@ hold once, on the extracted wires of its routed ECO stage, to 8 ps. The top
 does not buffer its long nets and resets against crosstalk. No limit asks
 for it, sign-off does not judge noise, and in release 1.4 it took 4,135
 buffers at the top. The derivative's spine nets are longer (about 266 um
-against 217 um), so their coupling is larger, and noise on the resets and
-on the nets over the banks stays unanalysed, as the README lists.
+against 217 um), so their coupling is larger. Its share is measured on the
+extracted top (see "Coupling" below); noise itself is not analysed.
 
 One setting is new. The files' clock buffers load the tree above the
 leaves, and on the derivative's first bank they left a BUFx4 there with
@@ -2249,6 +2249,99 @@ arrival at nine port registers, over sign-off's port skew of 44.4 ps (5% of
 the period). The tree step now sizes up every tree buffer whose slew at SS
 passes the tree's aim of 45 ps (one buffer on the first bank), which took
 the port registers to within 11.6 ps of the mean.
+
+Port reference
+~~~~~~~~~~~~~~
+
+The constraints count the ports of each clock from the register nearest
+the mean clock arrival at that clock's registers. In the top alone the
+banks are macros, so the mean covers the top's 1,516 registers; in flat
+timing it covers the banks' 38,488 as well. Sign-off takes the mean on the
+extracted wires. The first full pass's flat timing and timing reports read
+the constraints before the parasitics, so their references were picked
+from arrivals without wire delay. Flat timing's reference, a register of
+bank 2, was clocked at 230.0 ps (early, FF) on the wires, which made its
+miss of -3.8 ps on ``desc_data[58]``. The bank report's reference was
+clocked 3.2 ps before sign-off's, which made its hold of +1.1 ps against
+sign-off's +3.8 ps. Both now read the constraints after the parasitics
+(``make 3way-checks``, ``make 3way-timing-reports``), and on the same
+outputs flat timing reads +8.4 ps on that input and the bank report
++3.8 ps. The checks of releases 1.0 to 1.5 keep the order that they
+were judged by.
+
+Taken on the wires, the two references lie close together. On the
+release's outputs the mean clock arrival at FF is 258.9 ps over the top's
+registers, 263.6 ps over the west strip's, 260.2 ps over the banks' and
+260.2 ps over all (on the first pass's, 256.7, 260.2, 259.2 and 259.1 ps),
+so the strip's port registers stand within 4 ps of the engine's mean.
+Neither a tree branch of their own nor a repair of the inputs against the
+flat arrival is needed, and none is made. An estimate of flat timing's reference in the
+top's ECO stage was tried and dropped. It counted each bank's clock from
+its pin and its own registers from its first tree buffer, which leaves
+out the bank's clock port net, and put the reference 3.2 ps before the
+top's own where flat timing finds it after.
+
+Flat timing annotates a net that crosses a bank's edge with the bank's
+extraction, which is read last, so the top's share of such a net is not
+counted. On the clock net into a bank the bank's share is the larger: read
+with the top's share instead, the bank's first tree buffer is reached at
+125.8 ps (early, FF) rather than 135.0 ps. ``make 3way-port-timing``
+follows the same convention. The port timing of each group, top alone and
+flat, is given in ``doc/integration.rst``.
+
+Return merge registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 126 return merge registers are packed at the spine's east end before
+global placement and legalised after it. In the first top, cells that
+global placement had left in those rows pushed 8 of them to 11.0 um from
+the end, against the 10 um of the placement target. They are now
+legalised in a region of their own, the spine's last 10 um (508.248 to
+518.196 um over the spine's 37 rows, room for 148 of them), and are
+fixed before the clock tree, whose buffers may then stand between them.
+The returns keep their margins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Returns (top alone, before spares)
+     - First top
+     - Merge region
+   * - into the merge registers, setup at SS
+     - +176.3 ps
+     - +124.3 ps
+   * - into the merge registers, hold at FF
+     - +11.7 ps
+     - +8.2 ps
+   * - out to the east strip, setup at SS
+     - +678.7 ps
+     - +661.7 ps
+   * - out to the east strip, hold at FF
+     - +10.6 ps
+     - +8.2 ps
+
+The worst return into the registers now comes from bank 4's /16 score on
+the far end of the spine; its 124.3 ps is also the top's worst setup
+slack in the router's figures, where sign-off reads +149.1 ps on the
+released top. ``make 3way-returns`` reports the four figures.
+
+Coupling
+~~~~~~~~
+
+The extraction of the routed top carries coupling capacitance above
+0.1 fF. For the 60 longest nets, the outputs of the spine's registers and
+the reset trees, ``make 3way-coupling`` gives the coupling share (coupling
+over ground, coupling and load pin capacitance at SS), the driver's slew
+and a first-order estimate of the noise on a driven victim with every
+aggressor switching at once. A net is listed where its share passes 0.45.
+On the first top every net whose estimate passed 0.25 VDD had a share of at
+least 0.456, and no net at or below 0.45 passed 0.224 VDD; on the released
+top, 45 of 376 nets pass 0.45 and none at or below it passes 0.224 VDD. The 0.25 VDD
+budget leaves margin below a receiver's switching point near half the
+supply; it is not confirmed by circuit simulation. The list is in
+``doc/integration.rst``. Delay change by crosstalk is not analysed, since
+timing counts every coupling capacitance to ground.
 
 Supply, drop and power
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2297,7 +2390,8 @@ ten files (every cell but the tap, fill, decap and spare cells, as
 ``scripts/cell_accounting.py`` counts them), 917 of them hold cells and 509
 clock buffers, and the top 10,707, so the engine places 207,611. The bank's
 estimate is therefore 24,613 cells, and nothing was added or cut to move
-it. SLVT is allowed for logic gates only, as in the base, and the first
+it. The released top, with its merge region, has 11,001 (450 hold cells),
+so release 2.0 places 207,905. SLVT is allowed for logic gates only, as in the base, and the first
 layouts use under 1% at both levels, against the limit of 32% at each.
 
 Verification
@@ -2323,8 +2417,9 @@ but their own checks. The gate-level BIST bench plants faults in files 4,
 Freeze
 ~~~~~~
 
-The derivative's RTL and both outlines are frozen. A later change to the RTL
-needs a reason from a report, a review or a failing test.
+The derivative's RTL and both outlines are frozen, and the outlines are
+die-area goals in the derivative's locked limits. A later change to the
+RTL needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1

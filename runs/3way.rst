@@ -97,8 +97,8 @@ compare) is the bank's worst into the way registers; it does not run
 through the loop. Equivalence of the restructured choice with the
 two-compare one was proved once on ``rpe_bank_assoc`` for both tables
 (7,492 and 4,737 points) with Yosys's ``equiv_simple``, in a run outside
-the make flow that found two planted tie-order faults; make does not
-repeat it, and the pipeline model and the testbench cover the choice.
+the make flow that found two planted tie-order faults. ``make
+3way-choice-equiv`` now repeats it (``runs/3way_closure.rst``).
 
 Floorplan and outlines
 ----------------------
@@ -424,7 +424,9 @@ the banks' views (268 ps at FF); flat timing takes it from every register,
 most of them inside the banks (230 ps). The west strip's registers are
 clocked at 283 ps, 53 ps after the flat mean, since the top's tree reaches
 the west edge of a 538 um die, about 50 um further from the middle than
-on the two-way top. The outline miss is a placement target of the
+on the two-way top. The closure found this reading wrong: the check had
+picked its reference before reading the parasitics, and it set a late
+arrival against an early one (``runs/3way_closure.rst``). The outline miss is a placement target of the
 spine: the packed merge registers share the spine's rows with the tree and
 repair cells of the routed top.
 
