@@ -4,24 +4,29 @@ Brookings-RPE integration notes
 ``rpe_top`` is the prefix reputation engine of one 400G pipeline. It accepts
 one 64-bit descriptor per core cycle on its west edge and returns one 32-bit
 verdict 14 cycles later on its east edge. It is built on ASAP7 for 1.125 GHz
-(release 1.3) and 1.25 GHz (the speed grade, releases 1.4 and 1.5) at SS,
-0.63 V and 100 C, as a top with eight copies of the hardened bank
-``rpe_bank``, and is handed to the chip as one hardened block. The carrier
-ASIC places four copies of ``rpe_top``, one per pipeline, and each copy has
-separate clocks, resets, AHB-Lite port and TAP. The ports and registers are
-specified in ``doc/interface.rst``, and the function, floorplan and clocking
-in ``doc/plan.rst``.
+(release 1.3 and the three-way release 2.0) and 1.25 GHz (the speed grade,
+releases 1.4 and 1.5) at SS, 0.63 V and 100 C, as a top with eight copies of
+the hardened bank ``rpe_bank``, and is handed to the chip as one hardened
+block. Release 2.0 has three ways in its /24 and /16 tables and a larger
+outline; what differs from 1.5 is listed under "Three-way derivative
+(release 2.0)". The carrier ASIC places four copies of ``rpe_top``, one per
+pipeline, and each copy has separate clocks, resets, AHB-Lite port and TAP.
+The ports and registers are specified in ``doc/interface.rst``, and the
+function, floorplan and clocking in ``doc/plan.rst``.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds what is out of date and collects the views of
-release 1.5, the 1.25 GHz grade with its area and power recovered, in
-``build/handoff/rpe_top/`` and ``build/handoff/rpe_bank/``, after emptying
-that folder. Its bank views come from ``build/recovery/spare/rpe_bank/`` and
-its top views from ``build/recovery/spare/rpe_top/``, the top merged with
-1.5's bank in every copy, and each level gets its spare-cell list
-(``LEVEL.spares.csv``). ``make handoff-1.4`` collects release 1.4, the
+release 2.0, the three-way derivative, in ``build/handoff/rpe_top/`` and
+``build/handoff/rpe_bank/``. Its bank views come from
+``build/3way/spare/rpe_bank/`` and its top views from
+``build/3way/spare/rpe_top/``, the top merged with 2.0's bank in every copy,
+and each level gets its spare-cell list (``LEVEL.spares.csv``). The folder
+keeps a note of the release it holds and is emptied when that changes.
+``make handoff-1.5`` collects release 1.5, the 1.25 GHz grade with its area
+and power recovered, from ``build/recovery/spare/`` in
+``build/handoff-1.5/``. ``make handoff-1.4`` collects release 1.4, the
 first layout of the grade, from ``build/grade/spare/`` in
 ``build/handoff-1.4/``.
 ``make handoff-1.3`` collects release 1.3, the 1.125 GHz part, in
@@ -84,11 +89,15 @@ after its level (``LEVEL``). The recipes stand in ``flow/handoff.mk``, and
      - every spare and tie cell of release 1.2 with its kit cell and the
        lower-left corner of its place in um
 
-After the views are collected, both targets read each of them back and
-compare the top's timing views of each mode with flat timing of its ports in
-the same mode. The read-back fails on a missing or empty view, on an SDC that
-sources a file, and on any warning while a LEF is read with the Liberty views
-of its level or an SDC is read onto the handed-off netlist.
+After the views are collected, each target reads them back and compares
+the top's timing views of each mode with flat timing of its ports in the
+same mode. Each Liberty view is written by a run of its own, and the check
+fails unless every clock-to-output arc and minimum period of a fast view
+lies below the typical and slow ones; a view written with several corners
+loaded takes the slow delays. The read-back fails on a missing or empty
+view, on an SDC that sources a file, and on any warning while a LEF is read
+with the Liberty views of its level or an SDC is read onto the handed-off
+netlist.
 
 Each SDC is written by the timer from its level, loaded at SS and FF with its
 parasitics, so it reads alone, without the sign-off command's ``sdc.tcl``,
@@ -816,6 +825,252 @@ bank's own timing views include; nothing of it shows at the bank's ports.
 The spare lists name new cells and places, since the reach of a fix was
 derived again from 1.5's timing (16.9 um in the bank, 50.2 um at the top).
 
+Three-way derivative (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is revision 2 with a third way in the /24 and /16 tables, at
+1.125 GHz (``doc/plan.rst``, "Three-way derivative"). Its ports, their
+edges and layers, the clocks, resets, modes, constraints, scan ports and
+supply scheme are those of the two-way part. A bank holds 768 /24, 384 /16
+and 32 /8 entries in ten register files, 80 in the engine, and a miss
+writes the lowest-numbered invalid way, else the way with the lowest sum,
+the lowest-numbered on a tie. Software tells the parts apart by ``ID``
+(0x52504533, "RPE3") and a tester by IDCODE (0x15253001).
+
+.. list-table:: ``MBIST_STATUS`` of release 2.0 (82 bits, ``doc/interface.rst``)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Contents
+   * - 0
+     - done
+   * - 1
+     - busy
+   * - 2 + 10b + m
+     - sticky fail of file m of bank b (b = 0 to 7): m = 0 to 5 the /24
+       files (way w in files 2w and 2w + 1), 6 to 8 the /16 files (way w in
+       file 6 + w), 9 the /8 file
+
+.. list-table:: Outlines and pins of release 2.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.0
+   * - ``rpe_top`` die
+     - 538.434 x 269.190 um (144,941.0 um2), 49% larger than 1.5
+   * - ``rpe_bank``
+     - 119.988 x 103.68 um, ten files in one row along its south edge, 235
+       signal pins on M5 at its north edge
+   * - strips
+     - west and east 20.250 um, south 51.840 um; spine 9.99 um, gaps 5.96 to
+       6.01 um
+   * - west pins (x = 0, M4)
+     - ``desc_valid``, ``desc_data[63:0]``, ``engine_ready``, y = 100.572 to
+       220.380 um
+   * - east pins (x = 538.434 um, M4)
+     - ``verdict_valid``, ``verdict_data[31:0]``, y = 100.572 to 220.380 um
+   * - south pins (y = 0, M5)
+     - the other 103, x = 209.436 to 329.052 um
+
+The bump lattice is centred on the two rows of banks, not on the die: ten
+columns at x = 44.217 + 50k um (k = 0 to 9) and five lines at
+y = 60.515 + 50j um (j = 0 to 4), VDD and VSS alternating, 300 points of
+each. The south strip, which holds the control block and decap, has no
+bump line of its own. The package and the neighbouring blocks take the
+bump places from these figures or from ``rpe_top.def``.
+
+Power and drop of release 2.0 come from its release run
+(``runs/signoff_release_2.0.rst``). Figures that rest on the register
+files' typical views and the specification's file power are estimates.
+
+.. list-table:: Power and drop of release 2.0, estimates
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``rpe_bank``
+     - ``rpe_top``
+   * - power at TT, workload activity (sign-off ``power``)
+     - 47.89 mW, 39.06 mW of it in the ten files
+     - 387.66 mW with eight banks, 4.6 mW in its own cells
+   * - power at peak, flood on one bank (``make 3way-checks``)
+     - flooded copy 29.28 mW in its cells, other copies up to 3.37 mW,
+       and each file the specification's 4 mW (128x64) or 1.5 mW
+       (32x46) at a read and a write a cycle
+     - the top's cells 4.58 mW
+   * - static drop at peak (sign-off ``ir``)
+     - 0.256% on VDD, 0.248% on VSS, of 0.6%
+     - 1.661% on VDD, 1.606% on VSS, of 1.8%
+   * - worst copy at 1.25 x peak, top and bank added
+     - 1.14% on VDD with copy 7 flooded (top 0.54%, bank 0.60%), 0.90%
+       on VSS with copy 4 flooded, against 3%
+     -
+
+The bank's share of the drop sits at its /8 file on VDD and at the clock
+buffers of its /24 files on VSS, in every copy. The maps of the eight
+flooded copies are in ``runs/3way/``.
+
+The port budgets count from the register nearest the mean clock arrival
+(``constraints/rpe_top.sdc``). In the top's own views and in sign-off of
+the top alone, that mean covers the top's 1,516 registers. Flat timing
+covers the banks' 38,488 as well, so the two references differ, and with
+them the port slack. ``make 3way-port-timing`` gives both, on the release
+run's outputs:
+
+.. list-table:: Worst port slack of release 2.0 in ps, top alone (flat), ``func``; ``bist`` the same, ``shift`` the same hold
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Group
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - descriptors
+     - 257.7 (248.8)
+     - 36.6 (37.6)
+     - 349.3 (346.5)
+     - 6.4 (6.1)
+   * - verdicts
+     - 297.0 (306.0)
+     - 86.5 (85.5)
+     - 401.7 (404.5)
+     - 39.7 (39.9)
+   * - AHB-Lite
+     - 441.1 (441.1)
+     - 46.8 (46.8)
+     - 663.0 (663.0)
+     - 23.4 (23.4)
+   * - TAP
+     - 4,768.7 (4,768.7)
+     - 36.0 (36.0)
+     - 4,840.8 (4,840.8)
+     - 19.3 (19.3)
+
+Every difference is the shift of the ``clk`` reference: the flat mean
+arrival is 433.1 ps at SS and 260.2 ps at FF against the top's 428.2 ps
+and 258.9 ps, so inputs lose setup and outputs gain it by 8.9 ps at SS and
+2.8 ps at FF. ``hclk`` and ``tck`` reach no bank register, and the paths
+themselves agree within 0.5 ps. The west strip's registers are clocked at
+431.8 ps (SS) and 263.6 ps (FF) on average, the east strip's at 427.1 ps
+and 256.7 ps. A carrier that times ``rpe_top`` from its Liberty views
+should allow 9 ps on the descriptor and verdict budgets at SS for this
+reference. Against flat timing, the views of 2.0 lie within 2.9 ps on
+setup and hold arcs at SS (``hwdata[5]``, 3.8 ps at TT and FF), and their
+clock-to-output tables read at the 4 fF port load are up to 47.6 ps early
+at SS (``hrdata[19]``, 644.7 ps flat against 597.1 ps) and within 1.5 ps
+at the net's whole load, as for 1.5: the carrier adds the top's own output
+wire to its load.
+
+The top does not buffer its nets against crosstalk. ``make
+3way-coupling`` measures the coupling share of its 60 longest nets, every
+output of the spine's registers and the reset trees on the extraction of
+the release run, which keeps coupling capacitance above 0.1 fF: 45 of 376
+nets have a share over 0.45 (18 long nets, 16 reset nets, 7 request and 4
+return register outputs), where the first-order estimate of the noise on a
+held net passes 0.25 VDD. The worst estimate is 0.32 VDD, and no net at or
+below 0.45 passes 0.22 VDD. The estimate has no timing windows and no
+circuit simulation behind it, delay change by crosstalk is not analysed,
+and sign-off does not judge noise, so the figures are for the carrier's
+noise analysis. The asynchronous ``trst_n`` tree has a share of 0.08.
+
+.. list-table:: Highest coupling shares of release 2.0 (``build/coupling/report.txt`` lists all 45)
+   :header-rows: 1
+   :widths: 16 30 10 10 20 14
+
+   * - Net
+     - What it is
+     - Length um
+     - Share
+     - Driver
+     - Slew at SS ps
+   * - ``_03635_``
+     - a long net among the 60
+     - 127.6
+     - 0.731
+     - INVx3
+     - 124.3
+   * - ``net3724``
+     - core reset tree
+     - 107.5
+     - 0.709
+     - INVx6
+     - 77.3
+   * - ``net175``
+     - a long net among the 60
+     - 111.5
+     - 0.699
+     - BUFx3
+     - 88.9
+   * - ``_03479_``
+     - ``hresetn`` tree
+     - 65.2
+     - 0.651
+     - INVx6
+     - 36.2
+   * - ``_00765_``
+     - request broadcast register output
+     - 52.3
+     - 0.640
+     - SDFHx1
+     - 147.8
+   * - ``net342``
+     - a long net among the 60
+     - 113.0
+     - 0.612
+     - BUFx3
+     - 90.5
+   * - ``_01940_``
+     - return merge register output
+     - 36.9
+     - 0.586
+     - SDFHx1
+     - 105.9
+   * - ``net1882``
+     - core reset tree
+     - 98.3
+     - 0.585
+     - BUFx3
+     - 83.1
+
+Net names are those of ``rpe_top.v`` and ``rpe_top.def`` of release 2.0.
+
+.. list-table:: What differs from release 1.5
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.5
+     - 2.0
+   * - function
+     - two ways, 512 /24 and 256 /16 entries a bank
+     - three ways, 768 /24 and 384 /16 entries a bank
+   * - core clock
+     - 800 ps (1.25 GHz grade)
+     - 888.8 ps (1.125 GHz)
+   * - identifiers
+     - ``ID`` 0x52504532, IDCODE 0x25250001
+     - ``ID`` 0x52504533, IDCODE 0x15253001
+   * - ``MBIST_STATUS``
+     - 58 bits
+     - 82 bits
+   * - ``rpe_top`` outline
+     - 440.586 x 220.320 um
+     - 538.434 x 269.190 um
+   * - pin places
+     - west and east y = 59.868 to 179.676 um, south x = 160.668 to
+       280.284 um
+     - west and east y = 100.572 to 220.380 um, south x = 209.436 to
+       329.052 um
+   * - bump lattice
+     - centred on the die
+     - centred on the banks
+   * - buffering against crosstalk
+     - none
+     - none; coupling shares measured and listed
+
 Test
 ----
 
@@ -1051,14 +1306,15 @@ through a register file are estimates. Release 1.0 gave +39.7 ps and +5.4 ps
 Sign-off status
 ---------------
 
-The three-way derivative (``doc/plan.rst``, "Three-way derivative") is
-not released and must not be integrated yet. Its RTL and outlines are
-frozen (bank 119.988 x 103.68 um, top 538.434 x 269.190 um), and its first
-full pass gives SIGNOFF PASS at both levels, but its flat timing misses
-hold at FF on a descriptor input and its return merge registers stand
-outside their window (``signoff/pending``). Its ports are those of the
-two-way top; its ``ID``, IDCODE and ``MBIST_STATUS`` length differ
-(``doc/interface.rst``), and its top is 49% larger.
+Both levels of release 2.0, the three-way derivative, are signed off. Its
+release run (``runs/signoff_release_2.0.rst``), one ``make signoff`` with
+``--release`` from a fresh clone of commit dda4527 with an empty build
+folder, built the derivative and gave SIGNOFF PASS for ``rpe_bank_3way``
+and ``rpe_top_3way`` with their die-area, throughput and latency goals, and
+every project check passed on their outputs. Its ports are those of the
+two-way top; its ``ID``, IDCODE, ``MBIST_STATUS`` length, outline, pin
+places and bump lattice differ, as listed under "Three-way derivative
+(release 2.0)".
 
 Both levels of release 1.5, the grade with its area and power recovered,
 are signed off. Its release run (``runs/signoff_release_1.5.rst``), one
@@ -1198,6 +1454,18 @@ Not checked
 
    * - Item
      - Reason
+   * - noise and crosstalk delay, release 2.0
+     - The nets are not buffered against crosstalk and no noise analysis is
+       run. The coupling shares and a first-order noise estimate are
+       listed above; delay change by coupling is not analysed.
+   * - a bank's edge in flat timing
+     - A net that crosses a bank's edge carries the bank's extraction alone
+       in flat timing, so the top's share of its wire is not counted.
+   * - mutant survivors at the ports, release 2.0
+     - The five survivors are proved equal on the units that hold them; the
+       rules that carry the proofs to the ports are partly read off the RTL,
+       and mutant 110 is not covered for a TAP capture within two or three
+       ``tck`` periods of a short core reset after a finished BIST.
    * - antennas
      - The kit has no antenna rules, so the sign-off command reports the
        check as not applicable at both levels.

@@ -567,3 +567,41 @@ the sign-off ``ir`` check has run on the workload's power.
        387.64 mW; run 1 failed on the drop (1.8024%) with the bumps
        centred on the die; project checks: flat hold -3.8 ps and 8 merge
        registers 1.0 um out, both pending (``3way.rst``)
+   * - top, 2.0
+     - 1eaecc8
+     - flow with the merge region and the ECO's flat-reference estimate,
+       sign-off ``-pre``
+     - +149.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 144,941
+     - SIGNOFF FAIL on ``levels`` (the bank's GDS streamed again) and
+       ``record`` (no row for ``-pre``) only; every project check passed
+       on its outputs; the estimate was then dropped
+       (``3way_closure.rst``)
+   * - both, 2.0
+     - 18ce21c
+     - ``make signoff --release`` from a fresh clone
+     - +41.8 / +149.1
+     - 0
+     - +3.8 / +4.4
+     - 0
+     - 0
+     - 12,440 / 144,941
+     - SIGNOFF PASS at both levels (29 and 30 checks), every project check
+       passed; ``signoff/pending`` still held the first pass's two rows;
+       96 min (``3way_closure.rst``)
+   * - both, 2.0
+     - dda4527
+     - release run, ``make signoff --release`` from a fresh clone
+     - +41.8 / +149.1
+     - 0
+     - +3.8 / +4.4
+     - 0
+     - 0
+     - 12,440 / 144,941
+     - SIGNOFF PASS at both levels (29 and 30 checks) with the release
+       bars, goals and ``signoff/pending`` empty; every project check
+       passed; 98 min (``signoff_release_2.0.rst``)

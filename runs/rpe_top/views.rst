@@ -349,3 +349,25 @@ buffers of 1.4 on their wires, so more of each output's delay lies in the
 top's own wire, which the view's tables count. ``make handoff-1.4`` at
 commit 6f1404f wrote ``build/handoff-1.4/`` in 1 min 23 s, and every view
 read back.
+
+Release 2.0, the three-way derivative
+-------------------------------------
+
+``make handoff`` now writes 2.0: both levels' views from its layouts in
+``build/3way/spare/``, into ``build/handoff/``, with their spare lists; the
+folder keeps a note of the release it holds and is emptied when that
+changes. ``make handoff-1.5`` writes 1.5 into ``build/handoff-1.5/``. The
+hand-off check also holds every clock-to-output arc and minimum period of
+each fast Liberty view at least 1% below the typical and slow ones, and
+must fail when the slow view is given as the fast one. A bank view written
+with both corners loaded failed it too, with the slow minimum period of
+861.0 ps in its fast view against 563.6 ps.
+
+In the clone of the release run (commit dda4527, bank ``365a8580``, top
+``fc4fe22b``), ``make handoff`` wrote 19 files for the top and 16 for the
+bank in 2 min 32 s. Every view read back, the corner check passed on the
+top in both modes and on the bank, and every port-arc comparison passed:
+at SS the setup arcs differ from flat timing by at most -2.9 ps and the
+hold arcs by +2.8 ps (``hwdata[5]``), and clock to output late, read at
+4 fF, by -47.6 ps (``hrdata[19]``, 644.7 ps flat against 597.1 ps), +1.5 ps
+read at the net's whole load.

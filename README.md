@@ -8,10 +8,30 @@ of eight policing classes. It is built on ASAP7 as a top,
 `rpe_top`, with eight copies of one hardened bank partition, `rpe_bank`, each
 holding its share of the three tables in seven register files, in two speed
 grades with the same outlines, ports and pin places: 1.125 GHz (release 1.3)
-and 1.25 GHz (releases 1.4 and 1.5). A three-way derivative with ten
-register files a bank is in work for release 2.0 (see below).
+and 1.25 GHz (releases 1.4 and 1.5). Release 2.0 is a three-way derivative
+at 1.125 GHz with ten register files a bank in larger outlines.
 
-![Routed rpe_top of release 1.5 with its eight banks and spare groups](runs/rpe_top/recovery_layout.png)
+![Routed rpe_top of release 2.0 with its eight banks and spare groups](runs/rpe_top/3way_layout.png)
+
+**Release 2.0** is the three-way derivative of revision 2 at 1.125 GHz:
+a third way in the /24 and /16 tables, 768 /24, 384 /16 and 32 /8 entries
+a bank in ten register files, 80 in all, its own `ID` (0x52504533) and
+IDCODE (0x15253001), an 82-bit `MBIST_STATUS`, a bank of 119.988 x
+103.68 um and a top of 538.434 x 269.190 um (`doc/plan.rst` "Three-way
+derivative", `runs/3way.rst`, `runs/3way_closure.rst`). Its RTL and
+testbench are patches on revision 2 (`eco/3way/`), its flow settings
+`flow/3way.mk`, its configurations `signoff/rpe_bank_3way.toml` and
+`signoff/rpe_top_3way.toml`, whose locked limits hold its outlines as
+die-area goals. The closure found that the first pass's flat timing miss
+came from the check, which picked its reference register before reading
+the parasitics, and kept the return merge registers in a region of the
+spine's last 10 um. One `make signoff SIGNOFF_FLAGS=--release` from a
+fresh clone of dda4527 with an empty build folder gave SIGNOFF PASS for
+`rpe_bank_3way` (29 checks) and `rpe_top_3way` (30 checks) with the
+release bars and every goal met, and every project check passed on their
+outputs (`runs/signoff_release_2.0.rst`). `signoff/pending` is empty.
+`make handoff` gives 2.0's views (`doc/integration.rst`); the same clone
+rebuilt the 1.5 DEFs unchanged.
 
 **Release 1.5** is the 1.25 GHz grade laid out again from the grade's own
 syntheses with the cells that no function needs taken out at their cause
@@ -31,8 +51,9 @@ fresh clone of a19b030 with an empty build folder built 1.5 and gave
 SIGNOFF PASS for `rpe_bank_1250mhz_recovery` and `rpe_top_1250mhz_recovery`
 with the sign-off command's release bars and the plan's power goals, and
 every one of the project's own checks passed on their outputs
-(`runs/signoff_release_1.5.rst`). `signoff/pending` is empty. The same
-clone rebuilt the 1.4 DEFs unchanged.
+(`runs/signoff_release_1.5.rst`). The same clone rebuilt the 1.4 DEFs
+unchanged. `make signoff-1.5` now repeats that run, and `make handoff-1.5`
+gives 1.5's views.
 
 **Release 1.4** (commit 7028cbc, `runs/signoff_release_1.4.rst`) is the
 first layout of the 1.25 GHz grade of revision 2: the same engine, with its
@@ -62,17 +83,6 @@ which releases 1.2 and 1.3 keep. It is signed off again by `make signoff-1.1`.
 
 **Release 1.0** (commit af8e157, `runs/signoff_clean.rst`) is still built by
 `make` and signed off by `make signoff-1.0`.
-
-**Three-way derivative (release 2.0, in work).** Revision 2 with a third
-way in the /24 and /16 tables, at 1.125 GHz: 768 /24, 384 /16 and 32 /8
-entries a bank in ten register files, 80 in all, its own `ID` (0x52504533)
-and IDCODE (0x15253001), and a bank outline of 119.988 x 103.68 um in a top
-of 538.434 x 269.190 um (`doc/plan.rst` "Three-way derivative",
-`runs/3way.rst`). Its RTL and testbench are patches on revision 2
-(`eco/3way/`), its flow settings `flow/3way.mk`, its configurations
-`signoff/rpe_bank_3way.toml` and `signoff/rpe_top_3way.toml`. The RTL and
-both outlines are frozen; closure and release follow. `make signoff` stays
-release 1.5.
 
 ## Targets and results
 
@@ -115,48 +125,67 @@ and decap cells.
 | Register-file clock lead (1.5) | the plan's window, 20 to 85 ps at SS and 10 to 45 ps at FF | | files 21 to 33 ps after the registers at SS | 24.8 to 62.7 ps at SS, 11.5 to 33.5 ps at FF | `make recovery-file-clock` |
 | Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS at both levels, release bars | sign-off, `--release` |
 
-### Three-way derivative, first full pass
+### Release 2.0, the three-way derivative
 
-The derivative's first full pass ran on the frozen RTL and outlines at
-commit 7ab860a, and again with the testbench of ee009dc (`runs/3way.rst`).
-Both levels went through the sign-off command whole and every project
-check ran on their outputs. Two project checks miss and stand in
-`signoff/pending` with their figures and causes; closure and the release
-run follow.
+The figures of 2.0 come from its release run, one `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of dda4527 with an empty build
+folder (`runs/signoff_release_2.0.rst`, `runs/3way_closure.rst`). The update
+loop's figures come from `make 3way-loop` on the same bank layout
+(`runs/3way.rst`, ee009dc), whose final DEF the release run rebuilt
+unchanged. Figures through the register files are estimates.
 
-| Target | Specification | Derivative, first full pass | Record |
+| Target | Specification | Release 2.0 | Record |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 888.8 ps, 27 ps uncertainty | bank +41.8 ps (the way choice's rivals), top +140.5 ps, flat +41.8 ps | sign-off `slack`, `make check-flat-timing` |
-| Hold at FF, 8 ps uncertainty | no violation | bank +3.8 ps, top +5.5 ps; flat -3.8 ps on a descriptor input (pending) | sign-off `slack`, `make check-flat-timing` |
-| Update loop | one 12-bit compare | loop +113.2 ps (/24), +124.9 ps (/16) on the routed bank, rivals +28.0 and +34.6 ps | `make 3way-loop` |
-| Latency, throughput | at most 15 cycles, one descriptor a cycle | 14 cycles, 1.0 verdicts per cycle | bench workload run, sign-off `goals` |
-| Capacity, way choice | 768 /24, 384 /16, 32 /8 entries a bank; lowest invalid way, else lowest sum, lowest way on a tie | met; the three-way cases pass and fail on revision 2 | bench `revision` run, `make 3way-bench-before`, `make model` |
+| Core clock, setup at SS with 5% OCV | 888.8 ps, 27 ps uncertainty | bank +41.8 ps (the way choice's rivals), top +149.1 ps, flat +41.8 ps | sign-off `slack`, `make 3way-checks` (flat timing) |
+| Hold at FF, 8 ps uncertainty | no violation | bank +3.8 ps, top +4.4 ps, flat +3.8 ps; descriptor inputs +6.4 ps alone, +6.1 ps flat | sign-off `slack`, `make 3way-checks`, `make 3way-port-timing` |
+| Fabric clock, TCK, scan shift, BIST modes | 500 MHz, 50 MHz, 100 MHz, core clock | every mode met at SS, TT and FF (bank 54, top 60 slack items), and flat at SS and FF | sign-off `slack` |
+| Port budgets | 400 ps in, 355 ps out, AHB 1.0 ns | met; top alone and flat per port group in `doc/integration.rst` | sign-off `sdc`, `slack`, `make 3way-port-timing` |
+| Update loop | one 12-bit compare | loop +113.2 ps (/24), +124.9 ps (/16), rivals +28.0 and +34.6 ps on the routed bank | `make 3way-loop` |
+| Latency, throughput | at most 15 cycles, one descriptor a cycle | 14 cycles, 1.0 verdicts per cycle | sign-off `goals` |
+| Capacity, way choice | 768 /24, 384 /16, 32 /8 entries a bank; lowest invalid way, else lowest sum, lowest way on a tie | met; the three-way cases pass, and fail on revision 2; the choice proved against a two-compare form | bench `revision` run, `make 3way-bench-before`, `make 3way-choice-equiv` |
 | Identifiers | the derivative's own | `ID` 0x52504533, IDCODE 0x15253001 | bench `revision` and `tap` runs |
 | Memory BIST | ten files a bank, fault reported at its file | pass on the netlists, faults in files 1, 2, 4, 5, 8 and 9 | `make 3way-checks` (BIST netlist) |
-| Outlines | top twice as wide as tall, channels at most 10 um, bank at 53% | bank 119.988 x 103.68 um at 52.8% (53.4% with spares); top 538.434 x 269.190 um (2.0002), spine 9.99 um, gaps 5.96 to 6.01 um; 8 return merge registers 11.0 um from the spine's end (pending) | `make 3way-checks` (outline) |
-| SLVT share | at most 32% | bank 0.4%, top 1.6%, 0.4% in all | `make check-slvt` |
+| Outlines | top twice as wide as tall, channels at most 10 um, bank at 53% | bank 119.988 x 103.68 um (12,440 um2) at 52.8% (53.4% with spares); top 538.434 x 269.190 um (144,941 um2, aspect 2.0002), spine 9.99 um, gaps 5.96 to 6.01 um; die areas within their goals | sign-off `goals`, `make 3way-checks` (outline) |
+| Return merge registers | within 10 um of the spine's east end | all 126 within 9.95 um | `make 3way-checks` (outline) |
+| SLVT share | at most 32% | bank 0.4%, top 0.2%, 0.4% in all | `make 3way-checks` (SLVT) |
 | Static IR drop at 1.25 x peak | at most 3% per rail, worst of eight copies | 1.14% on VDD (copy 7), 0.90% on VSS (copy 4), estimate | `make 3way-checks` (per-copy drop) |
-| IR share of each level | bank 0.6%, top 1.8% at peak | bank 0.256% at 47.9 mW, top 1.661% at 387.6 mW | sign-off `ir` |
-| Cells | estimate 24,000 a bank, 15,000 at the top | bank 24,613 and 10 files, top 10,707, 207,611 in all | `make 3way-accounting` |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% and 100% at both levels; bank 96.7% and 100%, top 100% and 80% | sign-off `coverage`, `mutants` |
+| IR share of each level | bank 0.6%, top 1.8% at peak | bank 0.256% at 47.89 mW, top 1.661% at 387.66 mW | sign-off `ir`, `power` |
+| Cells | estimate 24,000 a bank, 15,000 at the top | function cells: bank 24,613 and 10 files, top 11,001, 207,905 in all | `make 3way-accounting` |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% and 100% at both levels; bank 96.7% and 100%, top 100% and 80%; the five survivors proved equal on their units | sign-off `coverage`, `mutants`, `make 3way-survivors` |
+| Equivalence | routed netlist equal to the RTL | sign-off `equiv` and `rtl` pass; the routed bank proved whole by the equivalence checker | sign-off, `make 3way-bank-equiv-final` |
 | Spare reach | the derivative's own reach | bank 21.6 um of 31.9 um, top 56.2 um of 57.4 um | `make 3way-checks` (reach) |
 | Register-file clock lead | 20 to 85 ps at SS, 10 to 45 ps at FF | 43.8 to 58.1 ps at SS, 10.3 to 26.3 ps at FF | `make 3way-file-clock` |
-| Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | sign-off |
+| Coupling | not a limit | 45 of 376 nets over a share of 0.45, listed for the carrier | `make 3way-coupling` |
+| Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, release bars | sign-off, `--release` |
 
 ## Open and not checked
 
-- The three-way derivative is not released. Its flat timing misses hold by
-  3.8 ps at FF on a descriptor input, which the top alone times from its
-  own mean clock arrival, and 8 of its return merge registers stand 1.0 um
-  outside their window at the spine's east end (`signoff/pending`). The
-  derivative, like 1.5, does not buffer nets against crosstalk, and its
-  spine nets are longer (about 266 um a stage), so noise on its resets and
-  long nets is not analysed either. Its sign-off equivalence rests 4 of
-  15,991 compare points of the bank on random simulation, its bank's
-  mutant 19 survives (a reset that only a reset shorter than specified
-  would show), and the top's four control survivors change nothing at the
-  ports. Its figures through the register files are estimates, and its
-  die-area goals join the limits at its closure.
+- Release 2.0, like 1.5, does not buffer nets against crosstalk, and noise
+  is not analysed. The coupling share of its long, spine and reset nets is
+  measured on the extraction and 45 nets over 0.45 are listed for the
+  carrier, with a first-order noise estimate of up to 0.32 VDD that no
+  circuit simulation confirms; delay change by crosstalk is not analysed.
+- Flat timing reads each bank copy's extraction after the top's, so a net
+  that crosses a bank's edge carries the bank's share of its wire alone
+  (on the clock net into bank 3, 9.2 ps later at FF than with the top's
+  share). The derivative's flat timing and timing reports read the
+  constraints after the parasitics, as sign-off does; those of 1.0 to 1.5
+  keep the order they were judged by, which picks the port reference
+  before the wires are known.
+- The survivor proofs of 2.0 hold on the units that carry the mutants; what
+  takes them to the ports is partly read off the RTL. Mutant 110 is proved
+  with the fail bits compared while `done` is 1, and a TAP capture within
+  two or three `tck` periods of a short core reset after a finished BIST is
+  not covered. The way choice proof leaves out sets in which two ways hit,
+  which the tag write rule excludes without a proof.
+- The self-test of `make 3way-bank-equiv-final` turns the XOR that drives
+  `u_level24.fetch_failed[0]` into an XNOR, so it must be retargeted if a
+  new bank layout drives that register otherwise. The port timing report
+  hands the timer the macros' names for sign-off's clock arrival helper,
+  which finds them in a database that the timer alone does not have.
+- The top of 2.0 reads +4.4 ps of hold at FF in sign-off, where its ECO
+  stage repaired to 8 ps on the router's extraction; its returns are
+  reported on the top before its spares and decap.
 - Release 1.5 turns off the router's buffering of nets against crosstalk,
   which no limit asks for and sign-off does not judge, so noise on the
   resets and on the long nets over the banks is not analysed at all.
@@ -232,12 +261,13 @@ run follow.
 The test command is `make ci`, which `.ci/run` calls: the sign-off
 command's lock, design and bench checks of the released configuration, the
 three-way derivative's lock, design and bench checks with its coverage and
-mutants, and the flows of the derivative's bank and of 1.5's bank through
-global placement with their equivalence, early and floorplan checks (the
-derivative's floorplan check also seen to fail on a two-way row). It took
-19.0 minutes at commit 6512f79 with a sign-off run of the derivative's bank
-beside it, and 18.9 minutes at 1e0b6c0 beside one of its top. The released RTL's coverage and mutants, which the lock holds
-unchanged, run with `make function` and in every sign-off.
+mutants, the proofs of its way choice and mutant survivors, and the flows
+of the derivative's bank and of 1.5's bank through global placement with
+their equivalence, early and floorplan checks (the derivative's floorplan
+check also seen to fail on a two-way row). It took 21.2 minutes at commit
+18ce21c with a release run of 2.0 beside it. The released RTL's coverage
+and mutants, which the lock holds unchanged, run with `make function` and
+in every sign-off.
 
 | Command | What it does |
 |---|---|
@@ -247,9 +277,10 @@ unchanged, run with `make function` and in every sign-off.
 | `make rev2-bank rev2-top` | release 1.3: the 1.2 layouts, then revision 2 by metal on both levels and the top's GDS with the 1.3 bank |
 | `make grade` | release 1.4: the 1.25 GHz grade from synthesis in `build/grade/`, bank, then top, each with its spare groups and decap |
 | `make recovery` | release 1.5: the grade's syntheses laid out again in `build/recovery/`, bank, then top, each with its spare groups and decap |
-| `make signoff` | release 1.5 from an empty build folder: the grade's syntheses, 1.5's layouts, the sign-off command on 1.5's bank and then its top, the project's checks, the spare reach, the register-file clock lead, the cell accounting against 1.4 and the timing reports on their outputs; 65 min of wall time in the release run, with the landing check beside it for 14 of them, and 5.6 CPU-hours |
+| `make signoff` | release 2.0 from an empty build folder: the derivative's sources and layouts, the sign-off command on its bank and then its top, and every project check on their outputs (below); 98 min of wall time and 8.5 CPU-hours in the release run |
+| `make signoff-1.5` | release 1.5 from an empty build folder: the grade's syntheses, 1.5's layouts, the sign-off command on 1.5's bank and then its top, the project's checks, the spare reach, the register-file clock lead, the cell accounting against 1.4 and the timing reports on their outputs; 65 min of wall time in its release run |
 | `make signoff-1.4`, `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for an earlier release on its own layouts |
-| `make handoff` | 1.5's views: GDS, DEF, LEF, Liberty per corner (the top's for `func` and `bist` and for `shift`), netlist, SPEF per corner, SDC per mode, pin, scan chain and spare-cell lists of both levels in `build/handoff/`, each read back; `make handoff-1.4` (in `build/handoff-1.4/`), `make handoff-1.3` (with the mask lists), `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` write those of the earlier releases |
+| `make handoff` | 2.0's views: GDS, DEF, LEF, Liberty per corner (the top's for `func` and `bist` and for `shift`, each corner written by a run of its own and checked against the others), netlist, SPEF per corner, SDC per mode, pin, scan chain and spare-cell lists of both levels in `build/handoff/`, each read back; `make handoff-1.5` (in `build/handoff-1.5/`), `make handoff-1.4` (in `build/handoff-1.4/`), `make handoff-1.3` (with the mask lists), `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` write those of the earlier releases |
 | `make recovery-checks` | 1.5's checks below, and the spare reach, the register-file clock lead (`make recovery-file-clock`) and the cell accounting by stage and purpose against 1.4 (`make recovery-accounting`) |
 | `make grade-checks`, `make checks`, `make eco-checks`, `make spare-checks`, `make rev2-checks` | scan shift through every chain, four-state reset, flat timing, SLVT share, outline, per-copy drop, memory BIST on the final netlists of the grade, 1.0, 1.1, 1.2 or 1.3, from 1.2 on the spare reach, and for 1.3 the mask list against 1.2 |
 | `make recovery-spare-plan` | the spare reach at 800 ps from 1.5's routed layouts before the spares go in, from which 1.5's spare pitches follow |
@@ -260,8 +291,10 @@ unchanged, run with `make function` and in every sign-off.
 | `make recovery-timing-reports`, `make grade-timing-reports`, `make timing-reports`, `make eco-timing-reports`, `make spare-timing-reports`, `make rev2-timing-reports` | setup, hold, clock and limit reports of both levels in every mode at SS and FF; for 1.3 with the slack through every rewired pin, and `make rev2-timing-before` the same pins on 1.2 |
 | `make model` | the Murphi models of the bank pipeline, the three-way pipeline and the configuration crossing (outside CI) |
 | `make 3way` | the three-way derivative in `build/3way/`: its sources (`make 3way-src`), bank, then top, each with its spare groups and decap |
-| `make signoff-3way` | the derivative from an empty build folder: its layouts, the sign-off command on its bank and then its top, its checks and timing reports |
+| `make signoff-3way` | the same as `make signoff` |
 | `make 3way-checks` | the derivative's checks: scan shift, four-state reset, flat timing, SLVT share, outline, per-copy drop, BIST netlist with faults in the third way's files, spare reach, register-file clock lead and the cell accounting |
+| `make 3way-returns`, `make 3way-port-timing`, `make 3way-coupling` | the returns' setup and hold at the merge registers; setup and hold of each port group at SS and FF in every mode, top alone against flat, with the reference and mean clock arrival behind each difference; the coupling share, driver slew and noise estimate of the top's long, spine and reset nets, with those over 0.45 listed |
+| `make 3way-bank-equiv-final`, `make 3way-choice-equiv`, `make 3way-survivors` | the routed bank proved equal to its RTL by the equivalence checker; the way choice proved against a two-compare reference; the mutant survivors proved equal to the design on their units; each with a case that must fail |
 | `make 3way-bench-before`, `make 3way-loop`, `make 3way-spare-plan`, `make 3way-sources`, `make 3way-timing-reports` | the three-way cases on revision 2 (which must fail), the way choice's loop and rival paths on the placed and routed bank, the spare reach from the derivative's layouts, the top's supply sources from its bumps, and its timing reports |
 
 The 1.1 ECO's patches, its make include and the script that writes the
@@ -307,7 +340,8 @@ The three-way derivative's RTL is frozen as the patch `eco/3way/rtl-3way.patch`
 on revision 2, as of commit 7bd4726, and its outlines as of 9eb6a21: the
 bank 119.988 x 103.68 um (12,440.4 um2), the top 538.434 x 269.190 um
 (144,941.0 um2), with 20.250 um west and east strips and a 51.840 um south
-strip (`doc/plan.rst` "Three-way derivative").
+strip (`doc/plan.rst` "Three-way derivative"). Both die areas are goals in
+the derivative's locked limits.
 
 ## Documents
 
