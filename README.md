@@ -265,7 +265,8 @@ mutants, the proofs of its way choice and mutant survivors, and the flows
 of the derivative's bank and of 1.5's bank through global placement with
 their equivalence, early and floorplan checks (the derivative's floorplan
 check also seen to fail on a two-way row). It took 21.2 minutes at commit
-18ce21c with a release run of 2.0 beside it. The released RTL's coverage
+18ce21c with a release run of 2.0 beside it, and 19.5 minutes at bffff79
+alone. The released RTL's coverage
 and mutants, which the lock holds unchanged, run with `make function` and
 in every sign-off.
 
