@@ -317,8 +317,10 @@ trees. The SDC assumes each clock port is driven by a ``BUFx8_ASAP7_75t_L``.
 
 ``clk`` and ``hclk`` must both run while ``rst_n`` or ``hresetn`` is
 asserted, because both resets are synchronous and the configuration and
-counter crossings are cleared by their clocks. ``tck`` may be stopped at any
-time, also during ``trst_n``.
+counter crossings are cleared by their clocks. ``hclk`` may be stopped while
+neither reset is asserted. The times given from a ``COMMIT``, and the age of
+the counter copy, then grow by the time it was stopped. ``tck`` may be
+stopped at any time, also during ``trst_n``.
 
 Resets and start-up
 -------------------
@@ -360,8 +362,8 @@ reset the engine is brought up as follows.
    (1023) every verdict is class 0.
 2. Write any value to ``COMMIT`` (0x08).
 3. Wait for ``engine_ready`` high, on the pin or in ``STATUS`` bit 0. It rises
-   about 140 core cycles after ``rst_n`` rises, once the table clear has
-   ended and the committed set has arrived.
+   once the table clear has ended and the committed set has arrived, at the
+   edge given in ``doc/interface.rst`` ("Descriptor and verdict streams").
 4. Offer descriptors. A descriptor offered while ``engine_ready`` is low is
    dropped and counted in ``DESC_DROPPED``.
 

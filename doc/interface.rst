@@ -150,9 +150,11 @@ the synchronized core reset is active.
 
 ``engine_ready`` is high only when the core is out of reset, holds a
 configuration set, has no BIST active and every bank has finished its clear
-or BIST run. It is low from reset until about 140 cycles after ``rst_n``
-rises, and from the cycle after a BIST request until the run and the clear
-after it have finished. The core holds a configuration set after a core
+or BIST run. It is low from reset, and with a set committed, a descriptor
+can first be accepted at the 139th ``clk`` edge after ``rst_n`` rises, or the
+140th where the synchronizer takes an extra edge. It is also low from the
+cycle after a BIST request until the run and the clear after it have
+finished. The core holds a configuration set after a core
 reset only once a ``COMMIT`` made since the last ``hresetn`` has been sent,
 so without one ``engine_ready`` stays low until software commits.
 
@@ -509,7 +511,7 @@ commit copies the shadow weights, thresholds and epoch into the committed
 set, ORs the shadow ``PARITY_ARM`` into the committed arm bits and clears the
 shadow ``PARITY_ARM``. A transfer sends the committed set to the core and
 clears the committed arm bits, as specified under Configuration. An idle
-commit is applied in the core within about 8 ns of the end of its data phase.
+commit is applied in the core within 8 ns of the end of its data phase.
 The edge at which it is applied varies by a cycle with the phase of the two
 clocks, so a testbench takes it from the core (``cfg_load`` in ``rpe_ctrl``)
 or from the verdicts. After ``hresetn`` nothing is sent to the core until the
@@ -598,10 +600,12 @@ that comes at least 3 ``tck`` cycles after the Update-DR that raised the run
 bit, which any change of instruction to ``MBIST_STATUS`` guarantees. The fail
 bits are meaningful when ``done`` reads 1 and ``busy`` reads 0. A run with its
 clear takes about 1,700 core cycles from the request (1.51 us at 1.125 GHz,
-76 ``tck`` cycles at 50 MHz), against about 926 in release 1.0. With the
-synchronizers and the walk from Update-DR to Capture-DR, ``done`` can first
-read 1 about 79 ``tck`` cycles after the Update-DR that raised the run bit,
-so the tester polls ``MBIST_STATUS`` until ``done`` reads 1.
+76 ``tck`` cycles at 50 MHz), against about 926 in release 1.0. ``done``
+reads 1 in any Capture-DR of ``MBIST_STATUS`` that comes at least 3 ``tck``
+cycles after the run and its clear have ended (1,701 core cycles after
+``engine_ready`` fell for it). A tester at 50 MHz can therefore expect
+``done`` about 79 ``tck`` cycles after the Update-DR that raised the run bit,
+and polls ``MBIST_STATUS`` until it reads 1.
 
 Where requests meet
 -------------------
@@ -711,7 +715,7 @@ Configuration
      - Outcome
    * - ``COMMIT`` with no transfer running and the core out of reset
      - The transfer starts one ``hclk`` edge after the end of the data phase,
-       and the set is applied in the core within about 8 ns.
+       and the set is applied in the core as an idle commit is (Registers).
    * - ``COMMIT`` during a transfer
      - OKAY with no wait state. The commit is held pending (``STATUS`` [2])
        and its transfer starts at the first ``hclk`` edge at which the

@@ -588,8 +588,9 @@ of the request's fall, while the transfer register loads again no earlier
 than 4 ``hclk`` edges (8 ns) after it (two edges of reset, then the address
 and data phases of a ``COMMIT``).
 
-An idle commit reaches the core within about 8 ns, and a transfer lasts about
-40 ns from its start to the fall of the synchronized acknowledge.
+An idle commit reaches the core within the bound that ``doc/interface.rst``
+gives under "Registers", and a transfer lasts at most 40 ns from
+its start to the fall of the synchronized acknowledge.
 
 Application in the core
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -785,7 +786,9 @@ both run while ``rst_n`` or ``hresetn`` is asserted, because the resets are
 synchronous and the crossings between the two domains are cleared by their
 clocks; with ``hclk`` stopped during a core reset the configuration model
 finds an arm applied after a core reset cancelled it and a counter copy that can tear.
-``tck`` may be stopped. Flip-flops that need a
+``hclk`` may be stopped while neither reset is asserted. The times given from
+a ``COMMIT``, and the age of the counter copy, then grow by the time it was
+stopped. ``tck`` may be stopped. Flip-flops that need a
 reset use a synchronous one, because no ASAP7 scan flop has an asynchronous
 reset. The TAP group reset by ``trst_n`` is the one exception. Every
 crossing goes through ``rpe_sync`` (two stages, no reset) or carries data
@@ -879,10 +882,10 @@ A reset of one domain alone has these effects.
   cycles after ``rst_n`` falls, before the synchronized reset acts, may be
   accepted and are then lost without a verdict. Descriptors offered while the
   synchronized reset is active are neither accepted nor counted.
-  ``engine_ready`` rises about 140 cycles after ``rst_n`` rises, after the
-  clear and the transfer of the committed set, if software has committed
-  since the last ``hresetn``, and otherwise after the set of the next
-  ``COMMIT`` has arrived. The AHB-Lite registers and the TAP keep their
+  ``engine_ready`` rises after the clear and the transfer of the committed
+  set, at the edge given in ``doc/interface.rst`` ("Descriptor and verdict
+  streams"), if software has committed since the last ``hresetn``, and
+  otherwise after the set of the next ``COMMIT`` has arrived. The AHB-Lite registers and the TAP keep their
   state, except that a committed arm not yet sent is cancelled.
 * ``hresetn`` alone resets the AHB-Lite registers, the committed set and its
   valid flag, the transfer request, the counter copy and the counter read
