@@ -32,6 +32,10 @@ TOP_MERGE_REGION ?=
 # the current is (the three-way derivative, whose south strip is wide).
 TOP_BUMP_CENTRE ?= die
 
+# A released top's DEF whose pin places a new layout keeps; empty, the
+# floorplan places the pins.
+TOP_PIN_PLACES ?=
+
 $(TOP_BUILD)/%: private THREADS = $(TOP_THREADS)
 
 # The TAP controller is cleared by trst_n alone, so the top keeps the
@@ -49,6 +53,7 @@ TOP_ENV = FLOW_COMMON=flow/common FLOW_TOP=flow/top FLOW_BUILD=$(TOP_BUILD) \
           TOP_BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) TOP_BANK_LIB_TYPICAL=$(TOP_BANK_LIB_TYPICAL) \
           FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_SDC_ON_WIRES=$(LAYOUT_SDC_ON_WIRES) FLOW_ECO_HOLD=$(TOP_ECO_HOLD) FLOW_EARLY_HOLD=$(TOP_EARLY_HOLD) \
           FLOW_BUMP_CENTRE=$(TOP_BUMP_CENTRE) FLOW_MERGE_REGION=$(TOP_MERGE_REGION) \
+          FLOW_PIN_PLACES=$(if $(TOP_PIN_PLACES),$(TOP_BUILD)/pin_places.tcl) \
           SIGNOFF_MODE=func
 
 .PHONY: top-returns top-synth top-floorplan top-grid top-scan top-place top-cts top-groute top-route top-eco top-final top-report top-gds top-picture top-early top-check top-flow top-signoff
@@ -76,8 +81,12 @@ $(TOP_BUILD)/synth/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LEF) $(SYNTH_SCRIPT
 
 # floorplan, banks, pins and taps
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) flow/top/floorplan.tcl flow/top/common.tcl \
-                              $(TOP_BANK_LEF) $(TOP_SDC)
+                              $(TOP_BANK_LEF) $(TOP_SDC) $(if $(TOP_PIN_PLACES),$(TOP_BUILD)/pin_places.tcl)
 	env $(TOP_ENV) $(call PNR_RUN,$(TOP_BUILD)/2_floorplan) flow/top/floorplan.tcl
+
+$(TOP_BUILD)/pin_places.tcl: $(TOP_PIN_PLACES) scripts/pin_places.py
+	mkdir -p $(@D)
+	python3 scripts/pin_places.py --def $(TOP_PIN_PLACES) --out $@
 
 # power grid and bumps
 $(TOP_BUILD)/3_grid.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/grid.tcl flow/top/common.tcl $(TOP_BUILD)/grid.settings

@@ -39,8 +39,20 @@ proc banks {} {
 
 # Descriptors enter on the west edge and verdicts leave on the east edge,
 # both within 60 um of the spine. Everything else is on the middle of the
-# south edge, under the control logic of the south strip.
+# south edge, under the control logic of the south strip. A top laid out
+# again in a released footprint takes every pin from the released layout
+# instead, since the pin placer's choice follows the netlist.
 proc place_top_pins {} {
+    if {[info exists ::env(FLOW_PIN_PLACES)] && $::env(FLOW_PIN_PLACES) ne ""} {
+        source $::env(FLOW_PIN_PLACES)
+        foreach term [[ord::get_db_block] getBTerms] {
+            if {[$term getSigType] in {POWER GROUND}} continue
+            if {![llength [$term getBPins]]} {
+                error "pin [$term getName] has no place in $::env(FLOW_PIN_PLACES)"
+            }
+        }
+        return
+    }
     lassign [spine_box] west south east north
     set spine_middle [expr {($south + $north) / 2}]
     set reach 60.0
