@@ -71,11 +71,5 @@ reason = "the five counters are captured together in the core and held until the
 
 [[crossing]]
 scheme = "other"
-from = ["g_bank[*].u_bank.bist_fail"]
-to = ["u_ctrl.u_tap.data_shift"]
-reason = "the fail bits are sticky and stand still from the end of a BIST run until the next one; the tester reads MBIST_STATUS after the synchronized done bit is set"
-
-[[crossing]]
-scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 test reset: it clears the TAP controller, instruction register and BIST run bit directly, with tck stopped, and is held inactive in test mode"

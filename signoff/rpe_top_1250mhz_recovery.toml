@@ -1,6 +1,6 @@
 # A run under another name, such as CI's, keeps the release run's folder.
 name = "rpe_top_1250mhz_recovery$run"
-include = ["signoff/rpe_top_1250mhz.limits.toml", "signoff/rpe_top_1250mhz.modes.toml", "signoff/rpe_top.common.toml", "signoff/rpe_top.sources.toml"]
+include = ["signoff/rpe_top_1250mhz.limits.toml", "signoff/rpe_top_1250mhz.modes.toml", "signoff/rpe_top.common.toml", "signoff/rpe_top.status.toml", "signoff/rpe_top.sources.toml"]
 design = "build/rev2/src/design.json"
 
 [vars]

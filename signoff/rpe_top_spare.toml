@@ -1,6 +1,6 @@
 # A run under another name, such as CI's, keeps the release run's folder.
 name = "rpe_top_spare$run"
-include = ["signoff/rpe_top.limits.toml", "signoff/rpe_top.modes.toml", "signoff/rpe_top.common.toml", "signoff/rpe_top.sources.toml"]
+include = ["signoff/rpe_top.limits.toml", "signoff/rpe_top.modes.toml", "signoff/rpe_top.common.toml", "signoff/rpe_top.status.toml", "signoff/rpe_top.sources.toml"]
 design = "build/eco/src/design.json"
 
 [vars]
