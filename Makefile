@@ -14,10 +14,12 @@ include eco/eco.mk
 include flow/spare.mk
 include eco/rev2.mk
 include eco/3way.mk
+include eco/tap.mk
 include flow/rev2.mk
 include flow/grade.mk
 include flow/recovery.mk
 include flow/3way.mk
+include flow/tap.mk
 include scripts/plan_timing.mk
 include flow/handoff.mk
 include scripts/survivors.mk

@@ -1250,3 +1250,84 @@ failing case, its fix and the run that covers it.
        given as the fast one fails, and so does a fast view written with
        both corners loaded.
      - ``make handoff``
+
+Review of the TAP update edge and BIST status (releases 1.6 and 2.1)
+--------------------------------------------------------------------
+
+This review read only the requirements, the plan's section "TAP update edge
+and BIST status" with the sections that it changes, the interface's TAP
+section and memory BIST cases, and the RTL patches. The rows below are
+numbered on from row 109.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 29 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 110
+     - IDCODE is the same on a mended and an unmended part, so test
+       software cannot tell whether a run written with ``tck`` stopped will
+       start, or whether a status read right after ``rst_n`` can show a
+       false pass.
+     - medium
+     - None in the RTL: the mend changes no identifier and adds no
+       feature. The integration notes list the releases that carry it, and
+       a tester of 1.3, 1.5 or 2.0 keeps ``tck`` running after a run is
+       written and waits 3 ``tck`` cycles after ``rst_n`` before a status
+       read.
+     - integration notes, "Releases 1.6 and 2.1"
+   * - 111
+     - The tops are synthesized and laid out again rather than changed by
+       a script on their routed databases, so the 1.125 GHz part loses 1.3's
+       metal-only layout and the crosstalk buffers of 1.0, and the frozen
+       table holds only ports, pins and outline.
+     - medium
+     - None: a new layout was chosen over an ECO on the routed tops, and
+       each is signed off whole with its release's locked limits, the same
+       bank, outline and pin places. The flow of 2.0 drops the crosstalk
+       buffers, as in 1.5 and 2.0; noise stays among the items not
+       analysed.
+     - sign-off of ``rpe_top_*_tap``, ``frozen``
+   * - 112
+     - ``bist_done`` is reset at the next ``clk`` edge, so with ``rst_n``
+       falling 0.3 ns before a rising ``tck`` edge, a capture 40.3 ns later
+       (the third edge) still reads done 1.
+     - low
+     - The interface gives three ``tck`` cycles after ``rst_n``; such a
+       capture reads the completed run's fail bits, which the case allows.
+     - ``+test=bist``
+   * - 113
+     - The plan said a request lowers done within four core cycles; done
+       follows ``pending``, one edge after ``ready_allow``, so it is five.
+       It also said status is captured only after a change of instruction,
+       which polling contradicts.
+     - low
+     - Five cycles, and the first capture after a request follows a change
+       of instruction.
+     - plan, "Test access port"
+   * - 114
+     - The interface referred to a section of the integration notes that
+       did not exist.
+     - low
+     - The section "Releases 1.6 and 2.1" gives what each release does.
+     - integration notes
+   * - 115
+     - The derivative's paragraph still described the fail bits of 2.0.
+     - low
+     - It names the sequencer's 80-bit register of 2.1.
+     - plan, "Identifiers and BIST"
+   * - 116
+     - A table of outlines did not name its part.
+     - low
+     - None: the section reviewed has no such table; the outlines are
+       those of each release, held by the frozen tables.
+     -
+   * - 117
+     - The new comment in the sequencer was three capitalized sentences.
+     - low
+     - One lower-case comment of two lines.
+     - ``eco/tap/rtl-tap.patch``

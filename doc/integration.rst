@@ -1073,6 +1073,46 @@ Net names are those of ``rpe_top.v`` and ``rpe_top.def`` of release 2.0.
      - none
      - none; coupling shares measured and listed
 
+Releases 1.6 and 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.6 and 2.1 mend the TAP's access to memory BIST in every part
+(``doc/plan.rst``, "TAP update edge and BIST status"). 1.6 is revision 2 at
+1.125 GHz and in the 1.25 GHz grade, and 2.1 is the three-way derivative.
+Each keeps its release's bank layout and views, outline, ports, pin places
+and layers, bump lattice and supply grid, and gets a new top layout, so a
+chip team takes new top views (Liberty, SPEF, netlist, DEF and GDS) in the
+same footprint. IDCODE and ``ID`` are unchanged, so software and test tell
+a mended part only by its release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Case
+     - 1.0 to 1.5, 2.0
+     - 1.6, 2.1
+   * - run bit written 1, ``tck`` stopped after the falling edge in
+       Update-DR
+     - no run until ``tck`` runs again; the run bit and the instruction
+       register take their value at the rising edge that leaves Update-DR
+       (Update-IR)
+     - the run starts, ``engine_ready`` falls within 4 core cycles of that
+       edge
+   * - ``MBIST_STATUS`` captured in the 3 ``tck`` cycles after a core reset
+       that follows a run with failing files
+     - can read ``done`` 1, ``busy`` 0 and fail bits 0, a passed run
+     - reads ``done`` 1 with that run's fail bits, or ``done`` 0
+   * - crossing of the fail bits into ``tck``
+     - the banks' bits, listed as other, with the reason that they stand
+       still between runs and a note that a core reset breaks it
+     - the sequencer's register, qualified by the synchronized done and
+       verified as such by sign-off
+
+A tester of the earlier releases keeps ``tck`` running after it writes the
+run bit, and reads ``MBIST_STATUS`` no sooner than 3 ``tck`` cycles after
+``rst_n`` falls.
+
 Test
 ----
 

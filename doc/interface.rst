@@ -538,7 +538,12 @@ first, from ``tdi`` towards ``tdo``. ``tdo`` changes on the falling edge of
 is 0 in every other state. The controller reaches Test-Logic-Reset through
 ``trst_n`` or five rising ``tck`` edges with ``tms`` high, and there the
 instruction register holds ``IDCODE`` and the run bit is 0. Capture-IR loads
-0001.
+0001. The instruction register takes its new value on the falling edge of
+``tck`` in Update-IR, and the run bit of ``MBIST_CTRL`` on the falling edge in
+Update-DR, so ``tck`` may stop right after that edge. In Test-Logic-Reset both
+are set on the falling edge as well. Releases 1.0 to 2.0 differ here and in
+the fail bits of ``MBIST_STATUS`` (``doc/integration.rst``, "Releases 1.6 and
+2.1").
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -589,8 +594,9 @@ instruction register holds ``IDCODE`` and the run bit is 0. Capture-IR loads
        a core reset
    * - [2+7b+m]
      - fail
-     - sticky fail of macro m (as in ``bist_fail``) of bank b, cleared when
-       the next run starts, and 0 while ``done`` reads 0
+     - fail of macro m (as in ``bist_fail``) of bank b in the last completed
+       run, taken when ``done`` rises and kept through a core reset, and 0
+       while ``done`` reads 0
 
 A rising edge of the run bit requests a run. To run again, the run bit is
 written 0 and then 1. Clearing the run bit and ``trst_n`` do not stop a run,
@@ -808,6 +814,10 @@ Memory BIST
        time give one run.
    * - The run bit cleared during a run
      - The run completes.
+   * - The run bit written 1 and ``tck`` stopped after the falling edge in
+       Update-DR
+     - The run starts. ``engine_ready`` falls within 4 core cycles of that
+       edge, and the run completes with ``tck`` stopped.
    * - The run bit rising while the core is in reset, or already 1 when the
        core leaves reset
      - No run starts.
@@ -821,6 +831,10 @@ Memory BIST
    * - ``rst_n`` during a run
      - The run stops, the held request is cancelled, the tables are cleared,
        and ``done`` and the fail bits read 0.
+   * - ``rst_n`` after a completed run, and ``MBIST_STATUS`` captured in
+       the next three ``tck`` cycles
+     - Each capture reads either ``done`` 1 with the fail bits of that run,
+       or ``done`` 0 and fail bits 0. Captures after that read ``done`` 0.
    * - ``trst_n`` during a run
      - The run completes. The TAP is in Test-Logic-Reset and the run bit is
        0, and the status can be read after the run.

@@ -704,11 +704,17 @@ lowers ``bist_busy`` at edge s+1680 (s+906 in release 1.0, which ran the
 solid backgrounds alone). ``engine_ready`` rises again when
 every bank is idle.
 
-The status read through the TAP is taken from the banks. Its done bit is 1
-when every bank's ``bist_done`` is 1 and no run is requested or in progress,
-so it reads 0 from the request to the end of the run. Its busy bit is 1 while
-BIST is active or any bank is busy, which includes the clear after a core
-reset.
+The status read through the TAP comes from the BIST sequencer in the south
+strip. Its done bit is 1 when every bank's ``bist_done`` is 1 and no run is
+requested or in progress, so it reads 0 from the request to the end of the
+run. Its busy bit is 1 while BIST is active or any bank is busy, which
+includes the clear after a core reset. At the edge where done rises, the
+sequencer takes the banks' fail bits into a register of its own, which a
+core reset leaves as it is, and the TAP reads the fail bits from there. A
+core reset clears the banks' fail bits and done at once, while the TAP sees
+done up to two ``tck`` edges late, so the banks' own bits could be paired
+with a done from before the reset. Releases 1.0 to 2.0 read the banks' bits
+directly and have that fault.
 
 A run, once started, completes. ``trst_n`` and clearing the run bit do not
 stop it. ``rst_n`` stops it and cancels a held request, and the tables are
@@ -726,14 +732,28 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that resets to
 ``IDCODE``, and the instructions ``IDCODE``, ``MBIST_CTRL``, ``MBIST_STATUS``
 and ``BYPASS``. It has no boundary-scan register, because the block's pins are
 not chip pins. ``tdo`` changes on the falling edge of ``tck`` and is driven
-only in Shift-IR and Shift-DR. The TAP controller, the instruction register
-and the run bit are reset asynchronously by ``trst_n``, so they reach
+only in Shift-IR and Shift-DR. The instruction register takes its new value
+on the falling edge of ``tck`` in Update-IR, and the run bit on the falling
+edge in Update-DR, as IEEE 1149.1 latches a register's parallel output. In
+Test-Logic-Reset both are set, to ``IDCODE`` and 0, on the falling edge as
+well. A run bit written just before ``tck`` stops therefore reaches the core.
+Releases 1.0 to 2.0 load both at the rising edge that leaves the state, so
+that there a run written with ``tck`` stopped after Update-DR starts only
+when ``tck`` runs again. The TAP controller, the instruction register and
+the run bit are reset asynchronously by ``trst_n``, so they reach
 Test-Logic-Reset with ``tck`` stopped. The reset they see is ``trst_n`` ORed
 with ``test_mode``, so it is inactive in scan. The status of BIST is
 ``done``, ``busy`` and one fail bit per macro, as described under Table clear
 and memory BIST. ``done`` and ``busy`` cross to ``tck`` through
-synchronizers. The fail bits are captured directly and read 0 unless the
-synchronized ``done`` is 1, since they change only while ``done`` is 0.
+synchronizers. The fail bits come from the sequencer's register and read 0
+unless the synchronized ``done`` is 1. That register changes only at the
+edge where done rises, at the end of a run that a rise of the run bit
+requested. A request lowers done within five core cycles of the falling
+edge that raises the run bit, before the next rising edge samples it, and
+the first capture of ``MBIST_STATUS`` after a request follows a change of
+instruction, at least six ``tck`` edges later. A capture that reads done 1
+therefore takes fail bits that stand still, and they are those of the run
+that done reports.
 
 Scan and clock gating
 ---------------------
@@ -2124,9 +2144,10 @@ for the base. Memory BIST runs all ten files of a bank at once, each with its
 own comparator, in the same 1,700 cycles as before. ``bist_fail`` of a bank
 is ten bits, one for each file m, and the TAP's ``MBIST_STATUS`` register
 (instruction 0101, as in the base) grows to 82 bits, with the fail bit of
-file m of bank b at 2 + 10b + m. As in the base, the fail bits are sticky,
-cleared when the next run starts, cross to ``tck`` behind the synchronized
-done bit, and are meaningful when ``done`` reads 1 and ``busy`` reads 0.
+file m of bank b at 2 + 10b + m. As in the base, the fail bits are sticky in
+the banks, cross to ``tck`` behind the synchronized done bit, and are
+meaningful when ``done`` reads 1 and ``busy`` reads 0. In release 2.1 the
+sequencer's register of the fail bits holds all 80.
 
 Update loop
 ~~~~~~~~~~~
@@ -2423,6 +2444,60 @@ Freeze
 The derivative's RTL and both outlines are frozen, and the outlines are
 die-area goals in the derivative's locked limits. A later change to the
 RTL needs a reason from a report, a review or a failing test.
+
+TAP update edge and BIST status
+-------------------------------
+
+Releases 1.6 and 2.1 mend two faults of the TAP's memory BIST access in every
+released part: revision 2 at 1.125 GHz (1.3) and in the 1.25 GHz grade
+(1.5) become 1.6, and the three-way derivative (2.0) becomes 2.1. The mended
+behaviour is the one given under Table clear and memory BIST and Test access
+port above. The change is an ECO patch on each release's sources
+(``eco/tap/`` on revision 2, ``eco/tap/3way/`` on the derivative), and
+touches three files of the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Change
+   * - ``rpe_tap.sv``
+     - The instruction register and the run bit are clocked on the falling
+       edge of ``tck``. The status capture takes the sequencer's fail bits.
+   * - ``rpe_bist_sequencer.sv``
+     - A register of the banks' fail bits (56, or 80 in the derivative),
+       loaded at the edge where done rises and not reset.
+   * - ``rpe_ctrl.sv``
+     - The banks' fail bits go to the sequencer, its register to the TAP.
+
+The banks are not changed, and each part keeps its release's bank layout.
+Each top is synthesized and laid out again by the flow of 2.0 (no buffering
+against crosstalk, hold repaired once on the extracted wires, constraints
+read again on the wires), in its release's outline, with its release's
+bank views, supply grid and bump lattice, and with every pin at the place
+and on the layer that its release's DEF gives. The 1.125 GHz part of 1.6
+was laid out in 1.3 by metal on the layouts of 1.2, so its top now drops
+the crosstalk buffers of 1.0 and gets new spare groups at the pitch of 1.2.
+The fail register adds 56 flops (80 in the derivative) to the south strip,
+under 1% of the top's cells.
+
+The new register's flops are scan flops of the ``clk`` chains, and the
+TAP's flops stay out of the chains. The instruction register and the run bit
+on the falling edge give half-period paths to the rising-edge data
+register (10 ns at 50 MHz), and the run bit's crossing into ``clk`` keeps
+its synchronizer and its bound of one core period. The crossing from the
+sequencer's register into the data register is listed as qualified by the
+synchronized done, for the reason given under Test access port, and the
+crossing of the banks' fail bits into ``tck`` no longer exists.
+
+Each part has sign-off configurations of its own with its release's locked
+limits: ``rpe_bank_rev2_tap`` and ``rpe_top_rev2_tap`` (1.6 at 1.125 GHz),
+``rpe_bank_1250mhz_tap`` and ``rpe_top_1250mhz_tap`` (1.6 in the grade), and
+``rpe_bank_3way_tap`` and ``rpe_top_3way_tap`` (2.1). The bank's frozen
+table holds every cell, place and wire of its release, and the top's holds
+the ports, pin shapes and order, and the outline of its release. The grade's
+configurations keep the power goals of 1.5.
 
 .. list-table::
    :header-rows: 1

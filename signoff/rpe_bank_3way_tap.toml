@@ -1,0 +1,54 @@
+# A run under another name, such as CI's, keeps the release run's folder.
+name = "rpe_bank_3way_tap$run"
+include = ["signoff/rpe_bank_3way.limits.toml", "signoff/rpe_bank.modes.toml", "signoff/rpe_bank.common.toml"]
+design = "build/tap/src-3way/rpe_bank.json"
+
+[vars]
+run = ""
+
+# release 2.1, the three-way derivative at the core clock of 1.125 GHz: the bank of 2.0
+[files]
+synth = "build/3way/rpe_bank/synth/synth.v"
+def = "build/3way/spare/rpe_bank/final.def"
+gds = "build/3way/spare/rpe_bank/final.gds"
+
+# The register files have a typical view alone. The flow reads a copy
+# without the placeholder clock-pin energy, at every corner. The models
+# carry the intra-word coupling fault of the 1.1 testbench.
+[[macro]]
+name = "fakeregfile_128x64"
+lib = { slow = "build/3way/rpe_bank/views/fakeregfile_128x64.lib", typical = "build/3way/rpe_bank/views/fakeregfile_128x64.lib", fast = "build/3way/rpe_bank/views/fakeregfile_128x64.lib" }
+model = ["build/tap/src-3way/tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lib = { slow = "build/3way/rpe_bank/views/fakeregfile_32x46.lib", typical = "build/3way/rpe_bank/views/fakeregfile_32x46.lib", fast = "build/3way/rpe_bank/views/fakeregfile_32x46.lib" }
+model = ["build/tap/src-3way/tb/models/fakeregfile_32x46.sv"]
+
+# The mend is in the top's TAP and BIST sequencer. The bank is that of
+# release 2.0 in every cell, place and wire. The start is the released
+# DEF in a database, because the final DEF is the same file.
+[frozen]
+start = "build/tap/3way/rpe_bank/released.odb"
+keep = ["netlist", "placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the mend is in the top; the bank of release 2.0 is used unchanged"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
