@@ -38,10 +38,12 @@ BANK_CONFIG := signoff/rpe_bank.toml
 # both levels to GDS, with the bank's LEF and Liberty views, netlists and parasitics
 all: bank bank-views top-gds
 
-# Release 2.0: the three-way derivative, the sign-off command on its
-# configurations, bank first, then the project's own checks and reports
-# on the same layouts. SIGNOFF_FLAGS=--release makes it the release run.
-signoff: signoff-3way
+# Release 2.1: the three-way derivative with the TAP mended, the sign-off
+# command on its configurations, bank first, then the project's own checks
+# and reports on the same layouts (flow/tap.mk). SIGNOFF_FLAGS=--release
+# makes it the release run. make signoff-3way repeats release 2.0's, and
+# make signoff-1.6 gives release 1.6.
+signoff: signoff-2.1
 
 # Release 1.5: the grade laid out again with its hold padding and repair
 # cells removed, the sign-off command on its configurations, bank first,
@@ -106,11 +108,12 @@ function:
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants
 
 # What CI runs on every landing; the last line is printed only when every
-# step passed. The coverage and mutants are those of the three-way
-# derivative, with its way choice and survivor proofs; those of the
+# step passed. The testbenches are those of releases 1.6 and 2.1, with the
+# coverage and mutants of 2.1 and the new TAP tests failing on the released
+# RTL, then the derivative's way choice and survivor proofs; those of the
 # released RTL, which the lock holds unchanged, run with make function and
 # in every sign-off.
-CI_STEPS := bench 3way-bench 3way-ci 3way-choice-equiv 3way-survivors recovery-ci
+CI_STEPS := tap-bench tap-bench-before 3way-ci 3way-choice-equiv 3way-survivors recovery-ci
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

@@ -126,11 +126,12 @@ tap-3way-bank-signoff: tap-3way-src 3way-spare-bank $(TAP_3WAY)/rpe_bank/release
 tap-3way-top-signoff: tap-3way-spare-top 3way-spare-top
 	$(SIGNOFF) run signoff/rpe_top_3way_tap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# lock, design and testbench of the mended configurations, under names of
-# their own, as CI runs them
+# lock, design and testbench of the mended configurations, with the
+# coverage and mutants of 2.1, under names of their own, as CI runs them
 tap-bench: tap-src tap-3way-src
 	$(SIGNOFF) run signoff/rpe_top_rev2_tap.toml -D run=-bench --only lock,design,bench
-	$(SIGNOFF) run signoff/rpe_top_3way_tap.toml -D run=-bench --only lock,design,bench
+	$(SIGNOFF) run signoff/rpe_bank_3way_tap.toml -D run=-bench --only lock,design
+	$(SIGNOFF) run signoff/rpe_top_3way_tap.toml -D run=-bench --only lock,design,bench,coverage,mutants
 
 # The project's own checks on the sign-off outputs of each mended part:
 # those of its release, on the mended sources and top, with the
@@ -207,3 +208,46 @@ tap-grade-timing-reports:
 	$(call tap_reports,1250mhz,$(REC_BANK)/views) RPE_CORE_PERIOD=$(GRADE_PERIOD)
 tap-3way-timing-reports:
 	$(call tap_reports,3way,$(THREEWAY_BANK)/views)
+
+# setup and hold of the derivative's score returns, its port timing per
+# group and the coupling of its long nets, on the mended top
+.PHONY: tap-3way-returns tap-3way-port-timing tap-3way-coupling
+tap-3way-returns: tap-3way-top
+	$(TAP_3WAY_MAKE) top-returns
+	cat $(TAP_3WAY)/rpe_top/final.slow.returns.txt $(TAP_3WAY)/rpe_top/final.fast.returns.txt
+
+tap-3way-port-timing:
+	$(MAKE) --no-print-directory 3way-port-timing PORT_TIMING=build/port-timing-tap \
+	    PORT_TOP_NETLIST=build/signoff/rpe_top_3way_tap/layout/final.v \
+	    PORT_BANK_NETLIST=build/signoff/rpe_bank_3way_tap/layout/final.v \
+	    PORT_TOP_SPEF='build/signoff/rpe_top_3way_tap/parasitics/{corner}.spef' \
+	    PORT_BANK_SPEF='build/signoff/rpe_bank_3way_tap/parasitics/{corner}.spef' \
+	    PORT_SIGNOFF_TIMING=build/signoff/rpe_top_3way_tap/timing
+
+tap-3way-coupling:
+	$(MAKE) --no-print-directory 3way-coupling COUPLING_TOP=build/signoff/rpe_top_3way_tap \
+	    COUPLING_BANK_SPEF=build/signoff/rpe_bank_3way_tap/parasitics/SS.spef COUPLING_OUT=build/coupling-tap
+
+# Release 2.1: the derivative's bank and mended top under the sign-off
+# command, bank first, then the project's own checks and reports.
+# SIGNOFF_FLAGS=--release makes it the release run.
+.PHONY: signoff-2.1 signoff-1.6
+signoff-2.1:
+	$(MAKE) tap-3way-bank-signoff
+	$(MAKE) tap-3way-top-signoff
+	status=0; \
+	for target in tap-3way-checks tap-3way-timing-reports tap-3way-returns tap-3way-port-timing tap-3way-coupling; do \
+	    $(MAKE) $$target || status=1; \
+	done; exit $$status
+
+# Release 1.6: revision 2 at 1.125 GHz and in the 1.25 GHz grade, each
+# bank first, then the project's own checks and reports.
+signoff-1.6:
+	$(MAKE) tap-rev2-bank-signoff
+	$(MAKE) tap-rev2-top-signoff
+	$(MAKE) tap-grade-bank-signoff
+	$(MAKE) tap-grade-top-signoff
+	status=0; \
+	for target in tap-rev2-checks tap-grade-checks tap-rev2-timing-reports tap-grade-timing-reports; do \
+	    $(MAKE) $$target || status=1; \
+	done; exit $$status
