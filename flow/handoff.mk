@@ -38,8 +38,9 @@ HANDOFF_BANK := $(call handoff_views,rpe_bank) $(call handoff_spares,rpe_bank) $
 .PHONY: handoff handoff-1.5 handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-release handoff-views \
         handoff-check handoff-arcs handoff-clean
 
-# release 2.0, the three-way derivative (flow/handoff_3way.mk)
-handoff: 3way-handoff
+# release 2.1, the derivative with the TAP mended (flow/tap.mk); make
+# 3way-handoff gives release 2.0 (flow/handoff_3way.mk)
+handoff: handoff-2.1
 
 # release 1.5, the grade's area and power recovery (flow/recovery.mk), in
 # a folder that holds nothing else
