@@ -17,13 +17,19 @@ function, floorplan and clocking in ``doc/plan.rst``.
 Hand-off views
 --------------
 
-``make handoff`` builds what is out of date and collects the views of
-release 2.0, the three-way derivative, in ``build/handoff/rpe_top/`` and
-``build/handoff/rpe_bank/``. Its bank views come from
-``build/3way/spare/rpe_bank/`` and its top views from
-``build/3way/spare/rpe_top/``, the top merged with 2.0's bank in every copy,
-and each level gets its spare-cell list (``LEVEL.spares.csv``). The folder
-keeps a note of the release it holds and is emptied when that changes.
+``make handoff`` collects the views of release 2.1, the three-way
+derivative with the TAP mended, in ``build/handoff-2.1/rpe_top/`` and
+``build/handoff-2.1/rpe_bank/``. Its bank views are those of 2.0, from
+``build/3way/spare/rpe_bank/``, and its top views come from
+``build/tap/3way/spare/rpe_top/``, the top merged with that bank in every
+copy, and each level gets its spare-cell list (``LEVEL.spares.csv``).
+``make 3way-handoff`` collects release 2.0 in ``build/handoff/``, a folder
+that keeps a note of the release it holds and is emptied when that
+changes. ``make handoff-1.6`` collects release 1.6 at 1.125 GHz (the bank
+of 1.3 and the top of ``build/tap/rev2/spare/rpe_top/``) in
+``build/handoff-1.6/``, and ``make handoff-1.6-grade`` the grade (the bank
+of 1.5 and the top of ``build/tap/grade/spare/rpe_top/``, the constraints at
+800 ps) in ``build/handoff-1.6-grade/``.
 ``make handoff-1.5`` collects release 1.5, the 1.25 GHz grade with its area
 and power recovered, from ``build/recovery/spare/`` in
 ``build/handoff-1.5/``. ``make handoff-1.4`` collects release 1.4, the

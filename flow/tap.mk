@@ -252,25 +252,28 @@ signoff-1.6:
 	    $(MAKE) $$target || status=1; \
 	done; exit $$status
 
-# Hand-off views of release 2.1: the bank of 2.0 and the mended top, in a
-# folder of their own. As for 2.0, the top's parasitics and its own views
-# are written under the hand-off folder, and nothing here remakes a layout.
-TAP_HANDOFF      ?= build/handoff-2.1
-TAP_HANDOFF_WORK  = $(TAP_HANDOFF)/work/rpe_top
-.PHONY: handoff-2.1
-handoff-2.1:
-	rm -rf $(TAP_HANDOFF)
-	$(MAKE) --no-print-directory handoff-release HANDOFF=$(TAP_HANDOFF) HANDOFF_SPARES=1 \
-	    HANDOFF_BANK_BUILD=$(THREEWAY_SPARE)/rpe_bank HANDOFF_TOP_BUILD=$(TAP_3WAY)/spare/rpe_top \
-	    HANDOFF_TOP_PARASITICS=$(TAP_HANDOFF_WORK) TOP_ABSTRACT=$(TAP_HANDOFF_WORK)/abstract \
-	    BANK_VIEWS="$(THREEWAY_BANK)/views/fakeregfile_128x64.lib $(THREEWAY_BANK)/views/fakeregfile_32x46.lib"
+# Hand-off views of each mended part, in a folder of its own: the bank of
+# its release and the mended top. As for 2.0, the top's parasitics and its
+# own views are written under the hand-off folder, and nothing here remakes
+# a layout. Arguments: target, folder, top layout, bank layout, register
+# file views, and the grade's core period where it applies.
+define tap_handoff
+.PHONY: $(1)
+$(1):
+	rm -rf $(2)
+	$$(MAKE) --no-print-directory handoff-release $(6) HANDOFF=$(2) HANDOFF_SPARES=1 \
+	    HANDOFF_BANK_BUILD=$(4) HANDOFF_TOP_BUILD=$(3) \
+	    HANDOFF_TOP_PARASITICS=$(2)/work/rpe_top TOP_ABSTRACT=$(2)/work/rpe_top/abstract \
+	    BANK_VIEWS="$(5)/fakeregfile_128x64.lib $(5)/fakeregfile_32x46.lib"
 
-$(TAP_HANDOFF_WORK)/final.%.spef: $(TAP_3WAY)/spare/rpe_top/final.odb $(THREEWAY_SPARE)/rpe_bank/abstract/rpe_bank.lef \
-                                  flow/top/report.tcl
-	mkdir -p $(@D)
-	ln -sfn $(abspath $<) $(@D)/final.odb
-	env $(TOP_ENV) FLOW_BUILD=$(@D) TOP_BANK_LEF=$(THREEWAY_SPARE)/rpe_bank/abstract/rpe_bank.lef \
-	    TOP_BANK_LIB_SLOW=$(THREEWAY_SPARE)/rpe_bank/abstract/rpe_bank_slow.lib \
-	    TOP_BANK_LIB_FAST=$(THREEWAY_SPARE)/rpe_bank/abstract/rpe_bank_fast.lib \
-	    TOP_BANK_LIB_TYPICAL=$(THREEWAY_SPARE)/rpe_bank/abstract/rpe_bank_typical.lib \
-	    FLOW_STAGE=final FLOW_VIEW_CORNER=$* FLOW_ROUTED=1 $(call PNR_RUN,$(@D)/final.$*) flow/top/report.tcl > /dev/null
+$(2)/work/rpe_top/final.%.spef: $(3)/final.odb $(4)/abstract/rpe_bank.lef flow/top/report.tcl
+	mkdir -p $$(@D)
+	ln -sfn $$(abspath $$<) $$(@D)/final.odb
+	env $$(TOP_ENV) $(6) FLOW_BUILD=$$(@D) TOP_BANK_LEF=$(4)/abstract/rpe_bank.lef \
+	    TOP_BANK_LIB_SLOW=$(4)/abstract/rpe_bank_slow.lib TOP_BANK_LIB_FAST=$(4)/abstract/rpe_bank_fast.lib \
+	    TOP_BANK_LIB_TYPICAL=$(4)/abstract/rpe_bank_typical.lib \
+	    FLOW_STAGE=final FLOW_VIEW_CORNER=$$* FLOW_ROUTED=1 $$(call PNR_RUN,$$(@D)/final.$$*) flow/top/report.tcl > /dev/null
+endef
+$(eval $(call tap_handoff,handoff-2.1,build/handoff-2.1,$(TAP_3WAY)/spare/rpe_top,$(THREEWAY_SPARE)/rpe_bank,$(THREEWAY_BANK)/views))
+$(eval $(call tap_handoff,handoff-1.6,build/handoff-1.6,$(TAP_REV2)/spare/rpe_top,$(REV2_BANK),build/rpe_bank/views))
+$(eval $(call tap_handoff,handoff-1.6-grade,build/handoff-1.6-grade,$(TAP_GRADE)/spare/rpe_top,$(REC_SPARE)/rpe_bank,$(REC_BANK)/views,RPE_CORE_PERIOD=$(GRADE_PERIOD)))
