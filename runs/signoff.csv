@@ -63,6 +63,22 @@ rpe_bank_3way,setup_slack_ns,0.041799
 rpe_bank_3way,synth_cells,21613
 rpe_bank_3way,timed_endpoints,31776
 rpe_bank_3way,wire_length_um,208462
+rpe_bank_3way_tap,bench_flood_end_ns,4178
+rpe_bank_3way_tap,bench_flood_start_ns,626
+rpe_bank_3way_tap,bench_latency_cycles,14
+rpe_bank_3way_tap,bench_verdicts_per_cycle,1
+rpe_bank_3way_tap,cell_area_um2,3884.94
+rpe_bank_3way_tap,core_area_um2,7987.59
+rpe_bank_3way_tap,die_area_um2,12440.4
+rpe_bank_3way_tap,excepted_endpoints,0
+rpe_bank_3way_tap,exceptions,4
+rpe_bank_3way_tap,hold_slack_ns,0.003794
+rpe_bank_3way_tap,period_ns,0.8888
+rpe_bank_3way_tap,power_mw,47.8853
+rpe_bank_3way_tap,setup_slack_ns,0.041799
+rpe_bank_3way_tap,synth_cells,21613
+rpe_bank_3way_tap,timed_endpoints,31776
+rpe_bank_3way_tap,wire_length_um,208462
 rpe_bank_eco,bench_flood_end_ns,4178
 rpe_bank_eco,bench_flood_start_ns,626
 rpe_bank_eco,bench_latency_cycles,14
@@ -95,6 +111,22 @@ rpe_bank_rev2,setup_slack_ns,0.039392
 rpe_bank_rev2,synth_cells,16361
 rpe_bank_rev2,timed_endpoints,24747
 rpe_bank_rev2,wire_length_um,143668
+rpe_bank_rev2_tap,bench_flood_end_ns,4178
+rpe_bank_rev2_tap,bench_flood_start_ns,626
+rpe_bank_rev2_tap,bench_latency_cycles,14
+rpe_bank_rev2_tap,bench_verdicts_per_cycle,1
+rpe_bank_rev2_tap,cell_area_um2,3043.6
+rpe_bank_rev2_tap,core_area_um2,5587.38
+rpe_bank_rev2_tap,die_area_um2,9135.54
+rpe_bank_rev2_tap,excepted_endpoints,0
+rpe_bank_rev2_tap,exceptions,4
+rpe_bank_rev2_tap,hold_slack_ns,0.00598
+rpe_bank_rev2_tap,period_ns,0.8888
+rpe_bank_rev2_tap,power_mw,34.3158
+rpe_bank_rev2_tap,setup_slack_ns,0.039392
+rpe_bank_rev2_tap,synth_cells,16361
+rpe_bank_rev2_tap,timed_endpoints,24747
+rpe_bank_rev2_tap,wire_length_um,143668
 rpe_bank_spare,bench_flood_end_ns,4178
 rpe_bank_spare,bench_flood_start_ns,626
 rpe_bank_spare,bench_latency_cycles,14
@@ -179,6 +211,23 @@ rpe_top_3way,setup_slack_ns,0.140519
 rpe_top_3way,synth_cells,7720
 rpe_top_3way,timed_endpoints,16020
 rpe_top_3way,wire_length_um,233483
+rpe_top_3way_tap,bench_flood_end_ns,4178
+rpe_top_3way_tap,bench_flood_start_ns,626
+rpe_top_3way_tap,bench_latency_cycles,14
+rpe_top_3way_tap,bench_verdicts_per_cycle,1
+rpe_top_3way_tap,cell_area_um2,1802.47
+rpe_top_3way_tap,core_area_um2,144941
+rpe_top_3way_tap,die_area_um2,144941
+rpe_top_3way_tap,excepted_endpoints,1993
+rpe_top_3way_tap,exceptions,20
+rpe_top_3way_tap,hold_slack_ns,0.00308
+rpe_top_3way_tap,max_delays_ns,15.8888
+rpe_top_3way_tap,period_ns,0.8888
+rpe_top_3way_tap,power_mw,387.938
+rpe_top_3way_tap,setup_slack_ns,0.120056
+rpe_top_3way_tap,synth_cells,8019
+rpe_top_3way_tap,timed_endpoints,16500
+rpe_top_3way_tap,wire_length_um,234104
 rpe_top_eco,bench_flood_end_ns,4178
 rpe_top_eco,bench_flood_start_ns,626
 rpe_top_eco,bench_latency_cycles,14
