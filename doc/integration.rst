@@ -1354,6 +1354,14 @@ through a register file are estimates. Release 1.0 gave +39.7 ps and +5.4 ps
 Sign-off status
 ---------------
 
+Both levels of release 2.1, the derivative with the TAP mended, are signed
+off by runs of ``rpe_bank_3way_tap`` and ``rpe_top_3way_tap`` in one
+checkout with ``--record`` (``runs/tap.rst``): SIGNOFF PASS at both levels,
+with the top's die-area, throughput and latency goals and the levels check
+on that bank run. No release run from a fresh clone was made. The bank is
+2.0's, held cell for cell by its frozen table, and the top keeps 2.0's
+ports, pin shapes and order, and outline.
+
 Both levels of release 2.0, the three-way derivative, are signed off. Its
 release run (``runs/signoff_release_2.0.rst``), one ``make signoff`` with
 ``--release`` from a fresh clone of commit dda4527 with an empty build

@@ -262,6 +262,23 @@ rpe_top_rev2,setup_slack_ns,0.097605
 rpe_top_rev2,synth_cells,7544
 rpe_top_rev2,timed_endpoints,15948
 rpe_top_rev2,wire_length_um,198801
+rpe_top_rev2_tap,bench_flood_end_ns,4178
+rpe_top_rev2_tap,bench_flood_start_ns,626
+rpe_top_rev2_tap,bench_latency_cycles,14
+rpe_top_rev2_tap,bench_verdicts_per_cycle,1
+rpe_top_rev2_tap,cell_area_um2,1688.03
+rpe_top_rev2_tap,core_area_um2,97069.9
+rpe_top_rev2_tap,die_area_um2,97069.9
+rpe_top_rev2_tap,excepted_endpoints,1873
+rpe_top_rev2_tap,exceptions,20
+rpe_top_rev2_tap,hold_slack_ns,0.003199
+rpe_top_rev2_tap,max_delays_ns,15.8888
+rpe_top_rev2_tap,period_ns,0.8888
+rpe_top_rev2_tap,power_mw,279.087
+rpe_top_rev2_tap,setup_slack_ns,0.121757
+rpe_top_rev2_tap,synth_cells,7715
+rpe_top_rev2_tap,timed_endpoints,16284
+rpe_top_rev2_tap,wire_length_um,199037
 rpe_top_spare,bench_flood_end_ns,4178
 rpe_top_spare,bench_flood_start_ns,626
 rpe_top_spare,bench_latency_cycles,14
