@@ -605,3 +605,47 @@ the sign-off ``ir`` check has run on the workload's power.
      - SIGNOFF PASS at both levels (29 and 30 checks) with the release
        bars, goals and ``signoff/pending`` empty; every project check
        passed; 98 min (``signoff_release_2.0.rst``)
+   * - bank, 1.6 (1.125 GHz)
+     - dc36c7f
+     - sign-off of 1.3's bank with the mended sources, ``--record``
+     - +39.4
+     - 0
+     - +6.0
+     - as 1.3
+     - 0
+     - 9,136
+     - SIGNOFF PASS (29 checks), frozen with 0 cells added, removed,
+       resized or moved and 0 nets rerouted (``tap.rst``)
+   * - bank, 2.1
+     - dc36c7f
+     - sign-off of 2.0's bank with the mended sources, ``--record``
+     - +41.8
+     - 0
+     - +3.8
+     - as 2.0
+     - 0
+     - 12,440
+     - SIGNOFF PASS (29 checks), frozen as above (``tap.rst``)
+   * - top, 2.1
+     - dc36c7f
+     - mended top laid out again in 2.0's footprint, sign-off ``--record``
+     - +120.1
+     - 0
+     - +3.1
+     - 4 tracks
+     - 0
+     - 144,941
+     - SIGNOFF PASS (30 checks, levels on the bank run); every project
+       check passed, flat hold +1.6 ps at a descriptor input (``tap.rst``)
+   * - top, 1.6 (1.125 GHz)
+     - dc36c7f
+     - mended top laid out again in 1.3's footprint by the flow of 2.0,
+       sign-off ``--record``
+     - +121.8
+     - 0
+     - +3.2
+     - 10 tracks
+     - 0
+     - 97,070
+     - SIGNOFF PASS (30 checks, levels on the bank run); every project
+       check passed, flat hold +1.1 ps at a descriptor input (``tap.rst``)

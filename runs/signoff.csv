@@ -47,6 +47,22 @@ rpe_bank_1250mhz_recovery,setup_slack_ns,0.027177
 rpe_bank_1250mhz_recovery,synth_cells,16489
 rpe_bank_1250mhz_recovery,timed_endpoints,24729
 rpe_bank_1250mhz_recovery,wire_length_um,141931
+rpe_bank_1250mhz_tap,bench_flood_end_ns,4178
+rpe_bank_1250mhz_tap,bench_flood_start_ns,626
+rpe_bank_1250mhz_tap,bench_latency_cycles,14
+rpe_bank_1250mhz_tap,bench_verdicts_per_cycle,1
+rpe_bank_1250mhz_tap,cell_area_um2,3032.2
+rpe_bank_1250mhz_tap,core_area_um2,5587.38
+rpe_bank_1250mhz_tap,die_area_um2,9135.54
+rpe_bank_1250mhz_tap,excepted_endpoints,0
+rpe_bank_1250mhz_tap,exceptions,4
+rpe_bank_1250mhz_tap,hold_slack_ns,0.004059
+rpe_bank_1250mhz_tap,period_ns,0.8
+rpe_bank_1250mhz_tap,power_mw,38.0137
+rpe_bank_1250mhz_tap,setup_slack_ns,0.027177
+rpe_bank_1250mhz_tap,synth_cells,16489
+rpe_bank_1250mhz_tap,timed_endpoints,24729
+rpe_bank_1250mhz_tap,wire_length_um,141931
 rpe_bank_3way,bench_flood_end_ns,4178
 rpe_bank_3way,bench_flood_start_ns,626
 rpe_bank_3way,bench_latency_cycles,14

@@ -83,3 +83,92 @@ Before the whole runs, each top passed a sign-off probe of ``frozen``,
 +3.2 and +6.8 ps). The new crossing passed as ``qualified`` at the first
 try, so sign-off verifies its structure where the released one is taken
 on its reason alone.
+
+Sign-off
+--------
+
+Each part's bank and then its top ran whole, with ``--record`` to write
+their first rows into ``runs/signoff.csv``, at commit dc36c7f (later
+commits change records, documents and hand-off rules only):
+
+.. code-block:: text
+
+   SIGNOFF PASS rpe_bank_rev2_tap: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rpe_bank_3way_tap: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rpe_top_3way_tap: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS rpe_top_rev2_tap: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS  frozen       8 of 8 items passed     (each bank: cells_added, cells_removed, cells_resized,
+                                               cells_moved and nets_rerouted 0)
+   PASS  crossings    10 of 10 items passed   (each top; listed with a reason and not verified: other/trst_n)
+
+.. list-table:: Tops against their releases (sign-off figures)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 1.3
+     - 1.6, 1.125 GHz
+     - 2.0
+     - 2.1
+   * - setup at SS, top
+     - +97.6 ps
+     - +121.8 ps
+     - +149.1 ps
+     - +120.1 ps
+   * - hold at FF, top
+     - +4.5 ps
+     - +3.2 ps
+     - +4.4 ps
+     - +3.1 ps
+   * - flat hold at FF (descriptor inputs)
+     - +6.0 ps (bank)
+     - +1.1 ps
+     - +3.8 ps (bank), +6.1 ps
+     - +1.6 ps
+   * - power at TT, top
+     - 279.56 mW
+     - 279.09 mW
+     - 387.66 mW
+     - 387.94 mW
+   * - drop at peak, top
+     - 1.49%
+     - 1.49%
+     - 1.661%
+     - 1.661%
+   * - worst copy at 1.25 x peak (estimate)
+     - 1.45% VDD, 1.25% VSS
+     - 1.45% VDD, 1.25% VSS
+     - 1.14% VDD, 0.90% VSS
+     - 1.14% VDD, 0.90% VSS
+   * - top function cells
+     - 16,120
+     - 10,695
+     - 11,001
+     - 11,410
+   * - mutants, top (all, control)
+     - 96.7%, 85%
+     - 96.7%, 85%
+     - 100%, 80%
+     - 100%, 85%
+
+The top of 1.6 at 1.125 GHz is laid out without the crosstalk buffers that
+1.0's flow added, and has 5,425 fewer function cells than 1.3's. 2.1's top adds the fail
+register and its enables to 2.0's. Its hold at FF reads 3.1 ps where the
+routed ECO stage repaired to 7.9 ps, as 2.0 read 4.4 ps against 8.1 ps.
+The mutant draws move by one or two numbers with the new expressions. The
+survivors of 2.1 are 92, 93 and 102, which are 2.0's 92, 93 and 101 and are
+proved equal on their units (``make 3way-survivors``); 2.0's survivor 110,
+which read the fail bits around a core reset, is now caught by the new
+``bist`` case. The survivors of 1.6's top are 30, 92, 93 and 104.
+
+Project checks
+--------------
+
+``make tap-3way-checks`` and ``make tap-rev2-checks`` passed: scan shift
+and four-state reset at both levels, flat timing in every mode at SS and FF
+with the constraints read after the parasitics, SLVT share, outline with
+the merge region and utilization, per-copy drop with the eight maps, BIST
+on the final netlists with the releases' faults, and the spare reach with
+each release's bounds (bank 31.9 um and top 57.4 um for 2.1, 29.4 um and
+64.1 um for 1.6). The new fail register's flops are on the scan chains
+(chain 3 of 2.1's top ends on one of them).
