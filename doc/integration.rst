@@ -4,12 +4,13 @@ Brookings-RPE integration notes
 ``rpe_top`` is the prefix reputation engine of one 400G pipeline. It accepts
 one 64-bit descriptor per core cycle on its west edge and returns one 32-bit
 verdict 14 cycles later on its east edge. It is built on ASAP7 for 1.125 GHz
-(release 1.3 and the three-way release 2.0) and 1.25 GHz (the speed grade,
-releases 1.4 and 1.5) at SS, 0.63 V and 100 C, as a top with eight copies of
-the hardened bank ``rpe_bank``, and is handed to the chip as one hardened
-block. Release 2.0 has three ways in its /24 and /16 tables and a larger
-outline; what differs from 1.5 is listed under "Three-way derivative
-(release 2.0)". The carrier ASIC places four copies of ``rpe_top``, one per
+(releases 1.3 and 1.6, and the three-way releases 2.0 and 2.1) and 1.25 GHz
+(the speed grade, releases 1.4, 1.5 and 1.6) at SS, 0.63 V and 100 C, as a
+top with eight copies of the hardened bank ``rpe_bank``, and is handed to
+the chip as one hardened block. Release 2.0 has three ways in its /24 and
+/16 tables and a larger outline; what differs from 1.5 is listed under
+"Three-way derivative (release 2.0)". Releases 1.6 and 2.1 mend the TAP's
+access to memory BIST, as listed under "Releases 1.6 and 2.1". The carrier ASIC places four copies of ``rpe_top``, one per
 pipeline, and each copy has separate clocks, resets, AHB-Lite port and TAP.
 The ports and registers are specified in ``doc/interface.rst``, and the
 function, floorplan and clocking in ``doc/plan.rst``.
@@ -1360,7 +1361,10 @@ checkout with ``--record`` (``runs/tap.rst``): SIGNOFF PASS at both levels,
 with the top's die-area, throughput and latency goals and the levels check
 on that bank run. No release run from a fresh clone was made. The bank is
 2.0's, held cell for cell by its frozen table, and the top keeps 2.0's
-ports, pin shapes and order, and outline.
+ports, pin shapes and order, and outline. Both parts of release 1.6 are
+signed off the same way: ``rpe_bank_rev2_tap`` and ``rpe_top_rev2_tap`` at
+1.125 GHz, and ``rpe_bank_1250mhz_tap`` and ``rpe_top_1250mhz_tap`` in the
+grade with 1.5's power goals, each SIGNOFF PASS at both levels.
 
 Both levels of release 2.0, the three-way derivative, are signed off. Its
 release run (``runs/signoff_release_2.0.rst``), one ``make signoff`` with

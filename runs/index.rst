@@ -649,3 +649,26 @@ the sign-off ``ir`` check has run on the workload's power.
      - 97,070
      - SIGNOFF PASS (30 checks, levels on the bank run); every project
        check passed, flat hold +1.1 ps at a descriptor input (``tap.rst``)
+   * - bank, 1.6 (grade)
+     - dc36c7f
+     - sign-off of 1.5's bank with the mended sources, ``--record``
+     - +27.2
+     - 0
+     - +4.1
+     - as 1.5
+     - 0
+     - 9,136
+     - SIGNOFF PASS (29 checks) with 1.5's power goal, frozen as above
+       (``tap.rst``)
+   * - top, 1.6 (grade)
+     - dc36c7f
+     - mended top synthesized at 800 ps and laid out again in 1.5's
+       footprint, sign-off ``--record``
+     - +101.6
+     - 0
+     - +6.8
+     - 12 tracks
+     - 0
+     - 97,070
+     - SIGNOFF PASS (30 checks, levels on the bank run, power 309.16 mW of
+       309.9); every project check passed (``tap.rst``)

@@ -210,6 +210,23 @@ rpe_top_1250mhz_recovery,setup_slack_ns,0.090836
 rpe_top_1250mhz_recovery,synth_cells,7623
 rpe_top_1250mhz_recovery,timed_endpoints,15948
 rpe_top_1250mhz_recovery,wire_length_um,196858
+rpe_top_1250mhz_tap,bench_flood_end_ns,4178
+rpe_top_1250mhz_tap,bench_flood_start_ns,626
+rpe_top_1250mhz_tap,bench_latency_cycles,14
+rpe_top_1250mhz_tap,bench_verdicts_per_cycle,1
+rpe_top_1250mhz_tap,cell_area_um2,1691.94
+rpe_top_1250mhz_tap,core_area_um2,97069.9
+rpe_top_1250mhz_tap,die_area_um2,97069.9
+rpe_top_1250mhz_tap,excepted_endpoints,1873
+rpe_top_1250mhz_tap,exceptions,20
+rpe_top_1250mhz_tap,hold_slack_ns,0.006803
+rpe_top_1250mhz_tap,max_delays_ns,15.8
+rpe_top_1250mhz_tap,period_ns,0.8
+rpe_top_1250mhz_tap,power_mw,309.159
+rpe_top_1250mhz_tap,setup_slack_ns,0.101611
+rpe_top_1250mhz_tap,synth_cells,7698
+rpe_top_1250mhz_tap,timed_endpoints,16284
+rpe_top_1250mhz_tap,wire_length_um,200861
 rpe_top_3way,bench_flood_end_ns,4178
 rpe_top_3way,bench_flood_start_ns,626
 rpe_top_3way,bench_latency_cycles,14

@@ -97,6 +97,8 @@ commits change records, documents and hand-off rules only):
    SIGNOFF PASS rpe_bank_3way_tap: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS rpe_top_3way_tap: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS rpe_top_rev2_tap: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS rpe_bank_1250mhz_tap: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rpe_top_1250mhz_tap: 30 passed; not applicable: antenna, rebuilt, faults, record
    PASS  frozen       8 of 8 items passed     (each bank: cells_added, cells_removed, cells_resized,
                                                cells_moved and nets_rerouted 0)
    PASS  crossings    10 of 10 items passed   (each top; listed with a reason and not verified: other/trst_n)
@@ -159,16 +161,35 @@ The mutant draws move by one or two numbers with the new expressions. The
 survivors of 2.1 are 92, 93 and 102, which are 2.0's 92, 93 and 101 and are
 proved equal on their units (``make 3way-survivors``); 2.0's survivor 110,
 which read the fail bits around a core reset, is now caught by the new
-``bist`` case. The survivors of 1.6's top are 30, 92, 93 and 104.
+``bist`` case. The survivors of 1.6's tops are 30, 92, 93 and 104 in both grades.
+
+The grade's top of 1.6 reads setup +101.6 ps at SS and hold +6.8 ps at FF
+at 800 ps (1.5: +89.8 and +5.6 ps), 309.16 mW at TT under 1.5's goal of
+309.9 mW (1.5: 309.02 mW), a drop of 1.65% at peak, and 10,552 function
+cells against 10,512. Its bank passed with 1.5's figures and power goal.
 
 Project checks
 --------------
 
-``make tap-3way-checks`` and ``make tap-rev2-checks`` passed: scan shift
+``make tap-3way-checks``, ``make tap-rev2-checks`` and ``make
+tap-grade-checks`` passed: scan shift
 and four-state reset at both levels, flat timing in every mode at SS and FF
 with the constraints read after the parasitics, SLVT share, outline with
 the merge region and utilization, per-copy drop with the eight maps, BIST
 on the final netlists with the releases' faults, and the spare reach with
 each release's bounds (bank 31.9 um and top 57.4 um for 2.1, 29.4 um and
-64.1 um for 1.6). The new fail register's flops are on the scan chains
+64.1 um for 1.6 at 1.125 GHz, 16.9 um and 50.2 um in the grade). The worst
+copy at 1.25 times peak reads 1.45% on VDD for 1.6 at 1.125 GHz, 1.60% in
+the grade and 1.14% for 2.1, as in their releases (estimates). Flat hold at
+FF is +1.1 ps, +4.1 ps and +1.6 ps. The new fail register's flops are on the scan chains
 (chain 3 of 2.1's top ends on one of them).
+
+On 2.1's top, the score returns read setup +138.9 ps into the merge
+registers at SS and hold +12.5 ps at FF (2.0: +124.3 and +8.2 ps), before
+the spares and decap (``make tap-3way-returns``). Port timing per group
+passed in every mode at SS and FF, the descriptor inputs' hold at FF at
++4.5 ps on the top alone and +1.6 ps flat, the whole difference coming from
+the ``clk`` reference (``make tap-3way-port-timing``). The coupling report
+counts 43 of 377 long, spine and reset nets over a share of 0.45, largest
+0.776 (2.0: 45 of 376), and noise is still not analysed (``make
+tap-3way-coupling``).

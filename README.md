@@ -7,11 +7,29 @@ four class scores, and fourteen cycles later returns a 32-bit verdict with one
 of eight policing classes. It is built on ASAP7 as a top,
 `rpe_top`, with eight copies of one hardened bank partition, `rpe_bank`, each
 holding its share of the three tables in seven register files, in two speed
-grades with the same outlines, ports and pin places: 1.125 GHz (release 1.3)
-and 1.25 GHz (releases 1.4 and 1.5). Release 2.0 is a three-way derivative
-at 1.125 GHz with ten register files a bank in larger outlines.
+grades with the same outlines, ports and pin places: 1.125 GHz (releases 1.3
+and 1.6) and 1.25 GHz (releases 1.4, 1.5 and 1.6). Release 2.0 is a
+three-way derivative at 1.125 GHz with ten register files a bank in larger
+outlines, and 2.1 is that derivative with the TAP mended.
 
-![Routed rpe_top of release 2.0 with its eight banks and spare groups](runs/rpe_top/3way_layout.png)
+![Routed rpe_top of release 2.1 with its eight banks and spare groups](runs/rpe_top/3way_tap_layout.png)
+
+**Releases 2.1 and 1.6** mend two faults of the TAP's access to memory BIST
+in every released part: the run bit of `MBIST_CTRL` and the instruction
+register took their value at the rising `tck` edge that leaves Update-DR
+(Update-IR), so a run written just before `tck` stopped did not start, and
+a status read in the two `tck` cycles after a core reset could show a
+failing run as passed. Release 2.1 is the three-way derivative with the
+mend, and 1.6 is revision 2 with it at 1.125 GHz and in the 1.25 GHz grade.
+The RTL and testbench changes are ECO patches (`eco/tap/`, `eco/tap.mk`),
+and each new test fails on the released RTL (`make tap-bench-before`). The
+banks are those of 1.3, 1.5 and 2.0, unchanged, and each top is
+synthesized and laid out again in its release's outline, pin places and
+supply grid (`flow/tap.mk`, `doc/plan.rst` "TAP update edge and BIST
+status", `runs/tap.rst`). Releases 1.0 to 2.0 keep both faults
+(`doc/integration.rst`, "Releases 1.6 and 2.1"). `make signoff` is now
+release 2.1, `make signoff-1.6` gives both parts of 1.6, and `make handoff`
+gives 2.1's views.
 
 **Release 2.0** is the three-way derivative of revision 2 at 1.125 GHz:
 a third way in the /24 and /16 tables, 768 /24, 384 /16 and 32 /8 entries
@@ -30,8 +48,8 @@ fresh clone of dda4527 with an empty build folder gave SIGNOFF PASS for
 `rpe_bank_3way` (29 checks) and `rpe_top_3way` (30 checks) with the
 release bars and every goal met, and every project check passed on their
 outputs (`runs/signoff_release_2.0.rst`). `signoff/pending` is empty.
-`make handoff` gives 2.0's views (`doc/integration.rst`); the same clone
-rebuilt the 1.5 DEFs unchanged.
+`make 3way-handoff` gives 2.0's views (`doc/integration.rst`); the same
+clone rebuilt the 1.5 DEFs unchanged.
 
 **Release 1.5** is the 1.25 GHz grade laid out again from the grade's own
 syntheses with the cells that no function needs taken out at their cause
@@ -125,6 +143,32 @@ and decap cells.
 | Register-file clock lead (1.5) | the plan's window, 20 to 85 ps at SS and 10 to 45 ps at FF | | files 21 to 33 ps after the registers at SS | 24.8 to 62.7 ps at SS, 11.5 to 33.5 ps at FF | `make recovery-file-clock` |
 | Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS at both levels, release bars | sign-off, `--release` |
 
+### Releases 1.6 and 2.1, the TAP mended
+
+The figures of 1.6 and 2.1 come from the sign-off runs of their
+configurations in one checkout with `--record` and from the project's
+checks on their outputs (`runs/tap.rst`); no release run from a fresh
+clone was made. Each bank is that of its release, unchanged, and its
+figures are those of the release. Figures through the register files are
+estimates.
+
+| Target | Specification | 1.6, 1.125 GHz | 1.6, 1.25 GHz grade | 2.1, three-way | Record |
+|---|---|---|---|---|---|
+| Run bit written with `tck` stopped after Update-DR | the run starts (IEEE 1149.1 update on the falling edge) | `engine_ready` falls 4 core cycles after that edge | the same RTL | `engine_ready` falls 4 core cycles after that edge | bench `tap` run; fails on the released RTL (`make tap-bench-before`) |
+| `MBIST_STATUS` right after a core reset | done with the last run's fail bits, or done 0 | done 1 with 0x7efdfbf7efdfbf at the first and second edge after `rst_n` | the same RTL | done 1 with 0x7fdff7fdff7fdff7fdff | bench `bist` run; fails on the released RTL |
+| Status crossing into `tck` | accepted for a reason that holds under every reset | qualified by the synchronized done, verified | the same | the same | sign-off `crossings` |
+| Core clock, setup at SS with 5% OCV | 888.8 ps (800 ps in the grade), 27 ps uncertainty | bank +39.4 ps, top +121.8 ps, flat +39.4 ps | bank +27.2 ps, top +101.6 ps, flat +27.2 ps | bank +41.8 ps, top +120.1 ps, flat +41.8 ps | sign-off `slack`, flat timing |
+| Hold at FF, 8 ps uncertainty | no violation | bank +6.0 ps, top +3.2 ps, flat +1.1 ps (a descriptor input) | bank +4.1 ps, top +6.8 ps, flat +4.1 ps | bank +3.8 ps, top +3.1 ps, flat +1.6 ps (a descriptor input) | sign-off `slack`, flat timing |
+| Fabric clock, TCK, scan shift, BIST modes | 500 MHz, 50 MHz, 100 MHz, core clock | every mode met at SS, TT and FF | every mode met at SS, TT and FF | every mode met at SS, TT and FF | sign-off `slack` |
+| Footprint | the release's outline, ports and pin places | those of 1.3; the bank's every cell, place and wire | those of 1.5 | those of 2.0 | sign-off `frozen` |
+| IR share of each level, sign-off | bank 0.8% and top 1.6% (1.125 GHz); bank 0.6% and top 1.8% (grade and 2.1) | bank 0.26% at 34.32 mW, top 1.49% at 279.09 mW | bank 0.25% at 38.01 mW, top 1.65% at 309.16 mW, under 1.5's power goals (38.11, 309.9 mW) | bank 0.256% at 47.89 mW, top 1.661% at 387.94 mW | sign-off `ir`, `power` |
+| Static IR drop at 1.25 x peak, worst copy | at most 3% per rail | 1.45% on VDD (copy 4), 1.25% on VSS (copy 7), estimate | 1.60% on VDD (copy 4), 1.34% on VSS (copy 7), estimate | 1.14% on VDD (copy 7), 0.90% on VSS (copy 4), estimate | per-copy drop check |
+| Cells | bank 22,000 (24,000 in 2.1), top 15,000 | top 10,695 function cells (16,120 in 1.3, whose top kept 1.0's crosstalk buffers), 169,711 in all | top 10,552 function cells (10,512 in 1.5), 163,488 in all by the reach check's count | top 11,410 function cells, 208,314 in all | spare reach check |
+| SLVT share | at most 32% | bank 0.7%, top 0.1%, 0.6% in all | bank 2.8%, top 0.3%, 2.7% in all | bank 0.4%, top 0.1%, 0.4% in all | SLVT check |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 in control | top 99.7% and 95.9%; bank 90% and 95%, top 96.7% and 85%, as in 1.3 | top 99.7% and 95.9%; bank 90% and 95%, top 96.7% and 85%, as in 1.5 | 100% and 100%; bank 96.7% and 100%, top 100% and 85% (the three survivors are 2.0's 92, 93 and 101, proved equal on their units) | sign-off `coverage`, `mutants`, `make 3way-survivors` |
+| Memory BIST on the netlists | March C- through the TAP, faults at their file | pass, with the faults of 1.1 | pass at 800 ps, with the faults of 1.1 | pass, faults in files 1, 2, 4, 5, 8 and 9 | BIST netlist check |
+| Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (29 and 30 checks) | SIGNOFF PASS at both levels (29 and 30 checks) | SIGNOFF PASS at both levels (29 and 30 checks) | sign-off |
+
 ### Release 2.0, the three-way derivative
 
 The figures of 2.0 come from its release run, one `make signoff
@@ -160,6 +204,29 @@ unchanged. Figures through the register files are estimates.
 
 ## Open and not checked
 
+- Releases 1.6 and 2.1 were signed off by runs in one checkout with
+  `--record`, which write the main figures instead of comparing them, and
+  not by a release run from a fresh clone with `--release`.
+- IDCODE and `ID` are the same on a mended part and on its release, so
+  software and test tell them apart only by the release. A tester of 1.0 to
+  2.0 keeps `tck` running after it writes the run bit and waits 3 `tck`
+  cycles after `rst_n` before it reads `MBIST_STATUS`.
+- The crossing of the fail bits into `tck` rests on `clk` running from a
+  run's request to the status read: a request lowers done within five core
+  cycles of the falling `tck` edge. A stopped core clock is not simulated.
+- The top of 1.6 at 1.125 GHz is laid out by the flow of 2.0 and no longer
+  carries the crosstalk buffers of 1.0 to 1.3, so its noise is not analysed,
+  as for 1.5 and 2.0. It has new spare groups; 1.3's change tables and
+  masks do not apply to it.
+- Each new TAP test runs at one seed and two alignments of `rst_n` against
+  `tck` (1 ns after the edges into Select-DR and Capture-DR). The
+  derivative's twelve bench runs take about 57 s in Verilator, against the
+  sign-off command's advice of 40 s (48 s of its own simulation in the top
+  run).
+- The BIST netlist bench counts the cycles to `bist_start` from the end of
+  the scan that writes the run bit. The mended run bit takes effect half a
+  `tck` period earlier, so the bench prints -6 core cycles for 2.1; the
+  figure is a note, not a check.
 - Release 2.0, like 1.5, does not buffer nets against crosstalk, and noise
   is not analysed. The coupling share of its long, spine and reset nets is
   measured on the extraction and 45 nets over 0.45 are listed for the
@@ -259,16 +326,14 @@ unchanged. Figures through the register files are estimates.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls: the sign-off
-command's lock, design and bench checks of the released configuration, the
-three-way derivative's lock, design and bench checks with its coverage and
-mutants, the proofs of its way choice and mutant survivors, and the flows
-of the derivative's bank and of 1.5's bank through global placement with
-their equivalence, early and floorplan checks (the derivative's floorplan
-check also seen to fail on a two-way row). It took 21.2 minutes at commit
-18ce21c with a release run of 2.0 beside it, and 19.5 minutes at bffff79
-alone. The released RTL's coverage
-and mutants, which the lock holds unchanged, run with `make function` and
-in every sign-off.
+command's lock, design and bench checks of release 1.6 and of release 2.1
+with 2.1's coverage and mutants, the two new TAP tests on the released RTL
+(where they must fail), the proofs of the derivative's way choice and
+mutant survivors, and the flows of the derivative's bank and of 1.5's bank
+through global placement with their equivalence, early and floorplan
+checks (the derivative's floorplan check also seen to fail on a two-way
+row). The released RTL's coverage and mutants, which the lock holds
+unchanged, run with `make function` and in every sign-off.
 
 | Command | What it does |
 |---|---|
@@ -278,10 +343,16 @@ in every sign-off.
 | `make rev2-bank rev2-top` | release 1.3: the 1.2 layouts, then revision 2 by metal on both levels and the top's GDS with the 1.3 bank |
 | `make grade` | release 1.4: the 1.25 GHz grade from synthesis in `build/grade/`, bank, then top, each with its spare groups and decap |
 | `make recovery` | release 1.5: the grade's syntheses laid out again in `build/recovery/`, bank, then top, each with its spare groups and decap |
-| `make signoff` | release 2.0 from an empty build folder: the derivative's sources and layouts, the sign-off command on its bank and then its top, and every project check on their outputs (below); 98 min of wall time and 8.5 CPU-hours in the release run |
+| `make signoff` | release 2.1: the mended sources and top, the sign-off command on the bank and then the top, the project's checks, timing reports, score returns, port timing and coupling on their outputs |
+| `make signoff-1.6` | release 1.6: the same for revision 2 at 1.125 GHz and then for the 1.25 GHz grade |
+| `make tap`, `make tap-src`, `make tap-3way-src` | the three mended tops with their spare groups and decap in `build/tap/`, and the mended sources of revision 2 and of the derivative |
+| `make tap-bench-before` | the two TAP tests on the released RTL of revision 2 and of the derivative, where they must fail on their own checks and nothing else |
+| `make tap-rev2-checks`, `make tap-grade-checks`, `make tap-3way-checks` | the project's checks on each mended part's sign-off outputs, with the spare reach |
+| `make signoff-3way` | release 2.0 from an empty build folder: the derivative's sources and layouts, the sign-off command on its bank and then its top, and every project check on their outputs; 98 min of wall time and 8.5 CPU-hours in its release run |
 | `make signoff-1.5` | release 1.5 from an empty build folder: the grade's syntheses, 1.5's layouts, the sign-off command on 1.5's bank and then its top, the project's checks, the spare reach, the register-file clock lead, the cell accounting against 1.4 and the timing reports on their outputs; 65 min of wall time in its release run |
 | `make signoff-1.4`, `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for an earlier release on its own layouts |
-| `make handoff` | 2.0's views: GDS, DEF, LEF, Liberty per corner (the top's for `func` and `bist` and for `shift`, each corner written by a run of its own and checked against the others), netlist, SPEF per corner, SDC per mode, pin, scan chain and spare-cell lists of both levels in `build/handoff/`, each read back; `make handoff-1.5` (in `build/handoff-1.5/`), `make handoff-1.4` (in `build/handoff-1.4/`), `make handoff-1.3` (with the mask lists), `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` write those of the earlier releases |
+| `make handoff` | 2.1's views in `build/handoff-2.1/`, and `make handoff-1.6`, `make handoff-1.6-grade` those of 1.6, each as for 2.0 |
+| `make 3way-handoff` | 2.0's views: GDS, DEF, LEF, Liberty per corner (the top's for `func` and `bist` and for `shift`, each corner written by a run of its own and checked against the others), netlist, SPEF per corner, SDC per mode, pin, scan chain and spare-cell lists of both levels in `build/handoff/`, each read back; `make handoff-1.5` (in `build/handoff-1.5/`), `make handoff-1.4` (in `build/handoff-1.4/`), `make handoff-1.3` (with the mask lists), `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` write those of the earlier releases |
 | `make recovery-checks` | 1.5's checks below, and the spare reach, the register-file clock lead (`make recovery-file-clock`) and the cell accounting by stage and purpose against 1.4 (`make recovery-accounting`) |
 | `make grade-checks`, `make checks`, `make eco-checks`, `make spare-checks`, `make rev2-checks` | scan shift through every chain, four-state reset, flat timing, SLVT share, outline, per-copy drop, memory BIST on the final netlists of the grade, 1.0, 1.1, 1.2 or 1.3, from 1.2 on the spare reach, and for 1.3 the mask list against 1.2 |
 | `make recovery-spare-plan` | the spare reach at 800 ps from 1.5's routed layouts before the spares go in, from which 1.5's spare pitches follow |
@@ -292,7 +363,6 @@ in every sign-off.
 | `make recovery-timing-reports`, `make grade-timing-reports`, `make timing-reports`, `make eco-timing-reports`, `make spare-timing-reports`, `make rev2-timing-reports` | setup, hold, clock and limit reports of both levels in every mode at SS and FF; for 1.3 with the slack through every rewired pin, and `make rev2-timing-before` the same pins on 1.2 |
 | `make model` | the Murphi models of the bank pipeline, the three-way pipeline and the configuration crossing (outside CI) |
 | `make 3way` | the three-way derivative in `build/3way/`: its sources (`make 3way-src`), bank, then top, each with its spare groups and decap |
-| `make signoff-3way` | the same as `make signoff` |
 | `make 3way-checks` | the derivative's checks: scan shift, four-state reset, flat timing, SLVT share, outline, per-copy drop, BIST netlist with faults in the third way's files, spare reach, register-file clock lead and the cell accounting |
 | `make 3way-returns`, `make 3way-port-timing`, `make 3way-coupling` | the returns' setup and hold at the merge registers; setup and hold of each port group at SS and FF in every mode, top alone against flat, with the reference and mean clock arrival behind each difference; the coupling share, driver slew and noise estimate of the top's long, spine and reset nets, with those over 0.45 listed |
 | `make 3way-bank-equiv-final`, `make 3way-choice-equiv`, `make 3way-survivors` | the routed bank proved equal to its RTL by the equivalence checker; the way choice proved against a two-compare reference; the mutant survivors proved equal to the design on their units; each with a case that must fail |
@@ -316,7 +386,12 @@ Release 1.5's make include is `flow/recovery.mk`, which runs the same rules
 with its layout settings and the hook file `tools/recovery_hooks.tcl`, and
 its configurations are `signoff/rpe_bank_1250mhz_recovery.toml` and
 `signoff/rpe_top_1250mhz_recovery.toml`, with the grade's locked limits and
-a power goal each.
+a power goal each. The TAP mend of 1.6 and 2.1 is in `eco/tap/` (patches
+on revision 2, and on the derivative in `eco/tap/3way/`) with
+`eco/tap.mk`, its layouts in `flow/tap.mk`, and its configurations are
+`signoff/rpe_{bank,top}_rev2_tap.toml`, `signoff/rpe_{bank,top}_1250mhz_tap.toml`
+and `signoff/rpe_{bank,top}_3way_tap.toml`, each with its release's locked
+limits and a frozen table.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools that `tools/README.rst` lists with their versions and steps, with
@@ -343,6 +418,11 @@ bank 119.988 x 103.68 um (12,440.4 um2), the top 538.434 x 269.190 um
 (144,941.0 um2), with 20.250 um west and east strips and a 51.840 um south
 strip (`doc/plan.rst` "Three-way derivative"). Both die areas are goals in
 the derivative's locked limits.
+
+Releases 1.6 and 2.1 change the RTL only through `eco/tap/rtl-tap.patch`
+on revision 2 and `eco/tap/3way/rtl-tap.patch` on the derivative, in the
+TAP, the BIST sequencer and the control strip that joins them; the outlines
+are those of their releases.
 
 ## Documents
 
