@@ -1321,11 +1321,12 @@ numbered on from row 109.
      - It names the sequencer's 80-bit register of 2.1.
      - plan, "Identifiers and BIST"
    * - 116
-     - A table of outlines did not name its part.
+     - A table of one bank and one top outline stood in the new section,
+       which covers three parts, without naming its part.
      - low
-     - None: the section reviewed has no such table; the outlines are
-       those of each release, held by the frozen tables.
-     -
+     - The table is the derivative's, which the new section had cut off
+       from the end of "Freeze"; it stands there again.
+     - plan, "Three-way derivative", "Freeze"
    * - 117
      - The new comment in the sequencer was three capitalized sentences.
      - low

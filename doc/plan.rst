@@ -2445,6 +2445,21 @@ The derivative's RTL and both outlines are frozen, and the outlines are
 die-area goals in the derivative's locked limits. A later change to the
 RTL needs a reason from a report, a review or a failing test.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Outline
+     - Die area
+   * - ``rpe_bank``
+     - 119.988 x 103.68 um (2,222 sites by 384 rows)
+     - 12,440.4 um2
+   * - ``rpe_top``
+     - 538.434 x 269.190 um, strips 20.250 um west and east, 51.840 um
+       south
+     - 144,941.0 um2
+
 TAP update edge and BIST status
 -------------------------------
 
@@ -2498,21 +2513,6 @@ limits: ``rpe_bank_rev2_tap`` and ``rpe_top_rev2_tap`` (1.6 at 1.125 GHz),
 table holds every cell, place and wire of its release, and the top's holds
 the ports, pin shapes and order, and the outline of its release. The grade's
 configurations keep the power goals of 1.5.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Level
-     - Outline
-     - Die area
-   * - ``rpe_bank``
-     - 119.988 x 103.68 um (2,222 sites by 384 rows)
-     - 12,440.4 um2
-   * - ``rpe_top``
-     - 538.434 x 269.190 um, strips 20.250 um west and east, 51.840 um
-       south
-     - 144,941.0 um2
 
 Models
 ------
