@@ -332,8 +332,11 @@ with 2.1's coverage and mutants, the two new TAP tests on the released RTL
 mutant survivors, and the flows of the derivative's bank and of 1.5's bank
 through global placement with their equivalence, early and floorplan
 checks (the derivative's floorplan check also seen to fail on a two-way
-row). The released RTL's coverage and mutants, which the lock holds
-unchanged, run with `make function` and in every sign-off.
+row). It passed in 33.2 minutes at commit abc23d4 with the machine to
+itself, over the 20 minutes it aims at: the two testbench builds take about
+6 minutes each, and 2.1's twelve runs take 56 s, which its mutants repeat.
+The released RTL's coverage and mutants, which the lock holds unchanged,
+run with `make function` and in every sign-off.
 
 | Command | What it does |
 |---|---|
